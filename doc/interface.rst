@@ -1,0 +1,432 @@
+Interface specification
+=======================
+
+``fsched`` is the weighted-fair scheduler of one fabric plane of a 16-port
+buffered-crossbar switch. Every 1.25 ns cycle each of its 16 input schedulers
+grants one flow of its ingress traffic manager, and each of its 16 output
+schedulers dequeues one crosspoint queue of the data crossbar. This document
+gives what is seen at the ports and at the AXI registers, fully enough to verify
+the block from. The structure, floorplan and budgets are in the implementation
+plan.
+
+Sizes used below: 16 ports, ``NUM_CLASSES`` = 3 fabric classes (network
+control 0, low latency 1, best effort 2), and 48 flows per input scheduler and
+48 queues per output scheduler.
+
+Conventions
+-----------
+
+* Every link is valid/ready. A transfer takes place on a rising ``clk`` edge
+  at which both valid and ready are high. A sender that raises valid keeps it
+  and its payload unchanged until the transfer.
+* Port ``p`` of a link bus occupies bits ``[p*W +: W]``, where ``W`` is the
+  field's width in the port tables.
+* A cycle is one period of ``clk``. Cycle ``n`` ends with rising edge ``n+1``.
+  Latencies below count the cycles from the cycle of a transfer at one port to
+  the first cycle in which the answer is visible at another.
+* Lengths are in units of 256 bytes. A packet is 1 to 36 units long (64 B to
+  9,216 B rounded up).
+
+Scheduling
+----------
+
+Flows and queues
+~~~~~~~~~~~~~~~~
+
+Input scheduler ``p`` serves the 48 flows of ingress port ``p``, flow
+``f = output * NUM_CLASSES + class``. Output scheduler ``o`` serves the 48
+crosspoint queues that feed egress port ``o``, queue
+``q = input * NUM_CLASSES + class``. The crosspoint queue of input ``i``,
+output ``o`` and class ``c`` is flow ``o*NUM_CLASSES + c`` of input ``i`` and
+queue ``i*NUM_CLASSES + c`` of output ``o``. It holds eight packets.
+
+Each flow holds:
+
+========== ======== ===== ====================================================
+state      range    reset meaning
+========== ======== ===== ====================================================
+deficit    signed   0     units that the flow may still be granted this round
+weight     0 to 15  0     in force; quantum ``Q = (weight + 1) * 64`` units
+shadow     0 to 15  0     weight loaded by a commit, not yet in force
+head       0 to 36  0     head-packet length as last reported by the partner
+backlog    0 to 15  0     packets announced and not yet granted
+credit     0 to 8   8     free slots in the flow's crosspoint queue
+unanswered 0 to 15  0     grants not yet answered by the partner
+========== ======== ===== ====================================================
+
+A queue holds the same state with occupancy (0 to 8, reset 0, packets
+announced by the crossbar and not yet dequeued) in place of backlog and credit.
+
+The deficit is held in 12 bits. It stays within -35 and 1,304 (see Bounds
+below), so it never wraps.
+
+Eligibility and the pick
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow is *ready* when its backlog and its credit are both above zero; a queue
+is ready when its occupancy is above zero. A ready flow is *eligible* when its
+deficit is above zero, and *preferred* when its deficit is above 64.
+
+In every cycle in which the scheduler is not held (see Grant links), it does
+the following, reading the state as it stood at the start of the cycle:
+
+1. If no flow is eligible and at least one flow is ready, a *round boundary*
+   forms. Every flow's deficit becomes ``min(deficit + Q, Q)``, and the
+   eligible and preferred sets are taken again from the new deficits.
+2. If any flow is eligible, one is granted. If any eligible flow is preferred,
+   the grant goes to a preferred flow. The flow granted is the first in the
+   chosen set in the order ``last + 1, last + 2, ...`` modulo 48, where
+   ``last`` is the flow granted most recently (47 after reset).
+3. The grant charges the flow ``L`` units: its head length when it has no
+   unanswered grant and its head length lies in 1 to 36, else 36. The grant
+   takes ``L`` from the deficit, one credit and one packet of backlog, adds one
+   unanswered grant, and carries ``L`` to the partner.
+
+A round boundary forms whether or not a grant follows, and a held scheduler
+forms no round boundary. The same flow can be granted in consecutive cycles.
+Because a flow is charged the longest length whenever its head is not known,
+the partner's corrections only refund, and every ready flow is eligible after
+one boundary. A round boundary therefore costs no cycle: a scheduler that has a
+ready flow grants in that cycle.
+
+The preference spends the larger quanta first, while light flows fill the
+cycles in which heavy flows wait for credit. Without it, a weight-15 flow among
+47 weight-0 flows is served one grant in 48 until the light flows are spent,
+and can then use only the eight credits of one round trip before the next
+boundary caps it. With it, the long-run shares follow the quanta.
+
+Corrections
+~~~~~~~~~~~
+
+The partner answers every grant of a flow in order, with ``fix`` = (length of
+the packet that it sent) - ``L``, and with the flow's head length after that
+packet (0 when the flow is then empty at the partner). An answer subtracts
+``fix`` from the deficit, sets the head length, and takes one unanswered grant.
+Once every grant of a flow is answered, every packet it sent has been charged
+exactly its length.
+
+Updates in one cycle
+~~~~~~~~~~~~~~~~~~~~
+
+All that reaches a flow in one cycle is applied together at the end of that
+cycle: an arrival, an answer, a credit return, the flow's own grant and a round
+boundary. With ``D`` the deficit after a boundary, if one forms (else the
+deficit), the new state is:
+
+* deficit = ``D - L`` (if granted) ``- fix`` (if answered);
+* backlog = backlog + count (if an arrival) - 1 (if granted), held at 15;
+* credit = credit - 1 (if granted) + 1 (if a credit returns), held at 8;
+* unanswered = unanswered + 1 (if granted) - 1 (if answered), held within 0 to
+  15;
+* head = the answer's length if answered, else the arrival's length if an
+  arrival came, else unchanged.
+
+A grant always reads the state from the start of the cycle, so an arrival in
+the cycle of a grant does not change the grant's ``L``. An answer that arrives
+for a flow with no unanswered grant is dropped whole (its fix and length are
+not applied). An arrival that would take the backlog over 15, a credit return
+that would take the credit over 8, and such an answer each set a sticky bit in
+the ``ERRORS`` register. A part that names a flow or queue of 48 or above is
+dropped and sets a sticky bit too. Every held value is then still within its
+range, and the scheduler goes on.
+
+Bounds
+~~~~~~
+
+A grant needs a deficit of at least 1 and charges at most 36, so a deficit
+never falls below -35 after a grant, and corrections only raise it. A boundary
+raises a ready flow to at least ``-35 + 64 = 29``. The cap of a boundary
+touches only flows that are not ready. A boundary leaves at most ``Q``, and
+the refunds of the at most eight grants still unanswered add at most
+``8 * 35``, so the deficit stays below ``1024 + 280 = 1304``.
+
+Commit of weights
+~~~~~~~~~~~~~~~~~
+
+The weight table (AXI 0x000 to 0x3FF) holds every scheduler's weights.
+A commit copies the table into the shadow weights of all 32 schedulers, and
+then moves every shadow weight to weight in one cycle. A scheduler reads its
+weights only when a round boundary forms, so the new set takes effect at each
+scheduler's next boundary and never mixes with the old one.
+
+Output schedulers
+~~~~~~~~~~~~~~~~~
+
+An output scheduler applies the same rules to its queues, with occupancy in
+place of both backlog and credit. A dequeue takes one packet of occupancy and
+carries ``L``; the crossbar answers every dequeue in order as the traffic
+manager answers grants.
+
+Every dequeue that the crossbar accepts at port ``o`` returns one credit to
+flow ``o*NUM_CLASSES + c`` of input ``i``, where the queue was
+``i*NUM_CLASSES + c``.
+
+Ports
+-----
+
+Traffic-manager request (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+===================== === ===== =====================================================
+port                  dir width meaning
+===================== === ===== =====================================================
+``tm_req_valid``      in  1     a request transfer is offered
+``tm_req_ready``      out 1     high whenever the core domain is out of reset
+``tm_req_arr``        in  1     the arrival part is valid
+``tm_req_arr_flow``   in  6     flow of the arrival part
+``tm_req_arr_count``  in  4     packets that joined the flow since its last arrival part
+``tm_req_arr_len``    in  6     head length of the flow after the arrival
+``tm_req_ans``        in  1     the answer part is valid
+``tm_req_ans_flow``   in  6     flow of the answer part
+``tm_req_ans_fix``    in  7     signed correction of the oldest unanswered grant
+``tm_req_ans_len``    in  6     head length of the flow after the answered packet
+===================== === ===== =====================================================
+
+A transfer with neither part valid has no effect. The two parts of a transfer
+may name the same flow, and both are then applied as above. ``tm_req_ready``
+never falls outside a core reset, so the traffic manager can offer a request
+in every cycle.
+
+Traffic-manager grant (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=================== === ===== ===========================================
+port                dir width meaning
+=================== === ===== ===========================================
+``tm_gnt_valid``    out 1     a grant is offered
+``tm_gnt_ready``    in  1     the traffic manager takes the grant
+``tm_gnt_flow``     out 6     flow granted
+``tm_gnt_len``      out 6     ``L``, the length that the grant charged
+=================== === ===== ===========================================
+
+Grants of a port leave in the order in which they were picked. When
+``tm_gnt_ready`` falls, grants already picked wait in the block, and the port's
+scheduler stops picking while they fill its buffer; none is lost. A scheduler
+that has stopped forms no round boundary.
+
+Crossbar status (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``xb_st_valid``, ``xb_st_ready``, ``xb_st_arr``, ``xb_st_arr_queue`` (6),
+``xb_st_arr_count`` (4), ``xb_st_arr_len`` (6), ``xb_st_ans``,
+``xb_st_ans_queue`` (6), ``xb_st_ans_fix`` (7, signed) and ``xb_st_ans_len``
+(6) follow the traffic-manager request exactly, with queues in place of flows
+and the crossbar's occupancy in place of backlog.
+
+Crossbar dequeue (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``xb_deq_valid`` (out), ``xb_deq_ready`` (in), ``xb_deq_queue`` (out, 6) and
+``xb_deq_len`` (out, 6) follow the traffic-manager grant exactly. The credit of
+a dequeue returns when the dequeue is accepted at the port, not when it is
+picked.
+
+Link rules for the partners
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The traffic manager announces a packet once, in an arrival part, and never
+  lets a flow's backlog (announced and not yet granted) pass 15. The crossbar
+  never lets a queue's occupancy pass 8; it can't, since the credits keep every
+  crosspoint queue within eight packets.
+* A partner answers every grant (or dequeue) of a flow (or queue), in the order
+  of the grants, and sends the packet that it names. It answers a grant at the
+  earliest in the cycle after the transfer of the grant.
+* A partner reports 1 to 36 as the head length of a non-empty flow.
+* Both partners reset their link state with ``rst_n`` (see Resets).
+
+A partner that breaks these rules gets the outcome given under Updates in one
+cycle; the block never hangs and no held value leaves its range.
+
+AXI4-Lite (south edge)
+~~~~~~~~~~~~~~~~~~~~~~
+
+``axi_awvalid``, ``axi_awready``, ``axi_awaddr`` (12), ``axi_wvalid``,
+``axi_wready``, ``axi_wdata`` (32), ``axi_wstrb`` (4), ``axi_bvalid``,
+``axi_bready``, ``axi_bresp`` (2), ``axi_arvalid``, ``axi_arready``,
+``axi_araddr`` (12), ``axi_rvalid``, ``axi_rready``, ``axi_rdata`` (32) and
+``axi_rresp`` (2), all on ``clk_axi``. There is no ``prot`` signal.
+
+* The slave takes the write address and the write data together, in the first
+  cycle in which both are valid, and answers with one B response. It takes a
+  read address and answers with one R response. It serves one access at a
+  time, and takes a new one only after the response of the last has been
+  accepted. When a write and a read are both waiting, the write goes first.
+* Addresses are byte addresses; bits 1 and 0 are ignored.
+* A response is OKAY (0) or SLVERR (2). SLVERR answers an address above the
+  last register, and a table access or a commit while the core domain is in
+  reset. A read that gets SLVERR returns 0, and a write that gets it changes
+  nothing.
+
+Clocks, test and reset ports (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== === ===== ==========================================================
+port            dir width meaning
+=============== === ===== ==========================================================
+``clk``         in  1     core clock, 800 MHz
+``clk_axi``     in  1     AXI clock, ``clk`` divided by 2 outside the block
+``scan_clk``    in  1     scan shift clock, 100 MHz, used when ``test_mode`` is high
+``rst_n``       in  1     core reset, active low, asynchronous at the pin
+``rst_axi_n``   in  1     AXI reset, active low, asynchronous at the pin
+``test_mode``   in  1     selects ``scan_clk`` at both clock roots
+``scan_en``     in  1     shift enable of every chain
+``scan_in``     in  N     one bit for each scan chain
+``scan_out``    out N     one bit for each scan chain
+=============== === ===== ==========================================================
+
+``clk_axi`` rises at every other rising edge of ``clk``. Its rising edge must
+arrive at the pin within 30 ps of the coincident ``clk`` edge, early or late;
+the constraints add this window to the uncertainty of the paths between the
+two clocks, and chip integration must hold it. In functional mode
+``test_mode`` and ``scan_en`` are low. The chain count ``N`` and the chain
+lengths are given in the implementation plan; in the RTL ``scan_out`` is low.
+
+Weight table and registers
+--------------------------
+
+Table
+~~~~~
+
+The table has 128 words of 64 bits, each with 16 four-bit weights; weight ``k``
+of a word is bits ``[4k +: 4]``. The weight of flow ``f`` of input scheduler
+``p`` is weight ``f mod 16`` of word ``NUM_CLASSES*p + f/16``. The weight of
+queue ``q`` of output scheduler ``o`` is weight ``q mod 16`` of word
+``16*NUM_CLASSES + NUM_CLASSES*o + q/16``. At three classes words 0 to 95 are
+used; the others read and write as memory and are never copied.
+
+AXI sees word ``w`` at byte address ``8w`` (bits 31:0) and ``8w + 4``
+(bits 63:32). A table write changes only the bytes that ``axi_wstrb`` selects.
+
+Registers
+~~~~~~~~~
+
+========= ========= ====== ==============================================================
+address   name      access fields
+========= ========= ====== ==============================================================
+0x400     CTRL      W      bit 0 COMMIT: writing 1 requests a commit. Reads 0.
+0x404     STATUS    R      bit 0 BUSY, bit 1 CLEARING, bit 2 CORE_RESET
+0x408     ERRORS    R/W1C  sticky bits: 0 backlog over 15, 1 occupancy over 8, 2 credit
+                           over 8, 3 answer with no grant unanswered, 4 flow or queue out of
+                           range; writing 1 clears a bit
+0x40C     CONFIG    R      bits 3:0 NUM_CLASSES, bits 12:8 number of ports (16)
+0x410     COMMITS   R      bits 15:0 commits completed since the core reset, wrapping
+========= ========= ====== ==============================================================
+
+Writes to read-only registers are ignored and answered OKAY. Addresses from
+0x414 up are answered SLVERR.
+
+Commit
+~~~~~~
+
+Writing COMMIT sets BUSY in the cycle of its B response. The copy then reads
+the used words one a cycle and loads the shadow weights, and all 32 schedulers
+move shadow to weight in one cycle after the last word; BUSY falls and COMMITS
+counts up at that point. A commit written while BUSY is high is held and runs
+after the copy in progress; any number of such writes make one held commit.
+Table accesses wait while a copy runs, and a copy waits for a table write in
+progress. Table accesses, register accesses and commits are served in the
+order in which the slave takes them.
+
+An access that finds the table clearing (below) waits until the clear ends.
+
+Resets
+------
+
+Core reset
+~~~~~~~~~~
+
+``rst_n`` resets the core domain: every scheduler, link buffer, the credit bus
+and the weight-table logic. It is a plane reset: the traffic managers and the
+crossbar reset their link state with it, since backlog, credit and occupancy
+cannot be rebuilt from one side.
+
+* ``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running.
+  The core domain is in reset from at most 3 cycles after ``rst_n`` falls until
+  at most 8 cycles after it rises.
+* While the core domain is in reset, ``tm_req_ready`` and ``xb_st_ready`` are
+  low, ``tm_gnt_valid`` and ``xb_deq_valid`` are low, and all state holds its
+  reset value.
+* After the core reset, the table is cleared: every word is written with zero,
+  one a cycle for 128 cycles, with CLEARING high. Together with the reset
+  values of the weights, every weight is then 0 wherever software reads it.
+* The AXI domain keeps running. Register reads and writes are served as usual,
+  STATUS shows CORE_RESET, and table accesses and commits are answered SLVERR.
+  An access that the core domain had taken when the reset came is answered
+  SLVERR. A held commit is dropped. COMMITS and ERRORS restart from 0.
+
+AXI reset
+~~~~~~~~~
+
+``rst_axi_n`` resets the AXI slave.
+
+* ``rst_axi_n`` must stay low for at least 8 ``clk_axi`` cycles with
+  ``clk_axi`` running. The AXI domain is in reset from at most 3 ``clk_axi``
+  cycles after it falls until at most 4 after it rises.
+* While the AXI domain is in reset, every AXI ready and valid output is low.
+* The core domain keeps scheduling. An access that the core domain had taken
+  completes there (a table write is written whole, a commit runs), but no
+  response is given for it.
+
+Accesses right after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request offered in the first cycle after either reset ends waits for the
+ready of its link, which rises within the times above, and is then served as
+usual. The first table access after a core reset waits for the clear.
+
+Latency
+-------
+
+The pipeline below, with no contention and every ready high, gives the two
+latency figures. Stage names are those of the implementation plan.
+
+================================================ ======= ========================================
+step                                             cycle   where
+================================================ ======= ========================================
+request transfer at the west port                0       west input register takes it
+request in the tile                              1       tile input register
+flow state updated                               2       backlog, head and deficit registers
+pick                                             3       grant register
+grant in the west strip                          4       west output register
+``tm_gnt_valid`` high at the west port           5
+================================================ ======= ========================================
+
+``req_to_grant_cycles`` is 5, against a limit of 6. The bench measures it as
+the cycle of the first ``tm_gnt_valid`` for a flow minus the cycle of the
+request that made it ready, with the port idle before.
+
+================================================ ======= ========================================
+step                                             cycle   where
+================================================ ======= ========================================
+dequeue accepted at the east port                0       east credit register takes the credit
+credit in the tile                               1       tile credit register
+credit count updated                             2       flow credit register
+credit usable by the pick                        3
+================================================ ======= ========================================
+
+``credit_return_cycles`` is 3, against a limit of 5. Since a pick reaches the
+west port two cycles later, the bench measures it as the cycle of the first
+``tm_gnt_valid`` for a flow that had no credit left, minus the cycle of the
+dequeue transfer that returned its credit, minus 2.
+
+A credit taken by a grant in cycle ``c`` is usable again at the earliest in
+cycle ``c + 10 + d``: two cycles from the pick to the west port, three from the
+crossbar's status transfer to the queue state, two from the dequeue pick to the
+east port and three for the credit, where ``d`` (at least 1) is the partners'
+time from the grant transfer to the status transfer. One flow alone is
+therefore limited by its eight credits to ``8 / (10 + d)`` grants a cycle,
+0.73 at ``d = 1``. A port reaches one grant a cycle when its traffic spreads
+over two or more outputs.
+
+Figures printed by the bench
+----------------------------
+
+============================ ============== ============================================
+line                         run            how
+============================ ============== ============================================
+``FIGURE grants_per_cycle``  sustained      grant transfers at all 16 west ports in the
+                                            measurement window, over its cycles
+``FIGURE dequeues_per_cycle`` sustained     dequeue transfers at all 16 east ports, alike
+``FIGURE req_to_grant_cycles`` latency      largest measured value, as above
+``FIGURE credit_return_cycles`` latency     largest measured value, as above
+============================ ============== ============================================

@@ -1,0 +1,43 @@
+// Sizes and field widths shared by every unit of the scheduler.
+package fsched_pkg;
+
+  // FABRIC
+  localparam int NUM_PORTS   = 16;
+  localparam int NUM_TILES   = NUM_PORTS / 2;
+  localparam int NUM_CLASSES = 3;
+  localparam int NUM_FLOWS   = NUM_PORTS * NUM_CLASSES;
+
+  // FIELDS
+  localparam int FLOW_W    = 6;   // flow or queue index
+  localparam int COUNT_W   = 4;   // arrival count
+  localparam int LEN_W     = 6;   // length in 256-byte units
+  localparam int FIX_W     = 7;   // signed correction
+  localparam int DEFICIT_W = 12;
+  localparam int WEIGHT_W  = 4;
+  localparam int MAX_LEN   = 36;
+  localparam int CREDITS   = 8;
+
+  // WEIGHT TABLE
+  localparam int TABLE_WORDS = 128;
+  localparam int INDEX_W     = 7;
+  localparam int WORD_W      = 64;
+  localparam int USED_WORDS  = 2 * NUM_PORTS * NUM_CLASSES;
+
+  // CREDIT BUS LANE
+  localparam int LANE_INPUT_W = 4;
+  localparam int LANE_CLASS_W = 2;
+
+  // LINK ERRORS
+  localparam int ERR_BACKLOG   = 0;
+  localparam int ERR_OCCUPANCY = 1;
+  localparam int ERR_CREDIT    = 2;
+  localparam int ERR_ANSWER    = 3;
+  localparam int ERR_RANGE     = 4;
+  localparam int ERR_W         = 5;
+
+  // SCAN
+  localparam int TILE_CHAINS = 18;  // ceil(tile flops / 450), set from the tile's flop count
+  localparam int TOP_CHAINS  = 9;   // the top's own flops
+  localparam int SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS;
+
+endpackage
