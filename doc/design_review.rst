@@ -1,0 +1,182 @@
+Design review
+=============
+
+The design was reviewed against its requirements before design work started,
+by reviewers who had no part in the plan and had only the requirements and
+the plan. They worked concrete cases through it and reported only the faults
+they could show, each with its failing case. Rows R1 to R11 come from
+that review, and their fixes went into the plan before the Interface
+specification was written. Rows S1 to S4 come from a second review of the
+plan, and row I1 was found while the Interface specification was written.
+Later changes to the architecture get the same review and add their rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 31 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or the reason for none
+     - covered by
+   * - R1
+     - A flow held one head packet and could not be granted again until the
+       traffic manager reported the next one. One flow then got a grant every
+       6 to 8 cycles, and permutation traffic gave about 2.7 grants a cycle
+       over 16 ports. A crosspoint queue had the same limit.
+     - high
+     - A flow is ready on its backlog count, a queue on its occupancy, and
+       either can be picked in consecutive cycles. Each grant carries the
+       length it charged, and the partner answers every grant in order with a
+       correction.
+     - Sustained run (``grants_per_cycle`` and ``dequeues_per_cycle``). The
+       permutation run for one flow a port, against the bound of I1.
+   * - R2
+     - A flow whose next head was still on its way counted as not ready, so a
+       round boundary capped it. Four weight-15 flows against 44 weight-0
+       flows, with an 8-cycle round trip, got a share ratio of 1.00 where 11
+       was due.
+     - high
+     - As for R1. A backlogged flow stays ready while its grants are
+       unanswered, and the cap at a boundary touches only flows that are not
+       ready.
+     - Fairness run, mixed weights and a round trip of at least 8 cycles,
+       byte shares against quantum shares.
+   * - R3
+     - The SRAM has no write mask. Writing the upper half of word 0 also wrote
+       its lower half, and flows 0 to 7 of input 0 took weight 0 at the next
+       commit.
+     - high
+     - The SRAM wrapper writes a half word or strobed bytes by
+       read-modify-write, and the copy engine is held off between the read and
+       the write.
+     - AXI run, which writes each half and single bytes, reads every word
+       back, commits and checks the shares.
+   * - R4
+     - A commit written after a copy but before a scheduler's swap rewrote part
+       of its shadow weights, so the scheduler ran on a mix of old and new
+       weights. A scheduler held by backpressure never swapped, and BUSY never
+       fell.
+     - medium
+     - All 32 schedulers swap in the same cycle, right after the copy. The
+       weight is read only when a boundary forms the quantum. A commit written
+       while BUSY is high is held until it falls.
+     - AXI run with commits every few hundred cycles and while busy, checking
+       BUSY and shares. An RTL assertion that weights move only after a whole
+       copy.
+   * - R5
+     - The AXI clock was divided inside the block, with no clock or phase at
+       the boundary. After about half of all resets its edges fell on the
+       other core edge, leaving 0.15 ns of the 1.36 ns the constraints
+       credited, and a core reset stopped it while the AXI domain was live.
+     - high
+     - ``clk_axi`` is an input from the divider that also clocks the AXI
+       master, constrained as a generated clock of ``clk`` divided by 2. The
+       block holds no divider.
+     - Sign-off timing of the AXI ports against ``clk_axi`` in func mode. The
+       bench drives ``clk_axi`` in phase with ``clk``, and the reset run checks
+       that AXI answers through a core reset.
+   * - R6
+     - A core reset alone cleared credits, heads and occupancy while the
+       partners kept theirs. An announced flow was never granted, a queue with
+       three packets was never dequeued, and a credit of 8 let 11 packets into
+       an eight-deep queue.
+     - high
+     - The core reset is a plane reset, and the partners reset their link
+       state with ``rst_n``. The Interface specification and the Integration
+       notes state it.
+     - Reset run, partner models reset with ``rst_n`` in mid-traffic, traffic
+       and the credit and occupancy invariants checked afterwards.
+   * - R7
+     - A synchronous reset did not reach a bank behind a load-enable clock
+       gate, whose enable was low in reset. A credit that powered up at 15 let
+       15 packets into the queue, and head and valid flops stayed unknown in
+       four-state simulation.
+     - high
+     - Each clock gate's enable includes its domain's synchronized reset.
+     - Four-state simulation, no control output unknown after reset. Gate
+       simulation from random starts.
+   * - R8
+     - IR shares of 1.8% top and 0.6% tile at the virus power let a clock gate
+       in a tile's pick region see 1.7% + 0.5% = 2.2%, over the 1.6% that the
+       clock-tree limit allows, while each level passed its share.
+     - high
+     - Shares by cell type: 1.2% top and 1.2% tile for all cells, 1.2% top and
+       0.4% tile at clock-tree cells. The specification's limit is 1.2% at
+       each level.
+     - Sign-off IR at both levels. The project's scripts for the tile's clock-tree cells
+       and the flat sums on the final grid.
+   * - R9
+     - With one balanced tree the west port registers were clocked about
+       450 ps late, so a grant missed the 680 ps output budget by about 110 ps
+       against an ideal edge. Sign-off counts port budgets from the mean
+       arrival at the port registers and does not charge this, but chip
+       integration must.
+     - medium
+     - The strip registers are balanced among themselves to the port-skew bar,
+       and their insertion delay is a clock-plan target stated for
+       integration. The strip-to-tile paths absorb the difference.
+     - Sign-off clocks and slack at both corners. The Integration notes give
+       the insertion delay from the final layout.
+   * - R10
+     - The top grid had no rails in the strips and channels and no way down to
+       the SRAM's M4 rails, so the top's cells, clock roots and SRAM were
+       unpowered.
+     - medium
+     - M1 and M2 rails with M5 and M6 straps in the strips and channels, tied
+       to M7, and a macro grid of M5 straps over the SRAM.
+     - The CI flow's check for unconnected supplies. Sign-off grid and IR at
+       the top.
+   * - R11
+     - Choosing ``NUM_CLASSES`` by size could pick 4, with about 8,200 tile
+       flops, more than 16 chains of 450 and a larger outline than planned.
+     - medium
+     - Chain counts (``ceil(flops / 450)``) and outlines are derived from the
+       value chosen. Fixing the value at 3 was proposed and not taken, because
+       the requirements make the class count the sizing parameter.
+     - CI floorplan and scan script, chain lengths and utilization at the
+       chosen value.
+   * - S1
+     - Weights had almost no effect. A weight-15 flow among 47 weight-0 flows
+       got one grant in 48 until the light flows were spent, then only the
+       eight credits of one round trip before the next boundary capped it.
+     - high
+     - Preferred flows (deficit above 64) are picked first, so the heavy
+       quantum is spent while light flows fill the cycles in which it waits
+       for credit. An interleaved weighted round robin was suggested and not
+       taken. A pass-based interleave still leaves the heavy flow alone in the
+       late passes, capped by its credits, while the preference keeps the pick
+       one 48-way round robin and stays work-conserving.
+     - Fairness run. Tests of the reference model.
+   * - S2
+     - The skew between the ``clk`` and ``clk_axi`` pins had no bound, so a
+       path between the clocks could lose any part of its 1.25 ns.
+     - medium
+     - The Interface specification bounds it to 30 ps either way. The
+       constraints add the window to the uncertainty of the paths between the
+       clocks, and the Integration notes state it.
+     - Sign-off timing in func mode.
+   * - S3
+     - Grants charged at a stale head length were corrected late, by up to
+       35 units each for eight grants, which left a debt that one quantum of
+       64 could not clear, so a boundary could leave every ready flow
+       ineligible.
+     - medium
+     - While a flow has an unanswered grant, further grants are charged
+       36 units. Corrections then only refund, and the debt never passes 35.
+     - Debt case of the latency run. Test of the reference model.
+   * - S4
+     - The weight table had no reset state, so a commit before software had
+       written every word loaded whatever the SRAM held.
+     - medium
+     - After every core reset the table is cleared to zero before any access
+       or commit. The SRAM model starts from random contents.
+     - AXI run.
+   * - I1
+     - R1's test asks for one grant a cycle per port with one flow a port.
+       Eight credits over a credit loop of at least 11 cycles (10 in the block
+       and the partners' time) limit one flow to 8/11 of a grant a cycle.
+     - medium
+     - None within the eight-deep crosspoint queue that the requirements fix.
+       The item stays open.
+     - Permutation run, against the bound ``8 / (10 + d)``.
