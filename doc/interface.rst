@@ -67,7 +67,8 @@ A flow is *ready* when its backlog and its credit are both above zero; a queue
 is ready when its occupancy is above zero. A ready flow is *eligible* when its
 deficit is above zero, and *preferred* when its deficit is above 64.
 
-In every cycle in which the scheduler is not held (see Grant links), it does
+In every cycle in which the scheduler is not held (see Traffic-manager grant),
+it does
 the following, reading the state as it stood at the start of the cycle:
 
 1. If no flow is eligible and at least one flow is ready, a *round boundary*
@@ -126,8 +127,10 @@ the cycle of a grant does not change the grant's ``L``. An answer that arrives
 for a flow with no unanswered grant is dropped whole (its fix and length are
 not applied). An arrival that would take the backlog over 15, a credit return
 that would take the credit over 8, and such an answer each set a sticky bit in
-the ``ERRORS`` register. A part that names a flow or queue of 48 or above is
-dropped and sets a sticky bit too. Every held value is then still within its
+the ``ERRORS`` register. A part that names a flow or queue of ``16 * NUM_CLASSES`` or above is
+dropped and sets a sticky bit too. A deficit that would leave the 12-bit range
+(-2,048 to 2,047), which only a partner that breaks the link rules can cause,
+is held at the end of the range. Every held value is then still within its
 range, and the scheduler goes on.
 
 Bounds
@@ -232,6 +235,10 @@ Link rules for the partners
   of the grants, and sends the packet that it names. It answers a grant at the
   earliest in the cycle after the transfer of the grant.
 * A partner reports 1 to 36 as the head length of a non-empty flow.
+* A partner keeps at most eight grants of a flow (or dequeues of a queue)
+  unanswered. The traffic manager meets this by answering a grant no later
+  than it sends the packet, because a ninth grant needs a credit that only
+  the dequeue of that packet returns.
 * Both partners reset their link state with ``rst_n`` (see Resets).
 
 A partner that breaks these rules gets the outcome given under Updates in one
@@ -416,7 +423,7 @@ east port and three for the credit, where ``d`` (at least 1) is the partners'
 time from the grant transfer to the status transfer. One flow alone is
 therefore limited by its eight credits to ``8 / (10 + d)`` grants a cycle,
 0.73 at ``d = 1``. A port reaches one grant a cycle when its traffic spreads
-over two or more outputs.
+over two or more flows.
 
 Figures printed by the bench
 ----------------------------
