@@ -9,9 +9,11 @@ gives what is seen at the ports and at the AXI registers, fully enough to verify
 the block from. The structure, floorplan and budgets are in the implementation
 plan.
 
-Sizes used below: 16 ports, ``NUM_CLASSES`` = 3 fabric classes (network
-control 0, low latency 1, best effort 2), and 48 flows per input scheduler and
-48 queues per output scheduler.
+Sizes used below: 16 ports and ``NUM_CLASSES`` = 2 fabric classes (class 0
+carries network control and low-latency traffic, class 1 best effort), so
+``N = 16 * NUM_CLASSES`` = 32 flows per input scheduler and 32 queues per
+output scheduler. The class count was set from the first synthesis (see the
+implementation plan); every rule below holds for 2 to 4 classes.
 
 Conventions
 -----------
@@ -33,8 +35,8 @@ Scheduling
 Flows and queues
 ~~~~~~~~~~~~~~~~
 
-Input scheduler ``p`` serves the 48 flows of ingress port ``p``, flow
-``f = output * NUM_CLASSES + class``. Output scheduler ``o`` serves the 48
+Input scheduler ``p`` serves the ``N`` flows of ingress port ``p``, flow
+``f = output * NUM_CLASSES + class``. Output scheduler ``o`` serves the ``N``
 crosspoint queues that feed egress port ``o``, queue
 ``q = input * NUM_CLASSES + class``. The crosspoint queue of input ``i``,
 output ``o`` and class ``c`` is flow ``o*NUM_CLASSES + c`` of input ``i`` and
@@ -76,8 +78,8 @@ the following, reading the state as it stood at the start of the cycle:
    eligible and preferred sets are taken again from the new deficits.
 2. If any flow is eligible, one is granted. If any eligible flow is preferred,
    the grant goes to a preferred flow. The flow granted is the first in the
-   chosen set in the order ``last + 1, last + 2, ...`` modulo 48, where
-   ``last`` is the flow granted most recently (47 after reset).
+   chosen set in the order ``last + 1, last + 2, ...`` modulo ``N``, where
+   ``last`` is the flow granted most recently (``N - 1`` after reset).
 3. The grant charges the flow ``L`` units: its head length when it has no
    unanswered grant and its head length lies in 1 to 36, else 36. The grant
    takes ``L`` from the deficit, one credit and one packet of backlog, adds one
@@ -92,7 +94,7 @@ ready flow grants in that cycle.
 
 The preference spends the larger quanta first, while light flows fill the
 cycles in which heavy flows wait for credit. Without it, a weight-15 flow among
-47 weight-0 flows is served one grant in 48 until the light flows are spent,
+31 weight-0 flows is served one grant in 32 until the light flows are spent,
 and can then use only the eight credits of one round trip before the next
 boundary caps it. With it, the long-run shares follow the quanta.
 
@@ -126,9 +128,13 @@ A grant always reads the state from the start of the cycle, so an arrival in
 the cycle of a grant does not change the grant's ``L``. An answer that arrives
 for a flow with no unanswered grant is dropped whole (its fix and length are
 not applied). An arrival that would take the backlog over 15, a credit return
-that would take the credit over 8, and such an answer each set a sticky bit in
-the ``ERRORS`` register. A part that names a flow or queue of ``16 * NUM_CLASSES`` or above is
-dropped and sets a sticky bit too. A deficit that would leave the 12-bit range
+that would take the credit over 8 (both counted after the cycle's own grant), and such an answer each set a sticky bit in
+the ``ERRORS`` register. A part that names a flow or queue of ``N`` or above is
+dropped and sets a sticky bit too. A credit lane whose class is
+``NUM_CLASSES`` or above is dropped without one. An answer that finds no
+unanswered grant at the start of the cycle is dropped even if the flow is
+granted in that cycle, and the unanswered count holds at 15 without an error
+bit. A deficit that would leave the 12-bit range
 (-2,048 to 2,047), which only a partner that breaks the link rules can cause,
 is held at the end of the range. Every held value is then still within its
 range, and the scheduler goes on.
@@ -298,7 +304,7 @@ The table has 128 words of 64 bits, each with 16 four-bit weights; weight ``k``
 of a word is bits ``[4k +: 4]``. The weight of flow ``f`` of input scheduler
 ``p`` is weight ``f mod 16`` of word ``NUM_CLASSES*p + f/16``. The weight of
 queue ``q`` of output scheduler ``o`` is weight ``q mod 16`` of word
-``16*NUM_CLASSES + NUM_CLASSES*o + q/16``. At three classes words 0 to 95 are
+``16*NUM_CLASSES + NUM_CLASSES*o + q/16``. At two classes words 0 to 63 are
 used; the others read and write as memory and are never copied.
 
 AXI sees word ``w`` at byte address ``8w`` (bits 31:0) and ``8w + 4``

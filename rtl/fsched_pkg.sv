@@ -4,7 +4,7 @@ package fsched_pkg;
   // FABRIC
   localparam int NUM_PORTS   = 16;
   localparam int NUM_TILES   = NUM_PORTS / 2;
-  localparam int NUM_CLASSES = 3;
+  localparam int NUM_CLASSES = 2;
   localparam int NUM_FLOWS   = NUM_PORTS * NUM_CLASSES;
 
   // FIELDS
@@ -35,8 +35,14 @@ package fsched_pkg;
   localparam int ERR_RANGE     = 4;
   localparam int ERR_W         = 5;
 
+  // CORE REQUESTS FROM THE AXI SLAVE
+  localparam logic [1:0] OP_READ         = 2'd0;
+  localparam logic [1:0] OP_WRITE        = 2'd1;
+  localparam logic [1:0] OP_COMMIT       = 2'd2;
+  localparam logic [1:0] OP_CLEAR_ERRORS = 2'd3;
+
   // SCAN
-  localparam int TILE_CHAINS = 18;  // ceil(tile flops / 450), set from the tile's flop count
+  localparam int TILE_CHAINS = 13;  // 5,130 tile flops at two classes, at most 395 a chain
   localparam int TOP_CHAINS  = 9;   // the top's own flops
   localparam int SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS;
 
