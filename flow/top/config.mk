@@ -1,0 +1,50 @@
+export DESIGN_NAME = fsched
+export DESIGN_NICKNAME = fsched
+export PLATFORM = asap7
+
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
+TOP_BUILD ?= $(PROJECT_DIR)/build/top
+
+# LIBRARIES
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# The tile enters as its abstract and its slow timing view from the tile flow.
+TILE_LEF ?= $(PROJECT_DIR)/build/tile/abstract/fsched_tile.lef
+TILE_LIB_SLOW ?= $(PROJECT_DIR)/build/tile/abstract/fsched_tile_slow.lib
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
+
+# SYNTHESIS
+export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/fsched.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/fsched/func.sdc
+
+# FLOORPLAN
+# Die, core, macro places and pin regions come from flow/top/floorplan.py.
+-include $(TOP_BUILD)/floorplan/floorplan.mk
+export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
+export MACRO_PLACE_HALO = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export PDN_TCL = $(TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)/pdn_release.tcl
+
+# PINS
+export PRE_IO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT = 100
+export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,69 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# BANDS OVER THE TILES
+# The free M6 bands of the tiles carry the top's east-west buses, so no M5 or
+# M6 strap of the strips and channels may cross a tile. Obstructions over the
+# tiles cut those straps, and are removed again once the grid is built
+# (flow/top/pdn_release.tcl).
+set block [ord::get_db_block]
+set ::tile_strap_cuts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fsched_tile"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend ::tile_strap_cuts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+# TOP GRID
+# M8 and M9 carry the bump current across the die. VDD and VSS straps
+# alternate every 4 um, so every bump pad covers straps of its own net.
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+
+# M7 comes down to the tiles' M6 pins and to the M6 straps of the strips and
+# channels, and leaves about 90% of its tracks to the north-south buses.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+
+# Strips and channels: rails on M1 and M2, straps on M5 and M6. The tiles and
+# the SRAM cut them.
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.576
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.576
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+
+# The default via arrays above M6 break the spacing rules of the kit: V6 cuts
+# must stand 0.34 um apart across the strap, and V8 cuts 0.114 um.
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# TILES
+define_pdn_grid -macro -cells fsched_tile -name tiles -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
+add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+# WEIGHT-TABLE SRAM
+# M5 straps cross the SRAM's horizontal M4 rails and join the M6 straps of
+# the south strip above it.
+define_pdn_grid -macro -cells fakeram7_128x64 -name sram -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+
+# RESISTANCE OF M8 AND M9
+# The platform gives these layers none, which stops drop analysis. The values
+# are those of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,0 +1,16 @@
+foreach lef $::env(PICTURE_LEFS) {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# save_image needs the viewer, which gui::show starts without a window. The
+# metal of the macros is hidden so that the placed cells show.
+gui::show {
+  gui::set_display_controls "Layers/*" visible false
+  gui::set_display_controls "Nets/*" visible false
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::fit
+  save_image -width 1200 $::env(PICTURE_PNG)
+} false

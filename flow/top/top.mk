@@ -1,0 +1,123 @@
+.PHONY: synth-top floorplan-top place-top bumps-top picture-top early-top clean-top
+
+TOP_BUILD := $(BUILD)/top
+TOP_THREADS := 4
+
+# Top runs share the machine, so they take four threads.
+synth-top floorplan-top place-top bumps-top picture-top early-top: TOOL_THREADS = $(TOP_THREADS)
+
+# TOP SOURCES
+# Every RTL file is read, and the tile stays a black box with its own views.
+TOP_RTL ?= rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+TOP_FUNC_SDC := constraints/fsched/func.sdc
+TOP_SHIFT_SDC := constraints/fsched/shift.sdc
+
+# TILE AND SRAM VIEWS
+TILE_VIEWS ?= $(BUILD)/tile/abstract
+TILE_LEF ?= $(TILE_VIEWS)/fsched_tile.lef
+TILE_LIB_SLOW ?= $(TILE_VIEWS)/fsched_tile_slow.lib
+SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# TOP SYNTHESIS
+TOP_SYNTH := $(TOP_BUILD)/synth
+TOP_NETLIST := $(TOP_SYNTH)/fsched.v
+
+$(TOP_NETLIST): $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TILE_LEF) $(TILE_LIB_SLOW)
+	mkdir -p $(TOP_SYNTH)
+	$(SYNTHESIS) tools/top_synth.tcl $(TOP_SYNTH) $(TOP_FUNC_SDC) "$(VT_LIST)" \
+	    "$(TILE_LEF) $(SRAM_LEF)" "$(TILE_LIB_SLOW) $(SRAM_LIB)" $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1
+	grep -A3 "^cells" $(TOP_SYNTH)/synth.log
+
+synth-top: $(TOP_NETLIST)
+
+# TOP FLOORPLAN PLAN
+TOP_PLAN := $(TOP_BUILD)/floorplan
+
+$(TOP_PLAN)/floorplan.json $(TOP_PLAN)/floorplan.mk $(TOP_PLAN)/macros.tcl $(TOP_PLAN)/pins.tcl $(TOP_PLAN)/areas.tcl &: flow/top/floorplan.py $(TILE_LEF)
+	python3 flow/top/floorplan.py --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF) --out $(TOP_PLAN)
+
+floorplan-top: $(TOP_PLAN)/floorplan.json
+
+# TOP LAYOUT
+TOP_ORFS := $(TOP_BUILD)/orfs
+TOP_RESULTS := $(TOP_ORFS)/results/asap7/fsched/base
+TOP_REPORTS := $(TOP_ORFS)/reports/asap7/fsched/base
+TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
+    TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
+    DONT_USE_CELLS="$(DONT_USE)" $(ROUTER_FLOW_VARS) NUM_CORES=$(TOP_THREADS)
+
+# A stage is redone when a script that it runs has changed.
+TOP_STAGE_HOOKS := \
+    2_1_floorplan:flow/top/config.mk,$(TOP_PLAN)/floorplan.mk \
+    2_2_floorplan_macro:$(TOP_PLAN)/macros.tcl \
+    2_4_floorplan_pdn:flow/top/pdn.tcl,flow/top/pdn_release.tcl \
+    3_2_place_iop:$(TOP_PLAN)/pins.tcl \
+    3_5_place_dp:flow/top/report_place.tcl,$(TOP_PLAN)/areas.tcl
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC)
+	mkdir -p $(TOP_RESULTS)
+	cp $(TOP_NETLIST) $@
+	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.odb
+
+$(TOP_RESULTS)/hooks.stamp: $(subst $(comma), ,$(foreach stage,$(TOP_STAGE_HOOKS),$(word 2,$(subst :, ,$(stage)))))
+	mkdir -p $(TOP_RESULTS)
+	for stage in $(TOP_STAGE_HOOKS); do \
+	  for hook in $$(echo $${stage#*:} | tr , ' '); do \
+	    if [ $$hook -nt $@ ]; then rm -f $(TOP_RESULTS)/$${stage%%:*}.odb; fi; \
+	  done; \
+	done
+	touch $@
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLAN)/floorplan.json $(TOP_RESULTS)/hooks.stamp
+	$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
+
+TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
+
+$(filter-out %/3_place.odb,$(TOP_STAGES:%=$(TOP_RESULTS)/%.odb)): $(TOP_RESULTS)/3_place.odb ;
+
+$(TOP_RESULTS)/%.def: $(TOP_RESULTS)/%.odb
+	EXPORT_ODB=$< EXPORT_DEF=$@ $(call route_script,flow/common/export.tcl)
+
+$(TOP_RESULTS)/3_place.v: $(TOP_RESULTS)/3_place.odb
+	EXPORT_ODB=$< EXPORT_DEF=$(TOP_RESULTS)/3_place.def EXPORT_NETLIST=$@ $(call route_script,flow/common/export.tcl)
+
+place-top: $(TOP_STAGES:%=$(TOP_RESULTS)/%.def) $(TOP_RESULTS)/3_place.v bumps-check-top picture-top
+	head -8 $(TOP_REPORTS)/3_place_timing.rpt
+	cat $(TOP_REPORTS)/3_place_areas.rpt
+
+# BUMPS
+# signoff/fsched_bumps.toml is generated from the floorplan and committed;
+# place-top fails while it differs from the layout.
+TOP_BUMPS := $(TOP_BUILD)/bumps
+
+$(TOP_BUMPS)/fsched_bumps.toml: $(TOP_RESULTS)/2_floorplan.def flow/top/bumps.py
+	mkdir -p $(TOP_BUMPS)
+	python3 flow/top/bumps.py $< --toml $@ --vsrc-dir $(TOP_BUMPS)
+
+bumps-top: $(TOP_BUMPS)/fsched_bumps.toml
+	cp $< signoff/fsched_bumps.toml
+
+.PHONY: bumps-check-top
+bumps-check-top: $(TOP_BUMPS)/fsched_bumps.toml
+	@cmp -s $< signoff/fsched_bumps.toml || \
+	  { echo "signoff/fsched_bumps.toml differs from the floorplan: run make bumps-top and commit it"; exit 1; }
+
+# PICTURE
+picture-top: $(TOP_BUILD)/top_placed.png
+
+$(TOP_BUILD)/top_placed.png: $(TOP_RESULTS)/3_place.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
+	    openroad -no_init -no_splash -exit flow/top/picture.tcl
+
+# EARLY SIGN-OFF
+# The placed layout, with the tile's views named on the command line.
+early-top: $(TOP_RESULTS)/3_place.def
+	signoff run signoff/fsched.toml --early $< --out $(TOP_BUILD)/early \
+	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW)
+
+clean-top:
+	rm -rf $(TOP_BUILD)

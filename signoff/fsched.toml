@@ -1,0 +1,48 @@
+include = ["signoff/fsched.limits.toml", "signoff/fsched_bumps.toml"]
+design = "design.json"
+
+[vars]
+tile_lef = "build/tile/abstract/fsched_tile.lef"
+tile_lib_slow = "build/tile/abstract/fsched_tile_slow.lib"
+tile_lib_fast = "build/tile/abstract/fsched_tile_fast.lib"
+tile_gds = "build/tile/final/fsched_tile.gds"
+
+[files]
+synth = "build/top/synth/fsched.v"
+def = "build/top/orfs/results/asap7/fsched/base/3_place.def"
+
+[[macro]]
+name = "fsched_tile"
+lef = "$tile_lef"
+gds = "$tile_gds"
+lib = { slow = "$tile_lib_slow", fast = "$tile_lib_fast" }
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fsched/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fsched/shift.sdc"]
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous at the pins; each reset is synchronised in its own domain by a chain of plain flops"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while it shifts, and the synchroniser stages are links of the chains"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's own chains are stitched in the layout"
