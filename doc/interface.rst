@@ -259,8 +259,10 @@ AXI4-Lite (south edge)
 ``axi_araddr`` (12), ``axi_rvalid``, ``axi_rready``, ``axi_rdata`` (32) and
 ``axi_rresp`` (2), all on ``clk_axi``. There is no ``prot`` signal.
 
-* The slave takes the write address and the write data together, in the first
-  cycle in which both are valid, and answers with one B response. It takes a
+* The slave takes the write address and the write data together: its
+  ``axi_awready`` and ``axi_wready`` rise, for one cycle, in the cycle after
+  the first in which both valid signals are high. It answers with one B
+  response. It takes a
   read address and answers with one R response. It serves one access at a
   time, and takes a new one only after the response of the last has been
   accepted. When a write and a read are both waiting, the write goes first.
@@ -325,17 +327,23 @@ address   name      access fields
 0x410     COMMITS   R      bits 15:0 commits completed since the core reset, wrapping
 ========= ========= ====== ==============================================================
 
-Writes to read-only registers are ignored and answered OKAY. Addresses from
-0x414 up are answered SLVERR.
+A register write changes only the bytes that ``axi_wstrb`` selects, so a CTRL
+write with ``axi_wstrb[0]`` low requests no commit. Writes to read-only
+registers are ignored and answered OKAY. Addresses from 0x414 up are answered
+SLVERR. When a link error and a write of 1 meet on one ERRORS bit in one cycle,
+the bit stays set. While the core domain is in reset, STATUS reads
+CORE_RESET alone, and an ERRORS write is answered OKAY.
 
 Commit
 ~~~~~~
 
-Writing COMMIT sets BUSY in the cycle of its B response. The copy then reads
+Writing COMMIT sets BUSY at least one ``clk`` cycle before its B response,
+also when the table is still clearing (the copy then runs after the clear). The copy then reads
 the used words one a cycle and loads the shadow weights, and all 32 schedulers
 move shadow to weight in one cycle after the last word; BUSY falls and COMMITS
 counts up at that point. A commit written while BUSY is high is held and runs
 after the copy in progress; any number of such writes make one held commit.
+A commit taken in the cycle of a swap is such a held commit.
 Table accesses wait while a copy runs, and a copy waits for a table write in
 progress. Table accesses, register accesses and commits are served in the
 order in which the slave takes them.
@@ -354,8 +362,10 @@ crossbar reset their link state with it, since backlog, credit and occupancy
 cannot be rebuilt from one side.
 
 * ``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running.
-  The core domain is in reset from at most 3 cycles after ``rst_n`` falls until
-  at most 8 cycles after it rises.
+  Counted from the first ``clk`` edge that samples ``rst_n`` low (or high),
+  the ports show reset from at most 3 cycles after it falls until at most 8
+  cycles after it rises, and the tiles' state reaches its reset values at most
+  3 cycles after the ports do.
 * While the core domain is in reset, ``tm_req_ready`` and ``xb_st_ready`` are
   low, ``tm_gnt_valid`` and ``xb_deq_valid`` are low, and all state holds its
   reset value.
@@ -365,7 +375,10 @@ cannot be rebuilt from one side.
 * The AXI domain keeps running. Register reads and writes are served as usual,
   STATUS shows CORE_RESET, and table accesses and commits are answered SLVERR.
   An access that the core domain had taken when the reset came is answered
-  SLVERR. A held commit is dropped. COMMITS and ERRORS restart from 0.
+  SLVERR, except when the core domain had already answered it and the AXI
+  domain had sampled that answer, which gives OKAY. Either answer leaves the
+  same state, since the reset clears the table and the weights. A held commit
+  is dropped. COMMITS and ERRORS restart from 0.
 
 AXI reset
 ~~~~~~~~~
@@ -378,7 +391,9 @@ AXI reset
 * While the AXI domain is in reset, every AXI ready and valid output is low.
 * The core domain keeps scheduling. An access that the core domain had taken
   completes there (a table write is written whole, a commit runs), but no
-  response is given for it.
+  response is given for it. An access that it had not taken is dropped whole.
+  ERRORS, COMMITS, the table and the weights are core-domain state, and an AXI
+  reset leaves them as they are.
 
 Accesses right after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
