@@ -123,7 +123,7 @@ module fsched_pick
   end
 
   // INVARIANTS
-  grant_onehot: assert property (@(posedge clk) disable iff (reset) (grant & (grant - 1'b1)) == '0);
-  grant_agrees: assert property (@(posedge clk) disable iff (reset) (grant != '0) == grant_valid);
+  grant_onehot: assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant & (grant - 1'b1)) == '0);
+  grant_agrees: assert property (@(posedge clk) disable iff (reset !== 1'b0) (grant != '0) == grant_valid);
 
 endmodule
