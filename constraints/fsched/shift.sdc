@@ -5,6 +5,8 @@ set_clock_uncertainty -setup 40 [get_clocks scan_clk]
 set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # MODE
+# Shift mode: both root muxes pass scan_clk, and every scan flop and clock
+# gate takes its test input.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
