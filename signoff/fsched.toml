@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 tile_lef = "build/tile/abstract/fsched_tile.lef"
 tile_lib_slow = "build/tile/abstract/fsched_tile_slow.lib"
+tile_lib_typical = "build/tile/abstract/fsched_tile_typical.lib"
 tile_lib_fast = "build/tile/abstract/fsched_tile_fast.lib"
 tile_gds = "build/tile/final/fsched_tile.gds"
 
@@ -11,11 +12,27 @@ tile_gds = "build/tile/final/fsched_tile.gds"
 synth = "build/top/synth/fsched.v"
 def = "build/top/orfs/results/asap7/fsched/base/3_place.def"
 
+# The scan ports carry no data in functional mode, and the clock, reset and
+# test pins have no budget there. Both get the drivers and loads of the links.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
 [[macro]]
 name = "fsched_tile"
 lef = "$tile_lef"
 gds = "$tile_gds"
-lib = { slow = "$tile_lib_slow", fast = "$tile_lib_fast" }
+lib = { slow = "$tile_lib_slow", typical = "$tile_lib_typical", fast = "$tile_lib_fast" }
 
 [[macro]]
 name = "fakeram7_128x64"
