@@ -26,6 +26,7 @@ Conventions
 * A cycle is one period of ``clk``. Cycle ``n`` ends with rising edge ``n+1``.
   Latencies below count the cycles from the cycle of a transfer at one port to
   the first cycle in which the answer is visible at another.
+* The payload of a link is undefined while its valid is low.
 * Lengths are in units of 256 bytes. A packet is 1 to 36 units long (64 B to
   9,216 B rounded up).
 
@@ -122,7 +123,9 @@ deficit), the new state is:
 * unanswered = unanswered + 1 (if granted) - 1 (if answered), held within 0 to
   15;
 * head = the answer's length if answered, else the arrival's length if an
-  arrival came, else unchanged.
+  arrival came (also one whose count overflows the backlog), else unchanged.
+  The head register keeps any value 0 to 63 that a partner sends, and a head
+  outside 1 to 36 is charged 36.
 
 A grant always reads the state from the start of the cycle, so an arrival in
 the cycle of a grant does not change the grant's ``L``. An answer that arrives

@@ -251,7 +251,11 @@ credit lane                    credit count updated at the end of         1
 ``core_reset``                 state at reset values at the end of        1
 ============================== ========================================== =====
 
-A pick in cycle ``n`` is at the pins in cycle ``n + 1``.
+A pick in cycle ``n`` is at the pins in cycle ``n + 1``. A link error caused
+by a part on the pins in cycle ``n`` pulses ``link_error`` in cycle ``n + 2``.
+A swap in the cycle of a shadow load moves the old shadow. The tile takes
+parts from its pins from the second cycle after ``core_reset`` falls; the
+top's links stay in reset longer than that, so none is offered earlier.
 
 Clocks and modes
 ----------------
