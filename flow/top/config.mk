@@ -45,6 +45,12 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Twice the stock timing weight, on twice the share of nets near the worst
+# slack. With the port registers held in their strips, the stock weights left
+# the links' next-state logic halfway to the tiles (-148 ps); these met.
+export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 export TNS_END_PERCENT = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/strip_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl
 export SKIP_REPORT_METRICS = 1
