@@ -10,7 +10,7 @@ gui::show {
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Instances/*" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
+  gui::set_display_controls "Layers/M1" visible true
   gui::fit
-  save_image -width 1200 $::env(PICTURE_PNG)
+  save_image -width 2400 $::env(PICTURE_PNG)
 } false

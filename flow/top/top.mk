@@ -16,6 +16,8 @@ TOP_SHIFT_SDC := constraints/fsched/shift.sdc
 TILE_VIEWS ?= $(BUILD)/tile/abstract
 TILE_LEF ?= $(TILE_VIEWS)/fsched_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/fsched_tile_slow.lib
+TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/fsched_tile_typical.lib
+TILE_LIB_FAST ?= $(TILE_VIEWS)/fsched_tile_fast.lib
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
@@ -118,7 +120,8 @@ $(TOP_BUILD)/top_placed.png: $(TOP_RESULTS)/3_place.def flow/top/picture.tcl
 # The placed layout, with the tile's views named on the command line.
 early-top: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/fsched.toml --early $< --out $(TOP_BUILD)/early \
-	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW)
+	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW) \
+	    -D tile_lib_typical=$(TILE_LIB_TYPICAL) -D tile_lib_fast=$(TILE_LIB_FAST) -j $(TOP_THREADS)
 
 clean-top:
 	rm -rf $(TOP_BUILD)
