@@ -279,8 +279,15 @@ def main():
     (out / "areas.tcl").write_text(area_tcl(fp))
     (out / "floorplan.json").write_text(json.dumps(fp, indent=2) + "\n")
 
-    print(f"tile {tile_width} x {tile_height} um, die {die[2]:.3f} x {die[3]:.3f} um "
-          f"(ratio {die[2] / die[3]:.2f})")
+    columns, rows = fp["columns"], fp["rows"]
+    channel_x = [right - left for left, right in fp["column_channels"]]
+    channel_y = fp["middle_channel"][1] - fp["middle_channel"][0]
+    print(f"die width  {columns[0][0]:.3f} west strip + {COLUMNS} x {tile_width:.3f} tiles + "
+          f"{' + '.join(f'{c:.3f}' for c in channel_x)} channels + {die[2] - columns[-1][1]:.3f} east strip "
+          f"= {die[2]:.3f} um")
+    print(f"die height {rows[0][0]:.3f} south strip + {ROWS} x {tile_height:.3f} tiles + "
+          f"{channel_y:.3f} middle channel + {die[3] - rows[-1][1]:.3f} north edge = {die[3]:.3f} um "
+          f"(width {die[2] / die[3]:.2f} times the height)")
 
 
 if __name__ == "__main__":
