@@ -30,9 +30,9 @@ def read_def(path):
 
 
 def bump_array(die):
-    # As many bumps as fit at the pitch, centred on the die.
+    # As many whole pads as fit on the die at the pitch, centred on it.
     width, height = die[2] - die[0], die[3] - die[1]
-    columns, rows = int(width // PITCH), int(height // PITCH)
+    columns, rows = int((width - PAD) // PITCH) + 1, int((height - PAD) // PITCH) + 1
     x0 = die[0] + (width - (columns - 1) * PITCH) / 2
     y0 = die[1] + (height - (rows - 1) * PITCH) / 2
     bumps = []

@@ -24,14 +24,14 @@ foreach inst [$block getInsts] {
 
 # TOP GRID
 # M8 and M9 carry the bump current across the die. VDD and VSS straps
-# alternate every 4 um, so every bump pad covers straps of its own net.
+# alternate every 2.8 um, so every bump pad covers straps of its own net.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.4 -pitch 8.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.2 -pitch 5.6 -offset 2.0
 
 # M7 comes down to the tiles' M6 pins and to the M6 straps of the strips and
-# channels, and leaves about 90% of its tracks to the north-south buses.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+# channels, and leaves about 80% of its tracks to the north-south buses.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.7
 
 # Strips and channels: rails on M1 and M2, straps on M5 and M6. The tiles and
 # the SRAM cut them.
