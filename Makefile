@@ -1,0 +1,122 @@
+PROJECT_ROOT := $(CURDIR)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+BUILD := $(PROJECT_ROOT)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+VT_LIST := LVT RVT SLVT
+CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# Cells that the kit's flow bars to ease congestion, and flops without a scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*
+
+include tools/tools.mk
+-include flow/top/top.mk
+-include tb/bench.mk
+-include tools/sim.mk
+-include model/model.mk
+
+.PHONY: synth-tile place-tile early-tile check-floorplan-tile eqcheck-tile picture-tile ci-tile clean-tile
+
+# TILE SOURCES
+TILE_SOURCES := rtl/fsched_pkg.sv rtl/fsched_clock_gate.sv rtl/fsched_credit_filter.sv rtl/fsched_deficit.sv \
+    rtl/fsched_pick.sv rtl/fsched_in_sched.sv rtl/fsched_out_sched.sv rtl/fsched_link_register.sv \
+    rtl/fsched_weight_bank.sv rtl/fsched_weight_loader.sv rtl/fsched_tile.sv
+TILE_FUNC_SDC := constraints/fsched_tile/func.sdc
+TILE_UTILIZATION := 0.56
+
+# TILE SYNTHESIS
+TILE_BUILD := $(BUILD)/tile
+TILE_SYNTH := $(TILE_BUILD)/synth
+TILE_NETLIST := $(TILE_SYNTH)/fsched_tile.v
+
+$(TILE_NETLIST): $(TILE_SOURCES) $(TILE_FUNC_SDC) tools/synth.tcl
+	mkdir -p $(TILE_SYNTH)
+	$(call synthesize,fsched_tile,$(TILE_SYNTH),$(TILE_FUNC_SDC),$(VT_LIST),$(TILE_SOURCES))
+
+synth-tile: $(TILE_NETLIST)
+
+# TILE FLOORPLAN PLAN
+TILE_PLAN := $(TILE_BUILD)/floorplan
+
+$(TILE_PLAN)/plan.json: $(TILE_NETLIST) flow/tile/floorplan.py
+	python3 flow/tile/floorplan.py --netlist $(TILE_NETLIST) $(CELL_LEFS:%=--lef %) --out $(TILE_PLAN)
+
+# TILE LAYOUT
+# The flow's own make runs each stage. The hooks of each stage are listed here, so that a change to one
+# removes that stage's database and the flow restarts from it.
+TILE_ORFS := $(TILE_BUILD)/orfs
+TILE_RESULTS := $(TILE_ORFS)/results/asap7/fsched_tile/base
+TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(PROJECT_ROOT)/flow/tile/config.mk WORK_HOME=$(TILE_ORFS) \
+    PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) \
+    DONT_USE_CELLS="$(DONT_USE)" $(ROUTER_FLOW_VARS)
+TILE_STAGE_HOOKS := \
+    1_synth:flow/tile/config.mk \
+    2_1_floorplan:flow/tile/pre_floorplan.tcl,flow/tile/post_floorplan.tcl,flow/tile/scan_swap.tcl,$(TILE_PLAN)/floorplan.tcl \
+    3_1_place_gp_skip_io:flow/tile/scan_stitch.tcl \
+    3_4_place_resized:flow/tile/scan_enable_tree.tcl \
+    3_5_place_dp:flow/tile/check_place.tcl
+
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_RESULTS)
+	cp $(TILE_NETLIST) $@
+	cp $(TILE_FUNC_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	rm -f $(TILE_RESULTS)/1_synth.odb
+
+$(TILE_RESULTS)/hooks.stamp: $(subst $(comma), ,$(foreach stage,$(TILE_STAGE_HOOKS),$(word 2,$(subst :, ,$(stage)))))
+	for stage in $(TILE_STAGE_HOOKS); do \
+	  for hook in $$(echo $${stage#*:} | tr , ' '); do \
+	    if [ $$hook -nt $@ ]; then rm -f $(TILE_RESULTS)/$${stage%%:*}.odb; fi; \
+	  done; \
+	done
+	touch $@
+
+$(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_PLAN)/plan.json $(TILE_RESULTS)/hooks.stamp \
+    flow/tile/tapcell.tcl flow/tile/pdn.tcl
+	$(TILE_FLOW) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc place
+
+TILE_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
+
+$(filter-out %/3_place.odb,$(TILE_STAGES:%=$(TILE_RESULTS)/%.odb)): $(TILE_RESULTS)/3_place.odb ;
+
+$(TILE_RESULTS)/%.def: $(TILE_RESULTS)/%.odb
+	EXPORT_ODB=$< EXPORT_DEF=$@ $(call route_script,flow/common/export.tcl)
+
+$(TILE_RESULTS)/3_place.v: $(TILE_RESULTS)/3_place.odb
+	EXPORT_ODB=$< EXPORT_NETLIST=$@ $(call route_script,flow/common/export.tcl)
+
+place-tile: $(TILE_STAGES:%=$(TILE_RESULTS)/%.def) $(TILE_RESULTS)/3_place.v
+	cat $(TILE_ORFS)/reports/asap7/fsched_tile/base/3_place_timing.rpt | head -8
+
+picture-tile: $(TILE_BUILD)/tile_placed.png
+
+$(TILE_BUILD)/tile_placed.png: $(TILE_RESULTS)/3_place.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	    timeout 300 openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+# TILE CHECKS
+TILE_LIBRARIES := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
+TILE_EARLY := $(TILE_BUILD)/early
+TILE_EQUIVALENCE := $(realpath $(BUILD))/tile/eqcheck
+
+check-floorplan-tile: $(TILE_RESULTS)/3_place.def
+	python3 flow/check_floorplan.py --def $< $(CELL_LEFS:%=--lef %) --config flow/tile/config.mk \
+	    --package rtl/fsched_pkg.sv --utilization $(TILE_UTILIZATION)
+
+early-tile: $(TILE_RESULTS)/3_place.def
+	signoff run signoff/fsched_tile.toml --early $< --out $(TILE_EARLY)
+
+eqcheck-tile: $(TILE_RESULTS)/3_place.v
+	$(call check_equivalence,fsched_tile,$(TILE_EQUIVALENCE),$(TILE_SOURCES),$<,$(TILE_SYNTH)/stages,$(TILE_LIBRARIES))
+
+ci-tile:
+	$(MAKE) synth-tile
+	$(MAKE) place-tile
+	$(MAKE) check-floorplan-tile
+	$(MAKE) early-tile
+	$(MAKE) eqcheck-tile
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+

@@ -1,0 +1,34 @@
+# DESIGN
+export DESIGN_NAME = fsched_tile
+export DESIGN_NICKNAME = fsched_tile
+export PLATFORM = asap7
+export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
+export VERILOG_FILES = $(TILE_NETLIST)
+export SDC_FILE = $(PROJECT_ROOT)/constraints/fsched_tile/func.sdc
+export TILE_FUNC_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# LVT comes first, so flops, clock buffers, taps and fill are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+
+# FLOORPLAN
+include $(TILE_BUILD)/floorplan/floorplan.mk
+export IO_CONSTRAINTS = $(TILE_BUILD)/floorplan/pins.tcl
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tile/pre_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/tile/post_floorplan.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/tile/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/tile/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+# The tile has no synchronizer, since core_reset arrives from a register of the top.
+export SCAN_FIRST_STAGES =
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/tile/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(PROJECT_ROOT)/flow/tile/scan_enable_tree.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/tile/check_place.tcl
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.65
+export SKIP_REPORT_METRICS = 1
