@@ -16,7 +16,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
 
-.PHONY: synth-tile place-tile early-tile check-floorplan-tile eqcheck-tile picture-tile ci-tile clean-tile
+.PHONY: synth-tile place-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile ci-tile clean-tile
 
 # TILE SOURCES
 TILE_SOURCES := rtl/fsched_pkg.sv rtl/fsched_clock_gate.sv rtl/fsched_credit_filter.sv rtl/fsched_deficit.sv \
@@ -52,7 +52,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     PROJECT_ROOT=$(PROJECT_ROOT) TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) \
     DONT_USE_CELLS="$(DONT_USE)" $(ROUTER_FLOW_VARS)
 TILE_STAGE_HOOKS := \
-    1_synth:flow/tile/config.mk \
+    1_synth:flow/tile/config.mk,flow/tile/stage_setup.tcl \
     2_1_floorplan:flow/tile/pre_floorplan.tcl,flow/tile/post_floorplan.tcl,flow/tile/scan_swap.tcl,$(TILE_PLAN)/floorplan.tcl \
     3_1_place_gp_skip_io:flow/tile/scan_stitch.tcl \
     3_4_place_resized:flow/tile/scan_enable_tree.tcl \
@@ -94,6 +94,24 @@ picture-tile: $(TILE_BUILD)/tile_placed.png
 $(TILE_BUILD)/tile_placed.png: $(TILE_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    timeout 300 openroad -no_init -no_splash -exit flow/common/picture.tcl
+
+# TILE ABSTRACT
+# Views of the placed tile for the top to start from: its LEF, and one timing model for each corner,
+# each written in a session of its own so that no corner's clock-to-output leaks into another.
+TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_ABSTRACT_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
+    ABSTRACT_VT_LIST="$(VT_LIST)"
+
+abstract-tile: $(TILE_ABSTRACT)/fsched_tile.lef $(TILE_ABSTRACT)/fsched_tile_fast.lib
+
+$(TILE_ABSTRACT)/fsched_tile.lef: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_ABSTRACT)
+	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/fsched_tile_slow.lib \
+	    ABSTRACT_LEF=$@ $(call route_script,flow/tile/abstract.tcl)
+
+$(TILE_ABSTRACT)/fsched_tile_fast.lib: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl $(TILE_FUNC_SDC)
+	mkdir -p $(TILE_ABSTRACT)
+	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=FF ABSTRACT_ROLE=fast ABSTRACT_LIB=$@ $(call route_script,flow/tile/abstract.tcl)
 
 # TILE CHECKS
 TILE_LIBRARIES := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))

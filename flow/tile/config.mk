@@ -6,6 +6,8 @@ export SYNTH_NETLIST_FILES = $(TILE_NETLIST)
 export VERILOG_FILES = $(TILE_NETLIST)
 export SDC_FILE = $(PROJECT_ROOT)/constraints/fsched_tile/func.sdc
 export TILE_FUNC_SDC = $(SDC_FILE)
+# Every stage sources this file after its constraints, in place of the platform's wire values.
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/tile/stage_setup.tcl
 
 # LIBRARIES
 # LVT comes first, so flops, clock buffers, taps and fill are LVT.

@@ -1,0 +1,73 @@
+# LIBRARIES OF ONE CORNER
+set platform $::env(FLOW_HOME)/platforms/asap7
+foreach vt $::env(ABSTRACT_VT_LIST) {
+  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_$::env(ABSTRACT_CORNER)_nldm_*.lib*]] {
+    read_liberty $library
+  }
+}
+read_db $::env(ABSTRACT_ODB)
+
+# CONSTRAINTS
+# The timing model would count the ports' driving cell into every arc, and the top derates the model's arcs
+# itself, so those lines are left out here.
+set constraints [open $::env(ABSTRACT_SDC)]
+set lines [split [read $constraints] "\n"]
+set lines [lsearch -all -inline -not -glob $lines "set_driving_cell *"]
+set lines [lsearch -all -inline -not -glob $lines "set_timing_derate *"]
+close $constraints
+eval [join $lines "\n"]
+source $platform/setRC.tcl
+estimate_parasitics -placement
+write_timing_model -library_name fsched_tile_$::env(ABSTRACT_ROLE) $::env(ABSTRACT_LIB)
+
+if {![info exists ::env(ABSTRACT_LEF)]} { exit }
+
+# BLOCKAGES FOR THE TOP
+# The M6 bands are blocked only for the tile's own router. The top may use them and nothing else of M1 to M6,
+# so the abstract closes M1 to M5 over the die, short of the edge pins, and M6 between the bands, beside its straps.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set die [$block getDieArea]
+set width [$die xMax]
+set height [$die yMax]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] ne "M6"} continue
+  lappend bands [list [$box yMin] [$box yMax]]
+  odb::dbObstruction_destroy $obstruction
+}
+set edge [ord::microns_to_dbu 0.5]
+foreach layer {M1 M2 M3 M4 M5} {
+  odb::dbObstruction_create $block [$tech findLayer $layer] $edge $edge [expr {$width - $edge}] [expr {$height - $edge}]
+}
+
+set straps {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M6"} continue
+      lappend straps [list [$wire yMin] [$wire yMax]]
+    }
+  }
+}
+set gap [ord::microns_to_dbu 0.1]
+set edges [list 0]
+foreach band [lsort -integer -index 0 $bands] { lappend edges [lindex $band 0] [lindex $band 1] }
+lappend edges $height
+foreach {low high} $edges {
+  set start $low
+  foreach strap [lsort -integer -index 0 $straps] {
+    lassign $strap bottom top
+    if {$top <= $low || $bottom >= $high} continue
+    if {$bottom - $gap > $start} {
+      odb::dbObstruction_create $block [$tech findLayer M6] $edge $start [expr {$width - $edge}] [expr {$bottom - $gap}]
+    }
+    set start [expr {$top + $gap}]
+  }
+  if {$start < $high} {
+    odb::dbObstruction_create $block [$tech findLayer M6] $edge $start [expr {$width - $edge}] $high
+  }
+}
+# Shapes are not grown, since growth would close the gaps left beside the straps.
+write_abstract_lef -bloat_factor 0 $::env(ABSTRACT_LEF)
