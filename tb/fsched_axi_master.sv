@@ -1,0 +1,249 @@
+// AXI4-Lite master of the bench, one access per task call.
+module fsched_axi_master
+  import fsched_tb_pkg::*;
+(
+  input  logic        clk_axi,
+  input  logic        rst_axi_n,
+  input  int unsigned seed,
+  input  int          stall_percent,   // chance of holding bready or rready low in a cycle
+
+  output logic        axi_awvalid,
+  input  logic        axi_awready,
+  output logic [11:0] axi_awaddr,
+  output logic        axi_wvalid,
+  input  logic        axi_wready,
+  output logic [31:0] axi_wdata,
+  output logic [3:0]  axi_wstrb,
+  input  logic        axi_bvalid,
+  output logic        axi_bready,
+  input  logic [1:0]  axi_bresp,
+  output logic        axi_arvalid,
+  input  logic        axi_arready,
+  output logic [11:0] axi_araddr,
+  input  logic        axi_rvalid,
+  output logic        axi_rready,
+  input  logic [31:0] axi_rdata,
+  input  logic [1:0]  axi_rresp,
+
+  // ACCESS REQUESTS FROM THE BENCH
+  input  int          write_number,    // raised by one for each write
+  input  logic [11:0] write_addr,
+  input  logic [31:0] write_data,
+  input  logic [3:0]  write_strb,
+  output int          write_served,
+  output logic [1:0]  write_resp,
+  output logic        write_done,
+  input  int          read_number,
+  input  logic [11:0] read_addr,
+  output int          read_served,
+  output logic [31:0] read_data,
+  output logic [1:0]  read_resp,
+  output logic        read_done,
+
+  output int          errors
+);
+
+  localparam int TIMEOUT = 4000;
+
+  int unsigned random_state;
+  int          write_order;
+  int          read_order;
+  int          order;
+
+  function automatic int unsigned draw();
+    random_state = next_random(random_state);
+    return random_state;
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR axi at %0t: %s", $time, text);
+  endtask
+
+  // Call at a rising edge of clk_axi. done is low when an AXI reset cut the access.
+  task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                       output logic [1:0] resp, output logic done);
+    logic aw_done;
+    logic w_done;
+    logic b_seen;
+    logic [1:0] held_resp;
+    int waited;
+
+    done = 1'b0;
+    resp = 2'b11;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    b_seen = 1'b0;
+    waited = 0;
+    axi_awvalid <= 1'b1;
+    axi_awaddr  <= addr;
+    axi_wvalid  <= 1'b1;
+    axi_wdata   <= data;
+    axi_wstrb   <= strb;
+    axi_bready  <= 1'b0;
+    while (!(aw_done && w_done)) begin
+      @(posedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        return;
+      end
+      if (axi_awvalid && axi_awready) begin
+        aw_done = 1'b1;
+        axi_awvalid <= 1'b0;
+      end
+      if (axi_wvalid && axi_wready) begin
+        w_done = 1'b1;
+        axi_wvalid <= 1'b0;
+      end
+      if (aw_done != w_done)
+        fail($sformatf("write to 0x%03h: address and data taken in different cycles", addr));
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("write to 0x%03h: not taken", addr));
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        return;
+      end
+    end
+    axi_bready <= (draw() % 100) >= stall_percent;
+    forever begin
+      @(posedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_bready <= 1'b0;
+        return;
+      end
+      if (b_seen && (!axi_bvalid || axi_bresp != held_resp))
+        fail($sformatf("write to 0x%03h: B response changed while waiting", addr));
+      if (axi_bvalid && axi_bready) begin
+        resp = axi_bresp;
+        done = 1'b1;
+        order++;
+        write_order = order;
+        axi_bready <= 1'b0;
+        return;
+      end
+      b_seen = axi_bvalid;
+      held_resp = axi_bresp;
+      axi_bready <= (draw() % 100) >= stall_percent;
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("write to 0x%03h: no response", addr));
+        axi_bready <= 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                      output logic done);
+    logic r_seen;
+    logic [31:0] held_data;
+    logic [1:0] held_resp;
+    int waited;
+
+    done = 1'b0;
+    resp = 2'b11;
+    data = '0;
+    r_seen = 1'b0;
+    waited = 0;
+    axi_arvalid <= 1'b1;
+    axi_araddr  <= addr;
+    axi_rready  <= 1'b0;
+    forever begin
+      @(posedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_arvalid <= 1'b0;
+        return;
+      end
+      if (axi_arvalid && axi_arready)
+        break;
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("read of 0x%03h: not taken", addr));
+        axi_arvalid <= 1'b0;
+        return;
+      end
+    end
+    axi_arvalid <= 1'b0;
+    axi_rready <= (draw() % 100) >= stall_percent;
+    forever begin
+      @(posedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_rready <= 1'b0;
+        return;
+      end
+      if (r_seen && (!axi_rvalid || axi_rdata !== held_data || axi_rresp != held_resp))
+        fail($sformatf("read of 0x%03h: R response changed while waiting", addr));
+      if (axi_rvalid && axi_rready) begin
+        data = axi_rdata;
+        resp = axi_rresp;
+        done = 1'b1;
+        order++;
+        read_order = order;
+        axi_rready <= 1'b0;
+        return;
+      end
+      r_seen = axi_rvalid;
+      held_data = axi_rdata;
+      held_resp = axi_rresp;
+      axi_rready <= (draw() % 100) >= stall_percent;
+      waited++;
+      if (waited > TIMEOUT) begin
+        fail($sformatf("read of 0x%03h: no response", addr));
+        axi_rready <= 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  // One process for each channel, so that each access task has a single caller.
+  initial begin
+    logic [1:0] resp;
+    logic done;
+    write_served = 0;
+    forever begin
+      wait (write_number != write_served);
+      write(write_addr, write_data, write_strb, resp, done);
+      write_resp = resp;
+      write_done = done;
+      write_served = write_served + 1;
+    end
+  end
+
+  initial begin
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    read_served = 0;
+    forever begin
+      wait (read_number != read_served);
+      read(read_addr, data, resp, done);
+      read_data = data;
+      read_resp = resp;
+      read_done = done;
+      read_served = read_served + 1;
+    end
+  end
+
+  initial begin
+    errors = 0;
+    order = 0;
+    write_order = 0;
+    read_order = 0;
+    random_state = 0;
+    axi_awvalid = 1'b0;
+    axi_awaddr  = '0;
+    axi_wvalid  = 1'b0;
+    axi_wdata   = '0;
+    axi_wstrb   = '0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_araddr  = '0;
+    axi_rready  = 1'b0;
+    #1;
+    random_state = mix(seed ^ 32'ha54ff53a);
+  end
+
+endmodule

@@ -1,0 +1,318 @@
+// Cycle model of the 32 schedulers, fed from the transfers seen at the ports.
+module fsched_ref_model
+  import fsched_pkg::*;
+(
+  input  logic                           clk,
+  input  logic                           rst_n,
+  input  logic                           compare,        // hold the grants and dequeues to the model
+  input  logic [NUM_PORTS-1:0]           in_sync,
+  input  logic [NUM_PORTS-1:0]           out_sync,
+  input  logic                           load_weights,
+  input  logic [TABLE_WORDS*WORD_W-1:0]  table_words,
+
+  input  logic [NUM_PORTS-1:0]           tm_req_valid,
+  input  logic [NUM_PORTS-1:0]           tm_req_ready,
+  input  logic [NUM_PORTS-1:0]           tm_req_arr,
+  input  logic [NUM_PORTS*FLOW_W-1:0]    tm_req_arr_flow,
+  input  logic [NUM_PORTS*COUNT_W-1:0]   tm_req_arr_count,
+  input  logic [NUM_PORTS*LEN_W-1:0]     tm_req_arr_len,
+  input  logic [NUM_PORTS-1:0]           tm_req_ans,
+  input  logic [NUM_PORTS*FLOW_W-1:0]    tm_req_ans_flow,
+  input  logic [NUM_PORTS*FIX_W-1:0]     tm_req_ans_fix,
+  input  logic [NUM_PORTS*LEN_W-1:0]     tm_req_ans_len,
+  input  logic [NUM_PORTS-1:0]           tm_gnt_valid,
+  input  logic [NUM_PORTS-1:0]           tm_gnt_ready,
+  input  logic [NUM_PORTS*FLOW_W-1:0]    tm_gnt_flow,
+  input  logic [NUM_PORTS*LEN_W-1:0]     tm_gnt_len,
+  input  logic [NUM_PORTS-1:0]           xb_st_valid,
+  input  logic [NUM_PORTS-1:0]           xb_st_ready,
+  input  logic [NUM_PORTS-1:0]           xb_st_arr,
+  input  logic [NUM_PORTS*FLOW_W-1:0]    xb_st_arr_queue,
+  input  logic [NUM_PORTS*COUNT_W-1:0]   xb_st_arr_count,
+  input  logic [NUM_PORTS*LEN_W-1:0]     xb_st_arr_len,
+  input  logic [NUM_PORTS-1:0]           xb_st_ans,
+  input  logic [NUM_PORTS*FLOW_W-1:0]    xb_st_ans_queue,
+  input  logic [NUM_PORTS*FIX_W-1:0]     xb_st_ans_fix,
+  input  logic [NUM_PORTS*LEN_W-1:0]     xb_st_ans_len,
+  input  logic [NUM_PORTS-1:0]           xb_deq_valid,
+  input  logic [NUM_PORTS-1:0]           xb_deq_ready,
+  input  logic [NUM_PORTS*FLOW_W-1:0]    xb_deq_queue,
+  input  logic [NUM_PORTS*LEN_W-1:0]     xb_deq_len,
+
+  output int                             errors
+);
+
+  // Scheduler s < 16 is input scheduler s, and s >= 16 output scheduler s - 16.
+  localparam int SCHEDULERS = 2 * NUM_PORTS;
+  localparam int RING       = 4;
+  localparam int TO_STATE   = 2;   // a port transfer in cycle n reaches the flow state at the end of n + 2
+  localparam int TO_PORT    = 2;   // a pick in cycle n is at the port in cycle n + 2
+  localparam int MIN_DEFICIT = -(MAX_LEN - 1);
+  localparam int MAX_DEFICIT = 1024 + CREDITS * (MAX_LEN - 1);
+
+  // FLOW STATE
+  int deficit    [SCHEDULERS][NUM_FLOWS];
+  int weight     [SCHEDULERS][NUM_FLOWS];
+  int head       [SCHEDULERS][NUM_FLOWS];
+  int count      [SCHEDULERS][NUM_FLOWS];   // backlog, or occupancy
+  int credit     [SCHEDULERS][NUM_FLOWS];
+  int unanswered [SCHEDULERS][NUM_FLOWS];
+  int last       [SCHEDULERS];
+
+  int boundaries [SCHEDULERS];   // round boundaries formed since time 0
+
+  // TRANSFERS ON THEIR WAY TO THE FLOW STATE
+  logic ev_arr       [RING][SCHEDULERS];
+  int   ev_arr_flow  [RING][SCHEDULERS];
+  int   ev_arr_count [RING][SCHEDULERS];
+  int   ev_arr_len   [RING][SCHEDULERS];
+  logic ev_ans       [RING][SCHEDULERS];
+  int   ev_ans_flow  [RING][SCHEDULERS];
+  int   ev_ans_fix   [RING][SCHEDULERS];
+  int   ev_ans_len   [RING][SCHEDULERS];
+  logic ev_credit    [RING][NUM_PORTS][NUM_FLOWS];
+
+  // PICKS ON THEIR WAY TO THE PORTS
+  logic pred_valid [RING][SCHEDULERS];
+  int   pred_flow  [RING][SCHEDULERS];
+  int   pred_len   [RING][SCHEDULERS];
+
+  int cycle;
+  int mismatches;
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR model cycle %0d: %s", cycle, text);
+  endtask
+
+  function automatic int quantum(int weight_value);
+    return (weight_value + 1) * 64;
+  endfunction
+
+  task automatic clear_state();
+    for (int s = 0; s < SCHEDULERS; s++) begin
+      for (int f = 0; f < NUM_FLOWS; f++) begin
+        deficit[s][f]    = 0;
+        weight[s][f]     = 0;
+        head[s][f]       = 0;
+        count[s][f]      = 0;
+        credit[s][f]     = CREDITS;
+        unanswered[s][f] = 0;
+      end
+      last[s] = NUM_FLOWS - 1;
+      for (int r = 0; r < RING; r++) begin
+        ev_arr[r][s] = 1'b0;
+        ev_ans[r][s] = 1'b0;
+        pred_valid[r][s] = 1'b0;
+      end
+    end
+    for (int r = 0; r < RING; r++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        for (int f = 0; f < NUM_FLOWS; f++)
+          ev_credit[r][p][f] = 1'b0;
+  endtask
+
+  always @(posedge clk) begin
+    int slot;
+    int apply;
+    int ahead;
+    int flow;
+    int fix;
+    int charge;
+    int granted;
+    int next_deficit;
+    int base;
+    int word;
+    logic any_ready;
+    logic any_eligible;
+    logic any_preferred;
+    logic ready [NUM_FLOWS];
+    logic eligible [NUM_FLOWS];
+    logic preferred [NUM_FLOWS];
+    int level [NUM_FLOWS];
+    logic dut_valid;
+    int dut_flow;
+    int dut_len;
+    logic answer_taken;
+    logic arrival_taken;
+
+    if (load_weights) begin
+      for (int s = 0; s < SCHEDULERS; s++) begin
+        for (int f = 0; f < NUM_FLOWS; f++) begin
+          base = (s < NUM_PORTS) ? NUM_CLASSES * s : NUM_PORTS * NUM_CLASSES + NUM_CLASSES * (s - NUM_PORTS);
+          word = base + f / 16;
+          weight[s][f] = int'(table_words[word * WORD_W + (f % 16) * WEIGHT_W +: WEIGHT_W]);
+        end
+      end
+    end
+
+    if (!rst_n) begin
+      clear_state();
+    end else begin
+      slot = cycle % RING;
+      apply = (cycle + RING - TO_STATE) % RING;
+      ahead = (cycle + TO_PORT) % RING;
+
+      // RECORD TRANSFERS
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ev_arr[slot][p]       = tm_req_valid[p] && tm_req_ready[p] && tm_req_arr[p];
+        ev_arr_flow[slot][p]  = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
+        ev_arr_count[slot][p] = int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
+        ev_arr_len[slot][p]   = int'(tm_req_arr_len[p*LEN_W +: LEN_W]);
+        ev_ans[slot][p]       = tm_req_valid[p] && tm_req_ready[p] && tm_req_ans[p];
+        ev_ans_flow[slot][p]  = int'(tm_req_ans_flow[p*FLOW_W +: FLOW_W]);
+        ev_ans_fix[slot][p]   = int'($signed(tm_req_ans_fix[p*FIX_W +: FIX_W]));
+        ev_ans_len[slot][p]   = int'(tm_req_ans_len[p*LEN_W +: LEN_W]);
+        ev_arr[slot][NUM_PORTS + p]       = xb_st_valid[p] && xb_st_ready[p] && xb_st_arr[p];
+        ev_arr_flow[slot][NUM_PORTS + p]  = int'(xb_st_arr_queue[p*FLOW_W +: FLOW_W]);
+        ev_arr_count[slot][NUM_PORTS + p] = int'(xb_st_arr_count[p*COUNT_W +: COUNT_W]);
+        ev_arr_len[slot][NUM_PORTS + p]   = int'(xb_st_arr_len[p*LEN_W +: LEN_W]);
+        ev_ans[slot][NUM_PORTS + p]       = xb_st_valid[p] && xb_st_ready[p] && xb_st_ans[p];
+        ev_ans_flow[slot][NUM_PORTS + p]  = int'(xb_st_ans_queue[p*FLOW_W +: FLOW_W]);
+        ev_ans_fix[slot][NUM_PORTS + p]   = int'($signed(xb_st_ans_fix[p*FIX_W +: FIX_W]));
+        ev_ans_len[slot][NUM_PORTS + p]   = int'(xb_st_ans_len[p*LEN_W +: LEN_W]);
+        for (int f = 0; f < NUM_FLOWS; f++)
+          ev_credit[slot][p][f] = 1'b0;
+      end
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        if (xb_deq_valid[o] && xb_deq_ready[o]) begin
+          flow = int'(xb_deq_queue[o*FLOW_W +: FLOW_W]);
+          if (flow < NUM_FLOWS)
+            ev_credit[slot][flow / NUM_CLASSES][o * NUM_CLASSES + flow % NUM_CLASSES] = 1'b1;
+        end
+      end
+
+      // COMPARE THE PORTS
+      for (int s = 0; s < SCHEDULERS; s++) begin
+        if (s < NUM_PORTS) begin
+          dut_valid = tm_gnt_valid[s];
+          dut_flow  = int'(tm_gnt_flow[s*FLOW_W +: FLOW_W]);
+          dut_len   = int'(tm_gnt_len[s*LEN_W +: LEN_W]);
+        end else begin
+          dut_valid = xb_deq_valid[s - NUM_PORTS];
+          dut_flow  = int'(xb_deq_queue[(s - NUM_PORTS)*FLOW_W +: FLOW_W]);
+          dut_len   = int'(xb_deq_len[(s - NUM_PORTS)*LEN_W +: LEN_W]);
+        end
+        if (compare && (s < NUM_PORTS ? in_sync[s] : out_sync[s - NUM_PORTS])) begin
+          if (dut_valid !== pred_valid[slot][s] ||
+              (dut_valid && (dut_flow != pred_flow[slot][s] || dut_len != pred_len[slot][s]))) begin
+            mismatches++;
+            fail($sformatf("%s scheduler %0d: port shows valid %0b flow %0d len %0d, model expects valid %0b flow %0d len %0d",
+                           s < NUM_PORTS ? "input" : "output", s % NUM_PORTS, dut_valid, dut_flow, dut_len,
+                           pred_valid[slot][s], pred_flow[slot][s], pred_len[slot][s]));
+          end
+        end
+      end
+
+      // PICK AND UPDATE
+      for (int s = 0; s < SCHEDULERS; s++) begin
+        any_ready = 1'b0;
+        any_eligible = 1'b0;
+        for (int f = 0; f < NUM_FLOWS; f++) begin
+          ready[f] = count[s][f] > 0 && (s >= NUM_PORTS || credit[s][f] > 0);
+          eligible[f] = ready[f] && deficit[s][f] > 0;
+          any_ready |= ready[f];
+          any_eligible |= eligible[f];
+          level[f] = deficit[s][f];
+        end
+
+        // round boundary
+        if (!any_eligible && any_ready) begin
+          boundaries[s] += 1;
+          for (int f = 0; f < NUM_FLOWS; f++) begin
+            level[f] = deficit[s][f] + quantum(weight[s][f]);
+            if (level[f] > quantum(weight[s][f]))
+              level[f] = quantum(weight[s][f]);
+          end
+        end
+
+        any_eligible = 1'b0;
+        any_preferred = 1'b0;
+        for (int f = 0; f < NUM_FLOWS; f++) begin
+          eligible[f] = ready[f] && level[f] > 0;
+          preferred[f] = eligible[f] && level[f] > 64;
+          any_eligible |= eligible[f];
+          any_preferred |= preferred[f];
+        end
+
+        // round robin from the flow after the last grant
+        granted = -1;
+        for (int k = 1; k <= NUM_FLOWS && granted < 0; k++) begin
+          flow = (last[s] + k) % NUM_FLOWS;
+          if (any_preferred ? preferred[flow] : eligible[flow])
+            granted = flow;
+        end
+        charge = 0;
+        if (granted >= 0) begin
+          charge = (unanswered[s][granted] == 0 && head[s][granted] >= 1 && head[s][granted] <= MAX_LEN) ?
+                   head[s][granted] : MAX_LEN;
+          last[s] = granted;
+        end
+        pred_valid[ahead][s] = granted >= 0;
+        pred_flow[ahead][s] = granted;
+        pred_len[ahead][s] = charge;
+
+        // updates that reach the flows in this cycle
+        arrival_taken = ev_arr[apply][s] && ev_arr_flow[apply][s] < NUM_FLOWS;
+        answer_taken = ev_ans[apply][s] && ev_ans_flow[apply][s] < NUM_FLOWS &&
+                       unanswered[s][ev_ans_flow[apply][s]] > 0;
+        for (int f = 0; f < NUM_FLOWS; f++) begin
+          next_deficit = level[f];
+          if (f == granted)
+            next_deficit -= charge;
+          if (answer_taken && f == ev_ans_flow[apply][s])
+            next_deficit -= ev_ans_fix[apply][s];
+          if (next_deficit < MIN_DEFICIT || next_deficit > MAX_DEFICIT)
+            fail($sformatf("%s scheduler %0d flow %0d: deficit %0d out of its range",
+                           s < NUM_PORTS ? "input" : "output", s % NUM_PORTS, f, next_deficit));
+          if (next_deficit < -2048)
+            next_deficit = -2048;
+          if (next_deficit > 2047)
+            next_deficit = 2047;
+          deficit[s][f] = next_deficit;
+
+          if (arrival_taken && f == ev_arr_flow[apply][s])
+            count[s][f] += ev_arr_count[apply][s];
+          if (f == granted)
+            count[s][f] -= 1;
+          if (count[s][f] > (s < NUM_PORTS ? 15 : CREDITS))
+            count[s][f] = (s < NUM_PORTS ? 15 : CREDITS);
+
+          if (s < NUM_PORTS) begin
+            if (f == granted)
+              credit[s][f] -= 1;
+            if (ev_credit[apply][s][f])
+              credit[s][f] += 1;
+            if (credit[s][f] > CREDITS)
+              credit[s][f] = CREDITS;
+          end
+
+          if (f == granted)
+            unanswered[s][f] += 1;
+          if (answer_taken && f == ev_ans_flow[apply][s])
+            unanswered[s][f] -= 1;
+          if (unanswered[s][f] > 15)
+            unanswered[s][f] = 15;
+
+          if (answer_taken && f == ev_ans_flow[apply][s])
+            head[s][f] = ev_ans_len[apply][s];
+          else if (arrival_taken && f == ev_arr_flow[apply][s])
+            head[s][f] = ev_arr_len[apply][s];
+        end
+      end
+    end
+
+    cycle = cycle + 1;
+  end
+
+  initial begin
+    errors = 0;
+    mismatches = 0;
+    cycle = 0;
+    for (int s = 0; s < SCHEDULERS; s++)
+      boundaries[s] = 0;
+    clear_state();
+  end
+
+endmodule

@@ -1,0 +1,1862 @@
+// Self-checking top-level testbench of the fabric scheduler.
+module fsched_tb;
+  import fsched_pkg::*;
+  import fsched_tb_pkg::*;
+
+  localparam logic [11:0] CTRL    = 12'h400;
+  localparam logic [11:0] STATUS  = 12'h404;
+  localparam logic [11:0] ERRORS  = 12'h408;
+  localparam logic [11:0] CONFIG  = 12'h40C;
+  localparam logic [11:0] COMMITS = 12'h410;
+  localparam logic [1:0]  OKAY    = 2'b00;
+  localparam logic [1:0]  SLVERR  = 2'b10;
+  localparam int          ALL_FLOWS = NUM_PORTS * NUM_FLOWS;
+  localparam logic [31:0] CONFIG_VALUE = (32'(NUM_PORTS) << 8) | 32'(NUM_CLASSES);
+  localparam int          PHANTOM_OUT = 5;
+  localparam int          PHANTOM_QUEUE = 7 * NUM_CLASSES + 1;                // input 7, class 1
+  localparam int          PHANTOM_FLOW = PHANTOM_OUT * NUM_CLASSES + 1;       // its flow at input 7
+
+  // CLOCKS AND RESETS
+  real  period_ns;
+  logic clk      = 1'b0;
+  logic clk_axi  = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n;
+  logic rst_axi_n;
+  logic test_mode = 1'b0;
+  logic scan_en   = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  // TRAFFIC-MANAGER LINKS
+  logic [NUM_PORTS-1:0]         tm_req_valid;
+  logic [NUM_PORTS-1:0]         tm_req_ready;
+  logic [NUM_PORTS-1:0]         tm_req_arr;
+  logic [NUM_PORTS*FLOW_W-1:0]  tm_req_arr_flow;
+  logic [NUM_PORTS*COUNT_W-1:0] tm_req_arr_count;
+  logic [NUM_PORTS*LEN_W-1:0]   tm_req_arr_len;
+  logic [NUM_PORTS-1:0]         tm_req_ans;
+  logic [NUM_PORTS*FLOW_W-1:0]  tm_req_ans_flow;
+  logic [NUM_PORTS*FIX_W-1:0]   tm_req_ans_fix;
+  logic [NUM_PORTS*LEN_W-1:0]   tm_req_ans_len;
+  logic [NUM_PORTS-1:0]         tm_gnt_valid;
+  logic [NUM_PORTS-1:0]         tm_gnt_ready;
+  logic [NUM_PORTS*FLOW_W-1:0]  tm_gnt_flow;
+  logic [NUM_PORTS*LEN_W-1:0]   tm_gnt_len;
+
+  // CROSSBAR LINKS
+  logic [NUM_PORTS-1:0]         xb_st_valid;
+  logic [NUM_PORTS-1:0]         xb_st_ready;
+  logic [NUM_PORTS-1:0]         xb_st_arr;
+  logic [NUM_PORTS*FLOW_W-1:0]  xb_st_arr_queue;
+  logic [NUM_PORTS*COUNT_W-1:0] xb_st_arr_count;
+  logic [NUM_PORTS*LEN_W-1:0]   xb_st_arr_len;
+  logic [NUM_PORTS-1:0]         xb_st_ans;
+  logic [NUM_PORTS*FLOW_W-1:0]  xb_st_ans_queue;
+  logic [NUM_PORTS*FIX_W-1:0]   xb_st_ans_fix;
+  logic [NUM_PORTS*LEN_W-1:0]   xb_st_ans_len;
+  logic [NUM_PORTS-1:0]         xb_deq_valid;
+  logic [NUM_PORTS-1:0]         xb_deq_ready;
+  logic [NUM_PORTS*FLOW_W-1:0]  xb_deq_queue;
+  logic [NUM_PORTS*LEN_W-1:0]   xb_deq_len;
+
+  // AXI
+  logic        axi_awvalid;
+  logic        axi_awready;
+  logic [11:0] axi_awaddr;
+  logic        axi_wvalid;
+  logic        axi_wready;
+  logic [31:0] axi_wdata;
+  logic [3:0]  axi_wstrb;
+  logic        axi_bvalid;
+  logic        axi_bready;
+  logic [1:0]  axi_bresp;
+  logic        axi_arvalid;
+  logic        axi_arready;
+  logic [11:0] axi_araddr;
+  logic        axi_rvalid;
+  logic        axi_rready;
+  logic [31:0] axi_rdata;
+  logic [1:0]  axi_rresp;
+
+  // MODEL SETTINGS
+  int unsigned              seed;
+  logic [ALL_FLOWS-1:0]     backlogged;
+  int                       len_mode;
+  int                       len_fixed;
+  int                       tm_answer_min;
+  int                       tm_answer_max;
+  int                       tm_ready_mode;
+  int                       tm_ready_percent;
+  logic [NUM_PORTS-1:0]     tm_ready_off;
+  int                       xb_transit;
+  int                       xb_answer_min;
+  int                       xb_answer_max;
+  int                       xb_ready_mode;
+  int                       xb_ready_percent;
+  logic [NUM_PORTS-1:0]     xb_ready_off;
+  logic [NUM_PORTS-1:0]     xb_status_hold;
+  int                       axi_stall_percent;
+
+  // MODEL COMMANDS
+  logic add_valid;
+  int   add_port;
+  int   add_flow;
+  int   add_count;
+  logic add_all;
+  logic tm_inject_valid;
+  int   tm_inject_port;
+  logic tm_inject_arr;
+  int   tm_inject_arr_flow;
+  int   tm_inject_arr_count;
+  int   tm_inject_arr_len;
+  logic tm_inject_ans;
+  int   tm_inject_ans_flow;
+  int   tm_inject_ans_fix;
+  int   tm_inject_ans_len;
+  logic xb_inject_valid;
+  int   xb_inject_port;
+  int   xb_inject_phantom;
+  logic xb_inject_arr;
+  int   xb_inject_arr_queue;
+  int   xb_inject_arr_count;
+  int   xb_inject_arr_len;
+  logic xb_inject_ans;
+  int   xb_inject_ans_queue;
+  int   xb_inject_ans_fix;
+  int   xb_inject_ans_len;
+
+  // AXI REQUESTS
+  int          axi_write_number = 0;
+  logic [11:0] axi_write_addr;
+  logic [31:0] axi_write_data;
+  logic [3:0]  axi_write_strb;
+  int          axi_write_served;
+  logic [1:0]  axi_write_resp;
+  logic        axi_write_done;
+  int          axi_read_number = 0;
+  logic [11:0] axi_read_addr;
+  int          axi_read_served;
+  logic [31:0] axi_read_data;
+  logic [1:0]  axi_read_resp;
+  logic        axi_read_done;
+
+  // Loops of the test sequence run to these variables rather than to constants, to keep the
+  // simulator from unrolling them inside the sequence's one process.
+  int port_count = NUM_PORTS;
+  int flow_count = NUM_FLOWS;
+  int word_count = TABLE_WORDS;
+
+  // REFERENCE MODEL
+  logic                            compare;
+  logic [NUM_PORTS-1:0]            in_sync;
+  logic [NUM_PORTS-1:0]            out_sync;
+  logic                            load_weights;
+  logic [TABLE_WORDS*WORD_W-1:0]   table_words;   // what the table should hold
+
+  // BENCH STATE
+  string test;
+  int    errors;
+  int    tm_errors;
+  int    xb_errors;
+  int    axi_errors;
+  int    model_errors;
+  logic  tm_idle;
+  logic  xb_idle;
+  int    cycle;
+  int    watchdog_cycles;
+  logic  x_check;
+  logic  measure;
+  int    window_cycles;
+  int    window_grants;
+  int    window_dequeues;
+  int    port_window_grants   [NUM_PORTS];
+  int    port_window_dequeues [NUM_PORTS];
+
+  // DUT
+  fsched dut (
+    .clk              (clk),
+    .clk_axi          (clk_axi),
+    .scan_clk         (scan_clk),
+    .rst_n            (rst_n),
+    .rst_axi_n        (rst_axi_n),
+    .test_mode        (test_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out),
+    .tm_req_valid     (tm_req_valid),
+    .tm_req_ready     (tm_req_ready),
+    .tm_req_arr       (tm_req_arr),
+    .tm_req_arr_flow  (tm_req_arr_flow),
+    .tm_req_arr_count (tm_req_arr_count),
+    .tm_req_arr_len   (tm_req_arr_len),
+    .tm_req_ans       (tm_req_ans),
+    .tm_req_ans_flow  (tm_req_ans_flow),
+    .tm_req_ans_fix   (tm_req_ans_fix),
+    .tm_req_ans_len   (tm_req_ans_len),
+    .tm_gnt_valid     (tm_gnt_valid),
+    .tm_gnt_ready     (tm_gnt_ready),
+    .tm_gnt_flow      (tm_gnt_flow),
+    .tm_gnt_len       (tm_gnt_len),
+    .xb_st_valid      (xb_st_valid),
+    .xb_st_ready      (xb_st_ready),
+    .xb_st_arr        (xb_st_arr),
+    .xb_st_arr_queue  (xb_st_arr_queue),
+    .xb_st_arr_count  (xb_st_arr_count),
+    .xb_st_arr_len    (xb_st_arr_len),
+    .xb_st_ans        (xb_st_ans),
+    .xb_st_ans_queue  (xb_st_ans_queue),
+    .xb_st_ans_fix    (xb_st_ans_fix),
+    .xb_st_ans_len    (xb_st_ans_len),
+    .xb_deq_valid     (xb_deq_valid),
+    .xb_deq_ready     (xb_deq_ready),
+    .xb_deq_queue     (xb_deq_queue),
+    .xb_deq_len       (xb_deq_len),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp)
+  );
+
+  // PARTNERS
+  fsched_tm_model u_tm (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .seed             (seed),
+    .backlogged       (backlogged),
+    .len_mode         (len_mode),
+    .len_fixed        (len_fixed),
+    .answer_min       (tm_answer_min),
+    .answer_max       (tm_answer_max),
+    .ready_mode       (tm_ready_mode),
+    .ready_percent    (tm_ready_percent),
+    .ready_off        (tm_ready_off),
+    .add_valid        (add_valid),
+    .add_port         (add_port),
+    .add_flow         (add_flow),
+    .add_count        (add_count),
+    .add_all          (add_all),
+    .inject_valid     (tm_inject_valid),
+    .inject_port      (tm_inject_port),
+    .inject_arr       (tm_inject_arr),
+    .inject_arr_flow  (tm_inject_arr_flow),
+    .inject_arr_count (tm_inject_arr_count),
+    .inject_arr_len   (tm_inject_arr_len),
+    .inject_ans       (tm_inject_ans),
+    .inject_ans_flow  (tm_inject_ans_flow),
+    .inject_ans_fix   (tm_inject_ans_fix),
+    .inject_ans_len   (tm_inject_ans_len),
+    .tm_req_valid     (tm_req_valid),
+    .tm_req_ready     (tm_req_ready),
+    .tm_req_arr       (tm_req_arr),
+    .tm_req_arr_flow  (tm_req_arr_flow),
+    .tm_req_arr_count (tm_req_arr_count),
+    .tm_req_arr_len   (tm_req_arr_len),
+    .tm_req_ans       (tm_req_ans),
+    .tm_req_ans_flow  (tm_req_ans_flow),
+    .tm_req_ans_fix   (tm_req_ans_fix),
+    .tm_req_ans_len   (tm_req_ans_len),
+    .tm_gnt_valid     (tm_gnt_valid),
+    .tm_gnt_ready     (tm_gnt_ready),
+    .tm_gnt_flow      (tm_gnt_flow),
+    .tm_gnt_len       (tm_gnt_len),
+    .errors           (tm_errors),
+    .idle             (tm_idle)
+  );
+
+  fsched_xb_model u_xb (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .seed             (seed),
+    .len_mode         (len_mode),
+    .len_fixed        (len_fixed),
+    .transit          (xb_transit),
+    .answer_min       (xb_answer_min),
+    .answer_max       (xb_answer_max),
+    .ready_mode       (xb_ready_mode),
+    .ready_percent    (xb_ready_percent),
+    .ready_off        (xb_ready_off),
+    .status_hold      (xb_status_hold),
+    .inject_valid     (xb_inject_valid),
+    .inject_port      (xb_inject_port),
+    .inject_phantom   (xb_inject_phantom),
+    .inject_arr       (xb_inject_arr),
+    .inject_arr_queue (xb_inject_arr_queue),
+    .inject_arr_count (xb_inject_arr_count),
+    .inject_arr_len   (xb_inject_arr_len),
+    .inject_ans       (xb_inject_ans),
+    .inject_ans_queue (xb_inject_ans_queue),
+    .inject_ans_fix   (xb_inject_ans_fix),
+    .inject_ans_len   (xb_inject_ans_len),
+    .tm_gnt_valid     (tm_gnt_valid),
+    .tm_gnt_ready     (tm_gnt_ready),
+    .tm_gnt_flow      (tm_gnt_flow),
+    .xb_st_valid      (xb_st_valid),
+    .xb_st_ready      (xb_st_ready),
+    .xb_st_arr        (xb_st_arr),
+    .xb_st_arr_queue  (xb_st_arr_queue),
+    .xb_st_arr_count  (xb_st_arr_count),
+    .xb_st_arr_len    (xb_st_arr_len),
+    .xb_st_ans        (xb_st_ans),
+    .xb_st_ans_queue  (xb_st_ans_queue),
+    .xb_st_ans_fix    (xb_st_ans_fix),
+    .xb_st_ans_len    (xb_st_ans_len),
+    .xb_deq_valid     (xb_deq_valid),
+    .xb_deq_ready     (xb_deq_ready),
+    .xb_deq_queue     (xb_deq_queue),
+    .xb_deq_len       (xb_deq_len),
+    .errors           (xb_errors),
+    .idle             (xb_idle)
+  );
+
+  fsched_axi_master u_axi (
+    .clk_axi       (clk_axi),
+    .rst_axi_n     (rst_axi_n),
+    .seed          (seed),
+    .stall_percent (axi_stall_percent),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awaddr    (axi_awaddr),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_araddr    (axi_araddr),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .write_number  (axi_write_number),
+    .write_addr    (axi_write_addr),
+    .write_data    (axi_write_data),
+    .write_strb    (axi_write_strb),
+    .write_served  (axi_write_served),
+    .write_resp    (axi_write_resp),
+    .write_done    (axi_write_done),
+    .read_number   (axi_read_number),
+    .read_addr     (axi_read_addr),
+    .read_served   (axi_read_served),
+    .read_data     (axi_read_data),
+    .read_resp     (axi_read_resp),
+    .read_done     (axi_read_done),
+    .errors        (axi_errors)
+  );
+
+  fsched_ref_model u_ref (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .compare          (compare),
+    .in_sync          (in_sync),
+    .out_sync         (out_sync),
+    .load_weights     (load_weights),
+    .table_words      (table_words),
+    .tm_req_valid     (tm_req_valid),
+    .tm_req_ready     (tm_req_ready),
+    .tm_req_arr       (tm_req_arr),
+    .tm_req_arr_flow  (tm_req_arr_flow),
+    .tm_req_arr_count (tm_req_arr_count),
+    .tm_req_arr_len   (tm_req_arr_len),
+    .tm_req_ans       (tm_req_ans),
+    .tm_req_ans_flow  (tm_req_ans_flow),
+    .tm_req_ans_fix   (tm_req_ans_fix),
+    .tm_req_ans_len   (tm_req_ans_len),
+    .tm_gnt_valid     (tm_gnt_valid),
+    .tm_gnt_ready     (tm_gnt_ready),
+    .tm_gnt_flow      (tm_gnt_flow),
+    .tm_gnt_len       (tm_gnt_len),
+    .xb_st_valid      (xb_st_valid),
+    .xb_st_ready      (xb_st_ready),
+    .xb_st_arr        (xb_st_arr),
+    .xb_st_arr_queue  (xb_st_arr_queue),
+    .xb_st_arr_count  (xb_st_arr_count),
+    .xb_st_arr_len    (xb_st_arr_len),
+    .xb_st_ans        (xb_st_ans),
+    .xb_st_ans_queue  (xb_st_ans_queue),
+    .xb_st_ans_fix    (xb_st_ans_fix),
+    .xb_st_ans_len    (xb_st_ans_len),
+    .xb_deq_valid     (xb_deq_valid),
+    .xb_deq_ready     (xb_deq_ready),
+    .xb_deq_queue     (xb_deq_queue),
+    .xb_deq_len       (xb_deq_len),
+    .errors           (model_errors)
+  );
+
+  // CLOCKS
+  // clk_axi toggles on every rising edge of clk, so it rises on every other one, in phase.
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      clk_axi = !clk_axi;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0;
+      scan_clk = !scan_clk;
+    end
+  end
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR bench cycle %0d: %s", cycle, text);
+  endtask
+
+  // CYCLE COUNT AND WINDOW
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (measure) begin
+      window_cycles <= window_cycles + 1;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (tm_gnt_valid[p] && tm_gnt_ready[p])
+          port_window_grants[p] <= port_window_grants[p] + 1;
+        if (xb_deq_valid[p] && xb_deq_ready[p])
+          port_window_dequeues[p] <= port_window_dequeues[p] + 1;
+      end
+      window_grants <= window_grants + $countones(tm_gnt_valid & tm_gnt_ready);
+      window_dequeues <= window_dequeues + $countones(xb_deq_valid & xb_deq_ready);
+    end
+  end
+
+  task automatic open_window();
+    window_cycles <= 0;
+    window_grants <= 0;
+    window_dequeues <= 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      port_window_grants[p] <= 0;
+      port_window_dequeues[p] <= 0;
+    end
+    measure <= 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic close_window();
+    measure <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  // UNKNOWN OUTPUTS
+  // Control outputs must be known in every cycle after reset, and payloads whenever their valid is high.
+  always @(posedge clk) begin
+    if (x_check) begin
+      if ($isunknown({tm_req_ready, tm_gnt_valid, xb_st_ready, xb_deq_valid, scan_out}))
+        fail("unknown value on a control output of the links or scan_out");
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (tm_gnt_valid[p] === 1'b1 && $isunknown({tm_gnt_flow[p*FLOW_W +: FLOW_W], tm_gnt_len[p*LEN_W +: LEN_W]}))
+          fail($sformatf("unknown grant payload at port %0d", p));
+        if (xb_deq_valid[p] === 1'b1 && $isunknown({xb_deq_queue[p*FLOW_W +: FLOW_W], xb_deq_len[p*LEN_W +: LEN_W]}))
+          fail($sformatf("unknown dequeue payload at port %0d", p));
+      end
+    end
+  end
+
+  always @(posedge clk_axi) begin
+    if (x_check) begin
+      if ($isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid}))
+        fail("unknown value on an AXI control output");
+      if (axi_bvalid === 1'b1 && $isunknown(axi_bresp))
+        fail("unknown bresp");
+      if (axi_rvalid === 1'b1 && $isunknown({axi_rresp, axi_rdata}))
+        fail("unknown rresp or rdata");
+    end
+  end
+
+  // CORE RESET RULES
+  int   core_low_cycles;
+  int   core_high_cycles;
+  logic core_ready_seen;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_low_cycles <= core_low_cycles + 1;
+      core_high_cycles <= 0;
+      core_ready_seen <= 1'b0;
+      if (core_low_cycles >= 4 && x_check) begin
+        if (tm_req_ready !== '0 || xb_st_ready !== '0)
+          fail("a request or status ready is high while the core domain is in reset");
+        if (tm_gnt_valid !== '0 || xb_deq_valid !== '0)
+          fail("a grant or dequeue valid is high while the core domain is in reset");
+      end
+    end else begin
+      core_low_cycles <= 0;
+      core_high_cycles <= core_high_cycles + 1;
+      if (tm_req_ready === '1 && xb_st_ready === '1)
+        core_ready_seen <= 1'b1;
+      if (core_ready_seen && (tm_req_ready !== '1 || xb_st_ready !== '1))
+        fail("tm_req_ready or xb_st_ready fell outside a core reset");
+      if (x_check && core_high_cycles == 9 && !core_ready_seen && !(tm_req_ready === '1 && xb_st_ready === '1))
+        fail("the link readies did not rise within 8 cycles of the core reset's end");
+    end
+  end
+
+  // AXI RESET RULES
+  int axi_low_cycles;
+
+  always @(posedge clk_axi) begin
+    if (!rst_axi_n) begin
+      axi_low_cycles <= axi_low_cycles + 1;
+      if (axi_low_cycles >= 4 && x_check &&
+          {axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid} !== '0)
+        fail("an AXI ready or valid is high while the AXI domain is in reset");
+    end else begin
+      axi_low_cycles <= 0;
+    end
+  end
+
+  // LATENCY WATCH
+  int watch_flow      [NUM_PORTS];
+  int watch_request   [NUM_PORTS];   // cycle of the arrival transfer
+  int watch_grant     [NUM_PORTS];   // cycle of the first grant valid after it
+  int watch_queue     [NUM_PORTS];   // by output
+  int watch_dequeue   [NUM_PORTS];   // cycle of the first dequeue transfer of the queue
+
+  always @(posedge clk) begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (watch_flow[p] >= 0) begin
+        if (watch_request[p] < 0 && tm_req_valid[p] && tm_req_ready[p] && tm_req_arr[p] &&
+            int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]) == watch_flow[p])
+          watch_request[p] <= cycle;
+        if (watch_grant[p] < 0 && tm_gnt_valid[p] && int'(tm_gnt_flow[p*FLOW_W +: FLOW_W]) == watch_flow[p])
+          watch_grant[p] <= cycle;
+      end
+      if (watch_queue[p] >= 0 && watch_dequeue[p] < 0 && xb_deq_valid[p] && xb_deq_ready[p] &&
+          int'(xb_deq_queue[p*FLOW_W +: FLOW_W]) == watch_queue[p])
+        watch_dequeue[p] <= cycle;
+    end
+  end
+
+  // SEQUENCING HELPERS
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_axi_edge();
+    @(posedge clk_axi);
+  endtask
+
+  task automatic set_defaults();
+    backlogged        <= '0;
+    len_mode          <= LEN_RANDOM;
+    len_fixed         <= 1;
+    tm_answer_min     <= 1;
+    tm_answer_max     <= 3;
+    tm_ready_mode     <= READY_ALWAYS;
+    tm_ready_percent  <= 100;
+    tm_ready_off      <= '0;
+    xb_transit        <= 1;
+    xb_answer_min     <= 1;
+    xb_answer_max     <= 3;
+    xb_ready_mode     <= READY_ALWAYS;
+    xb_ready_percent  <= 100;
+    xb_ready_off      <= '0;
+    xb_status_hold    <= '0;
+    axi_stall_percent <= 20;
+    add_valid         <= 1'b0;
+    add_all           <= 1'b0;
+    add_port          <= 0;
+    add_flow          <= 0;
+    add_count         <= 0;
+    tm_inject_valid   <= 1'b0;
+    xb_inject_valid   <= 1'b0;
+    compare           <= 1'b1;
+    in_sync           <= '1;
+    out_sync          <= '1;
+    load_weights      <= 1'b0;
+  endtask
+
+  task automatic tm_add(input int port, input int flow, input int count);
+    add_valid <= 1'b1;
+    add_port  <= port;
+    add_flow  <= flow;
+    add_count <= count;
+    @(posedge clk);
+    add_valid <= 1'b0;
+  endtask
+
+  task automatic tm_add_all(input int count);
+    add_all   <= 1'b1;
+    add_count <= count;
+    @(posedge clk);
+    add_all   <= 1'b0;
+  endtask
+
+  task automatic tm_inject(input int port, input logic arr, input int arr_flow, input int arr_count, input int arr_len,
+                           input logic ans, input int ans_flow, input int ans_fix, input int ans_len);
+    tm_inject_valid     <= 1'b1;
+    tm_inject_port      <= port;
+    tm_inject_arr       <= arr;
+    tm_inject_arr_flow  <= arr_flow;
+    tm_inject_arr_count <= arr_count;
+    tm_inject_arr_len   <= arr_len;
+    tm_inject_ans       <= ans;
+    tm_inject_ans_flow  <= ans_flow;
+    tm_inject_ans_fix   <= ans_fix;
+    tm_inject_ans_len   <= ans_len;
+    @(posedge clk);
+    tm_inject_valid <= 1'b0;
+  endtask
+
+  task automatic xb_inject(input int port, input int phantom, input logic arr, input int arr_queue, input int arr_count,
+                           input int arr_len, input logic ans, input int ans_queue, input int ans_fix, input int ans_len);
+    xb_inject_valid     <= 1'b1;
+    xb_inject_port      <= port;
+    xb_inject_phantom   <= phantom;
+    xb_inject_arr       <= arr;
+    xb_inject_arr_queue <= arr_queue;
+    xb_inject_arr_count <= arr_count;
+    xb_inject_arr_len   <= arr_len;
+    xb_inject_ans       <= ans;
+    xb_inject_ans_queue <= ans_queue;
+    xb_inject_ans_fix   <= ans_fix;
+    xb_inject_ans_len   <= ans_len;
+    @(posedge clk);
+    xb_inject_valid <= 1'b0;
+  endtask
+
+  // The model takes the table as the bench wrote it, once the commit is complete and no flow is ready.
+  task automatic load_model_weights();
+    load_weights <= 1'b1;
+    @(posedge clk);
+    load_weights <= 1'b0;
+    @(posedge clk);
+  endtask
+
+  task automatic drain(input int limit, input string label);
+    int quiet;
+    int waited;
+    backlogged <= '0;
+    quiet = 0;
+    waited = 0;
+    while (quiet < 20) begin
+      @(posedge clk);
+      quiet = (tm_idle && xb_idle && tm_gnt_valid == '0 && xb_deq_valid == '0) ? quiet + 1 : 0;
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: traffic did not drain within %0d cycles", label, limit));
+        report_stuck();
+        return;
+      end
+    end
+  endtask
+
+  task automatic report_stuck();
+    int shown;
+    shown = 0;
+    for (int p = 0; p < port_count; p++)
+      for (int f = 0; f < flow_count; f++)
+        if (shown < 8 && (u_tm.created[p][f] != u_tm.granted[p][f] || u_tm.answered[p][f] != u_tm.granted[p][f])) begin
+          shown++;
+          $display("  input %0d flow %0d: created %0d announced %0d granted %0d answered %0d", p, f,
+                   u_tm.created[p][f], u_tm.announced[p][f], u_tm.granted[p][f], u_tm.answered[p][f]);
+        end
+    for (int o = 0; o < port_count; o++)
+      for (int q = 0; q < flow_count; q++)
+        if (shown < 16 && (u_xb.received[o][q] != u_xb.dequeued[o][q] || u_xb.answered[o][q] != u_xb.dequeued[o][q])) begin
+          shown++;
+          $display("  output %0d queue %0d: received %0d announced %0d dequeued %0d answered %0d", o, q,
+                   u_xb.received[o][q], u_xb.announced[o][q], u_xb.dequeued[o][q], u_xb.answered[o][q]);
+        end
+  endtask
+
+  // CREDIT AUDIT
+  // With the crossbar announcing nothing, every flow must take exactly its eight credits and stop.
+  // A lost credit shows as fewer grants, and an extra one as a ninth packet in a crosspoint queue.
+  task automatic credit_audit(input string label);
+    int start [NUM_PORTS][NUM_FLOWS];
+    int shown;
+    for (int p = 0; p < port_count; p++)
+      for (int f = 0; f < flow_count; f++)
+        start[p][f] = u_tm.granted[p][f];
+    xb_status_hold <= '1;
+    @(posedge clk);
+    tm_add_all(CREDITS + 1);
+    wait_cycles(NUM_FLOWS * CREDITS + 120);
+    shown = 0;
+    for (int p = 0; p < port_count; p++)
+      for (int f = 0; f < flow_count; f++)
+        if (u_tm.granted[p][f] - start[p][f] != CREDITS) begin
+          shown++;
+          if (shown <= 8)
+            fail($sformatf("%s: credit audit, input %0d flow %0d took %0d grants with the crossbar quiet, not %0d",
+                           label, p, f, u_tm.granted[p][f] - start[p][f], CREDITS));
+        end
+    xb_status_hold <= '0;
+    drain(4000, label);
+  endtask
+
+  // AXI HELPERS
+  task automatic axi_raw_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               output logic [1:0] resp, output logic done);
+    axi_write_addr = addr;
+    axi_write_data = data;
+    axi_write_strb = strb;
+    axi_write_number = axi_write_number + 1;
+    wait (axi_write_served == axi_write_number);
+    resp = axi_write_resp;
+    done = axi_write_done;
+  endtask
+
+  task automatic axi_raw_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
+                              output logic done);
+    axi_read_addr = addr;
+    axi_read_number = axi_read_number + 1;
+    wait (axi_read_served == axi_read_number);
+    data = axi_read_data;
+    resp = axi_read_resp;
+    done = axi_read_done;
+  endtask
+
+  task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                           input logic [1:0] expected);
+    logic [1:0] resp;
+    logic done;
+    axi_raw_write(addr, data, strb, resp, done);
+    if (!done)
+      fail($sformatf("write to 0x%03h was cut", addr));
+    else if (resp !== expected)
+      fail($sformatf("write to 0x%03h answered %0d, expected %0d", addr, resp, expected));
+  endtask
+
+  task automatic axi_read(input logic [11:0] addr, output logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] resp;
+    logic done;
+    axi_raw_read(addr, data, resp, done);
+    if (!done)
+      fail($sformatf("read of 0x%03h was cut", addr));
+    else if (resp !== expected)
+      fail($sformatf("read of 0x%03h answered %0d, expected %0d", addr, resp, expected));
+  endtask
+
+  task automatic expect_read(input logic [11:0] addr, input logic [31:0] expected_data, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] data;
+    axi_read(addr, data, OKAY);
+    if ((data & mask) !== (expected_data & mask))
+      fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, addr, data,
+                     expected_data, mask));
+  endtask
+
+  function automatic logic [31:0] table_half(input int word, input int half);
+    return table_words[word * WORD_W + half * 32 +: 32];
+  endfunction
+
+  // A table write that the bench expects to land, kept in table_words.
+  task automatic table_write(input int word, input int half, input logic [31:0] data, input logic [3:0] strb);
+    axi_write(12'(word * 8 + half * 4), data, strb, OKAY);
+    for (int b = 0; b < 4; b++)
+      if (strb[b])
+        table_words[word * WORD_W + half * 32 + b * 8 +: 8] = data[b*8 +: 8];
+  endtask
+
+  task automatic set_weight(input int word, input int slot, input int value);
+    table_words[word * WORD_W + slot * WEIGHT_W +: WEIGHT_W] = WEIGHT_W'(value);
+  endtask
+
+  // Writes every word whose content differs from what the table holds.
+  task automatic write_table(input logic [TABLE_WORDS*WORD_W-1:0] wanted, input logic [TABLE_WORDS*WORD_W-1:0] held);
+    for (int w = 0; w < word_count; w++)
+      for (int h = 0; h < 2; h++)
+        if (wanted[w * WORD_W + h * 32 +: 32] !== held[w * WORD_W + h * 32 +: 32])
+          table_write(w, h, wanted[w * WORD_W + h * 32 +: 32], 4'hF);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    axi_read(STATUS, status, OKAY);
+  endtask
+
+  task automatic wait_not_busy(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: STATUS.BUSY stayed high", what));
+        return;
+      end
+    end while (status[0] === 1'b1);
+  endtask
+
+  task automatic wait_core_ready(input string what);
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: STATUS still shows the core reset or the clear (0x%08h)", what, status));
+        return;
+      end
+    end while (status[2:1] !== 2'b00);
+  endtask
+
+  task automatic commit(input string what);
+    logic [31:0] status;
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    read_status(status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("%s: STATUS.BUSY low right after the commit's response", what));
+    wait_not_busy(what);
+  endtask
+
+  task automatic commit_and_load(input string what);
+    commit(what);
+    load_model_weights();
+  endtask
+
+  // RESETS
+  // Starts on an AXI edge, so that an even length also ends on one.
+  task automatic core_reset(input int length);
+    @(posedge clk_axi);
+    rst_n <= 1'b0;
+    wait_cycles(length);
+    rst_n <= 1'b1;
+  endtask
+
+  task automatic axi_reset(input int length);
+    @(posedge clk_axi);
+    rst_axi_n <= 1'b0;
+    repeat (length) @(posedge clk_axi);
+    rst_axi_n <= 1'b1;
+  endtask
+
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES  = 8;
+
+  // SUSTAINED WORKLOAD
+  // Minimum-size packets on every flow, the case of the stated 800 Mpps a port. Random lengths
+  // follow, for the record only: their bursts leave an output without a queued packet now and then.
+  task automatic run_sustained();
+    real grants_rate;
+    real dequeues_rate;
+    int warm_up;
+    int window;
+    if (!$value$plusargs("warm_up=%d", warm_up))
+      warm_up = 300;
+    if (!$value$plusargs("window=%d", window))
+      window = 1000;
+    watchdog_cycles = warm_up + 2 * window + 6000;
+    len_mode <= LEN_FIXED;
+    len_fixed <= 1;
+    backlogged <= '1;
+    wait_cycles(warm_up);
+    open_window();
+    wait_cycles(window);
+    close_window();
+    grants_rate = real'(window_grants) / real'(window_cycles);
+    dequeues_rate = real'(window_dequeues) / real'(window_cycles);
+    $display("sustained: %0d grants and %0d dequeues in %0d cycles", window_grants, window_dequeues, window_cycles);
+    $display("FIGURE grants_per_cycle %0.4f", grants_rate);
+    $display("FIGURE dequeues_per_cycle %0.4f", dequeues_rate);
+    if (window_grants < NUM_PORTS * window_cycles)
+      fail($sformatf("sustained: %0.4f grants a cycle, below 16", grants_rate));
+    if (window_dequeues < NUM_PORTS * window_cycles)
+      fail($sformatf("sustained: %0.4f dequeues a cycle, below 16", dequeues_rate));
+    drain(3000, "sustained");
+
+    len_mode <= LEN_RANDOM;
+    backlogged <= '1;
+    wait_cycles(warm_up);
+    open_window();
+    wait_cycles(window);
+    close_window();
+    $display("sustained with random lengths: %0.4f grants and %0.4f dequeues a cycle",
+             real'(window_grants) / real'(window_cycles), real'(window_dequeues) / real'(window_cycles));
+    drain(3000, "sustained with random lengths");
+  endtask
+
+  // POWER VIRUS
+  // Each packet stays in transit about as long as an input takes to spend all its credits at
+  // one grant a cycle, so most flows sit at zero credit and each credit that returns is granted
+  // at once, while the ports still grant in nearly every cycle.
+  task automatic run_virus();
+    int unsigned draw;
+    int word;
+    int zero_credit;
+    watchdog_cycles = 9000;
+    compare <= 1'b0;
+    len_mode <= LEN_ALTERNATE;
+    xb_transit <= CREDITS * NUM_FLOWS - 20;
+    tm_answer_min <= 1;
+    tm_answer_max <= 2;
+    backlogged <= '1;
+    draw = mix(seed);
+    zero_credit = 0;
+    fork
+      begin
+        wait_cycles(800);
+        open_window();
+        for (int k = 0; k < 16; k++) begin
+          wait_cycles(100);
+          for (int p = 0; p < port_count; p++)
+            for (int f = 0; f < flow_count; f++)
+              zero_credit += (u_ref.credit[p][f] == 0);
+        end
+        close_window();
+        $display("virus: %0.3f grants and %0.3f dequeues a cycle, %0.1f%% of the flows at zero credit",
+                 real'(window_grants) / real'(window_cycles), real'(window_dequeues) / real'(window_cycles),
+                 100.0 * real'(zero_credit) / real'(16 * ALL_FLOWS));
+      end
+      begin
+        wait_axi_edge();
+        for (int k = 0; k < 7; k++) begin
+          repeat (140) wait_axi_edge();
+          for (int w = 0; w < 4; w++) begin
+            draw = next_random(draw);
+            word = int'(draw % USED_WORDS);
+            table_write(word, 0, next_random(draw + 1), 4'hF);
+            table_write(word, 1, next_random(draw + 2), 4'hF);
+          end
+          axi_write(CTRL, 32'h1, 4'hF, OKAY);
+        end
+      end
+    join
+    wait_axi_edge();
+    wait_not_busy("virus");
+    drain(6000, "virus");
+  endtask
+
+  // LATENCY
+  task automatic request_latency(input int port, input int flow, output int latency);
+    int waited;
+    watch_flow[port] <= flow;
+    watch_request[port] <= -1;
+    watch_grant[port] <= -1;
+    @(posedge clk);
+    tm_add(port, flow, 1);
+    waited = 0;
+    while (watch_grant[port] < 0 && waited < 60) begin
+      @(posedge clk);
+      waited++;
+    end
+    latency = watch_grant[port] - watch_request[port];
+    if (watch_grant[port] < 0 || watch_request[port] < 0) begin
+      fail($sformatf("latency: no grant for input %0d flow %0d", port, flow));
+      latency = 99;
+    end
+    watch_flow[port] <= -1;
+    wait_cycles(30);
+  endtask
+
+  // The flow takes its eight credits while the crossbar announces nothing, then the
+  // first dequeue of its queue returns the credit for its ninth packet.
+  task automatic credit_latency(input int port, input int flow, output int latency);
+    int out;
+    int queue;
+    int start;
+    int waited;
+    out = flow / NUM_CLASSES;
+    queue = port * NUM_CLASSES + flow % NUM_CLASSES;
+    start = u_tm.granted[port][flow];
+    xb_status_hold[out] <= 1'b1;
+    @(posedge clk);
+    tm_add(port, flow, CREDITS + 1);
+    wait_cycles(40);
+    if (u_tm.granted[port][flow] - start != CREDITS)
+      fail($sformatf("latency: input %0d flow %0d took %0d grants on eight credits", port, flow,
+                     u_tm.granted[port][flow] - start));
+    watch_flow[port] <= flow;
+    watch_grant[port] <= -1;
+    watch_queue[out] <= queue;
+    watch_dequeue[out] <= -1;
+    @(posedge clk);
+    xb_status_hold[out] <= 1'b0;
+    waited = 0;
+    while (watch_grant[port] < 0 && waited < 80) begin
+      @(posedge clk);
+      waited++;
+    end
+    latency = watch_grant[port] - watch_dequeue[out] - 2;
+    if (watch_grant[port] < 0 || watch_dequeue[out] < 0) begin
+      fail($sformatf("latency: no grant after the credit of input %0d flow %0d returned", port, flow));
+      latency = 99;
+    end
+    watch_flow[port] <= -1;
+    watch_queue[out] <= -1;
+    drain(400, "latency");
+  endtask
+
+  task automatic run_latency();
+    int latency;
+    int worst_request;
+    int worst_credit;
+    int flow;
+    watchdog_cycles = 9000;
+    tm_answer_min <= 1;
+    tm_answer_max <= 1;
+    xb_answer_min <= 1;
+    xb_answer_max <= 1;
+    worst_request = 0;
+    worst_credit = 0;
+    wait_cycles(2);
+
+    // one packet on an idle port
+    for (int p = 0; p < port_count; p++) begin
+      flow = (p * 7 + 2) % NUM_FLOWS;
+      request_latency(p, flow, latency);
+      if (latency > worst_request)
+        worst_request = latency;
+    end
+
+    // credit returned to a flow that had none
+    for (int p = 0; p < port_count; p += 3) begin
+      flow = (p * 11 + 5) % NUM_FLOWS;
+      credit_latency(p, flow, latency);
+      if (latency > worst_credit)
+        worst_credit = latency;
+    end
+
+    // A flow of one-unit packets whose answers come 30 cycles late: grants charge 36 until
+    // they are answered, so the deficit is in debt when the next request arrives.
+    len_mode <= LEN_FIXED;
+    len_fixed <= 1;
+    tm_answer_min <= 30;
+    tm_answer_max <= 30;
+    wait_cycles(2);
+    tm_add(NUM_PORTS - 1, 4, 5);
+    wait_cycles(20);
+    $display("latency: debt flow has deficit %0d with %0d grants unanswered",
+             u_ref.deficit[NUM_PORTS - 1][4], u_ref.unanswered[NUM_PORTS - 1][4]);
+    if (u_ref.deficit[NUM_PORTS - 1][4] > 0)
+      fail("latency: the debt flow is not in debt, so the case is not exercised");
+    request_latency(NUM_PORTS - 1, 4, latency);
+    $display("latency: request to grant of the flow in debt %0d cycles", latency);
+    if (latency > worst_request)
+      worst_request = latency;
+    wait_cycles(40);
+    request_latency(NUM_PORTS - 1, 4, latency);
+    $display("latency: request to grant after its corrections %0d cycles", latency);
+    if (latency > worst_request)
+      worst_request = latency;
+    credit_latency(NUM_PORTS - 1, 4, latency);
+    if (latency > worst_credit)
+      worst_credit = latency;
+    drain(400, "latency");
+
+    $display("FIGURE req_to_grant_cycles %0d", worst_request);
+    $display("FIGURE credit_return_cycles %0d", worst_credit);
+    if (worst_request > 6)
+      fail($sformatf("latency: request to grant %0d cycles, over the limit of 6", worst_request));
+    if (worst_credit > 5)
+      fail($sformatf("latency: credit return %0d cycles, over the limit of 5", worst_credit));
+  endtask
+
+  // PERMUTATION
+  // One flow a port. Its eight credits come back 10 + d cycles after their grants, so it
+  // takes 8 grants in every 10 + d cycles; a window of W cycles can miss one partial loop.
+  task automatic run_permutation();
+    localparam int TRANSIT = 1;
+    localparam int WINDOW = 1100;
+    real bound;
+    real grant_rate;
+    real dequeue_rate;
+    real lowest_grant;
+    real lowest_dequeue;
+    int out;
+    watchdog_cycles = 6000;
+    xb_transit <= TRANSIT;
+    tm_answer_min <= 1;
+    tm_answer_max <= 1;
+    for (int p = 0; p < port_count; p++) begin
+      out = (5 * p + 3) % NUM_PORTS;
+      backlogged[p * NUM_FLOWS + out * NUM_CLASSES] <= 1'b1;
+    end
+    wait_cycles(200);
+    open_window();
+    wait_cycles(WINDOW);
+    close_window();
+    bound = real'(CREDITS) / real'(10 + TRANSIT);
+    lowest_grant = 1.0;
+    lowest_dequeue = 1.0;
+    for (int p = 0; p < port_count; p++) begin
+      out = (5 * p + 3) % NUM_PORTS;
+      grant_rate = real'(port_window_grants[p]) / real'(window_cycles);
+      dequeue_rate = real'(port_window_dequeues[out]) / real'(window_cycles);
+      $display("permutation: input %0d to output %0d, %0.4f grants and %0.4f dequeues a cycle (bound %0.4f)",
+               p, out, grant_rate, dequeue_rate, bound);
+      if (port_window_grants[p] < int'(bound * window_cycles) - CREDITS)
+        fail($sformatf("permutation: input %0d reaches %0.4f grants a cycle, short of %0.4f", p, grant_rate, bound));
+      if (port_window_dequeues[out] < int'(bound * window_cycles) - CREDITS)
+        fail($sformatf("permutation: output %0d reaches %0.4f dequeues a cycle, short of %0.4f", out, dequeue_rate, bound));
+      if (grant_rate < lowest_grant)
+        lowest_grant = grant_rate;
+      if (dequeue_rate < lowest_dequeue)
+        lowest_dequeue = dequeue_rate;
+    end
+    $display("permutation: one grant a cycle per port is out of reach for a single flow with eight credits");
+    $display("FIGURE permutation_grants_per_cycle %0.4f", lowest_grant);
+    $display("FIGURE permutation_dequeues_per_cycle %0.4f", lowest_dequeue);
+    drain(2000, "permutation");
+  endtask
+
+  // FAIRNESS
+  task automatic wait_boundaries(input int scheduler, input int count);
+    int target;
+    int waited;
+    target = u_ref.boundaries[scheduler] + count;
+    waited = 0;
+    while (u_ref.boundaries[scheduler] < target && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 20000)
+      fail($sformatf("fairness: scheduler %0d formed no round boundary", scheduler));
+  endtask
+
+  task automatic units_served(input int scheduler, output int units [NUM_FLOWS]);
+    for (int f = 0; f < flow_count; f++)
+      units[f] = (scheduler < NUM_PORTS) ? u_tm.units[scheduler][f] : u_xb.units[scheduler - NUM_PORTS][f];
+  endtask
+
+  // Units at the port from one round boundary of the scheduler, as the model forms them, to the
+  // boundary that comes "rounds" later.
+  task automatic served_in_rounds(input int scheduler, input int rounds, output int served [NUM_FLOWS]);
+    int start [NUM_FLOWS];
+    wait_boundaries(scheduler, 1);
+    units_served(scheduler, start);
+    wait_boundaries(scheduler, rounds);
+    units_served(scheduler, served);
+    for (int f = 0; f < flow_count; f++)
+      served[f] -= start[f];
+  endtask
+
+  // A flow that stays ready is raised by Q at each boundary and served down to between -35
+  // and 0 before the next, so over R rounds it is charged R * Q within 35. The units at the
+  // port differ from the charge by the refunds still owed (8 * 35) and by up to two picks
+  // still on their way to the port at each end (2 * 36).
+  localparam int SHARE_TOLERANCE = (MAX_LEN - 1) + CREDITS * (MAX_LEN - 1) + 2 * MAX_LEN;
+
+  task automatic check_shares(input string label, input int scheduler, input int rounds, input int flows [12],
+                              input int weights [12]);
+    int served [NUM_FLOWS];
+    int expected;
+    served_in_rounds(scheduler, rounds, served);
+    for (int k = 0; k < 12; k++) begin
+      expected = rounds * (weights[k] + 1) * 64;
+      $display("fairness %s: flow %0d weight %0d served %0d units over %0d rounds, quantum share %0d",
+               label, flows[k], weights[k], served[flows[k]], rounds, expected);
+      if (served[flows[k]] < expected - SHARE_TOLERANCE || served[flows[k]] > expected + SHARE_TOLERANCE)
+        fail($sformatf("fairness %s: flow %0d served %0d units, quantum share %0d +- %0d", label, flows[k],
+                       served[flows[k]], expected, SHARE_TOLERANCE));
+    end
+  endtask
+
+  // The heavy flow gets a quantum of 1024 to the light flows' 64, so 16:1 over whole rounds. The
+  // heavy flow is held to the bound above. A light flow that a boundary finds empty loses what
+  // is left of its deficit to the cap, so the light mean can fall short, and the ratio is
+  // allowed 20% either way.
+  task automatic check_ratio(input string label, input int scheduler, input int rounds, input int heavy,
+                             input logic [NUM_FLOWS-1:0] light);
+    int served [NUM_FLOWS];
+    real light_mean;
+    real ratio;
+    served_in_rounds(scheduler, rounds, served);
+    light_mean = 0.0;
+    for (int f = 0; f < flow_count; f++)
+      if (light[f])
+        light_mean += real'(served[f]);
+    light_mean = light_mean / real'($countones(light));
+    ratio = real'(served[heavy]) / light_mean;
+    $display("fairness %s: heavy flow %0d served %0d units, light flows %0.1f on average, ratio %0.2f",
+             label, heavy, served[heavy], light_mean, ratio);
+    $display("FIGURE fairness_ratio_%s %0.3f", label, ratio);
+    if (served[heavy] < rounds * 1024 - SHARE_TOLERANCE || served[heavy] > rounds * 1024 + SHARE_TOLERANCE)
+      fail($sformatf("fairness %s: heavy flow served %0d units, quantum share %0d +- %0d", label, served[heavy],
+                     rounds * 1024, SHARE_TOLERANCE));
+    if (ratio < 16.0 * 0.8 || ratio > 16.0 * 1.2)
+      fail($sformatf("fairness %s: ratio %0.2f, expected 16 within 20%%", label, ratio));
+  endtask
+
+  task automatic run_fairness();
+    int pattern [12] = '{15, 15, 7, 7, 3, 3, 1, 1, 0, 0, 0, 0};
+    int input_flows [12];
+    int output_queues [12];
+    logic [TABLE_WORDS*WORD_W-1:0] held;
+    logic [NUM_FLOWS-1:0] light_in;
+    logic [NUM_FLOWS-1:0] light_out;
+    watchdog_cycles = 24000;
+    len_mode <= LEN_FIXED;
+    len_fixed <= MAX_LEN;
+    tm_answer_min <= 8;
+    tm_answer_max <= 8;
+    xb_answer_min <= 8;
+    xb_answer_max <= 8;
+    xb_transit <= 8;
+
+    // mixed weights at input 0 and at output 0
+    held = table_words;
+    for (int k = 0; k < 12; k++) begin
+      input_flows[k] = (k + 1) * NUM_CLASSES;
+      output_queues[k] = (1 + k / NUM_CLASSES) * NUM_CLASSES + k % NUM_CLASSES;
+      set_weight(input_flows[k] / 16, input_flows[k] % 16, pattern[k]);
+      set_weight(NUM_PORTS * NUM_CLASSES + output_queues[k] / 16, output_queues[k] % 16, pattern[k]);
+    end
+    wait_axi_edge();
+    write_table(table_words, held);
+    commit_and_load("fairness");
+    for (int k = 0; k < 12; k++) begin
+      backlogged[input_flows[k]] <= 1'b1;
+      backlogged[(1 + k / NUM_CLASSES) * NUM_FLOWS + k % NUM_CLASSES] <= 1'b1;
+    end
+    fork
+      check_shares("input", 0, 10, input_flows, pattern);
+      check_shares("output", NUM_PORTS, 10, output_queues, pattern);
+    join
+    drain(3000, "fairness");
+
+    // one weight-15 flow among weight-0 flows, one-unit packets, at input 1 and at output 0
+    len_fixed <= 1;
+    held = table_words;
+    table_words = '0;
+    set_weight(NUM_CLASSES * 1, 3, 15);
+    set_weight(NUM_PORTS * NUM_CLASSES, 0, 15);
+    wait_axi_edge();
+    write_table(table_words, held);
+    commit_and_load("fairness 16:1");
+    for (int f = 0; f < flow_count; f++)
+      backlogged[NUM_FLOWS + f] <= 1'b1;
+    for (int p = 0; p < port_count; p++)
+      if (p != 1)
+        for (int c = 0; c < NUM_CLASSES; c++)
+          backlogged[p * NUM_FLOWS + c] <= 1'b1;
+    // Input 1 feeds its queues of output 0 only as light flows of its own, so those queues
+    // are seldom ready and stay out of the light mean.
+    light_in = '1;
+    light_in[3] = 1'b0;
+    light_out = '1;
+    light_out[0] = 1'b0;
+    light_out[NUM_CLASSES +: NUM_CLASSES] = '0;
+    fork
+      check_ratio("input", 1, 2, 3, light_in);
+      check_ratio("output", NUM_PORTS, 2, 0, light_out);
+    join
+    drain(3000, "fairness 16:1");
+  endtask
+
+  // BACKPRESSURE
+  task automatic run_backpressure();
+    watchdog_cycles = 12000;
+    compare <= 1'b0;
+    backlogged <= '1;
+    tm_ready_mode <= READY_RANDOM;
+    tm_ready_percent <= 60;
+    xb_ready_mode <= READY_RANDOM;
+    xb_ready_percent <= 60;
+    wait_cycles(1500);
+    tm_ready_mode <= READY_STRETCH;
+    xb_ready_mode <= READY_STRETCH;
+    wait_cycles(1500);
+    tm_ready_mode <= READY_ALWAYS;
+    xb_ready_mode <= READY_STRETCH;
+    wait_cycles(600);
+    tm_ready_mode <= READY_STRETCH;
+    xb_ready_mode <= READY_ALWAYS;
+    wait_cycles(600);
+    tm_ready_mode <= READY_ALWAYS;
+    xb_ready_mode <= READY_ALWAYS;
+    drain(4000, "backpressure");
+    credit_audit("backpressure");
+  endtask
+
+  // AXI AND COMMIT
+  task automatic run_axi();
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [3:0] strobe;
+    logic [31:0] commits;
+    logic [31:0] status;
+    logic [31:0] read_data;
+    logic [1:0] read_resp;
+    logic read_done;
+    int unsigned draw;
+    int word;
+    watchdog_cycles = 40000;
+    axi_stall_percent <= 30;
+    wait_axi_edge();
+
+    // register fields after reset
+    expect_read(CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
+    expect_read(STATUS, 32'h0, 32'h7, "STATUS after reset");
+    expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after reset");
+    expect_read(CONFIG, CONFIG_VALUE, 32'h0000_1F0F, "CONFIG");
+    expect_read(CONFIG | 12'h3, CONFIG_VALUE, 32'h0000_1F0F, "CONFIG with address bits 1:0 set");
+    expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after reset");
+
+    // read-only registers ignore writes
+    axi_write(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
+    axi_write(CONFIG, 32'h0, 4'hF, OKAY);
+    axi_write(COMMITS, 32'h1234, 4'hF, OKAY);
+    expect_read(STATUS, 32'h0, 32'h7, "STATUS after a write");
+    expect_read(CONFIG, CONFIG_VALUE, 32'h0000_1F0F, "CONFIG after a write");
+    expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after a write");
+
+    // a CTRL write without its lowest byte strobe requests no commit
+    axi_write(CTRL, 32'hFFFF_FFFF, 4'b1110, OKAY);
+    expect_read(STATUS, 32'h0, 32'h7, "STATUS after a CTRL write without byte 0");
+    expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after a CTRL write without byte 0");
+
+    // addresses past the last register
+    axi_read(12'h414, data, SLVERR);
+    if (data !== 32'h0)
+      fail("a read answered SLVERR returned data");
+    axi_read(12'hFFC, data, SLVERR);
+    axi_write(12'h414, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    axi_write(12'h800, 32'hFFFF_FFFF, 4'hF, SLVERR);
+
+    // the table reads zero after reset
+    for (int w = 0; w < word_count; w++)
+      for (int h = 0; h < 2; h++)
+        expect_read(12'(w * 8 + h * 4), 32'h0, 32'hFFFF_FFFF, "table after reset");
+
+    // halves and single bytes, which the SRAM writes by read-modify-write
+    table_write(5, 0, 32'h1234_5678, 4'hF);
+    expect_read(12'(5 * 8 + 4), 32'h0, 32'hFFFF_FFFF, "upper half after a lower-half write");
+    table_write(5, 1, 32'h9ABC_DEF0, 4'hF);
+    expect_read(12'(5 * 8), table_half(5, 0), 32'hFFFF_FFFF, "lower half after an upper-half write");
+    for (int b = 0; b < 4; b++) begin
+      table_write(7, 1, 32'h1111_1111 * (b + 1), 4'b0001 << b);
+      expect_read(12'(7 * 8 + 4), table_half(7, 1), 32'hFFFF_FFFF, "byte write");
+      expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "other half after a byte write");
+    end
+    table_write(7, 1, 32'hFFFF_FFFF, 4'b0000);
+    expect_read(12'(7 * 8 + 4), table_half(7, 1), 32'hFFFF_FFFF, "write with no strobe");
+    table_write(7, 0, 32'hA5A5_A5A5, 4'b1010);
+    expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "two-byte write");
+
+    // a random table, partly by strobed writes, read back whole
+    draw = mix(seed ^ 32'h600d);
+    for (int w = 0; w < word_count; w++)
+      for (int h = 0; h < 2; h++) begin
+        draw = next_random(draw);
+        value = next_random(draw ^ 32'h77);
+        strobe = (draw % 4 == 0) ? 4'(draw >> 8) : 4'hF;
+        table_write(w, h, value, strobe);
+      end
+    for (int w = 0; w < word_count; w++)
+      for (int h = 0; h < 2; h++)
+        expect_read(12'(w * 8 + h * 4), table_half(w, h), 32'hFFFF_FFFF, "table read-back");
+
+    // the committed table rules every grant and dequeue, which the model checks
+    commit_and_load("random table");
+    expect_read(COMMITS, 32'h1, 32'hFFFF, "COMMITS after one commit");
+    backlogged <= '1;
+    wait_cycles(400);
+
+    // commits under traffic, with the same table so that the model stays valid
+    commit("same table");
+    expect_read(COMMITS, 32'h2, 32'hFFFF, "COMMITS after two commits");
+    wait_cycles(300);
+
+    // Three commit writes in a row: the second and third land while the first copy runs and
+    // make one held commit, unless the first copy ends between them.
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    axi_read(COMMITS, commits, OKAY);
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    read_status(status);
+    if (status[0] !== 1'b1)
+      fail("STATUS.BUSY low while a commit and a held commit are pending");
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    axi_read(COMMITS, value, OKAY);
+    wait_not_busy("held commit");
+    axi_read(COMMITS, data, OKAY);
+    $display("axi: COMMITS %0d before the three writes, %0d after the third, %0d when idle",
+             commits[15:0], value[15:0], data[15:0]);
+    if (commits[15:0] != 16'd2)
+      fail($sformatf("COMMITS reads %0d while the first of the three commits runs", commits[15:0]));
+    if (value[15:0] == 16'd2 && data[15:0] != 16'd4)
+      fail($sformatf("three commit writes during one copy gave %0d commits, expected 2", data[15:0] - 2));
+    if (value[15:0] != 16'd2 && data[15:0] != 16'd4 && data[15:0] != 16'd5)
+      fail($sformatf("three commit writes gave %0d commits", data[15:0] - 2));
+
+    // a table access issued during a copy waits for it
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    table_write(100, 0, 32'hC0FF_EE00, 4'hF);
+    expect_read(12'(100 * 8), table_half(100, 0), 32'hFFFF_FFFF, "table write during a copy");
+    wait_not_busy("copy with a table write");
+    wait_cycles(300);
+    drain(3000, "axi");
+
+    // a commit after one byte write changes that weight alone
+    word = NUM_CLASSES * 2;
+    value = table_half(word, 0);
+    value[23:20] = value[23:20] + 4'd7;
+    table_write(word, 0, value, 4'b0100);
+    commit_and_load("single weight");
+    backlogged <= '1;
+    wait_cycles(800);
+    drain(3000, "axi single weight");
+
+    // a write and a read waiting together: the write goes first
+    table_words[9 * WORD_W +: 32] = 32'h5EED_F00D;
+    fork
+      axi_write(12'(9 * 8), 32'h5EED_F00D, 4'hF, OKAY);
+      axi_raw_read(12'(9 * 8), read_data, read_resp, read_done);
+    join
+    if (!read_done || read_resp !== OKAY || read_data !== 32'h5EED_F00D)
+      fail($sformatf("read beside a write returned 0x%08h (%0d), expected the written 0x5EEDF00D", read_data,
+                     read_resp));
+    if (u_axi.write_order > u_axi.read_order)
+      fail("the read was served before the write that waited with it");
+  endtask
+
+  // CORE RESET
+  task automatic check_core_reset_access(input string what);
+    logic [31:0] data;
+    logic [31:0] status;
+    read_status(status);
+    if (status[2:0] !== 3'b100)
+      fail($sformatf("%s: STATUS reads 0x%08h during the core reset, expected CORE_RESET alone", what, status));
+    axi_read(12'h010, data, SLVERR);
+    if (data !== 32'h0)
+      fail($sformatf("%s: table read answered SLVERR returned data", what));
+    axi_write(12'h010, 32'hFFFF_FFFF, 4'hF, SLVERR);
+    axi_write(CTRL, 32'h1, 4'hF, SLVERR);
+    expect_read(CONFIG, CONFIG_VALUE, 32'h0000_1F0F, $sformatf("%s: CONFIG", what));
+    expect_read(ERRORS, 32'h0, 32'h1F, $sformatf("%s: ERRORS", what));
+    axi_write(ERRORS, 32'h1F, 4'hF, OKAY);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    watchdog_cycles = 16000;
+    backlogged <= '1;
+    wait_cycles(300);
+
+    // a commit, an error and a held commit before the reset
+    wait_axi_edge();
+    commit("before the core reset");
+    expect_read(COMMITS, 32'h1, 32'hFFFF, "COMMITS before the core reset");
+    tm_inject(3, 1'b1, 60, 1, 5, 1'b0, 0, 0, 0);
+    wait_cycles(20);
+    wait_axi_edge();
+    expect_read(ERRORS, 32'h10, 32'h1F, "ERRORS before the core reset");
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+
+    // shortest core reset in mid-traffic, with a table read while it starts
+    fork
+      core_reset(CORE_RESET_CYCLES);
+      begin
+        wait_cycles(4);
+        wait_axi_edge();
+        axi_raw_read(12'h008, data, resp, done);
+        if (!done || (resp !== SLVERR && resp !== OKAY) || data !== 32'h0)
+          fail($sformatf("table read across the core reset answered %0d with 0x%08h", resp, data));
+      end
+    join
+    table_words = '0;
+
+    // the first AXI cycle after the reset ends; the partners offer requests in it too
+    read_status(data);
+    wait_core_ready("after the shortest core reset");
+    expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after the core reset");
+    expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after the core reset");
+    expect_read(STATUS, 32'h0, 32'h7, "STATUS after the core reset, held commit dropped");
+    expect_read(12'h008, 32'h0, 32'hFFFF_FFFF, "table after the core reset");
+    wait_cycles(300);
+
+    // a long core reset, to see the AXI side answer during it
+    fork
+      core_reset(300);
+      begin
+        wait_cycles(8);
+        wait_axi_edge();
+        check_core_reset_access("long core reset");
+      end
+    join
+    axi_raw_read(12'h010, data, resp, done);
+    if (!done || resp !== OKAY || data !== 32'h0)
+      fail($sformatf("table read in the first cycle after the core reset answered %0d with 0x%08h", resp, data));
+    wait_core_ready("after the long core reset");
+    expect_read(12'h010, 32'h0, 32'hFFFF_FFFF, "table written during the core reset");
+    wait_cycles(400);
+    drain(4000, "reset_core");
+    credit_audit("reset_core");
+  endtask
+
+  // AXI RESET
+  localparam int KIND_TABLE_READ  = 0;
+  localparam int KIND_TABLE_WRITE = 1;
+  localparam int KIND_COMMIT      = 2;
+  localparam int KIND_REG_READ    = 3;
+
+  task automatic raw_access(input int kind, input int word, input logic [31:0] value, input logic [3:0] strobe,
+                            output logic [1:0] resp, output logic [31:0] data, output logic done);
+    data = '0;
+    case (kind)
+      KIND_TABLE_READ:  axi_raw_read(12'(word * 8), data, resp, done);
+      KIND_TABLE_WRITE: axi_raw_write(12'(word * 8), value, strobe, resp, done);
+      KIND_COMMIT:      axi_raw_write(CTRL, 32'h1, 4'hF, resp, done);
+      default:          axi_raw_read(CONFIG, data, resp, done);
+    endcase
+  endtask
+
+  task automatic access_cycles(input int kind, output int length);
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic done;
+    int start;
+    start = cycle;
+    raw_access(kind, 120, table_half(120, 0), 4'hF, resp, data, done);
+    length = (cycle - start) / 2 + 1;
+    if (kind == KIND_COMMIT)
+      wait_not_busy("timing a commit");
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] merged;
+    logic [31:0] commits;
+    logic [3:0] strobe;
+    logic [1:0] resp;
+    logic done;
+    int length;
+    int word;
+    int kinds;
+    watchdog_cycles = 24000;
+    backlogged <= '1;
+    wait_cycles(200);
+
+    // shortest AXI reset in mid-traffic, then an access in its first cycle after
+    axi_reset(AXI_RESET_CYCLES);
+    axi_raw_read(CONFIG, data, resp, done);
+    if (!done || resp !== OKAY || data[12:0] !== CONFIG_VALUE[12:0])
+      fail($sformatf("first access after the AXI reset answered %0d with 0x%08h", resp, data));
+
+    // the reset in each cycle of each kind of access
+    kinds = 4;
+    for (int kind = 0; kind < kinds; kind++) begin
+      access_cycles(kind, length);
+      $display("reset_axi: access kind %0d takes %0d AXI cycles", kind, length);
+      for (int k = 0; k <= length + 1; k++) begin
+        word = USED_WORDS + (k % (TABLE_WORDS - USED_WORDS));
+        previous = table_half(word, 0);
+        value = mix(k * 131 + kind);
+        strobe = 4'((k % 15) + 1);
+        axi_read(COMMITS, commits, OKAY);
+        fork
+          raw_access(kind, word, value, strobe, resp, data, done);
+          begin
+            repeat (k) @(posedge clk_axi);
+            rst_axi_n <= 1'b0;
+            repeat (AXI_RESET_CYCLES) @(posedge clk_axi);
+            rst_axi_n <= 1'b1;
+          end
+        join
+
+        // the access in the first cycle after the reset
+        axi_raw_read(kind == KIND_COMMIT || kind == KIND_REG_READ ? COMMITS : 12'(word * 8), data, resp, done);
+        if (!done || resp !== OKAY)
+          fail($sformatf("reset_axi kind %0d cycle %0d: first access after the reset answered %0d", kind, k, resp));
+        merged = previous;
+        for (int b = 0; b < 4; b++)
+          if (strobe[b])
+            merged[b*8 +: 8] = value[b*8 +: 8];
+        case (kind)
+          KIND_TABLE_WRITE: begin
+            if (data !== previous && data !== merged)
+              fail($sformatf("reset_axi cycle %0d: a cut table write left 0x%08h, neither 0x%08h nor 0x%08h",
+                             k, data, previous, merged));
+            table_words[word * WORD_W +: 32] = data;
+          end
+          KIND_COMMIT: begin
+            wait_not_busy("commit cut by the AXI reset");
+            axi_read(COMMITS, data, OKAY);
+            if (data[15:0] != commits[15:0] && data[15:0] != commits[15:0] + 16'd1)
+              fail($sformatf("reset_axi cycle %0d: COMMITS went from %0d to %0d", k, commits[15:0], data[15:0]));
+          end
+          KIND_TABLE_READ: begin
+            if (data !== previous)
+              fail($sformatf("reset_axi cycle %0d: table reads 0x%08h after a cut read, expected 0x%08h", k, data,
+                             previous));
+          end
+          default: begin
+            if (data[15:0] != commits[15:0])
+              fail($sformatf("reset_axi cycle %0d: COMMITS moved across a register read", k));
+          end
+        endcase
+      end
+    end
+    wait_cycles(200);
+    drain(4000, "reset_axi");
+  endtask
+
+  // BOTH RESETS
+  task automatic run_reset_both();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    logic landed;
+    int length;
+    int word;
+    int kinds;
+    watchdog_cycles = 30000;
+    backlogged <= '1;
+    wait_cycles(300);
+
+    // both together, at their shortest, then an access in the first cycle after
+    @(posedge clk_axi);
+    rst_n <= 1'b0;
+    rst_axi_n <= 1'b0;
+    repeat (AXI_RESET_CYCLES) @(posedge clk_axi);
+    rst_n <= 1'b1;
+    rst_axi_n <= 1'b1;
+    axi_raw_read(STATUS, data, resp, done);
+    if (!done || resp !== OKAY)
+      fail($sformatf("first access after both resets answered %0d", resp));
+    table_words = '0;
+    wait_core_ready("after both resets");
+    expect_read(12'h000, 32'h0, 32'hFFFF_FFFF, "table after both resets");
+    wait_cycles(200);
+
+    // the core reset in each cycle of a table read, a table write and a commit
+    kinds = 3;
+    for (int kind = 0; kind < kinds; kind++) begin
+      access_cycles(kind, length);
+      for (int k = 0; k <= 2 * length + 2; k++) begin
+        word = USED_WORDS + k % (TABLE_WORDS - USED_WORDS);
+        fork
+          raw_access(kind, word, 32'hFFFF_FFFF, 4'hF, resp, data, done);
+          begin
+            repeat (k) @(posedge clk);
+            rst_n <= 1'b0;
+            wait_cycles(CORE_RESET_CYCLES);
+            rst_n <= 1'b1;
+          end
+        join
+        if (!done)
+          fail($sformatf("reset_both kind %0d cycle %0d: access got no response", kind, k));
+        else if (resp !== OKAY && resp !== SLVERR)
+          fail($sformatf("reset_both kind %0d cycle %0d: response %0d", kind, k, resp));
+        else if (kind == KIND_TABLE_READ && data !== 32'h0)
+          fail($sformatf("reset_both cycle %0d: table read returned 0x%08h", k, data));
+        landed = done && resp === OKAY;
+        table_words = '0;
+        axi_raw_read(STATUS, data, resp, done);
+        if (!done || resp !== OKAY)
+          fail($sformatf("reset_both kind %0d cycle %0d: first access after the reset answered %0d", kind, k, resp));
+        wait_core_ready("after a core reset in an access");
+
+        // An access answered OKAY may have been served before the reset, and then cleared,
+        // or after it. One answered SLVERR must have changed nothing.
+        axi_read(12'(word * 8), data, OKAY);
+        if (data !== 32'h0 && !(kind == KIND_TABLE_WRITE && landed && data === 32'hFFFF_FFFF))
+          fail($sformatf("reset_both kind %0d cycle %0d: table word %0d reads 0x%08h", kind, k, word, data));
+        table_words[word * WORD_W +: 32] = data;
+        axi_read(COMMITS, data, OKAY);
+        if (data[15:0] !== 16'd0 && !(kind == KIND_COMMIT && landed && data[15:0] === 16'd1))
+          fail($sformatf("reset_both kind %0d cycle %0d: COMMITS reads %0d", kind, k, data[15:0]));
+        wait_not_busy("after a core reset in an access");
+      end
+    end
+
+    // AXI reset inside a core reset
+    fork
+      core_reset(CORE_RESET_CYCLES + 8);
+      begin
+        wait_cycles(4);
+        axi_reset(AXI_RESET_CYCLES);
+      end
+    join
+    axi_raw_read(STATUS, data, resp, done);
+    if (!done || resp !== OKAY)
+      fail("first access after overlapping resets was not answered");
+    table_words = '0;
+    wait_core_ready("after overlapping resets");
+    wait_cycles(300);
+    drain(4000, "reset_both");
+    credit_audit("reset_both");
+  endtask
+
+  // LINK ERRORS
+  task automatic expect_errors(input logic [4:0] bits, input string what);
+    logic [31:0] data;
+    wait_cycles(16);
+    wait_axi_edge();
+    axi_read(ERRORS, data, OKAY);
+    if (data[4:0] !== bits)
+      fail($sformatf("%s: ERRORS reads 0x%02h, expected 0x%02h", what, data[4:0], bits));
+    axi_write(ERRORS, 32'(~bits), 4'hF, OKAY);
+    axi_read(ERRORS, data, OKAY);
+    if (data[4:0] !== bits)
+      fail($sformatf("%s: writing 1 to the other ERRORS bits changed it to 0x%02h", what, data[4:0]));
+    axi_write(ERRORS, 32'(bits), 4'hF, OKAY);
+    axi_read(ERRORS, data, OKAY);
+    if (data[4:0] !== 5'h0)
+      fail($sformatf("%s: ERRORS reads 0x%02h after writing its bits back", what, data[4:0]));
+  endtask
+
+  task automatic run_errors();
+    int start;
+    watchdog_cycles = 14000;
+    len_mode <= LEN_FIXED;
+    len_fixed <= 5;
+    wait_axi_edge();
+    expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after reset");
+
+    // backlog over 15: input 0 flow 0 spends its credits, then gets 15 more and one too many
+    xb_status_hold[0] <= 1'b1;
+    tm_add(0, 0, CREDITS);
+    wait_cycles(30);
+    tm_add(0, 0, 15);
+    wait_cycles(20);
+    tm_inject(0, 1'b1, 0, 1, 5, 1'b0, 0, 0, 0);
+    expect_errors(5'b00001, "backlog over 15");
+
+    // an answer with no grant unanswered
+    tm_inject(2, 1'b0, 0, 0, 0, 1'b1, 7, 3, 5);
+    expect_errors(5'b01000, "answer with nothing unanswered");
+
+    // parts naming flows and queues past the last one
+    tm_inject(4, 1'b1, NUM_FLOWS + 2, 2, 5, 1'b1, 63, 0, 5);
+    expect_errors(5'b10000, "flow out of range");
+    xb_inject(6, 0, 1'b1, NUM_FLOWS, 1, 5, 1'b0, 0, 0, 0);
+    expect_errors(5'b10000, "queue out of range in an arrival");
+    xb_inject(6, 0, 1'b0, 0, 0, 0, 1'b1, 55, 0, 5);
+    expect_errors(5'b10000, "queue out of range in an answer");
+    xb_inject(6, 0, 1'b0, 0, 0, 0, 1'b1, 9, 0, 5);
+    expect_errors(5'b01000, "crossbar answer with nothing unanswered");
+
+    // Occupancy over 8: one arrival part announces nine packets, none of them sent, to an empty
+    // queue, which holds eight. The output is held meanwhile so that no credit returns yet, and
+    // the model stops following its scheduler.
+    out_sync[PHANTOM_OUT] <= 1'b0;
+    xb_ready_off[PHANTOM_OUT] <= 1'b1;
+    wait_cycles(2);
+    xb_inject(PHANTOM_OUT, CREDITS, 1'b1, PHANTOM_QUEUE, CREDITS + 1, 5, 1'b0, 0, 0, 0);
+    expect_errors(5'b00010, "occupancy over 8");
+
+    // credit over 8: the eight dequeues return credits to a flow of input 7 that holds all eight
+    xb_ready_off[PHANTOM_OUT] <= 1'b0;
+    wait_cycles(40);
+    if (u_xb.phantom[PHANTOM_OUT][PHANTOM_QUEUE] != 0)
+      fail($sformatf("errors: %0d of the packets announced to output %0d queue %0d were not dequeued",
+                     u_xb.phantom[PHANTOM_OUT][PHANTOM_QUEUE], PHANTOM_OUT, PHANTOM_QUEUE));
+    if (u_xb.phantom_taken != CREDITS)
+      fail($sformatf("errors: %0d dequeues of the overfilled queue, expected %0d", u_xb.phantom_taken, CREDITS));
+    expect_errors(5'b00100, "credit over 8");
+
+    // the held flow drains, and traffic goes on
+    xb_status_hold[0] <= 1'b0;
+    wait_cycles(100);
+    start = u_tm.granted[0][0];
+    if (start != CREDITS + 15)
+      fail($sformatf("errors: input 0 flow 0 was granted %0d times, expected %0d", start, CREDITS + 15));
+    len_mode <= LEN_RANDOM;
+    wait_cycles(2);
+    drain(2000, "errors");
+    backlogged <= '1;
+    wait_cycles(500);
+    drain(3000, "errors traffic");
+    credit_audit("errors");
+    expect_errors(5'b00000, "after traffic");
+  endtask
+
+  // RUN
+  initial begin
+    int total;
+    errors = 0;
+    cycle = 0;
+    measure = 1'b0;
+    x_check = 1'b0;
+    table_words = '0;
+    core_low_cycles = 0;
+    core_high_cycles = 0;
+    core_ready_seen = 1'b0;
+    axi_low_cycles = 0;
+    for (int p = 0; p < port_count; p++) begin
+      watch_flow[p] = -1;
+      watch_queue[p] = -1;
+      watch_request[p] = -1;
+      watch_grant[p] = -1;
+      watch_dequeue[p] = -1;
+    end
+    if (!$value$plusargs("test=%s", test))
+      test = "sustained";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    watchdog_cycles = 40000;
+    rst_n = 1'b0;
+    rst_axi_n = 1'b0;
+    set_defaults();
+
+    // first reset of both domains
+    wait_cycles(CORE_RESET_CYCLES + 4);
+    x_check <= 1'b1;
+    @(posedge clk_axi);
+    rst_n <= 1'b1;
+    rst_axi_n <= 1'b1;
+    wait_cycles(12);
+    wait_axi_edge();
+    wait_core_ready("first reset");
+
+    case (test)
+      "sustained":    run_sustained();
+      "virus":        run_virus();
+      "latency":      run_latency();
+      "permutation":  run_permutation();
+      "fairness":     run_fairness();
+      "backpressure": run_backpressure();
+      "axi":          run_axi();
+      "reset_core":   run_reset_core();
+      "reset_axi":    run_reset_axi();
+      "reset_both":   run_reset_both();
+      "errors":       run_errors();
+      default:        fail($sformatf("no test named %s", test));
+    endcase
+
+    wait_cycles(4);
+    total = errors + tm_errors + xb_errors + axi_errors + model_errors;
+    $display("bench %s: %0d cycles, errors bench %0d traffic managers %0d crossbar %0d axi %0d model %0d (%0d mismatches)",
+             test, cycle, errors, tm_errors, xb_errors, axi_errors, model_errors, u_ref.mismatches);
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d checks failed", total);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    #1;
+    while (cycle < watchdog_cycles)
+      @(posedge clk);
+    $display("ERROR bench: watchdog after %0d cycles in test %s", cycle, test);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule

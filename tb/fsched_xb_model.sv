@@ -1,0 +1,386 @@
+// Data-crossbar models of the sixteen egress ports and their crosspoint queues.
+module fsched_xb_model
+  import fsched_pkg::*;
+  import fsched_tb_pkg::*;
+(
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  int unsigned                   seed,
+
+  // SETTINGS
+  input  int                            len_mode,
+  input  int                            len_fixed,
+  input  int                            transit,        // grant transfer to status transfer, cycles
+  input  int                            answer_min,
+  input  int                            answer_max,
+  input  int                            ready_mode,
+  input  int                            ready_percent,
+  input  logic [NUM_PORTS-1:0]          ready_off,
+  input  logic [NUM_PORTS-1:0]          status_hold,    // announce nothing at these outputs
+
+  // COMMANDS
+  input  logic                          inject_valid,
+  input  int                            inject_port,
+  input  int                            inject_phantom, // packets that the arrival part adds, none of them real
+  input  logic                          inject_arr,
+  input  int                            inject_arr_queue,
+  input  int                            inject_arr_count,
+  input  int                            inject_arr_len,
+  input  logic                          inject_ans,
+  input  int                            inject_ans_queue,
+  input  int                            inject_ans_fix,
+  input  int                            inject_ans_len,
+
+  // PACKETS FROM THE INPUTS
+  input  logic [NUM_PORTS-1:0]          tm_gnt_valid,
+  input  logic [NUM_PORTS-1:0]          tm_gnt_ready,
+  input  logic [NUM_PORTS*FLOW_W-1:0]   tm_gnt_flow,
+
+  // LINKS
+  output logic [NUM_PORTS-1:0]          xb_st_valid,
+  input  logic [NUM_PORTS-1:0]          xb_st_ready,
+  output logic [NUM_PORTS-1:0]          xb_st_arr,
+  output logic [NUM_PORTS*FLOW_W-1:0]   xb_st_arr_queue,
+  output logic [NUM_PORTS*COUNT_W-1:0]  xb_st_arr_count,
+  output logic [NUM_PORTS*LEN_W-1:0]    xb_st_arr_len,
+  output logic [NUM_PORTS-1:0]          xb_st_ans,
+  output logic [NUM_PORTS*FLOW_W-1:0]   xb_st_ans_queue,
+  output logic [NUM_PORTS*FIX_W-1:0]    xb_st_ans_fix,
+  output logic [NUM_PORTS*LEN_W-1:0]    xb_st_ans_len,
+  input  logic [NUM_PORTS-1:0]          xb_deq_valid,
+  output logic [NUM_PORTS-1:0]          xb_deq_ready,
+  input  logic [NUM_PORTS*FLOW_W-1:0]   xb_deq_queue,
+  input  logic [NUM_PORTS*LEN_W-1:0]    xb_deq_len,
+
+  output int                            errors,
+  output logic                          idle
+);
+
+  localparam int RING  = 16;
+  localparam int DEPTH = 64;
+
+  // QUEUE STATE, BY OUTPUT AND QUEUE
+  int received  [NUM_PORTS][NUM_FLOWS];   // packets granted at the input
+  int arrival   [NUM_PORTS][NUM_FLOWS][RING];
+  int announced [NUM_PORTS][NUM_FLOWS];
+  int dequeued  [NUM_PORTS][NUM_FLOWS];
+  int answered  [NUM_PORTS][NUM_FLOWS];
+  int phantom   [NUM_PORTS][NUM_FLOWS];   // announced packets that were never sent
+
+  // STATISTICS
+  int units [NUM_PORTS][NUM_FLOWS];       // length dequeued
+  int phantom_taken;
+
+  // ANSWER QUEUES
+  int answer_queue  [NUM_PORTS][DEPTH];
+  int answer_seq    [NUM_PORTS][DEPTH];   // -1 for a phantom packet
+  int answer_charge [NUM_PORTS][DEPTH];
+  int answer_time   [NUM_PORTS][DEPTH];
+  int answer_head   [NUM_PORTS];
+  int answer_tail   [NUM_PORTS];
+  int answer_latest [NUM_PORTS];
+
+  int                   status_next [NUM_PORTS];
+  logic [NUM_PORTS-1:0] pending_raw;
+  int                   pending_phantom [NUM_PORTS];
+  logic [NUM_PORTS-1:0] pending_answer_phantom;
+  logic [NUM_PORTS-1:0] inject_waiting;
+  int                   inject_phantom_hold [NUM_PORTS];
+  logic                 inject_arr_hold [NUM_PORTS];
+  int                   inject_fields [NUM_PORTS][7];
+  logic [NUM_PORTS-1:0] deq_waited;
+  int                   deq_queue_held [NUM_PORTS];
+  int                   deq_len_held   [NUM_PORTS];
+  int                   ready_left     [NUM_PORTS];
+  logic [NUM_PORTS-1:0] ready_level;
+  int unsigned          random_state;
+  int                   cycle;
+
+  function automatic int unsigned draw();
+    random_state = next_random(random_state);
+    return random_state;
+  endfunction
+
+  // Queue q of output o holds flow o*NUM_CLASSES + class of input q / NUM_CLASSES.
+  function automatic int length_of(int out, int queue, int seq);
+    return packet_len(len_mode, len_fixed, seed, queue / NUM_CLASSES,
+                      out * NUM_CLASSES + queue % NUM_CLASSES, seq);
+  endfunction
+
+  task automatic fail(input string text);
+    errors++;
+    if (errors <= 20)
+      $display("ERROR xb cycle %0d: %s", cycle, text);
+  endtask
+
+  always @(posedge clk) begin
+    int flow;
+    int out;
+    int queue;
+    int charge;
+    int seq;
+    int real_len;
+    int count;
+    int slot;
+    int delay;
+    logic found;
+    logic answer;
+
+    cycle = cycle + 1;
+
+    if (!rst_n) begin
+      // PLANE RESET
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        for (int q = 0; q < NUM_FLOWS; q++) begin
+          received[o][q]  = 0;
+          announced[o][q] = 0;
+          dequeued[o][q]  = 0;
+          answered[o][q]  = 0;
+          phantom[o][q]   = 0;
+        end
+        answer_head[o]   = 0;
+        answer_tail[o]   = 0;
+        answer_latest[o] = 0;
+        status_next[o]   = 0;
+        ready_left[o]    = 0;
+      end
+      pending_raw     = '0;
+      pending_answer_phantom = '0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        pending_phantom[o] = 0;
+      inject_waiting  = '0;
+      deq_waited      = '0;
+      ready_level     = '1;
+      if (random_state == 0)
+        random_state = mix(seed ^ 32'h3c6ef372);
+      xb_st_valid     <= '0;
+      xb_st_arr       <= '0;
+      xb_st_ans       <= '0;
+      xb_st_arr_queue <= '0;
+      xb_st_arr_count <= '0;
+      xb_st_arr_len   <= '0;
+      xb_st_ans_queue <= '0;
+      xb_st_ans_fix   <= '0;
+      xb_st_ans_len   <= '0;
+      xb_deq_ready    <= '0;
+    end else begin
+      if (inject_valid && inject_port >= 0 && inject_port < NUM_PORTS) begin
+        inject_waiting[inject_port] = 1'b1;
+        inject_phantom_hold[inject_port] = inject_phantom;
+        inject_arr_hold[inject_port] = inject_arr;
+        inject_fields[inject_port][0] = inject_arr_queue;
+        inject_fields[inject_port][1] = inject_arr_count;
+        inject_fields[inject_port][2] = inject_arr_len;
+        inject_fields[inject_port][3] = int'(inject_ans);
+        inject_fields[inject_port][4] = inject_ans_queue;
+        inject_fields[inject_port][5] = inject_ans_fix;
+        inject_fields[inject_port][6] = inject_ans_len;
+      end
+
+      // PACKETS GRANTED AT THE INPUTS
+      for (int i = 0; i < NUM_PORTS; i++) begin
+        if (tm_gnt_valid[i] && tm_gnt_ready[i]) begin
+          flow = int'(tm_gnt_flow[i*FLOW_W +: FLOW_W]);
+          if (flow < NUM_FLOWS) begin
+            out = flow / NUM_CLASSES;
+            queue = i * NUM_CLASSES + flow % NUM_CLASSES;
+            arrival[out][queue][received[out][queue] % RING] = cycle - 1 + transit;
+            received[out][queue] += 1;
+            if (received[out][queue] - dequeued[out][queue] > CREDITS)
+              fail($sformatf("crosspoint queue of input %0d output %0d class %0d holds %0d packets",
+                             i, out, flow % NUM_CLASSES, received[out][queue] - dequeued[out][queue]));
+          end
+        end
+      end
+
+      for (int o = 0; o < NUM_PORTS; o++) begin
+        logic st_done;
+
+        // STATUS TRANSFER
+        st_done = xb_st_valid[o] && xb_st_ready[o];
+        if (st_done) begin
+          if (pending_raw[o]) begin
+            queue = int'(xb_st_arr_queue[o*FLOW_W +: FLOW_W]);
+            if (xb_st_arr[o] && queue < NUM_FLOWS)
+              phantom[o][queue] += pending_phantom[o];
+          end else begin
+            if (xb_st_arr[o]) begin
+              queue = int'(xb_st_arr_queue[o*FLOW_W +: FLOW_W]);
+              announced[o][queue] += int'(xb_st_arr_count[o*COUNT_W +: COUNT_W]);
+            end
+            if (xb_st_ans[o] && !pending_answer_phantom[o]) begin
+              queue = int'(xb_st_ans_queue[o*FLOW_W +: FLOW_W]);
+              answered[o][queue] += 1;
+            end
+          end
+        end
+
+        // DEQUEUE HOLD RULE
+        if (deq_waited[o]) begin
+          if (!xb_deq_valid[o])
+            fail($sformatf("output %0d: dequeue withdrawn while waiting for ready", o));
+          else if (int'(xb_deq_queue[o*FLOW_W +: FLOW_W]) != deq_queue_held[o] ||
+                   int'(xb_deq_len[o*LEN_W +: LEN_W]) != deq_len_held[o])
+            fail($sformatf("output %0d: dequeue payload changed while waiting (queue %0d len %0d, was %0d len %0d)",
+                           o, xb_deq_queue[o*FLOW_W +: FLOW_W], xb_deq_len[o*LEN_W +: LEN_W],
+                           deq_queue_held[o], deq_len_held[o]));
+        end
+        deq_waited[o] = xb_deq_valid[o] && !xb_deq_ready[o];
+        deq_queue_held[o] = int'(xb_deq_queue[o*FLOW_W +: FLOW_W]);
+        deq_len_held[o] = int'(xb_deq_len[o*LEN_W +: LEN_W]);
+
+        // DEQUEUE TRANSFER
+        if (xb_deq_valid[o] && xb_deq_ready[o]) begin
+          queue = int'(xb_deq_queue[o*FLOW_W +: FLOW_W]);
+          charge = int'(xb_deq_len[o*LEN_W +: LEN_W]);
+          seq = -2;
+          if (queue >= NUM_FLOWS) begin
+            fail($sformatf("output %0d: dequeue names queue %0d", o, queue));
+          end else if (announced[o][queue] > dequeued[o][queue]) begin
+            seq = dequeued[o][queue];
+            real_len = length_of(o, queue, seq);
+            if (charge != MAX_LEN && charge != real_len)
+              fail($sformatf("output %0d queue %0d: dequeue charged %0d, head was %0d", o, queue, charge, real_len));
+            else if (charge != MAX_LEN && answered[o][queue] < dequeued[o][queue])
+              fail($sformatf("output %0d queue %0d: dequeue charged the head %0d while a dequeue was unanswered",
+                             o, queue, charge));
+            if (dequeued[o][queue] - answered[o][queue] >= CREDITS)
+              fail($sformatf("output %0d queue %0d: a ninth dequeue while eight are unanswered", o, queue));
+            dequeued[o][queue] += 1;
+            units[o][queue] += real_len;
+          end else if (phantom[o][queue] > 0) begin
+            seq = -1;
+            phantom[o][queue] -= 1;
+            phantom_taken += 1;
+          end else begin
+            fail($sformatf("output %0d: dequeue of queue %0d, which has no packet announced", o, queue));
+          end
+          if (seq != -2) begin
+            slot = answer_tail[o] % DEPTH;
+            if (answer_tail[o] - answer_head[o] >= DEPTH)
+              fail($sformatf("output %0d: answer queue overflow", o));
+            delay = answer_min;
+            if (answer_max > answer_min)
+              delay += int'(draw() % (answer_max - answer_min + 1));
+            if (cycle - 1 + delay > answer_latest[o])
+              answer_latest[o] = cycle - 1 + delay;
+            answer_queue[o][slot]  = queue;
+            answer_seq[o][slot]    = seq;
+            answer_charge[o][slot] = charge;
+            answer_time[o][slot]   = answer_latest[o];
+            answer_tail[o] += 1;
+          end
+        end
+
+        // NEXT STATUS
+        if (st_done || !xb_st_valid[o]) begin
+          pending_raw[o] = 1'b0;
+          pending_phantom[o] = 0;
+          pending_answer_phantom[o] = 1'b0;
+          if (inject_waiting[o]) begin
+            inject_waiting[o] = 1'b0;
+            pending_raw[o] = 1'b1;
+            pending_phantom[o] = inject_phantom_hold[o];
+            xb_st_valid[o] <= 1'b1;
+            xb_st_arr[o]   <= inject_arr_hold[o];
+            xb_st_arr_queue[o*FLOW_W +: FLOW_W]    <= FLOW_W'(inject_fields[o][0]);
+            xb_st_arr_count[o*COUNT_W +: COUNT_W] <= COUNT_W'(inject_fields[o][1]);
+            xb_st_arr_len[o*LEN_W +: LEN_W]       <= LEN_W'(inject_fields[o][2]);
+            xb_st_ans[o]   <= inject_fields[o][3][0];
+            xb_st_ans_queue[o*FLOW_W +: FLOW_W]    <= FLOW_W'(inject_fields[o][4]);
+            xb_st_ans_fix[o*FIX_W +: FIX_W]       <= FIX_W'(inject_fields[o][5]);
+            xb_st_ans_len[o*LEN_W +: LEN_W]       <= LEN_W'(inject_fields[o][6]);
+          end else begin
+            // arrival part, round robin over queues with packets landed
+            found = 1'b0;
+            if (!status_hold[o]) begin
+              for (int k = 0; k < NUM_FLOWS && !found; k++) begin
+                queue = (status_next[o] + k) % NUM_FLOWS;
+                count = announced[o][queue];
+                while (count < received[o][queue] && arrival[o][queue][count % RING] <= cycle)
+                  count++;
+                count -= announced[o][queue];
+                if (count > 0) begin
+                  found = 1'b1;
+                  status_next[o] = (queue + 1) % NUM_FLOWS;
+                  xb_st_arr_queue[o*FLOW_W +: FLOW_W]    <= FLOW_W'(queue);
+                  xb_st_arr_count[o*COUNT_W +: COUNT_W] <= COUNT_W'(count);
+                  xb_st_arr_len[o*LEN_W +: LEN_W]       <= LEN_W'(length_of(o, queue, dequeued[o][queue]));
+                end
+              end
+            end
+            xb_st_arr[o] <= found;
+
+            // answer part, oldest dequeue first
+            answer = 1'b0;
+            if (answer_head[o] != answer_tail[o]) begin
+              slot = answer_head[o] % DEPTH;
+              if (answer_time[o][slot] <= cycle) begin
+                answer = 1'b1;
+                queue = answer_queue[o][slot];
+                seq = answer_seq[o][slot];
+                answer_head[o] += 1;
+                pending_answer_phantom[o] = seq < 0;
+                xb_st_ans_queue[o*FLOW_W +: FLOW_W] <= FLOW_W'(queue);
+                if (seq < 0) begin
+                  xb_st_ans_fix[o*FIX_W +: FIX_W] <= FIX_W'(1 - answer_charge[o][slot]);
+                  xb_st_ans_len[o*LEN_W +: LEN_W] <= '0;
+                end else begin
+                  xb_st_ans_fix[o*FIX_W +: FIX_W] <= FIX_W'(length_of(o, queue, seq) - answer_charge[o][slot]);
+                  xb_st_ans_len[o*LEN_W +: LEN_W] <=
+                    (seq + 1 < received[o][queue] && arrival[o][queue][(seq + 1) % RING] <= cycle) ?
+                    LEN_W'(length_of(o, queue, seq + 1)) : '0;
+                end
+              end
+            end
+            xb_st_ans[o] <= answer;
+            xb_st_valid[o] <= found || answer;
+          end
+        end
+
+        // DEQUEUE READY PATTERN
+        if (ready_off[o]) begin
+          xb_deq_ready[o] <= 1'b0;
+        end else if (ready_mode == READY_RANDOM) begin
+          xb_deq_ready[o] <= (draw() % 100) < ready_percent;
+        end else if (ready_mode == READY_STRETCH) begin
+          if (ready_left[o] <= 0) begin
+            ready_level[o] = !ready_level[o];
+            if (ready_level[o])
+              ready_left[o] = 1 + int'(draw() % 40);
+            else if (draw() % 6 == 0)
+              ready_left[o] = 100 + int'(draw() % 200);
+            else
+              ready_left[o] = 1 + int'(draw() % 12);
+          end
+          ready_left[o] -= 1;
+          xb_deq_ready[o] <= ready_level[o];
+        end else begin
+          xb_deq_ready[o] <= 1'b1;
+        end
+      end
+    end
+
+    // DRAINED
+    idle = (xb_st_valid == '0) && (inject_waiting == '0);
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (answer_head[o] != answer_tail[o])
+        idle = 1'b0;
+      for (int q = 0; q < NUM_FLOWS; q++)
+        if (received[o][q] != dequeued[o][q] || announced[o][q] != received[o][q] ||
+            answered[o][q] != dequeued[o][q] || phantom[o][q] != 0)
+          idle = 1'b0;
+    end
+  end
+
+  initial begin
+    errors = 0;
+    random_state = 0;
+    cycle = 0;
+    phantom_taken = 0;
+    for (int o = 0; o < NUM_PORTS; o++)
+      for (int q = 0; q < NUM_FLOWS; q++)
+        units[o][q] = 0;
+  end
+
+endmodule
