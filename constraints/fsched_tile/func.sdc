@@ -20,8 +20,10 @@ set_load 10 [all_outputs]
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
-set input_budget 500
-set output_budget 500
+# The strips' registers drive the tile's inputs across up to 297 um of the top, and the tile registers every
+# input and output next to its pins, so the wire outside takes the larger share of the period both ways.
+set input_budget 800
+set output_budget 800
 
 # traffic-manager links, west strip
 set_input_delay {*}$outside -max $input_budget [get_ports {req_* gnt_hold}]
