@@ -16,13 +16,15 @@ include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
 
-.PHONY: synth-tile place-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile ci-tile clean-tile
+.PHONY: synth-tile place-tile route-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile \
+    signoff-tile ci-tile clean-tile
 
 # TILE SOURCES
 TILE_SOURCES := rtl/fsched_pkg.sv rtl/fsched_clock_gate.sv rtl/fsched_credit_filter.sv rtl/fsched_deficit.sv \
     rtl/fsched_pick.sv rtl/fsched_in_sched.sv rtl/fsched_out_sched.sv rtl/fsched_link_register.sv \
     rtl/fsched_weight_bank.sv rtl/fsched_weight_loader.sv rtl/fsched_tile.sv
 TILE_FUNC_SDC := constraints/fsched_tile/func.sdc
+TILE_FLOW_SDC := constraints/fsched_tile/flow.sdc
 TILE_UTILIZATION := 0.56
 
 # TILE SYNTHESIS
@@ -56,12 +58,15 @@ TILE_STAGE_HOOKS := \
     2_1_floorplan:flow/tile/pre_floorplan.tcl,flow/tile/post_floorplan.tcl,flow/tile/scan_swap.tcl,$(TILE_PLAN)/floorplan.tcl \
     3_1_place_gp_skip_io:flow/tile/scan_stitch.tcl \
     3_4_place_resized:flow/tile/scan_enable_tree.tcl \
-    3_5_place_dp:flow/tile/check_place.tcl
+    3_5_place_dp:flow/tile/check_place.tcl \
+    4_1_cts:flow/tile/post_cts.tcl,flow/tile/report_corners.tcl \
+    5_1_grt:flow/tile/post_grt.tcl \
+    6_1_fill:flow/tile/post_final.tcl
 
-$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_FUNC_SDC)
+$(TILE_RESULTS)/1_2_yosys.v: $(TILE_NETLIST) $(TILE_FUNC_SDC) $(TILE_FLOW_SDC)
 	mkdir -p $(TILE_RESULTS)
 	cp $(TILE_NETLIST) $@
-	cp $(TILE_FUNC_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
+	cp $(TILE_FLOW_SDC) $(TILE_RESULTS)/1_2_yosys.sdc
 	rm -f $(TILE_RESULTS)/1_synth.odb
 
 $(TILE_RESULTS)/hooks.stamp: $(subst $(comma), ,$(foreach stage,$(TILE_STAGE_HOOKS),$(word 2,$(subst :, ,$(stage)))))
@@ -89,27 +94,51 @@ $(TILE_RESULTS)/3_place.v: $(TILE_RESULTS)/3_place.odb
 place-tile: $(TILE_STAGES:%=$(TILE_RESULTS)/%.def) $(TILE_RESULTS)/3_place.v
 	cat $(TILE_ORFS)/reports/asap7/fsched_tile/base/3_place_timing.rpt | head -8
 
-picture-tile: $(TILE_BUILD)/tile_placed.png
+# TILE ROUTING
+# Clock tree, routing, fill, the final report and the GDS merge, restarting from the first stage whose
+# input or hooks changed.
+TILE_ROUTE_STAGES := 4_cts 5_1_grt 5_route 6_final
+
+$(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/hooks.stamp
+	$(TILE_FLOW) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc finish
+
+$(TILE_ROUTE_STAGES:%=$(TILE_RESULTS)/%.odb) $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.gds ;
+
+route-tile: $(filter-out %/6_final.def,$(TILE_ROUTE_STAGES:%=$(TILE_RESULTS)/%.def)) $(TILE_RESULTS)/6_final.gds
+	cat $(TILE_ORFS)/reports/asap7/fsched_tile/base/6_final_corners.rpt | head -4
+
+picture-tile: $(TILE_BUILD)/tile_placed.png $(TILE_BUILD)/tile_routed.png
 
 $(TILE_BUILD)/tile_placed.png: $(TILE_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    timeout 300 openroad -no_init -no_splash -exit flow/common/picture.tcl
 
+$(TILE_BUILD)/tile_routed.png: $(TILE_RESULTS)/6_final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+	    timeout 300 openroad -no_init -no_splash -exit flow/common/picture.tcl
+
 # TILE ABSTRACT
-# Views of the placed tile for the top to start from: its LEF, and one timing model for each corner,
-# each written in a session of its own so that no corner's clock-to-output leaks into another.
+# Views of the routed tile for the top: its LEF, and one timing model for each corner, each written in a
+# session of its own so that no corner's clock-to-output leaks into another.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
-TILE_ABSTRACT_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
-    ABSTRACT_VT_LIST="$(VT_LIST)"
+TILE_ABSTRACT_INPUTS := $(TILE_RESULTS)/6_final.gds flow/tile/abstract.tcl $(TILE_FUNC_SDC)
+TILE_ABSTRACT_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef \
+    ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) ABSTRACT_VT_LIST="$(VT_LIST)"
 
-abstract-tile: $(TILE_ABSTRACT)/fsched_tile.lef $(TILE_ABSTRACT)/fsched_tile_fast.lib
+abstract-tile: $(TILE_ABSTRACT)/fsched_tile.lef $(TILE_ABSTRACT)/fsched_tile_typical.lib $(TILE_ABSTRACT)/fsched_tile_fast.lib
 
-$(TILE_ABSTRACT)/fsched_tile.lef: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl $(TILE_FUNC_SDC)
+$(TILE_ABSTRACT)/fsched_tile.lef: $(TILE_ABSTRACT_INPUTS)
 	mkdir -p $(TILE_ABSTRACT)
 	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/fsched_tile_slow.lib \
 	    ABSTRACT_LEF=$@ $(call route_script,flow/tile/abstract.tcl)
 
-$(TILE_ABSTRACT)/fsched_tile_fast.lib: $(TILE_RESULTS)/3_place.odb flow/tile/abstract.tcl $(TILE_FUNC_SDC)
+$(TILE_ABSTRACT)/fsched_tile_slow.lib: $(TILE_ABSTRACT)/fsched_tile.lef ;
+
+$(TILE_ABSTRACT)/fsched_tile_typical.lib: $(TILE_ABSTRACT_INPUTS)
+	mkdir -p $(TILE_ABSTRACT)
+	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=TT ABSTRACT_ROLE=typical ABSTRACT_LIB=$@ $(call route_script,flow/tile/abstract.tcl)
+
+$(TILE_ABSTRACT)/fsched_tile_fast.lib: $(TILE_ABSTRACT_INPUTS)
 	mkdir -p $(TILE_ABSTRACT)
 	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=FF ABSTRACT_ROLE=fast ABSTRACT_LIB=$@ $(call route_script,flow/tile/abstract.tcl)
 
@@ -127,6 +156,11 @@ early-tile: $(TILE_RESULTS)/3_place.def
 
 eqcheck-tile: $(TILE_RESULTS)/3_place.v
 	$(call check_equivalence,fsched_tile,$(TILE_EQUIVALENCE),$(TILE_SOURCES),$<,$(TILE_SYNTH)/stages,$(TILE_LIBRARIES))
+
+# TILE SIGN-OFF
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
+signoff-tile: $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
+	signoff run signoff/fsched_tile.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/fsched_tile $(SIGNOFF_ARGS)
 
 ci-tile:
 	$(MAKE) synth-tile

@@ -1,23 +1,29 @@
 # LIBRARIES OF ONE CORNER
 set platform $::env(FLOW_HOME)/platforms/asap7
+# The kit holds a second, later SIMPLE library at FF, and the flow times with the earlier one, so the
+# view takes the earliest library of each group as well.
 foreach vt $::env(ABSTRACT_VT_LIST) {
-  foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_$::env(ABSTRACT_CORNER)_nldm_*.lib*]] {
-    read_liberty $library
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    set files [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_$::env(ABSTRACT_CORNER)_nldm_*.lib*]]
+    read_liberty [lindex $files 0]
   }
 }
 read_db $::env(ABSTRACT_ODB)
+read_spef $::env(ABSTRACT_SPEF)
 
 # CONSTRAINTS
 # The timing model would count the ports' driving cell into every arc, and the top derates the model's arcs
 # itself, so those lines are left out here.
+set ::clock_tree_built 1
 set constraints [open $::env(ABSTRACT_SDC)]
 set lines [split [read $constraints] "\n"]
 set lines [lsearch -all -inline -not -glob $lines "set_driving_cell *"]
 set lines [lsearch -all -inline -not -glob $lines "set_timing_derate *"]
 close $constraints
 eval [join $lines "\n"]
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# TIMING VIEW
 write_timing_model -library_name fsched_tile_$::env(ABSTRACT_ROLE) $::env(ABSTRACT_LIB)
 
 if {![info exists ::env(ABSTRACT_LEF)]} { exit }

@@ -27,13 +27,13 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
     return $found
   }]
 }
-source $::env(TILE_FUNC_SDC)
+source $::env(TILE_FLOW_SDC)
 foreach query {get_ports get_pins get_cells get_nets get_clocks} {
   rename $query {}
   rename plain_$query $query
 }
 if {[llength $::unmatched] > 0} {
-  error "queries in $::env(TILE_FUNC_SDC) match nothing: [join $::unmatched {; }]"
+  error "queries in $::env(TILE_FLOW_SDC) match nothing: [join $::unmatched {; }]"
 }
 
 # LEGAL PLACEMENT

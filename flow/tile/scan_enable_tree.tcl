@@ -1,4 +1,4 @@
 # SCAN ENABLE TREE
-# Repair leaves the nets of ports under case analysis alone unless told, and the shift enable is held low here.
-# Timing-driven placement buffers it already; this pass makes sure its 5,000 loads never stay on one wire.
+# Timing-driven placement buffers the shift enable already. This pass makes sure that its 5,000 loads never
+# stay on one wire, also under constraints that hold the port by case analysis, which repair otherwise skips.
 repair_design -case_ports

@@ -1,0 +1,7 @@
+# EXTRACTED TIMING AT EACH CORNER
+# The final report reads the parasitics once, for one corner, which leaves hold at the fast corner a few ps off.
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set ::env(CORNER_REPORT) 6_final_corners.rpt
+source $::env(PROJECT_ROOT)/flow/tile/report_corners.tcl
