@@ -3,18 +3,15 @@
 # 20 um pad feeds the M9 straps of its net under it.
 [power]
 sources.VDD = [
-  ["M9", 31.080, 18.073],
-  ["M9", 31.080, 24.740],
-  ["M9", 31.080, 31.407],
   ["M9", 25.480, 18.073],
   ["M9", 25.480, 24.740],
   ["M9", 25.480, 31.407],
   ["M9", 19.880, 18.073],
   ["M9", 19.880, 24.740],
   ["M9", 19.880, 31.407],
-  ["M9", 131.880, 18.073],
-  ["M9", 131.880, 24.740],
-  ["M9", 131.880, 31.407],
+  ["M9", 14.280, 18.073],
+  ["M9", 14.280, 24.740],
+  ["M9", 14.280, 31.407],
   ["M9", 126.280, 18.073],
   ["M9", 126.280, 24.740],
   ["M9", 126.280, 31.407],
@@ -24,9 +21,6 @@ sources.VDD = [
   ["M9", 115.080, 18.073],
   ["M9", 115.080, 24.740],
   ["M9", 115.080, 31.407],
-  ["M9", 232.680, 18.073],
-  ["M9", 232.680, 24.740],
-  ["M9", 232.680, 31.407],
   ["M9", 227.080, 18.073],
   ["M9", 227.080, 24.740],
   ["M9", 227.080, 31.407],
@@ -45,6 +39,9 @@ sources.VDD = [
   ["M9", 316.680, 18.073],
   ["M9", 316.680, 24.740],
   ["M9", 316.680, 31.407],
+  ["M9", 311.080, 18.073],
+  ["M9", 311.080, 24.740],
+  ["M9", 311.080, 31.407],
   ["M9", 428.680, 18.073],
   ["M9", 428.680, 24.740],
   ["M9", 428.680, 31.407],
@@ -54,9 +51,9 @@ sources.VDD = [
   ["M9", 417.480, 18.073],
   ["M9", 417.480, 24.740],
   ["M9", 417.480, 31.407],
-  ["M9", 81.480, 68.073],
-  ["M9", 81.480, 74.740],
-  ["M9", 81.480, 81.407],
+  ["M9", 411.880, 18.073],
+  ["M9", 411.880, 24.740],
+  ["M9", 411.880, 31.407],
   ["M9", 75.880, 68.073],
   ["M9", 75.880, 74.740],
   ["M9", 75.880, 81.407],
@@ -66,9 +63,6 @@ sources.VDD = [
   ["M9", 64.680, 68.073],
   ["M9", 64.680, 74.740],
   ["M9", 64.680, 81.407],
-  ["M9", 182.280, 68.073],
-  ["M9", 182.280, 74.740],
-  ["M9", 182.280, 81.407],
   ["M9", 176.680, 68.073],
   ["M9", 176.680, 74.740],
   ["M9", 176.680, 81.407],
@@ -96,6 +90,9 @@ sources.VDD = [
   ["M9", 367.080, 68.073],
   ["M9", 367.080, 74.740],
   ["M9", 367.080, 81.407],
+  ["M9", 361.480, 68.073],
+  ["M9", 361.480, 74.740],
+  ["M9", 361.480, 81.407],
   ["M9", 479.080, 68.073],
   ["M9", 479.080, 74.740],
   ["M9", 479.080, 81.407],
@@ -105,18 +102,18 @@ sources.VDD = [
   ["M9", 467.880, 68.073],
   ["M9", 467.880, 74.740],
   ["M9", 467.880, 81.407],
-  ["M9", 31.080, 118.073],
-  ["M9", 31.080, 124.740],
-  ["M9", 31.080, 131.407],
+  ["M9", 462.280, 68.073],
+  ["M9", 462.280, 74.740],
+  ["M9", 462.280, 81.407],
   ["M9", 25.480, 118.073],
   ["M9", 25.480, 124.740],
   ["M9", 25.480, 131.407],
   ["M9", 19.880, 118.073],
   ["M9", 19.880, 124.740],
   ["M9", 19.880, 131.407],
-  ["M9", 131.880, 118.073],
-  ["M9", 131.880, 124.740],
-  ["M9", 131.880, 131.407],
+  ["M9", 14.280, 118.073],
+  ["M9", 14.280, 124.740],
+  ["M9", 14.280, 131.407],
   ["M9", 126.280, 118.073],
   ["M9", 126.280, 124.740],
   ["M9", 126.280, 131.407],
@@ -126,9 +123,6 @@ sources.VDD = [
   ["M9", 115.080, 118.073],
   ["M9", 115.080, 124.740],
   ["M9", 115.080, 131.407],
-  ["M9", 232.680, 118.073],
-  ["M9", 232.680, 124.740],
-  ["M9", 232.680, 131.407],
   ["M9", 227.080, 118.073],
   ["M9", 227.080, 124.740],
   ["M9", 227.080, 131.407],
@@ -147,6 +141,9 @@ sources.VDD = [
   ["M9", 316.680, 118.073],
   ["M9", 316.680, 124.740],
   ["M9", 316.680, 131.407],
+  ["M9", 311.080, 118.073],
+  ["M9", 311.080, 124.740],
+  ["M9", 311.080, 131.407],
   ["M9", 428.680, 118.073],
   ["M9", 428.680, 124.740],
   ["M9", 428.680, 131.407],
@@ -156,9 +153,9 @@ sources.VDD = [
   ["M9", 417.480, 118.073],
   ["M9", 417.480, 124.740],
   ["M9", 417.480, 131.407],
-  ["M9", 81.480, 168.073],
-  ["M9", 81.480, 174.740],
-  ["M9", 81.480, 181.407],
+  ["M9", 411.880, 118.073],
+  ["M9", 411.880, 124.740],
+  ["M9", 411.880, 131.407],
   ["M9", 75.880, 168.073],
   ["M9", 75.880, 174.740],
   ["M9", 75.880, 181.407],
@@ -168,9 +165,6 @@ sources.VDD = [
   ["M9", 64.680, 168.073],
   ["M9", 64.680, 174.740],
   ["M9", 64.680, 181.407],
-  ["M9", 182.280, 168.073],
-  ["M9", 182.280, 174.740],
-  ["M9", 182.280, 181.407],
   ["M9", 176.680, 168.073],
   ["M9", 176.680, 174.740],
   ["M9", 176.680, 181.407],
@@ -198,6 +192,9 @@ sources.VDD = [
   ["M9", 367.080, 168.073],
   ["M9", 367.080, 174.740],
   ["M9", 367.080, 181.407],
+  ["M9", 361.480, 168.073],
+  ["M9", 361.480, 174.740],
+  ["M9", 361.480, 181.407],
   ["M9", 479.080, 168.073],
   ["M9", 479.080, 174.740],
   ["M9", 479.080, 181.407],
@@ -207,18 +204,18 @@ sources.VDD = [
   ["M9", 467.880, 168.073],
   ["M9", 467.880, 174.740],
   ["M9", 467.880, 181.407],
-  ["M9", 31.080, 218.073],
-  ["M9", 31.080, 224.740],
-  ["M9", 31.080, 231.407],
+  ["M9", 462.280, 168.073],
+  ["M9", 462.280, 174.740],
+  ["M9", 462.280, 181.407],
   ["M9", 25.480, 218.073],
   ["M9", 25.480, 224.740],
   ["M9", 25.480, 231.407],
   ["M9", 19.880, 218.073],
   ["M9", 19.880, 224.740],
   ["M9", 19.880, 231.407],
-  ["M9", 131.880, 218.073],
-  ["M9", 131.880, 224.740],
-  ["M9", 131.880, 231.407],
+  ["M9", 14.280, 218.073],
+  ["M9", 14.280, 224.740],
+  ["M9", 14.280, 231.407],
   ["M9", 126.280, 218.073],
   ["M9", 126.280, 224.740],
   ["M9", 126.280, 231.407],
@@ -228,9 +225,6 @@ sources.VDD = [
   ["M9", 115.080, 218.073],
   ["M9", 115.080, 224.740],
   ["M9", 115.080, 231.407],
-  ["M9", 232.680, 218.073],
-  ["M9", 232.680, 224.740],
-  ["M9", 232.680, 231.407],
   ["M9", 227.080, 218.073],
   ["M9", 227.080, 224.740],
   ["M9", 227.080, 231.407],
@@ -249,6 +243,9 @@ sources.VDD = [
   ["M9", 316.680, 218.073],
   ["M9", 316.680, 224.740],
   ["M9", 316.680, 231.407],
+  ["M9", 311.080, 218.073],
+  ["M9", 311.080, 224.740],
+  ["M9", 311.080, 231.407],
   ["M9", 428.680, 218.073],
   ["M9", 428.680, 224.740],
   ["M9", 428.680, 231.407],
@@ -258,6 +255,9 @@ sources.VDD = [
   ["M9", 417.480, 218.073],
   ["M9", 417.480, 224.740],
   ["M9", 417.480, 231.407],
+  ["M9", 411.880, 218.073],
+  ["M9", 411.880, 224.740],
+  ["M9", 411.880, 231.407],
 ]
 sources.VSS = [
   ["M9", 78.680, 18.073],
@@ -269,36 +269,36 @@ sources.VSS = [
   ["M9", 67.480, 18.073],
   ["M9", 67.480, 24.740],
   ["M9", 67.480, 31.407],
-  ["M9", 179.480, 18.073],
-  ["M9", 179.480, 24.740],
-  ["M9", 179.480, 31.407],
+  ["M9", 61.880, 18.073],
+  ["M9", 61.880, 24.740],
+  ["M9", 61.880, 31.407],
   ["M9", 173.880, 18.073],
   ["M9", 173.880, 24.740],
   ["M9", 173.880, 31.407],
   ["M9", 168.280, 18.073],
   ["M9", 168.280, 24.740],
   ["M9", 168.280, 31.407],
-  ["M9", 280.280, 18.073],
-  ["M9", 280.280, 24.740],
-  ["M9", 280.280, 31.407],
+  ["M9", 162.680, 18.073],
+  ["M9", 162.680, 24.740],
+  ["M9", 162.680, 31.407],
   ["M9", 274.680, 18.073],
   ["M9", 274.680, 24.740],
   ["M9", 274.680, 31.407],
   ["M9", 269.080, 18.073],
   ["M9", 269.080, 24.740],
   ["M9", 269.080, 31.407],
-  ["M9", 381.080, 18.073],
-  ["M9", 381.080, 24.740],
-  ["M9", 381.080, 31.407],
+  ["M9", 263.480, 18.073],
+  ["M9", 263.480, 24.740],
+  ["M9", 263.480, 31.407],
   ["M9", 375.480, 18.073],
   ["M9", 375.480, 24.740],
   ["M9", 375.480, 31.407],
   ["M9", 369.880, 18.073],
   ["M9", 369.880, 24.740],
   ["M9", 369.880, 31.407],
-  ["M9", 481.880, 18.073],
-  ["M9", 481.880, 24.740],
-  ["M9", 481.880, 31.407],
+  ["M9", 364.280, 18.073],
+  ["M9", 364.280, 24.740],
+  ["M9", 364.280, 31.407],
   ["M9", 476.280, 18.073],
   ["M9", 476.280, 24.740],
   ["M9", 476.280, 31.407],
@@ -317,6 +317,9 @@ sources.VSS = [
   ["M9", 17.080, 68.073],
   ["M9", 17.080, 74.740],
   ["M9", 17.080, 81.407],
+  ["M9", 11.480, 68.073],
+  ["M9", 11.480, 74.740],
+  ["M9", 11.480, 81.407],
   ["M9", 129.080, 68.073],
   ["M9", 129.080, 74.740],
   ["M9", 129.080, 81.407],
@@ -326,27 +329,27 @@ sources.VSS = [
   ["M9", 117.880, 68.073],
   ["M9", 117.880, 74.740],
   ["M9", 117.880, 81.407],
-  ["M9", 229.880, 68.073],
-  ["M9", 229.880, 74.740],
-  ["M9", 229.880, 81.407],
+  ["M9", 112.280, 68.073],
+  ["M9", 112.280, 74.740],
+  ["M9", 112.280, 81.407],
   ["M9", 224.280, 68.073],
   ["M9", 224.280, 74.740],
   ["M9", 224.280, 81.407],
   ["M9", 218.680, 68.073],
   ["M9", 218.680, 74.740],
   ["M9", 218.680, 81.407],
-  ["M9", 330.680, 68.073],
-  ["M9", 330.680, 74.740],
-  ["M9", 330.680, 81.407],
+  ["M9", 213.080, 68.073],
+  ["M9", 213.080, 74.740],
+  ["M9", 213.080, 81.407],
   ["M9", 325.080, 68.073],
   ["M9", 325.080, 74.740],
   ["M9", 325.080, 81.407],
   ["M9", 319.480, 68.073],
   ["M9", 319.480, 74.740],
   ["M9", 319.480, 81.407],
-  ["M9", 431.480, 68.073],
-  ["M9", 431.480, 74.740],
-  ["M9", 431.480, 81.407],
+  ["M9", 313.880, 68.073],
+  ["M9", 313.880, 74.740],
+  ["M9", 313.880, 81.407],
   ["M9", 425.880, 68.073],
   ["M9", 425.880, 74.740],
   ["M9", 425.880, 81.407],
@@ -365,36 +368,36 @@ sources.VSS = [
   ["M9", 67.480, 118.073],
   ["M9", 67.480, 124.740],
   ["M9", 67.480, 131.407],
-  ["M9", 179.480, 118.073],
-  ["M9", 179.480, 124.740],
-  ["M9", 179.480, 131.407],
+  ["M9", 61.880, 118.073],
+  ["M9", 61.880, 124.740],
+  ["M9", 61.880, 131.407],
   ["M9", 173.880, 118.073],
   ["M9", 173.880, 124.740],
   ["M9", 173.880, 131.407],
   ["M9", 168.280, 118.073],
   ["M9", 168.280, 124.740],
   ["M9", 168.280, 131.407],
-  ["M9", 280.280, 118.073],
-  ["M9", 280.280, 124.740],
-  ["M9", 280.280, 131.407],
+  ["M9", 162.680, 118.073],
+  ["M9", 162.680, 124.740],
+  ["M9", 162.680, 131.407],
   ["M9", 274.680, 118.073],
   ["M9", 274.680, 124.740],
   ["M9", 274.680, 131.407],
   ["M9", 269.080, 118.073],
   ["M9", 269.080, 124.740],
   ["M9", 269.080, 131.407],
-  ["M9", 381.080, 118.073],
-  ["M9", 381.080, 124.740],
-  ["M9", 381.080, 131.407],
+  ["M9", 263.480, 118.073],
+  ["M9", 263.480, 124.740],
+  ["M9", 263.480, 131.407],
   ["M9", 375.480, 118.073],
   ["M9", 375.480, 124.740],
   ["M9", 375.480, 131.407],
   ["M9", 369.880, 118.073],
   ["M9", 369.880, 124.740],
   ["M9", 369.880, 131.407],
-  ["M9", 481.880, 118.073],
-  ["M9", 481.880, 124.740],
-  ["M9", 481.880, 131.407],
+  ["M9", 364.280, 118.073],
+  ["M9", 364.280, 124.740],
+  ["M9", 364.280, 131.407],
   ["M9", 476.280, 118.073],
   ["M9", 476.280, 124.740],
   ["M9", 476.280, 131.407],
@@ -413,6 +416,9 @@ sources.VSS = [
   ["M9", 17.080, 168.073],
   ["M9", 17.080, 174.740],
   ["M9", 17.080, 181.407],
+  ["M9", 11.480, 168.073],
+  ["M9", 11.480, 174.740],
+  ["M9", 11.480, 181.407],
   ["M9", 129.080, 168.073],
   ["M9", 129.080, 174.740],
   ["M9", 129.080, 181.407],
@@ -422,27 +428,27 @@ sources.VSS = [
   ["M9", 117.880, 168.073],
   ["M9", 117.880, 174.740],
   ["M9", 117.880, 181.407],
-  ["M9", 229.880, 168.073],
-  ["M9", 229.880, 174.740],
-  ["M9", 229.880, 181.407],
+  ["M9", 112.280, 168.073],
+  ["M9", 112.280, 174.740],
+  ["M9", 112.280, 181.407],
   ["M9", 224.280, 168.073],
   ["M9", 224.280, 174.740],
   ["M9", 224.280, 181.407],
   ["M9", 218.680, 168.073],
   ["M9", 218.680, 174.740],
   ["M9", 218.680, 181.407],
-  ["M9", 330.680, 168.073],
-  ["M9", 330.680, 174.740],
-  ["M9", 330.680, 181.407],
+  ["M9", 213.080, 168.073],
+  ["M9", 213.080, 174.740],
+  ["M9", 213.080, 181.407],
   ["M9", 325.080, 168.073],
   ["M9", 325.080, 174.740],
   ["M9", 325.080, 181.407],
   ["M9", 319.480, 168.073],
   ["M9", 319.480, 174.740],
   ["M9", 319.480, 181.407],
-  ["M9", 431.480, 168.073],
-  ["M9", 431.480, 174.740],
-  ["M9", 431.480, 181.407],
+  ["M9", 313.880, 168.073],
+  ["M9", 313.880, 174.740],
+  ["M9", 313.880, 181.407],
   ["M9", 425.880, 168.073],
   ["M9", 425.880, 174.740],
   ["M9", 425.880, 181.407],
@@ -461,36 +467,36 @@ sources.VSS = [
   ["M9", 67.480, 218.073],
   ["M9", 67.480, 224.740],
   ["M9", 67.480, 231.407],
-  ["M9", 179.480, 218.073],
-  ["M9", 179.480, 224.740],
-  ["M9", 179.480, 231.407],
+  ["M9", 61.880, 218.073],
+  ["M9", 61.880, 224.740],
+  ["M9", 61.880, 231.407],
   ["M9", 173.880, 218.073],
   ["M9", 173.880, 224.740],
   ["M9", 173.880, 231.407],
   ["M9", 168.280, 218.073],
   ["M9", 168.280, 224.740],
   ["M9", 168.280, 231.407],
-  ["M9", 280.280, 218.073],
-  ["M9", 280.280, 224.740],
-  ["M9", 280.280, 231.407],
+  ["M9", 162.680, 218.073],
+  ["M9", 162.680, 224.740],
+  ["M9", 162.680, 231.407],
   ["M9", 274.680, 218.073],
   ["M9", 274.680, 224.740],
   ["M9", 274.680, 231.407],
   ["M9", 269.080, 218.073],
   ["M9", 269.080, 224.740],
   ["M9", 269.080, 231.407],
-  ["M9", 381.080, 218.073],
-  ["M9", 381.080, 224.740],
-  ["M9", 381.080, 231.407],
+  ["M9", 263.480, 218.073],
+  ["M9", 263.480, 224.740],
+  ["M9", 263.480, 231.407],
   ["M9", 375.480, 218.073],
   ["M9", 375.480, 224.740],
   ["M9", 375.480, 231.407],
   ["M9", 369.880, 218.073],
   ["M9", 369.880, 224.740],
   ["M9", 369.880, 231.407],
-  ["M9", 481.880, 218.073],
-  ["M9", 481.880, 224.740],
-  ["M9", 481.880, 231.407],
+  ["M9", 364.280, 218.073],
+  ["M9", 364.280, 224.740],
+  ["M9", 364.280, 231.407],
   ["M9", 476.280, 218.073],
   ["M9", 476.280, 224.740],
   ["M9", 476.280, 231.407],

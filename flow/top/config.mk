@@ -41,6 +41,9 @@ export IO_PLACER_V = M5 M7
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# WIRE ESTIMATES
+export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
+
 # PLACEMENT
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
@@ -51,6 +54,6 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # the links' next-state logic halfway to the tiles (-148 ps); these met.
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 export TNS_END_PERCENT = 100
-export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/strip_registers.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/strip_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl
 export SKIP_REPORT_METRICS = 1

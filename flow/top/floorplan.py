@@ -164,6 +164,15 @@ def macro_tcl(fp):
     return "\n".join(lines)
 
 
+def port_band(fp, port):
+    # Link port p has an eighth of the height of the tile row that serves it.
+    row = (port // 2) // COLUMNS
+    low, high = fp["rows"][row]
+    span = (high - low) / 8
+    start = low + (port % 8) * span
+    return start, start + span
+
+
 def pin_tcl(fp):
     lines = ["# Bit p*W +: W of every bus with this prefix belongs to link port p.",
              "proc link_pins {prefix port} {",
@@ -188,11 +197,8 @@ def pin_tcl(fp):
     for edge, prefix, title in (("left", "tm_", "WEST EDGE"), ("right", "xb_", "EAST EDGE")):
         lines.append(f"# {title}")
         for port in range(16):
-            row = (port // 2) // COLUMNS
-            low, high = fp["rows"][row]
-            span = (high - low) / 8
-            start = low + (port % 8) * span
-            lines.append(f"set_io_pin_constraint -region {edge}:{start:.3f}-{start + span:.3f} "
+            start, end = port_band(fp, port)
+            lines.append(f"set_io_pin_constraint -region {edge}:{start:.3f}-{end:.3f} "
                          f"-pin_names [link_pins {prefix} {port}]")
         lines.append("")
 
@@ -252,6 +258,11 @@ def area_tcl(fp):
     lines = ["# Written by flow/top/floorplan.py: strips and channels as {x0 y0 x1 y1} in um.",
              "set floorplan_areas {"]
     lines += [f"  {name} {{{a:.3f} {b:.3f} {c:.3f} {d:.3f}}}" for name, (a, b, c, d) in areas.items()]
+    lines += ["}", ""]
+    lines += ["# Link port p: the span {y0 y1} of its pins on the west and east edges.",
+              "set port_bands {"]
+    lines += [f"  {port} {{{start:.3f} {end:.3f}}}" for port, (start, end) in
+              ((port, port_band(fp, port)) for port in range(16))]
     lines += ["}", ""]
     return "\n".join(lines)
 

@@ -1,4 +1,6 @@
 # TIMING AT PLACEMENT
+# The detailed placement step reads the platform's wire values again.
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 set report $::env(REPORTS_DIR)/3_place_timing.rpt
 report_worst_slack -max > $report

@@ -1,53 +1,145 @@
-# PORT REGISTERS INTO THEIR STRIPS
-# Left to itself, the placer parks a link's buffer halfway between its pins
+# PORT CELLS INTO THEIR STRIPS
+# Left to itself, the placer parks a link's registers halfway between its pins
 # and a far tile, which leaves a late port input such as tm_gnt_ready (680 ps
-# of its 1250 ps outside) no time to cross the die, and spreads the port
-# registers over the clock tree. Registers of the links, the credit bus, the
-# weight table and the AXI slave are moved into their strips, held there,
-# and the other cells are placed again around them.
+# of its 1250 ps outside) no time to cross the die. Each link's registers and
+# the logic between them and its pins are fenced into the band of its own
+# pins, the credit bus into the east end of the middle channel, and the table
+# and AXI registers into the south strip. The fences are inclusive, so repair
+# buffers and other cells may still use the room that is left.
 source $::env(TOP_BUILD)/floorplan/areas.tcl
-set strip_registers {
-  west_strip  {g_tm_link*}
-  east_strip  {g_xb_link* u_credit_bus*}
-  south_strip {u_weight_table* u_axi_slave*}
+
+# One micron inside a strip keeps clear of the core edge and the tiles' halos.
+proc inset {box} {
+  lassign $box x0 y0 x1 y1
+  return [list [expr {$x0 + 1.0}] [expr {$y0 + 1.0}] [expr {$x1 - 1.0}] [expr {$y1 - 1.0}]]
 }
 
+# GROUPS
+# Each group is a box in um and the registers that belong in it.
 set block [ord::get_db_block]
-set held {}
+set boxes {}
+set members {}
+set bus_widths {}
+lassign [dict get $floorplan_areas middle_channel] - middle_low - middle_high
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isSequential]} {
     continue
   }
-  set strip ""
-  dict for {name patterns} $strip_registers {
-    foreach pattern $patterns {
-      if {[string match $pattern [$inst getName]]} {
-        set strip $name
-      }
-    }
-  }
-  if {$strip eq ""} {
+  set name [$inst getName]
+  if {[regexp {^g_(tm|xb)_link\\?\[(\d+)\\?\]} $name -> side port]} {
+    lassign [inset [dict get $floorplan_areas [expr {$side eq "tm" ? "west_strip" : "east_strip"}]]] x0 - x1 -
+    lassign [dict get $port_bands $port] y0 y1
+    set key ${side}_$port
+  } elseif {[string match u_credit_bus* $name]} {
+    # Between the bands of crossbar ports 7 and 8.
+    lassign [inset [dict get $floorplan_areas east_strip]] x0 - x1 -
+    set y0 $middle_low
+    set y1 $middle_high
+    set key credit_bus
+  } elseif {[string match u_weight_table* $name] || [string match u_axi_slave* $name]} {
+    lassign [inset [dict get $floorplan_areas south_strip]] x0 y0 x1 y1
+    set key south_strip
+  } else {
     continue
   }
-  # One micron inside the strip keeps clear of the core edge and the tiles' halos.
-  lassign [dict get $floorplan_areas $strip] x0 y0 x1 y1
-  lassign [list [expr {$x0 + 1.0}] [expr {$y0 + 1.0}] [expr {$x1 - 1.0}] [expr {$y1 - 1.0}]] x0 y0 x1 y1
-  lassign [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}] x0 y0 x1 y1
-  lassign [$inst getLocation] x y
-  set x [expr {min(max($x, $x0), $x1 - [[$inst getMaster] getWidth])}]
-  set y [expr {min(max($y, $y0), $y1 - [[$inst getMaster] getHeight])}]
-  $inst setLocation $x $y
-  lappend held $inst
+  dict set boxes $key [list $x0 $y0 $x1 $y1]
+  dict lappend members $key $inst
 }
-puts "Moved [llength $held] port and table registers into their strips."
 
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus FIRM
+# PORT LOGIC
+# The logic between a link's pins and its registers (tm_gnt_ready into the
+# grant buffer, the buffer's output mux) joins the link's group, so that it
+# stays beside the pins and not halfway to the tile.
+proc port_cone {bterm} {
+  set cone {}
+  set nets [list [$bterm getNet]]
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $cone $inst]} {
+          continue
+        }
+        if {$forward && [$iterm isInputSignal]} {
+          dict set cone $inst 1
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {!$forward && [$iterm isOutputSignal]} {
+          dict set cone $inst 1
+          foreach input [$inst getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+              lappend next [$input getNet]
+            }
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return [dict keys $cone]
 }
-global_placement -incremental -timing_driven -routability_driven -density [place_density_with_lb_addon] \
-  {*}[env_var_or_empty GLOBAL_PLACEMENT_ARGS]
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+
+foreach bterm [$block getBTerms] {
+  if {![regexp {^(tm|xb)_\w+\[(\d+)\]$} [$bterm getName] -> side bit]} {
+    continue
+  }
+  # Bit b of a bus of width W belongs to port b / W.
+  set bus [regsub {\[\d+\]$} [$bterm getName] {}]
+  if {![dict exists $bus_widths $bus]} {
+    set width 0
+    foreach other [$block getBTerms] {
+      if {[string match "$bus\\\[*" [$other getName]]} {
+        incr width
+      }
+    }
+    dict set bus_widths $bus [expr {$width / 16}]
+  }
+  set key ${side}_[expr {$bit / [dict get $bus_widths $bus]}]
+  foreach inst [port_cone $bterm] {
+    if {[lsearch -exact [dict get $members $key] $inst] < 0} {
+      dict lappend members $key $inst
+    }
+  }
 }
-estimate_parasitics -placement
+
+# FENCES
+set fenced 0
+dict for {key insts} $members {
+  lassign [lmap value [dict get $boxes $key] {ord::microns_to_dbu $value}] x0 y0 x1 y1
+  set region [odb::dbRegion_create $block fence_$key]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set group [odb::dbGroup_create $region fence_$key]
+  foreach inst $insts {
+    $group addInst $inst
+    incr fenced
+  }
+}
+puts "Fenced $fenced link, credit-bus, table and AXI cells in [dict size $members] regions."
+
+# The macro step leaves soft blockages, which admit only buffers, in the
+# strips beside the mirrored row. The link fences there need those rows, so
+# soft blockages that meet a fence are removed. Those in the channels stay.
+set removed 0
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  foreach region [$block getRegions] {
+    set fence [lindex [$region getBoundaries] 0]
+    if {[$box xMin] < [$fence xMax] && [$fence xMin] < [$box xMax] &&
+        [$box yMin] < [$fence yMax] && [$fence yMin] < [$box yMax]} {
+      odb::dbBlockage_destroy $blockage
+      incr removed
+      break
+    }
+  }
+}
+puts "Removed $removed soft blockages from the strips."

@@ -56,7 +56,7 @@ TOP_STAGE_HOOKS := \
     2_2_floorplan_macro:$(TOP_PLAN)/macros.tcl \
     2_4_floorplan_pdn:flow/top/pdn.tcl,flow/top/pdn_release.tcl \
     3_2_place_iop:$(TOP_PLAN)/pins.tcl \
-    3_3_place_gp:flow/top/strip_registers.tcl,$(TOP_PLAN)/areas.tcl \
+    3_3_place_gp:flow/top/strip_registers.tcl,flow/top/wire_rc.tcl,$(TOP_PLAN)/areas.tcl \
     3_5_place_dp:flow/top/report_place.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC)
