@@ -20,7 +20,8 @@ export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/fsched.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/fsched/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/fsched/flow.sdc
+export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/fsched/func.sdc
 
 # FLOORPLAN
 # Die, core, macro places and pin regions come from flow/top/floorplan.py.
@@ -29,6 +30,7 @@ export MACRO_PLACEMENT_TCL = $(TOP_BUILD)/floorplan/macros.tcl
 export MACRO_PLACE_HALO = 1.0 1.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 0.54
+export POST_FLOORPLAN_TCL = $(TOP_DIR)/scan_swap.tcl
 export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_DIR)/pdn_release.tcl
 
@@ -45,6 +47,7 @@ export MAX_ROUTING_LAYER = M7
 export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
 
 # PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

@@ -11,6 +11,7 @@ synth-top floorplan-top place-top bumps-top picture-top early-top: TOOL_THREADS 
 TOP_RTL ?= rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_FUNC_SDC := constraints/fsched/func.sdc
 TOP_SHIFT_SDC := constraints/fsched/shift.sdc
+TOP_FLOW_SDC := constraints/fsched/flow.sdc
 
 # TILE AND SRAM VIEWS
 TILE_VIEWS ?= $(BUILD)/tile/abstract
@@ -52,17 +53,18 @@ TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # A stage is redone when a script that it runs has changed.
 TOP_STAGE_HOOKS := \
-    2_1_floorplan:flow/top/config.mk,$(TOP_PLAN)/floorplan.mk \
+    2_1_floorplan:flow/top/config.mk,flow/top/scan_swap.tcl,$(TOP_PLAN)/floorplan.mk \
     2_2_floorplan_macro:$(TOP_PLAN)/macros.tcl \
     2_4_floorplan_pdn:flow/top/pdn.tcl,flow/top/pdn_release.tcl \
+    3_1_place_gp_skip_io:flow/top/scan_stitch.tcl \
     3_2_place_iop:$(TOP_PLAN)/pins.tcl \
     3_3_place_gp:flow/top/strip_registers.tcl,flow/top/wire_rc.tcl,$(TOP_PLAN)/areas.tcl \
     3_5_place_dp:flow/top/report_place.tcl
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC)
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC)
 	mkdir -p $(TOP_RESULTS)
 	cp $(TOP_NETLIST) $@
-	cp $(TOP_FUNC_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_FLOW_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.odb
 
 $(TOP_RESULTS)/hooks.stamp: $(subst $(comma), ,$(foreach stage,$(TOP_STAGE_HOOKS),$(word 2,$(subst :, ,$(stage)))))
