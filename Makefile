@@ -113,8 +113,8 @@ $(TILE_BUILD)/tile_placed.png: $(TILE_RESULTS)/3_place.def
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    timeout 300 openroad -no_init -no_splash -exit flow/common/picture.tcl
 
-$(TILE_BUILD)/tile_routed.png: $(TILE_RESULTS)/6_final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
+$(TILE_BUILD)/tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_ROUTES=1 PICTURE_WIDTH=320 PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)" \
 	    timeout 300 openroad -no_init -no_splash -exit flow/common/picture.tcl
 
 # TILE ABSTRACT
