@@ -2,7 +2,7 @@ export DESIGN_NAME = fsched
 export DESIGN_NICKNAME = fsched
 export PLATFORM = asap7
 
-TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_DIR := $(abspath $(TOP_DIR)/../..)
 TOP_BUILD ?= $(PROJECT_DIR)/build/top
 
@@ -10,17 +10,23 @@ TOP_BUILD ?= $(PROJECT_DIR)/build/top
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER = WC
 
-# The tile enters as its abstract and its slow timing view from the tile flow.
+# The tile enters as its abstract and its slow and fast timing views from the
+# tile flow. Setup is repaired at the slow corner and hold at both.
 TILE_LEF ?= $(PROJECT_DIR)/build/tile/abstract/fsched_tile.lef
 TILE_LIB_SLOW ?= $(PROJECT_DIR)/build/tile/abstract/fsched_tile_slow.lib
+TILE_LIB_FAST ?= $(PROJECT_DIR)/build/tile/abstract/fsched_tile_fast.lib
 SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 export ADDITIONAL_LEFS = $(TILE_LEF) $(SRAM_LEF)
 export ADDITIONAL_LIBS = $(TILE_LIB_SLOW) $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_LIB_SLOW) $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_LIB_FAST) $(SRAM_LIB)
 
 # SYNTHESIS
 export SYNTH_NETLIST_FILES = $(TOP_BUILD)/synth/fsched.v
 export SDC_FILE = $(PROJECT_DIR)/constraints/fsched/flow.sdc
+export TOP_FLOW_SDC = $(SDC_FILE)
 export TOP_FUNC_SDC = $(PROJECT_DIR)/constraints/fsched/func.sdc
 
 # FLOORPLAN
@@ -60,3 +66,29 @@ export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/strip_registers.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE
+# BUFx12 on M5 keeps the insertion short. Skew is bounded, since the tree
+# builder otherwise spends it on timing, and the port registers must stay
+# within 30 ps of their mean. The SRAM joins the register tree after it is
+# built, and the constraints are read again behind the tree before repair.
+export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 60
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 20
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
+
+# FINISH
+# The tiles' GDS is merged once the tile flow has written it. Until then the
+# merge leaves the tiles empty, as it does the SRAM, which has no layout.
+TILE_GDS ?= $(PROJECT_DIR)/build/tile/final/fsched_tile.gds
+ifneq ($(wildcard $(TILE_GDS)),)
+export ADDITIONAL_GDS = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+else
+export GDS_ALLOW_EMPTY = fakeram.*|fsched_tile
+endif
+export POST_FINAL_REPORT_TCL = $(TOP_DIR)/post_final.tcl

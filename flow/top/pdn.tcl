@@ -61,9 +61,3 @@ define_pdn_grid -macro -cells fakeram7_128x64 -name sram -voltage_domains CORE -
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-
-# RESISTANCE OF M8 AND M9
-# The platform gives these layers none, which stops drop analysis. The values
-# are those of the kit's extraction rules.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3

@@ -1,10 +1,10 @@
-.PHONY: synth-top floorplan-top place-top bumps-top picture-top early-top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top signoff-top bumps-top picture-top early-top clean-top
 
 TOP_BUILD := $(BUILD)/top
 TOP_THREADS := 4
 
 # Top runs share the machine, so they take four threads.
-synth-top floorplan-top place-top bumps-top picture-top early-top: TOOL_THREADS = $(TOP_THREADS)
+synth-top floorplan-top place-top cts-top route-top gds-top signoff-top bumps-top picture-top early-top: TOOL_THREADS = $(TOP_THREADS)
 
 # TOP SOURCES
 # Every RTL file is read, and the tile stays a black box with its own views.
@@ -19,6 +19,7 @@ TILE_LEF ?= $(TILE_VIEWS)/fsched_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/fsched_tile_slow.lib
 TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/fsched_tile_typical.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/fsched_tile_fast.lib
+TILE_GDS ?= $(BUILD)/tile/final/fsched_tile.gds
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
@@ -48,7 +49,8 @@ TOP_RESULTS := $(TOP_ORFS)/results/asap7/fsched/base
 TOP_REPORTS := $(TOP_ORFS)/reports/asap7/fsched/base
 TOP_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DESIGN_CONFIG=$(PROJECT_ROOT)/flow/top/config.mk WORK_HOME=$(TOP_ORFS) \
-    TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) \
+    TOP_BUILD=$(TOP_BUILD) TILE_LEF=$(TILE_LEF) TILE_LIB_SLOW=$(TILE_LIB_SLOW) TILE_LIB_FAST=$(TILE_LIB_FAST) \
+    TILE_GDS=$(TILE_GDS) \
     DONT_USE_CELLS="$(DONT_USE)" $(ROUTER_FLOW_VARS) NUM_CORES=$(TOP_THREADS)
 
 # A stage is redone when a script that it runs has changed.
@@ -59,7 +61,10 @@ TOP_STAGE_HOOKS := \
     3_1_place_gp_skip_io:flow/top/scan_stitch.tcl \
     3_2_place_iop:$(TOP_PLAN)/pins.tcl \
     3_3_place_gp:flow/top/strip_registers.tcl,flow/top/wire_rc.tcl,$(TOP_PLAN)/areas.tcl \
-    3_5_place_dp:flow/top/report_place.tcl
+    3_5_place_dp:flow/top/report_place.tcl \
+    4_1_cts:flow/top/pre_cts.tcl,flow/top/post_cts.tcl,flow/top/report_clock.tcl \
+    5_1_grt:flow/top/post_grt.tcl \
+    6_1_fill:flow/top/post_final.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC)
 	mkdir -p $(TOP_RESULTS)
@@ -93,6 +98,34 @@ place-top: $(TOP_STAGES:%=$(TOP_RESULTS)/%.def) $(TOP_RESULTS)/3_place.v bumps-c
 	head -8 $(TOP_REPORTS)/3_place_timing.rpt
 	cat $(TOP_REPORTS)/3_place_areas.rpt
 
+# TOP CLOCK TREE, ROUTING AND GDS
+# Each stage restarts from the first whose input or hooks changed.
+TOP_FLOW_INPUTS := -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/hooks.stamp
+	$(TOP_FLOW) $(TOP_FLOW_INPUTS) cts
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/hooks.stamp
+	$(TOP_FLOW) $(TOP_FLOW_INPUTS) route
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/hooks.stamp
+	$(TOP_FLOW) $(TOP_FLOW_INPUTS) finish
+
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/6_final.gds ;
+
+cts-top: $(TOP_RESULTS)/4_cts.def
+	head -16 $(TOP_REPORTS)/4_cts_clock.rpt
+
+route-top: $(TOP_RESULTS)/5_route.def
+	head -16 $(TOP_REPORTS)/5_1_grt_clock.rpt
+
+gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/top_routed.png
+	head -16 $(TOP_REPORTS)/6_final_clock.rpt
+
+# SIGN-OFF
+signoff-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def
+	signoff run signoff/fsched.toml -j $(TOP_THREADS) --out $(BUILD)/signoff/fsched $(SIGNOFF_ARGS)
+
 # BUMPS
 # signoff/fsched_bumps.toml is generated from the floorplan and committed;
 # place-top fails while it differs from the layout.
@@ -114,6 +147,11 @@ bumps-check-top: $(TOP_BUMPS)/fsched_bumps.toml
 picture-top: $(TOP_BUILD)/top_placed.png
 
 $(TOP_BUILD)/top_placed.png: $(TOP_RESULTS)/3_place.def flow/top/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
+	    openroad -no_init -no_splash -exit flow/top/picture.tcl
+
+$(TOP_BUILD)/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
