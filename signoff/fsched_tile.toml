@@ -3,7 +3,8 @@ design = "designs/fsched_tile.json"
 
 [files]
 synth = "build/tile/synth/fsched_tile.v"
-def = "build/tile/orfs/results/asap7/fsched_tile/base/3_place.def"
+def = "build/tile/orfs/results/asap7/fsched_tile/base/6_final.def"
+gds = "build/tile/orfs/results/asap7/fsched_tile/base/6_final.gds"
 
 # MODES
 [[mode]]
@@ -19,8 +20,8 @@ sdc = ["constraints/fsched_tile/shift.sdc"]
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.8]
+output_ns = [0.0, 0.8]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 10
 
