@@ -83,7 +83,7 @@ $(TILE_RESULTS)/3_place.odb: $(TILE_RESULTS)/1_2_yosys.v $(TILE_PLAN)/plan.json 
 
 TILE_STAGES := 2_floorplan 3_1_place_gp_skip_io 3_3_place_gp 3_4_place_resized 3_place
 
-$(filter-out %/3_place.odb,$(TILE_STAGES:%=$(TILE_RESULTS)/%.odb)): $(TILE_RESULTS)/3_place.odb ;
+$(filter-out %/3_place.odb,$(TILE_STAGES:%=$(TILE_RESULTS)/%.odb)): | $(TILE_RESULTS)/3_place.odb ;
 
 $(TILE_RESULTS)/%.def: $(TILE_RESULTS)/%.odb
 	EXPORT_ODB=$< EXPORT_DEF=$@ $(call route_script,flow/common/export.tcl)
@@ -102,7 +102,7 @@ TILE_ROUTE_STAGES := 4_cts 5_1_grt 5_route 6_final
 $(TILE_RESULTS)/6_final.gds: $(TILE_RESULTS)/3_place.odb $(TILE_RESULTS)/hooks.stamp
 	$(TILE_FLOW) -o $(TILE_RESULTS)/1_2_yosys.v -o $(TILE_RESULTS)/1_2_yosys.sdc finish
 
-$(TILE_ROUTE_STAGES:%=$(TILE_RESULTS)/%.odb) $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v: $(TILE_RESULTS)/6_final.gds ;
+$(TILE_ROUTE_STAGES:%=$(TILE_RESULTS)/%.odb) $(TILE_RESULTS)/6_final.def $(TILE_RESULTS)/6_final.v: | $(TILE_RESULTS)/6_final.gds ;
 
 route-tile: $(filter-out %/6_final.def,$(TILE_ROUTE_STAGES:%=$(TILE_RESULTS)/%.def)) $(TILE_RESULTS)/6_final.gds
 	cat $(TILE_ORFS)/reports/asap7/fsched_tile/base/6_final_corners.rpt | head -4
