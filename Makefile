@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include tools/sim.mk
 -include model/model.mk
+-include checks/checks.mk
 
 .PHONY: synth-tile place-tile route-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile \
     signoff-tile ci-tile clean-tile

@@ -1,0 +1,54 @@
+# PROJECT CHECKS
+# Each check reads what the layout and sign-off runs left in build/ and fails when that is missing.
+-include tools/checks_sim.mk
+checks_simulate ?= echo "no simulator is configured for the checks"; exit 1
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_CPUS ?= 0-3
+CHECK_TILE_RESULTS := $(BUILD)/tile/orfs/results/asap7/fsched_tile/base
+CHECK_TOP_RESULTS := $(BUILD)/top/orfs/results/asap7/fsched/base
+
+# The latest netlist and DEF of each level, the final ones once they exist.
+latest = $(firstword $(wildcard $(addprefix $(1)/,$(2))) $(1)/$(firstword $(2)))
+CHECK_TILE_NETLIST ?= $(call latest,$(CHECK_TILE_RESULTS),6_final.v 3_place.v)
+CHECK_TOP_NETLIST ?= $(call latest,$(CHECK_TOP_RESULTS),6_final.v 3_place.v)
+CHECK_LAYOUT_STAGES := 6_final.def 5_route.def 4_cts.def 3_place.def
+CHECK_TILE_DEF ?= $(call latest,$(CHECK_TILE_RESULTS),$(CHECK_LAYOUT_STAGES))
+CHECK_TOP_DEF ?= $(call latest,$(CHECK_TOP_RESULTS),$(CHECK_LAYOUT_STAGES))
+
+CHECK_TARGETS := check-scan-tile check-scan-top check-slvt
+.PHONY: checks $(CHECK_TARGETS)
+
+# SCAN SHIFT
+# $(call check_scan,TOP,FOLDER,NETLISTS,MODELS) traces every chain in the netlists, then shifts a
+# stimulus through all of them at once and compares each scan output with its chain's input.
+define check_scan
+rm -rf $(2) && mkdir -p $(2)
+@echo "netlists: $(3)"
+python3 checks/scan_chains.py prepare --top $(1) --out $(2) $(3:%=--netlist %)
+python3 checks/cell_models.py --platform $(PLATFORM_DIR) --out $(2)/cells.v $(3)
+printf '%s\n' $(2)/cells.v $(4) $(3) tb/fsched_scan_tb.sv > $(2)/files.f
+$(call checks_simulate,$(2)/files.f $(2)/defines.f,fsched_scan_tb,+stimulus=$(2)/stimulus.mem,$(2)/simulation.log)
+python3 checks/scan_chains.py compare --top $(1) --out $(2) --log $(2)/simulation.log
+endef
+
+check-scan-tile:
+	$(call check_scan,fsched_tile,$(CHECKS_BUILD)/scan_tile,$(CHECK_TILE_NETLIST))
+
+check-scan-top:
+	$(call check_scan,fsched,$(CHECKS_BUILD)/scan_top,$(CHECK_TILE_NETLIST) $(CHECK_TOP_NETLIST),tb/models/fakeram7_128x64.sv)
+
+# SLVT SHARE
+check-slvt:
+	python3 checks/slvt_share.py --level fsched_tile $(CHECK_TILE_DEF) --level fsched $(CHECK_TOP_DEF)
+
+# ALL CHECKS
+# Every check runs, and the target fails if any of them failed.
+checks:
+	@failed=""; \
+	for target in $(CHECK_TARGETS); do \
+	  echo "== $$target"; \
+	  $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; \
+	echo "checks passed: $(CHECK_TARGETS)"
