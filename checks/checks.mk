@@ -16,7 +16,7 @@ CHECK_LAYOUT_STAGES := 6_final.def 5_route.def 4_cts.def 3_place.def
 CHECK_TILE_DEF ?= $(call latest,$(CHECK_TILE_RESULTS),$(CHECK_LAYOUT_STAGES))
 CHECK_TOP_DEF ?= $(call latest,$(CHECK_TOP_RESULTS),$(CHECK_LAYOUT_STAGES))
 
-CHECK_TARGETS := check-scan-tile check-scan-top check-slvt
+CHECK_TARGETS := check-scan-tile check-scan-top check-slvt check-xprop
 .PHONY: checks $(CHECK_TARGETS)
 
 # SCAN SHIFT
@@ -41,6 +41,18 @@ check-scan-top:
 # SLVT SHARE
 check-slvt:
 	python3 checks/slvt_share.py --level fsched_tile $(CHECK_TILE_DEF) --level fsched $(CHECK_TOP_DEF)
+
+# UNKNOWN OUTPUTS AFTER RESET
+CHECK_RTL ?= rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+
+check-xprop:
+	rm -rf $(CHECKS_BUILD)/xprop && mkdir -p $(CHECKS_BUILD)/xprop
+	python3 checks/cell_models.py --platform $(PLATFORM_DIR) --out $(CHECKS_BUILD)/xprop/cells.v $(CHECK_RTL)
+	printf '%s\n' $(CHECKS_BUILD)/xprop/cells.v $(CHECK_RTL) tb/models/fakeram7_128x64.sv tb/fsched_xcheck_tb.sv \
+	    > $(CHECKS_BUILD)/xprop/files.f
+	$(call checks_simulate,$(CHECKS_BUILD)/xprop/files.f,fsched_xcheck_tb,,$(CHECKS_BUILD)/xprop/simulation.log)
+	grep '^XCHECK' $(CHECKS_BUILD)/xprop/simulation.log
+	grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xprop/simulation.log
 
 # ALL CHECKS
 # Every check runs, and the target fails if any of them failed.
