@@ -222,7 +222,7 @@ module fsched_xcheck_tb;
     if (unknown) begin
       unknown_outputs++;
       if (unknown_outputs <= 20)
-        $display("XCHECK unknown %s at %0t ns, %s", name, $time, phase);
+        $display("XCHECK unknown %s at %t, %s", name, $realtime, phase);
     end
   endfunction
 
@@ -242,6 +242,7 @@ module fsched_xcheck_tb;
   endtask
 
   initial begin
+    $timeformat(-9, 3, " ns", 0);
     void'($urandom(1));
     phase = "both resets from power-up";
     repeat (CORE_RESET_CYCLES + 2) @(posedge clk);
