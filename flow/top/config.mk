@@ -55,7 +55,7 @@ export LAYER_PARASITICS_FILE = $(TOP_DIR)/wire_rc.tcl
 # PLACEMENT
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.55
-export GPL_TIMING_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # Twice the stock timing weight, on twice the share of nets near the worst
@@ -64,6 +64,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 10 -timing_driven_nets_percentage 20
 export TNS_END_PERCENT = 100
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/strip_registers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/strip_ports.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)/report_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -76,7 +77,7 @@ export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
 export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 60
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl

@@ -7,8 +7,8 @@ import re
 from pathlib import Path
 
 # STRIPS AND CHANNELS (um)
-WEST_STRIP = 10.0     # traffic-manager link registers
-EAST_STRIP = 10.0     # crossbar link and credit-bus registers
+WEST_STRIP = 16.0     # traffic-manager link registers, port and hold buffers, repeaters
+EAST_STRIP = 16.0     # crossbar link and credit-bus registers, port and hold buffers, repeaters
 SOUTH_STRIP = 28.0    # SRAM, AXI slave, weight table, clock roots, test ports
 NORTH_EDGE = 2.16     # core margin only, no logic
 CHANNEL = 12.0        # between columns and between the rows

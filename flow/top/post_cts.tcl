@@ -38,7 +38,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing_helper
+# Every port input and every scan link between neighbours needs a hold
+# buffer or two against the skew of the strips, more than the stock cap of
+# buffers allows.
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

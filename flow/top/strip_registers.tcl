@@ -3,15 +3,24 @@
 # and a far tile, which leaves a late port input such as tm_gnt_ready (680 ps
 # of its 1250 ps outside) no time to cross the die. Each link's registers and
 # the logic between them and its pins are fenced into the band of its own
-# pins, the credit bus into the east end of the middle channel, and the table
-# and AXI registers into the south strip. The fences are inclusive, so repair
-# buffers and other cells may still use the room that is left.
+# pins, the credit bus into the east strip beside the middle channel, and the
+# table and AXI registers into the south strip.
 source $::env(TOP_BUILD)/floorplan/areas.tcl
 
 # One micron inside a strip keeps clear of the core edge and the tiles' halos.
 proc inset {box} {
   lassign $box x0 y0 x1 y1
   return [list [expr {$x0 + 1.0}] [expr {$y0 + 1.0}] [expr {$x1 - 1.0}] [expr {$y1 - 1.0}]]
+}
+
+# The placer keeps other cells out of a fence, so the link fences take only
+# the half of the west and east strips on the pin side. The half beside the
+# tiles stays free for the inverters, repeaters and hold buffers between the
+# links and the tiles, which otherwise were pushed into the middle channel.
+proc pin_half {box side} {
+  lassign $box x0 y0 x1 y1
+  set middle [expr {($x0 + $x1) / 2}]
+  return [expr {$side eq "west" ? [list $x0 $y0 $middle $y1] : [list $middle $y0 $x1 $y1]}]
 }
 
 # GROUPS
@@ -27,17 +36,20 @@ foreach inst [$block getInsts] {
   }
   set name [$inst getName]
   if {[regexp {^g_(tm|xb)_link\\?\[(\d+)\\?\]} $name -> side port]} {
-    lassign [inset [dict get $floorplan_areas [expr {$side eq "tm" ? "west_strip" : "east_strip"}]]] x0 - x1 -
+    set strip [expr {$side eq "tm" ? "west" : "east"}]
+    lassign [pin_half [inset [dict get $floorplan_areas ${strip}_strip]] $strip] x0 - x1 -
     lassign [dict get $port_bands $port] y0 y1
     set key ${side}_$port
   } elseif {[string match u_credit_bus* $name]} {
     # Between the bands of crossbar ports 7 and 8.
-    lassign [inset [dict get $floorplan_areas east_strip]] x0 - x1 -
+    lassign [pin_half [inset [dict get $floorplan_areas east_strip]] east] x0 - x1 -
     set y0 $middle_low
     set y1 $middle_high
     set key credit_bus
   } elseif {[string match u_weight_table* $name] || [string match u_axi_slave* $name]} {
+    # The lower half, which leaves the upper half to the clock roots and buffers.
     lassign [inset [dict get $floorplan_areas south_strip]] x0 y0 x1 y1
+    set y1 [expr {($y0 + $y1) / 2}]
     set key south_strip
   } else {
     continue
@@ -143,3 +155,4 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "Removed $removed soft blockages from the strips."
+

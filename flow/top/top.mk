@@ -60,7 +60,7 @@ TOP_STAGE_HOOKS := \
     2_4_floorplan_pdn:flow/top/pdn.tcl,flow/top/pdn_release.tcl \
     3_1_place_gp_skip_io:flow/top/scan_stitch.tcl \
     3_2_place_iop:$(TOP_PLAN)/pins.tcl \
-    3_3_place_gp:flow/top/strip_registers.tcl,flow/top/wire_rc.tcl,$(TOP_PLAN)/areas.tcl \
+    3_3_place_gp:flow/top/strip_registers.tcl,flow/top/strip_ports.tcl,flow/top/wire_rc.tcl,$(TOP_PLAN)/areas.tcl \
     3_5_place_dp:flow/top/report_place.tcl \
     4_1_cts:flow/top/pre_cts.tcl,flow/top/post_cts.tcl,flow/top/report_clock.tcl \
     5_1_grt:flow/top/post_grt.tcl \
