@@ -5,3 +5,4 @@ tile_cts_1,2026-12-23,f34604c,fsched_tile,clock tree,28,0,19,,,5781,53.4,estimat
 tile_grt_1,2026-12-23,f34604c,fsched_tile,global route,13,0,20,0,,5796,53.5,global-route wires
 tile_route_1,2026-12-23,f34604c,fsched_tile,GDS,25,0,16,0,0,5796,54.0,extracted wires; router markers; 45281 cells with 3.3% SLVT
 signoff_tile_timing_1,2026-12-23,f34604c,fsched_tile,sign-off timing,34,0,17,,,,,sign-off timing group alone; clock slew 37.7 ps at TT
+signoff_fsched_tile_1,2026-12-23,95d9af1,fsched_tile,sign-off,34,0,17,0,0,5747,53.5,SIGNOFF FAIL on gatesim and mutants only; IR 0.21%; 17730 stock DRC markers not judged
