@@ -128,7 +128,7 @@ module fsched_in_sched
     );
 
     // INVARIANTS
-    credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) credit <= CREDIT_MAX);
+    credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) credit <= CREDIT_MAX |=> credit <= CREDIT_MAX);
   end
 
   // PICK

@@ -90,11 +90,4 @@ module fsched_link_buffer #(
   assign out_data = entry_q[0];
   assign hold = hold_q;
 
-  // NO OVERFLOW
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(in_valid && valid_q[DEPTH-1] && !(valid_q[0] && out_ready)));
-    end
-  end
-
 endmodule

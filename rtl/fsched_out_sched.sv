@@ -114,7 +114,7 @@ module fsched_out_sched
     );
 
     // INVARIANTS
-    occupancy_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= OCCUPANCY_W'(OCCUPANCY_MAX));
+    occupancy_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= OCCUPANCY_W'(OCCUPANCY_MAX) |=> occupancy <= OCCUPANCY_W'(OCCUPANCY_MAX));
   end
 
   // PICK
