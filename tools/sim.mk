@@ -17,16 +17,14 @@ bench-4state: $(BENCH_LIST)
 	done; \
 	exit $$status
 
-# The resets from random two-state starts of the design. The design's own assertions are
-# dropped here, because its invariants hold only once reset has reached each register, and a
-# reset register that powers up low leaves them armed on random state. The bench's checks stay.
+# The resets from random two-state starts of the design.
 bench-random-start: $(BENCH_LIST)
 	@mkdir -p $(BENCH_BUILD)/random_start
 	@status=0; \
 	for start in $(SIMULATOR_RANDOM_STARTS); do \
 	  for test in reset_core reset_both; do \
 	    taskset -c $(BENCH_CPUS) $(SIMULATOR) sim --timescale 1ns/1ps -f $(BENCH_LIST) --top fsched_tb \
-	      --seed $(BENCH_SEED) --two-state=random:$$start --two-state-module fsched --two-state-no-assert \
+	      --seed $(BENCH_SEED) --two-state=random:$$start --two-state-module fsched \
 	      +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/random_start/$$test.$$start.log 2>&1 || status=1; \
 	    printf '%-11s start %-3s %s\n' $$test $$start "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_BUILD)/random_start/$$test.$$start.log | tail -n 1)"; \
 	  done; \
