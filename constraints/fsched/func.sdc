@@ -64,12 +64,33 @@ set_output_delay {*}$axi_outside -max 1100 $axi_outputs
 set_output_delay {*}$axi_outside -min 0 $axi_outputs
 
 # SCAN PORTS
-# The chains carry no data in functional mode. Half a period keeps their
-# paths timed without a budget of their own.
-set_input_delay {*}$core_outside -max 625 [get_ports scan_in]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in]
-set_output_delay {*}$core_outside -max 625 [get_ports scan_out]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out]
+# The chains carry no data in functional mode. Half a core period keeps their
+# paths timed without a budget of their own. The last chain holds the AXI
+# flops, whose tree is about 340 ps shorter than the strips', so its two
+# ports are timed against clk_axi. Against clk_core they took a chain of 22
+# hold buffers, which then missed setup.
+set axi_chain [expr {[llength [get_ports {scan_in[*]}]] - 1}]
+set core_scan_in {}
+set core_scan_out {}
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  if {[get_name $port] eq "scan_in\[$axi_chain\]"} {
+    set axi_scan_in $port
+  } elseif {[get_name $port] eq "scan_out\[$axi_chain\]"} {
+    set axi_scan_out $port
+  } elseif {[string match scan_in* [get_name $port]]} {
+    lappend core_scan_in $port
+  } else {
+    lappend core_scan_out $port
+  }
+}
+set_input_delay {*}$core_outside -max 625 $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max 625 $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$axi_outside -max 625 $axi_scan_in
+set_input_delay {*}$axi_outside -min 0 $axi_scan_in
+set_output_delay {*}$axi_outside -max 625 $axi_scan_out
+set_output_delay {*}$axi_outside -min 0 $axi_scan_out
 
 # RESETS
 # rst_n and rst_axi_n are asynchronous at the pins and are synchronised in

@@ -12,5 +12,5 @@ gui::show {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Layers/M1" visible true
   gui::fit
-  save_image -width 2400 $::env(PICTURE_PNG)
+  save_image -width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 2400}] $::env(PICTURE_PNG)
 } false

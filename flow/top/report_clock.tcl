@@ -43,3 +43,24 @@ report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 >
 report_checks -path_delay min -corner fast -digits 1 >> $path
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $path
 report_design_area >> $path
+
+# CELLS AND SLVT SHARE
+# Standard cells without taps and fill, against the specification's 32% SLVT.
+set cells 0
+set slvt 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    continue
+  }
+  if {[string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set report [open $path a]
+puts $report [format "cells %d, SLVT %d (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+close $report
