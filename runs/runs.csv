@@ -6,3 +6,11 @@ tile_grt_1,2026-12-23,f34604c,fsched_tile,global route,13,0,20,0,,5796,53.5,glob
 tile_route_1,2026-12-23,f34604c,fsched_tile,GDS,25,0,16,0,0,5796,54.0,extracted wires; router markers; 45281 cells with 3.3% SLVT
 signoff_tile_timing_1,2026-12-23,f34604c,fsched_tile,sign-off timing,34,0,17,,,,,sign-off timing group alone; clock slew 37.7 ps at TT
 signoff_fsched_tile_1,2026-12-23,95d9af1,fsched_tile,sign-off,34,0,17,0,0,5747,53.5,SIGNOFF FAIL on gatesim and mutants only; IR 0.21%; 17730 stock DRC markers not judged
+top_place_0,2026-12-23,f34604c,fsched,detailed placement,-69,-130,-19,,,,,SS with ideal clocks; strip registers clamped into 10 um strips; platform wire values
+top_place_1,2026-12-23,aeb5e55,fsched,detailed placement,23,0,-22,,,,,link registers and port logic fenced by port band; wires estimated on M6 and M7; no scan yet
+top_place_2,2026-12-23,160a100,fsched,detailed placement,-43,-43,-7,,,,,top scan stitched; worst path west strip to tile 7
+top_route_1,2026-12-23,3c5c3e4,fsched,global route,1,0,20,204480,,,,clock tree met; global route failed: 3555 nets across the east strip edge against 1715 tracks
+top_route_2,2026-12-23,d3c8dce,fsched,GDS,-35,,4,0,0,,,16 um strips and pin-side fences; untimed placement; only failing end scan_out[112] behind a 22-buffer hold chain
+top_route_3,2026-12-24,d3c8dce,fsched,GDS,-152,-9136,4,0,0,,77,variant with timed global placement: +42 ps placed and -6 ps behind the tree; not kept
+top_clock_1,2026-12-24,d3c8dce,fsched,global route,45,0,10,16966,,,,variant with the tiles balanced to the strips (-no_insertion_delay) and the AXI scan ports on clk_axi; hold buffers overflowed global route; not kept
+top_route_4,2026-12-24,29ebd8b,fsched,GDS,102,0,10,0,0,4680,77,extracted wires; setup at SS and hold at FF; 38892 cells with 20.5% SLVT; utilization counts the tiles; tiles' GDS not merged

@@ -10,7 +10,8 @@ tile_gds = "build/tile/final/fsched_tile.gds"
 
 [files]
 synth = "build/top/synth/fsched.v"
-def = "build/top/orfs/results/asap7/fsched/base/3_place.def"
+def = "build/top/orfs/results/asap7/fsched/base/6_final.def"
+gds = "build/top/orfs/results/asap7/fsched/base/6_final.gds"
 
 # The scan ports carry no data in functional mode, and the clock, reset and
 # test pins have no budget there. Both get the drivers and loads of the links.

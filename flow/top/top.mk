@@ -152,13 +152,13 @@ $(TOP_BUILD)/top_placed.png: $(TOP_RESULTS)/3_place.def flow/top/picture.tcl
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
 
 $(TOP_BUILD)/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_LAYERS="M6 M7" \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
 
 # The picture in runs/ is the routed top drawn smaller, to stay under 200 KB.
 runs/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=1000 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 PICTURE_LAYERS="M6 M7" \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
 

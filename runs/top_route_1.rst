@@ -1,0 +1,72 @@
+Top routing
+===========
+
+The first clock tree met setup by 1.4 ps and hold by 19.8 ps on estimated
+wires, but global routing failed:
+
+::
+
+   [WARNING GRT-1285] 3555 nets must cross the edge of the area from (479.4, 28.5)
+   to (490.4, 249.5) um, but at these settings the router counts 1715 tracks across it
+   Tightest area (476.5, 144.8) (478.8, 147.1) um: 1513% of what detailed routing can fill
+   Total overflow 204480
+
+Cause
+-----
+
+The east strip's edge can be crossed only on the M6 bands of tiles 3 and 7
+and through the middle channel. The strip-to-tile buses need about 750 such
+crossings, but most nets crossed twice: their port buffers, inverters and
+repeaters had been pushed out of the strips into the mouth of the middle
+channel. The placer keeps cells that are not in a fence out of its box, and
+the link fences covered the whole width of the 10 um strips. A trace of
+tile 7's st_arr_len[0] showed the inverter after the link register at
+(442, 141) um, while the register sat at (492, 229) and the tile pin at
+(480, 220).
+
+Fix
+---
+
+* The west and east strips grow from 10 to 16 um (die 502.5 x 249.5 um, still
+  2.0 times as wide as tall). The link fences take only the half of a strip on
+  the pin side, and the south fence the lower half of the south strip.
+* The port buffers join their link's fence after global placement.
+* Global placement runs without timing. The timed placement met by 42 ps at
+  placement but buffered the long nets where the cells stood while spreading,
+  and its routed top missed setup by 152 ps. Setup is repaired behind the tree
+  instead, with 30 ps in hand, which the routed wires took back.
+* Hold repair may add up to 40% buffers. Every port input and every scan link
+  between neighbours needs one or two against the strips' skew and the 5%
+  derates on a 430 ps tree.
+* The last chain holds the AXI flops, so its scan ports are timed against
+  clk_axi. Against clk_core, whose strips are clocked about 340 ps later, the
+  hold repair put 22 buffers on scan_out[112], which then missed setup by
+  35 ps.
+
+Results
+-------
+
+All figures are the flow's own, at SS for setup and FF for hold, with
+extracted wires at GDS. The tiles' GDS was not merged yet.
+
+============================================ ========= ======== ========= ========== ======
+run                                          setup     TNS      hold      overflow   DRC
+============================================ ========= ======== ========= ========== ======
+10 um strips, full-width fences              +1.4 CTS  0        +19.8     204,480    not run
+16 um strips, pin-side fences, untimed       -35.4     -35.4    +4.2      0          0
+same, timed global placement                 -151.5    -9,136   +3.6      0          0
+AXI chain on clk_axi                         -17.3     -170.5   +8.2      0          0
+setup repaired with 30 ps in hand (kept)     +102.0    0        +9.6      0          0
+============================================ ========= ======== ========= ========== ======
+
+The kept run has 38,892 standard cells (4,680 um2, 20.5% SLVT), 7,111 of them
+hold buffers. The placement reads -116 ps before the tree, as no setup repair
+runs there. Its worst setup path at SS runs from the credit bus to tile 4,
+and its worst hold at FF is a scan link in link 14.
+
+Not checked
+-----------
+
+The flow's timing uses the flow constraints with scan_en free, the tiles'
+views of the routed tile, and the SRAM's typical view derated. Sign-off
+timing, crossings, IR and DRC of the top were not run on this layout.
