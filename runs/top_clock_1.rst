@@ -2,8 +2,9 @@ Top clock tree
 ==============
 
 Both trees start at the root muxes at the foot of the centre channel. The
-core tree has 95 BUFx12 cells on M5 and reaches the strips through the middle
-channel and the tiles' clock pins on their north edges. The SRAM is taken off
+core tree has 100 BUFx12 cells on M5 and reaches the strips through the
+middle channel and the tiles' clock pins on their north edges. The AXI tree
+has 3. The SRAM is taken off
 the tree before it is built and then clocked from the leaf of the nearest
 weight-table register, since the tree builder otherwise puts it on a macro
 tree with the tiles.
