@@ -19,7 +19,9 @@ TILE_LEF ?= $(TILE_VIEWS)/fsched_tile.lef
 TILE_LIB_SLOW ?= $(TILE_VIEWS)/fsched_tile_slow.lib
 TILE_LIB_TYPICAL ?= $(TILE_VIEWS)/fsched_tile_typical.lib
 TILE_LIB_FAST ?= $(TILE_VIEWS)/fsched_tile_fast.lib
-TILE_GDS ?= $(BUILD)/tile/final/fsched_tile.gds
+# The tile's hand-off GDS once the tile flow writes one, else its routed layout.
+TILE_GDS ?= $(firstword $(wildcard $(BUILD)/tile/final/fsched_tile.gds) \
+    $(BUILD)/tile/orfs/results/asap7/fsched_tile/base/6_final.gds)
 SRAM_LEF := $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 SRAM_LIB := $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
@@ -124,7 +126,9 @@ gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/top_
 
 # SIGN-OFF
 signoff-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def
-	signoff run signoff/fsched.toml -j $(TOP_THREADS) --out $(BUILD)/signoff/fsched $(SIGNOFF_ARGS)
+	signoff run signoff/fsched.toml -j $(TOP_THREADS) --out $(BUILD)/signoff/fsched -D tile_gds=$(TILE_GDS) \
+	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW) \
+	    -D tile_lib_typical=$(TILE_LIB_TYPICAL) -D tile_lib_fast=$(TILE_LIB_FAST) $(SIGNOFF_ARGS)
 
 # BUMPS
 # signoff/fsched_bumps.toml is generated from the floorplan and committed;
