@@ -591,7 +591,10 @@ scheduling arithmetic, with tests of its own, predicts grants and shares.
 run              checks
 ================ ====================================================================
 sustained        16 ports with traffic over several flows each, for the figures
-                 ``grants_per_cycle`` and ``dequeues_per_cycle``
+                 ``grants_per_cycle`` and ``dequeues_per_cycle`` under random
+                 nonzero weights, then rounds of long packets under those weights
+                 and their complements at every scheduler, and pairs of flows of
+                 weight 1 and 0 whose short rounds are decided by the preference
 virus            every input backlogged in every class, lengths alternating 1 and
                  36, credits at their limits, a commit every few hundred cycles,
                  giving the activity for power and IR
@@ -607,7 +610,8 @@ reset            each reset alone in mid-traffic at its minimum length, both
                  together, from a random start, an access in the first cycle after
                  each, partner models reset with ``rst_n``
 errors           partners that break the link rules, the ERRORS bits and the
-                 dropped parts
+                 dropped parts, occupancy over 8 at every queue, credit over 8 and
+                 backlog over 15 at every flow
 ================ ====================================================================
 
 Sign-off (``signoff``) runs on both levels, ``fsched_tile`` and ``fsched``,

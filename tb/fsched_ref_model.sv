@@ -61,6 +61,10 @@ module fsched_ref_model
 
   int boundaries [SCHEDULERS];   // round boundaries formed since time 0
 
+  // Boundaries at which a flow won only through its preference, so that a lost preference
+  // would have changed the grant.
+  int preference_decided [SCHEDULERS][NUM_FLOWS];
+
   // TRANSFERS ON THEIR WAY TO THE FLOW STATE
   logic ev_arr       [RING][SCHEDULERS];
   int   ev_arr_flow  [RING][SCHEDULERS];
@@ -127,6 +131,9 @@ module fsched_ref_model
     logic any_ready;
     logic any_eligible;
     logic any_preferred;
+    logic boundary;
+    logic other_preferred;
+    int rival;
     logic ready [NUM_FLOWS];
     logic eligible [NUM_FLOWS];
     logic preferred [NUM_FLOWS];
@@ -218,7 +225,8 @@ module fsched_ref_model
         end
 
         // round boundary
-        if (!any_eligible && any_ready) begin
+        boundary = !any_eligible && any_ready;
+        if (boundary) begin
           boundaries[s] += 1;
           for (int f = 0; f < NUM_FLOWS; f++) begin
             level[f] = deficit[s][f] + quantum(weight[s][f]);
@@ -242,6 +250,19 @@ module fsched_ref_model
           flow = (last[s] + k) % NUM_FLOWS;
           if (any_preferred ? preferred[flow] : eligible[flow])
             granted = flow;
+        end
+        if (boundary && granted >= 0 && preferred[granted]) begin
+          other_preferred = 1'b0;
+          for (int f = 0; f < NUM_FLOWS; f++)
+            other_preferred |= preferred[f] && f != granted;
+          rival = -1;
+          for (int k = 1; k <= NUM_FLOWS && rival < 0; k++) begin
+            flow = (last[s] + k) % NUM_FLOWS;
+            if (other_preferred ? preferred[flow] && flow != granted : eligible[flow])
+              rival = flow;
+          end
+          if (rival >= 0 && rival != granted)
+            preference_decided[s][granted] += 1;
         end
         charge = 0;
         if (granted >= 0) begin
@@ -310,8 +331,11 @@ module fsched_ref_model
     errors = 0;
     mismatches = 0;
     cycle = 0;
-    for (int s = 0; s < SCHEDULERS; s++)
+    for (int s = 0; s < SCHEDULERS; s++) begin
       boundaries[s] = 0;
+      for (int f = 0; f < NUM_FLOWS; f++)
+        preference_decided[s][f] = 0;
+    end
     clear_state();
   end
 

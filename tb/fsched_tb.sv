@@ -125,6 +125,10 @@ module fsched_tb;
   int   xb_inject_ans_queue;
   int   xb_inject_ans_fix;
   int   xb_inject_ans_len;
+  logic tm_sweep_valid;
+  int   tm_sweep_count;
+  logic xb_sweep_valid;
+  int   xb_sweep_count;
 
   // AXI REQUESTS
   int          axi_write_number = 0;
@@ -146,6 +150,7 @@ module fsched_tb;
   int port_count = NUM_PORTS;
   int flow_count = NUM_FLOWS;
   int word_count = TABLE_WORDS;
+  int used_word_count = USED_WORDS;
 
   // REFERENCE MODEL
   logic                            compare;
@@ -259,6 +264,8 @@ module fsched_tb;
     .inject_ans_flow  (tm_inject_ans_flow),
     .inject_ans_fix   (tm_inject_ans_fix),
     .inject_ans_len   (tm_inject_ans_len),
+    .sweep_valid      (tm_sweep_valid),
+    .sweep_count      (tm_sweep_count),
     .tm_req_valid     (tm_req_valid),
     .tm_req_ready     (tm_req_ready),
     .tm_req_arr       (tm_req_arr),
@@ -301,6 +308,8 @@ module fsched_tb;
     .inject_ans_queue (xb_inject_ans_queue),
     .inject_ans_fix   (xb_inject_ans_fix),
     .inject_ans_len   (xb_inject_ans_len),
+    .sweep_valid      (xb_sweep_valid),
+    .sweep_count      (xb_sweep_count),
     .tm_gnt_valid     (tm_gnt_valid),
     .tm_gnt_ready     (tm_gnt_ready),
     .tm_gnt_flow      (tm_gnt_flow),
@@ -582,6 +591,8 @@ module fsched_tb;
     add_count         <= 0;
     tm_inject_valid   <= 1'b0;
     xb_inject_valid   <= 1'b0;
+    tm_sweep_valid    <= 1'b0;
+    xb_sweep_valid    <= 1'b0;
     compare           <= 1'b1;
     in_sync           <= '1;
     out_sync          <= '1;
@@ -637,6 +648,22 @@ module fsched_tb;
     xb_inject_valid <= 1'b0;
   endtask
 
+  // Every traffic manager announces count packets to each of its flows in turn, and every
+  // crossbar port announces count packets that it never received to each of its queues.
+  task automatic tm_sweep(input int count);
+    tm_sweep_valid <= 1'b1;
+    tm_sweep_count <= count;
+    @(posedge clk);
+    tm_sweep_valid <= 1'b0;
+  endtask
+
+  task automatic xb_sweep(input int count);
+    xb_sweep_valid <= 1'b1;
+    xb_sweep_count <= count;
+    @(posedge clk);
+    xb_sweep_valid <= 1'b0;
+  endtask
+
   // The model takes the table as the bench wrote it, once the commit is complete and no flow is ready.
   task automatic load_model_weights();
     load_weights <= 1'b1;
@@ -685,7 +712,10 @@ module fsched_tb;
   // CREDIT AUDIT
   // With the crossbar announcing nothing, every flow must take exactly its eight credits and stop.
   // A lost credit shows as fewer grants, and an extra one as a ninth packet in a crosspoint queue.
-  task automatic credit_audit(input string label);
+  // With overfill, every flow then sits at a backlog of one and no credit, and an arrival of that
+  // many packets takes it past 15. The flow must keep 15 and grant exactly those once the
+  // crossbar answers again.
+  task automatic credit_audit(input string label, input int overfill = 0);
     int start [NUM_PORTS][NUM_FLOWS];
     int shown;
     for (int p = 0; p < port_count; p++)
@@ -704,6 +734,11 @@ module fsched_tb;
             fail($sformatf("%s: credit audit, input %0d flow %0d took %0d grants with the crossbar quiet, not %0d",
                            label, p, f, u_tm.granted[p][f] - start[p][f], CREDITS));
         end
+    if (overfill > 0) begin
+      tm_sweep(overfill);
+      wait_cycles(NUM_FLOWS + 8);
+      expect_errors(5'b00001, $sformatf("%s: backlog sweep of %0d", label, overfill));
+    end
     xb_status_hold <= '0;
     drain(4000, label);
   endtask
@@ -849,26 +884,171 @@ module fsched_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES  = 8;
 
+  // WEIGHT TABLES
+  task automatic draw_weights(input int unsigned key);
+    int unsigned draw;
+    draw = mix(key);
+    for (int w = 0; w < used_word_count; w++)
+      for (int slot = 0; slot < 16; slot++) begin
+        draw = next_random(draw);
+        set_weight(w, slot, 1 + int'(draw % 15));
+      end
+  endtask
+
+  task automatic invert_weights();
+    for (int w = 0; w < used_word_count; w++)
+      table_words[w * WORD_W +: WORD_W] = ~table_words[w * WORD_W +: WORD_W];
+  endtask
+
+  // Weight 1 on one class and 0 on the other, in every scheduler.
+  task automatic fill_weights(input int preferred_class);
+    for (int w = 0; w < used_word_count; w++)
+      for (int slot = 0; slot < 16; slot++)
+        set_weight(w, slot, (((w % NUM_CLASSES) * 16 + slot) % NUM_CLASSES == preferred_class) ? 1 : 0);
+  endtask
+
+  // Schedulers 0 to 15 are the inputs and 16 to 31 the outputs, as in the model.
+  task automatic wait_boundaries_of(input logic [2*NUM_PORTS-1:0] schedulers, input int count, input int limit,
+                                    input string label);
+    int target [2 * NUM_PORTS];
+    int waited;
+    logic done;
+    for (int s = 0; s < 2 * port_count; s++)
+      target[s] = u_ref.boundaries[s] + count;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      for (int s = 0; s < 2 * port_count; s++)
+        if (schedulers[s] && u_ref.boundaries[s] < target[s])
+          done = 1'b0;
+    end while (!done && waited < limit);
+    if (!done)
+      fail($sformatf("%s: a scheduler formed fewer than %0d round boundaries in %0d cycles", label, count, limit));
+  endtask
+
+  // A weight shows at the ports only in a round in which its flow stays ready until it has
+  // spent its quantum. With every flow backlogged the inputs see such rounds, but an output
+  // serves its queues about as fast as they fill. Each half of the outputs then gets all the
+  // traffic for two rounds, which keeps every one of its queues full.
+  task automatic weight_rounds(input int count, input string label);
+    logic [ALL_FLOWS-1:0] mask;
+    logic [2*NUM_PORTS-1:0] schedulers;
+    backlogged <= '1;
+    wait_boundaries_of('1, count, 4000, label);
+    for (int half = 0; half < 2; half++) begin
+      mask = '0;
+      schedulers = '0;
+      for (int o = half; o < NUM_PORTS; o += 2) begin
+        schedulers[NUM_PORTS + o] = 1'b1;
+        for (int p = 0; p < port_count; p++)
+          for (int c = 0; c < NUM_CLASSES; c++)
+            mask[p * NUM_FLOWS + o * NUM_CLASSES + c] = 1'b1;
+      end
+      backlogged <= mask;
+      wait_boundaries_of(schedulers, 2, 4000, label);
+    end
+    drain(3000, label);
+  endtask
+
   // SUSTAINED WORKLOAD
-  // Minimum-size packets on every flow, the case of the stated 800 Mpps a port. Random lengths
-  // follow, for the record only: their bursts leave an output without a queued packet now and then.
+  // Minimum-size packets on every flow, the case of the stated 800 Mpps a port, under random
+  // nonzero weights, which must not lower it. Those weights and then their complements rule
+  // rounds of long packets, so that every weight bit of every flow and queue is seen at both
+  // values. Sweeps of flow pairs under weights 1 and 0 end the run.
+  localparam int INPUT_STEP_CYCLES = 48;
+  localparam int HEAVY_CYCLES = 24;
+  localparam int OUTPUT_STEP_CYCLES = 32;
+
+  // A flow of weight 1 and one of weight 0 that are ready together form a boundary every few
+  // grants. The heavier one is usually granted last, so the next boundary finds the light one
+  // ahead of it in the round robin, and only the preference decides the grant.
+  //
+  // Each input first gets the two classes of one output, moving on by one output at each step.
+  // The heavy flow stays backlogged for a while, because it spends its 15 packets first. The
+  // first step comes again at the end, since its flows start with the deficits of the weights
+  // before. Then each output in turn gets one class from each of two inputs that send nothing
+  // else, so that its queues fill and stay ready.
+  task automatic pair_sweep(input int heavy_class);
+    logic [ALL_FLOWS-1:0] mask;
+    logic [ALL_FLOWS-1:0] heavy;
+    int out;
+    int first;
+    int second;
+    for (int step = 0; step <= port_count; step++) begin
+      mask = '0;
+      heavy = '0;
+      for (int p = 0; p < port_count; p++) begin
+        out = (step + p) % NUM_PORTS;
+        for (int c = 0; c < NUM_CLASSES; c++)
+          mask[p * NUM_FLOWS + out * NUM_CLASSES + c] = 1'b1;
+        heavy[p * NUM_FLOWS + out * NUM_CLASSES + heavy_class] = 1'b1;
+      end
+      backlogged <= mask;
+      @(posedge clk);
+      backlogged <= heavy;
+      wait_cycles(HEAVY_CYCLES);
+      backlogged <= '0;
+      wait_cycles(INPUT_STEP_CYCLES - HEAVY_CYCLES);
+    end
+    for (int step = 0; step < 2 * port_count; step++) begin
+      mask = '0;
+      for (int k = 0; k < NUM_PORTS / 2; k++) begin
+        out = 2 * k + step % 2;
+        first = (k + step / 2) % NUM_PORTS;
+        second = (k + step / 2 + NUM_PORTS / 2) % NUM_PORTS;
+        mask[first * NUM_FLOWS + out * NUM_CLASSES + heavy_class] = 1'b1;
+        mask[second * NUM_FLOWS + out * NUM_CLASSES + (heavy_class + 1) % NUM_CLASSES] = 1'b1;
+      end
+      backlogged <= mask;
+      @(posedge clk);
+      backlogged <= '0;
+      wait_cycles(OUTPUT_STEP_CYCLES);
+    end
+    drain(2000, "sustained pair sweep");
+  endtask
+
   task automatic run_sustained();
+    logic [TABLE_WORDS*WORD_W-1:0] held;
     real grants_rate;
     real dequeues_rate;
     int warm_up;
     int window;
+    int decided_flows;
+    int decided_queues;
     if (!$value$plusargs("warm_up=%d", warm_up))
       warm_up = 300;
     if (!$value$plusargs("window=%d", window))
       window = 1000;
-    watchdog_cycles = warm_up + 2 * window + 6000;
+    watchdog_cycles = warm_up + window + 24000;
+    axi_stall_percent <= 0;
+
+    // random nonzero weights
+    held = table_words;
+    draw_weights(seed ^ 32'h3ea1_9b57);
+    wait_axi_edge();
+    write_table(table_words, held);
+    commit_and_load("sustained weights");
+
+    // throughput, with the complements written meanwhile
     len_mode <= LEN_FIXED;
     len_fixed <= 1;
     backlogged <= '1;
-    wait_cycles(warm_up);
-    open_window();
-    wait_cycles(window);
-    close_window();
+    held = table_words;
+    invert_weights();
+    fork
+      begin
+        wait_cycles(warm_up);
+        open_window();
+        wait_cycles(window);
+        close_window();
+      end
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
+    join
     grants_rate = real'(window_grants) / real'(window_cycles);
     dequeues_rate = real'(window_dequeues) / real'(window_cycles);
     $display("sustained: %0d grants and %0d dequeues in %0d cycles", window_grants, window_dequeues, window_cycles);
@@ -878,17 +1058,50 @@ module fsched_tb;
       fail($sformatf("sustained: %0.4f grants a cycle, below 16", grants_rate));
     if (window_dequeues < NUM_PORTS * window_cycles)
       fail($sformatf("sustained: %0.4f dequeues a cycle, below 16", dequeues_rate));
-    drain(3000, "sustained");
 
-    len_mode <= LEN_RANDOM;
-    backlogged <= '1;
-    wait_cycles(warm_up);
-    open_window();
-    wait_cycles(window);
-    close_window();
-    $display("sustained with random lengths: %0.4f grants and %0.4f dequeues a cycle",
-             real'(window_grants) / real'(window_cycles), real'(window_dequeues) / real'(window_cycles));
-    drain(3000, "sustained with random lengths");
+    // long packets finish the round of the first weights
+    drain(3000, "sustained");
+    len_mode <= LEN_LONG;
+    weight_rounds(1, "sustained first weights");
+
+    // the complements, with the weights of the pair sweep written meanwhile
+    commit_and_load("sustained complement weights");
+    held = table_words;
+    fill_weights(0);
+    fork
+      weight_rounds(2, "sustained complement weights");
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
+    join
+
+    // weight 1 on class 0 alone, with weight 1 on class 1 alone written meanwhile
+    commit_and_load("sustained class 0 weights");
+    held = table_words;
+    fill_weights(1);
+    fork
+      pair_sweep(0);
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
+    join
+    commit_and_load("sustained class 1 weights");
+    pair_sweep(1);
+
+    decided_flows = 0;
+    decided_queues = 0;
+    for (int s = 0; s < 2 * port_count; s++)
+      for (int f = 0; f < flow_count; f++)
+        if (u_ref.preference_decided[s][f] > 0) begin
+          if (s < NUM_PORTS)
+            decided_flows++;
+          else
+            decided_queues++;
+        end
+    $display("sustained: the preference after a boundary decided a grant for %0d of %0d flows and %0d of %0d queues",
+             decided_flows, ALL_FLOWS, decided_queues, ALL_FLOWS);
   endtask
 
   // POWER VIRUS
@@ -1716,13 +1929,34 @@ module fsched_tb;
       fail($sformatf("%s: ERRORS reads 0x%02h after writing its bits back", what, data[4:0]));
   endtask
 
+  // Occupancy over 8 at every queue: each crossbar port announces count packets, none of them
+  // sent, to each of its empty queues in turn. A queue must keep eight and be dequeued exactly
+  // eight times, and each dequeue returns a credit to a flow that holds all eight.
+  task automatic occupancy_sweep(input int count);
+    int taken;
+    taken = u_xb.phantom_taken;
+    xb_sweep(count);
+    drain(1500, $sformatf("occupancy sweep of %0d", count));
+    if (u_xb.phantom_taken - taken != ALL_FLOWS * CREDITS)
+      fail($sformatf("occupancy sweep of %0d: %0d dequeues, expected %0d", count, u_xb.phantom_taken - taken,
+                     ALL_FLOWS * CREDITS));
+    expect_errors(5'b00110, $sformatf("occupancy sweep of %0d", count));
+  endtask
+
   task automatic run_errors();
     int start;
-    watchdog_cycles = 14000;
+    int taken;
+    watchdog_cycles = 20000;
     len_mode <= LEN_FIXED;
     len_fixed <= 5;
     wait_axi_edge();
     expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after reset");
+
+    // Counts of 9, 10 and 12 each set one bit below bit 3 of the sum, and 15 sets all three.
+    occupancy_sweep(9);
+    occupancy_sweep(10);
+    occupancy_sweep(12);
+    occupancy_sweep(15);
 
     // backlog over 15: input 0 flow 0 spends its credits, then gets 15 more and one too many
     xb_status_hold[0] <= 1'b1;
@@ -1752,6 +1986,7 @@ module fsched_tb;
     // the model stops following its scheduler.
     out_sync[PHANTOM_OUT] <= 1'b0;
     xb_ready_off[PHANTOM_OUT] <= 1'b1;
+    taken = u_xb.phantom_taken;
     wait_cycles(2);
     xb_inject(PHANTOM_OUT, CREDITS, 1'b1, PHANTOM_QUEUE, CREDITS + 1, 5, 1'b0, 0, 0, 0);
     expect_errors(5'b00010, "occupancy over 8");
@@ -1759,11 +1994,12 @@ module fsched_tb;
     // credit over 8: the eight dequeues return credits to a flow of input 7 that holds all eight
     xb_ready_off[PHANTOM_OUT] <= 1'b0;
     wait_cycles(40);
+    taken = u_xb.phantom_taken - taken;
     if (u_xb.phantom[PHANTOM_OUT][PHANTOM_QUEUE] != 0)
       fail($sformatf("errors: %0d of the packets announced to output %0d queue %0d were not dequeued",
                      u_xb.phantom[PHANTOM_OUT][PHANTOM_QUEUE], PHANTOM_OUT, PHANTOM_QUEUE));
-    if (u_xb.phantom_taken != CREDITS)
-      fail($sformatf("errors: %0d dequeues of the overfilled queue, expected %0d", u_xb.phantom_taken, CREDITS));
+    if (taken != CREDITS)
+      fail($sformatf("errors: %0d dequeues of the overfilled queue, expected %0d", taken, CREDITS));
     expect_errors(5'b00100, "credit over 8");
 
     // the held flow drains, and traffic goes on
@@ -1778,7 +2014,7 @@ module fsched_tb;
     backlogged <= '1;
     wait_cycles(500);
     drain(3000, "errors traffic");
-    credit_audit("errors");
+    credit_audit("errors", 15);
     expect_errors(5'b00000, "after traffic");
   endtask
 

@@ -5,6 +5,7 @@ package fsched_tb_pkg;
   localparam int LEN_RANDOM    = 0;
   localparam int LEN_ALTERNATE = 1;
   localparam int LEN_FIXED     = 2;
+  localparam int LEN_LONG      = 3;
 
   // READY PATTERNS
   localparam int READY_ALWAYS  = 0;
@@ -38,6 +39,10 @@ package fsched_tb_pkg;
     case (mode)
       LEN_ALTERNATE: return ((seq + flow) % 2 == 1) ? 36 : 1;
       LEN_FIXED:     return fixed;
+      LEN_LONG: begin
+        key = mix(seed ^ mix(port * 64 + flow) ^ mix(seq * 32'h9e3779b9 + 1));
+        return 19 + int'(key % 18);
+      end
       default: begin
         key = mix(seed ^ mix(port * 64 + flow) ^ mix(seq * 32'h9e3779b9 + 1));
         return 1 + int'(key % 36);

@@ -33,6 +33,8 @@ module fsched_tm_model
   input  int                             inject_ans_flow,
   input  int                             inject_ans_fix,
   input  int                             inject_ans_len,
+  input  logic                           sweep_valid,    // announce sweep_count packets to every flow
+  input  int                             sweep_count,
 
   // LINKS
   output logic [NUM_PORTS-1:0]           tm_req_valid,
@@ -79,6 +81,9 @@ module fsched_tm_model
   logic [NUM_PORTS-1:0] inject_waiting;
   logic                 inject_arr_hold [NUM_PORTS];
   int                   inject_fields   [NUM_PORTS][7];
+  int                   sweep_next      [NUM_PORTS];
+  int                   sweep_amount;
+  logic [NUM_PORTS-1:0] pending_sweep;
   logic [NUM_PORTS-1:0] grant_waited;
   int                   grant_flow_held [NUM_PORTS];
   int                   grant_len_held  [NUM_PORTS];
@@ -133,6 +138,9 @@ module fsched_tm_model
       end
       pending_raw    = '0;
       inject_waiting = '0;
+      pending_sweep  = '0;
+      for (int p = 0; p < NUM_PORTS; p++)
+        sweep_next[p] = NUM_FLOWS;
       grant_waited   = '0;
       ready_level    = '1;
       if (random_state == 0)
@@ -159,6 +167,11 @@ module fsched_tm_model
         inject_fields[inject_port][5] = inject_ans_fix;
         inject_fields[inject_port][6] = inject_ans_len;
       end
+      if (sweep_valid) begin
+        sweep_amount = sweep_count;
+        for (int p = 0; p < NUM_PORTS; p++)
+          sweep_next[p] = 0;
+      end
 
       for (int p = 0; p < NUM_PORTS; p++) begin
         logic req_done;
@@ -166,7 +179,17 @@ module fsched_tm_model
         // REQUEST TRANSFER
         req_done = tm_req_valid[p] && tm_req_ready[p];
         if (req_done && !pending_raw[p]) begin
-          if (tm_req_arr[p]) begin
+          if (tm_req_arr[p] && pending_sweep[p]) begin
+            // Only what fits under a backlog of 15 is kept. The count is exact only for a flow
+            // that no grant can reach meanwhile, which is how the bench uses the sweep.
+            flow = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
+            room = 15 - (announced[p][flow] - granted[p][flow]);
+            count = int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
+            if (count > room)
+              count = room;
+            announced[p][flow] += count;
+            created[p][flow] += count;
+          end else if (tm_req_arr[p]) begin
             flow = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
             announced[p][flow] += int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
           end
@@ -242,6 +265,7 @@ module fsched_tm_model
         // NEXT REQUEST
         if (req_done || !tm_req_valid[p]) begin
           pending_raw[p] = 1'b0;
+          pending_sweep[p] = 1'b0;
           if (inject_waiting[p]) begin
             inject_waiting[p] = 1'b0;
             pending_raw[p] = 1'b1;
@@ -257,6 +281,15 @@ module fsched_tm_model
           end else begin
             // arrival part, round robin over flows with packets to announce
             arrival = 1'b0;
+            if (sweep_next[p] < NUM_FLOWS) begin
+              arrival = 1'b1;
+              pending_sweep[p] = 1'b1;
+              flow = sweep_next[p];
+              sweep_next[p] += 1;
+              tm_req_arr_flow[p*FLOW_W +: FLOW_W]    <= FLOW_W'(flow);
+              tm_req_arr_count[p*COUNT_W +: COUNT_W] <= COUNT_W'(sweep_amount);
+              tm_req_arr_len[p*LEN_W +: LEN_W]       <= LEN_W'(length_of(p, flow, granted[p][flow]));
+            end
             for (int k = 0; k < NUM_FLOWS && !arrival; k++) begin
               flow = (arrival_next[p] + k) % NUM_FLOWS;
               room = 15 - (announced[p][flow] - granted[p][flow]);
@@ -319,7 +352,7 @@ module fsched_tm_model
     // DRAINED
     idle = (tm_req_valid == '0) && (inject_waiting == '0);
     for (int p = 0; p < NUM_PORTS; p++) begin
-      if (answer_head[p] != answer_tail[p])
+      if (answer_head[p] != answer_tail[p] || sweep_next[p] < NUM_FLOWS)
         idle = 1'b0;
       for (int f = 0; f < NUM_FLOWS; f++)
         if (created[p][f] != granted[p][f] || announced[p][f] != created[p][f] || answered[p][f] != granted[p][f])
@@ -331,9 +364,11 @@ module fsched_tm_model
     errors = 0;
     random_state = 0;
     cycle = 0;
-    for (int p = 0; p < NUM_PORTS; p++)
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      sweep_next[p] = NUM_FLOWS;
       for (int f = 0; f < NUM_FLOWS; f++)
         units[p][f] = 0;
+    end
   end
 
 endmodule

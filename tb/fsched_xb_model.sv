@@ -30,6 +30,8 @@ module fsched_xb_model
   input  int                            inject_ans_queue,
   input  int                            inject_ans_fix,
   input  int                            inject_ans_len,
+  input  logic                          sweep_valid,    // announce sweep_count packets, none of them real, to every queue
+  input  int                            sweep_count,
 
   // PACKETS FROM THE INPUTS
   input  logic [NUM_PORTS-1:0]          tm_gnt_valid,
@@ -88,6 +90,9 @@ module fsched_xb_model
   int                   inject_phantom_hold [NUM_PORTS];
   logic                 inject_arr_hold [NUM_PORTS];
   int                   inject_fields [NUM_PORTS][7];
+  int                   sweep_next [NUM_PORTS];
+  int                   sweep_amount;
+  logic [NUM_PORTS-1:0] pending_sweep;
   logic [NUM_PORTS-1:0] deq_waited;
   int                   deq_queue_held [NUM_PORTS];
   int                   deq_len_held   [NUM_PORTS];
@@ -149,6 +154,9 @@ module fsched_xb_model
       for (int o = 0; o < NUM_PORTS; o++)
         pending_phantom[o] = 0;
       inject_waiting  = '0;
+      pending_sweep   = '0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        sweep_next[o] = NUM_FLOWS;
       deq_waited      = '0;
       ready_level     = '1;
       if (random_state == 0)
@@ -175,6 +183,11 @@ module fsched_xb_model
         inject_fields[inject_port][4] = inject_ans_queue;
         inject_fields[inject_port][5] = inject_ans_fix;
         inject_fields[inject_port][6] = inject_ans_len;
+      end
+      if (sweep_valid) begin
+        sweep_amount = sweep_count;
+        for (int o = 0; o < NUM_PORTS; o++)
+          sweep_next[o] = 0;
       end
 
       // PACKETS GRANTED AT THE INPUTS
@@ -204,7 +217,14 @@ module fsched_xb_model
             if (xb_st_arr[o] && queue < NUM_FLOWS)
               phantom[o][queue] += pending_phantom[o];
           end else begin
-            if (xb_st_arr[o]) begin
+            if (xb_st_arr[o] && pending_sweep[o]) begin
+              // The queue is empty, so it keeps eight of the packets and drops the rest.
+              queue = int'(xb_st_arr_queue[o*FLOW_W +: FLOW_W]);
+              if (announced[o][queue] != dequeued[o][queue] || phantom[o][queue] != 0)
+                fail($sformatf("output %0d: sweep announced to queue %0d, which is not empty", o, queue));
+              count = int'(xb_st_arr_count[o*COUNT_W +: COUNT_W]);
+              phantom[o][queue] += (count > CREDITS) ? CREDITS : count;
+            end else if (xb_st_arr[o]) begin
               queue = int'(xb_st_arr_queue[o*FLOW_W +: FLOW_W]);
               announced[o][queue] += int'(xb_st_arr_count[o*COUNT_W +: COUNT_W]);
             end
@@ -277,6 +297,7 @@ module fsched_xb_model
           pending_raw[o] = 1'b0;
           pending_phantom[o] = 0;
           pending_answer_phantom[o] = 1'b0;
+          pending_sweep[o] = 1'b0;
           if (inject_waiting[o]) begin
             inject_waiting[o] = 1'b0;
             pending_raw[o] = 1'b1;
@@ -293,7 +314,15 @@ module fsched_xb_model
           end else begin
             // arrival part, round robin over queues with packets landed
             found = 1'b0;
-            if (!status_hold[o]) begin
+            if (sweep_next[o] < NUM_FLOWS) begin
+              found = 1'b1;
+              pending_sweep[o] = 1'b1;
+              queue = sweep_next[o];
+              sweep_next[o] += 1;
+              xb_st_arr_queue[o*FLOW_W +: FLOW_W]    <= FLOW_W'(queue);
+              xb_st_arr_count[o*COUNT_W +: COUNT_W] <= COUNT_W'(sweep_amount);
+              xb_st_arr_len[o*LEN_W +: LEN_W]       <= LEN_W'(1 + (queue + o) % MAX_LEN);
+            end else if (!status_hold[o]) begin
               for (int k = 0; k < NUM_FLOWS && !found; k++) begin
                 queue = (status_next[o] + k) % NUM_FLOWS;
                 count = announced[o][queue];
@@ -364,7 +393,7 @@ module fsched_xb_model
     // DRAINED
     idle = (xb_st_valid == '0) && (inject_waiting == '0);
     for (int o = 0; o < NUM_PORTS; o++) begin
-      if (answer_head[o] != answer_tail[o])
+      if (answer_head[o] != answer_tail[o] || sweep_next[o] < NUM_FLOWS)
         idle = 1'b0;
       for (int q = 0; q < NUM_FLOWS; q++)
         if (received[o][q] != dequeued[o][q] || announced[o][q] != received[o][q] ||
@@ -378,6 +407,8 @@ module fsched_xb_model
     random_state = 0;
     cycle = 0;
     phantom_taken = 0;
+    for (int o = 0; o < NUM_PORTS; o++)
+      sweep_next[o] = NUM_FLOWS;
     for (int o = 0; o < NUM_PORTS; o++)
       for (int q = 0; q < NUM_FLOWS; q++)
         units[o][q] = 0;
