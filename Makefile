@@ -16,6 +16,7 @@ include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
 -include checks/checks.mk
+-include ci.mk
 
 .PHONY: synth-tile place-tile route-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile \
     signoff-tile ci-tile clean-tile

@@ -9,7 +9,13 @@ foreach vt $::env(ABSTRACT_VT_LIST) {
   }
 }
 read_db $::env(ABSTRACT_ODB)
-read_spef $::env(ABSTRACT_SPEF)
+# CI has only the placed tile, whose wires are estimated.
+if {[info exists ::env(ABSTRACT_SPEF)]} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # CONSTRAINTS
 # The timing model would count the ports' driving cell into every arc, and the top derates the model's arcs

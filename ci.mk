@@ -1,0 +1,31 @@
+# CONTINUOUS INTEGRATION
+# The landing checks: locked limits, design and bench with mutants, the reference model and the tile
+# vectors, the tile flow through placement with its checks and equivalence, and the early sign-off of
+# both levels. The top is placed against views of the placed tile, so CI routes nothing.
+CI_BUILD := $(BUILD)/ci
+CI_TILE_VIEWS := $(CI_BUILD)/tile_views
+CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
+    ABSTRACT_VT_LIST="$(VT_LIST)"
+
+.PHONY: ci ci-signoff ci-model ci-views ci-top
+
+ci: ci-signoff ci-model ci-tile ci-top
+
+ci-signoff:
+	signoff run signoff/fsched.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_fsched
+	signoff run signoff/fsched_tile.toml --only lock,design --out $(CI_BUILD)/signoff_fsched_tile
+
+ci-model: model-test tile-vectors
+
+ci-views: $(TILE_RESULTS)/3_place.odb
+	mkdir -p $(CI_TILE_VIEWS)
+	$(CI_VIEW_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_slow.lib \
+	    ABSTRACT_LEF=$(CI_TILE_VIEWS)/fsched_tile.lef $(call route_script,flow/tile/abstract.tcl)
+	$(CI_VIEW_VARS) ABSTRACT_CORNER=TT ABSTRACT_ROLE=typical ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_typical.lib \
+	    $(call route_script,flow/tile/abstract.tcl)
+	$(CI_VIEW_VARS) ABSTRACT_CORNER=FF ABSTRACT_ROLE=fast ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_fast.lib \
+	    $(call route_script,flow/tile/abstract.tcl)
+
+ci-top: ci-views
+	$(MAKE) place-top TILE_VIEWS=$(CI_TILE_VIEWS)
+	$(MAKE) early-top TILE_VIEWS=$(CI_TILE_VIEWS)
