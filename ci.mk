@@ -7,7 +7,7 @@ CI_TILE_VIEWS := $(CI_BUILD)/tile_views
 CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
     ABSTRACT_VT_LIST="$(VT_LIST)"
 
-.PHONY: ci ci-signoff ci-model ci-views ci-top
+.PHONY: ci ci-signoff ci-model ci-views ci-top check-floorplan-top
 
 ci: ci-signoff ci-model ci-tile ci-top
 
@@ -28,4 +28,8 @@ ci-views: $(TILE_RESULTS)/3_place.odb
 
 ci-top: ci-views
 	$(MAKE) place-top TILE_VIEWS=$(CI_TILE_VIEWS)
+	$(MAKE) check-floorplan-top TILE_VIEWS=$(CI_TILE_VIEWS)
 	$(MAKE) early-top TILE_VIEWS=$(CI_TILE_VIEWS)
+
+check-floorplan-top: $(TOP_RESULTS)/3_place.def
+	python3 flow/check_floorplan_top.py --def $< --lef $(TILE_LEF) --lef $(SRAM_LEF) --config flow/top/config.mk
