@@ -12,11 +12,13 @@ CHECK_TOP_RESULTS := $(BUILD)/top/orfs/results/asap7/fsched/base
 latest = $(firstword $(wildcard $(addprefix $(1)/,$(2))) $(1)/$(firstword $(2)))
 CHECK_TILE_NETLIST ?= $(call latest,$(CHECK_TILE_RESULTS),6_final.v 3_place.v)
 CHECK_TOP_NETLIST ?= $(call latest,$(CHECK_TOP_RESULTS),6_final.v 3_place.v)
+CHECK_TILE_SIGNOFF ?= $(BUILD)/signoff/fsched_tile
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/fsched
 CHECK_LAYOUT_STAGES := 6_final.def 5_route.def 4_cts.def 3_place.def
 CHECK_TILE_DEF ?= $(call latest,$(CHECK_TILE_RESULTS),$(CHECK_LAYOUT_STAGES))
 CHECK_TOP_DEF ?= $(call latest,$(CHECK_TOP_RESULTS),$(CHECK_LAYOUT_STAGES))
 
-CHECK_TARGETS := check-scan-tile check-scan-top check-slvt check-xprop
+CHECK_TARGETS := check-scan-tile check-scan-top check-slvt check-xprop check-flat-timing check-ir-clock check-skew
 .PHONY: checks $(CHECK_TARGETS)
 
 # SCAN SHIFT
@@ -53,6 +55,27 @@ check-xprop:
 	$(call checks_simulate,$(CHECKS_BUILD)/xprop/files.f,fsched_xcheck_tb,,$(CHECKS_BUILD)/xprop/simulation.log)
 	grep '^XCHECK' $(CHECKS_BUILD)/xprop/simulation.log
 	grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xprop/simulation.log
+
+# FLAT TIMING
+# Both levels' sign-off netlists and parasitics, linked flat. Each mode and corner is a session of its own,
+# and the sessions run one at a time because each takes about 20 GB. A session is kept while none of its
+# inputs has changed.
+CHECK_FLAT := $(CHECKS_BUILD)/flat
+CHECK_FLAT_CPUS ?= $(firstword $(subst -, ,$(CHECKS_CPUS)))
+flat_timing = python3 checks/flat_timing.py --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
+    --platform $(PLATFORM_DIR) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --reuse $(1)
+
+check-flat-timing:
+	$(call flat_timing,--sessions func:SS func:FF shift:SS shift:FF)
+
+# CLOCK ARRIVAL ACROSS LEVELS
+check-skew:
+	$(call flat_timing,--sessions func:SS func:FF --no-verdict)
+	python3 checks/clock_skew.py --flat $(CHECK_FLAT)
+
+# IR DROP AT CLOCK-TREE CELLS AND FLAT SUMS
+check-ir-clock:
+	python3 checks/ir_clock.py --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF)
 
 # ALL CHECKS
 # Every check runs, and the target fails if any of them failed.
