@@ -57,8 +57,8 @@ def run_session(args, mode, corner, cpu):
     for label, path in files.items():
         if not path.is_file():
             result["missing"].append(f"{label} ({path})")
-    if any(label.endswith("netlist") for label in result["missing"]):
-        result["error"] = "netlist missing: " + ", ".join(result["missing"])
+    if not all(files[label].is_file() for label in ("tile netlist", "top netlist")):
+        result["error"] = "cannot run without both netlists, missing " + ", ".join(result["missing"])
         return result
 
     stamp = folder / "result.json"
