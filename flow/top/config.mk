@@ -72,10 +72,12 @@ export SKIP_REPORT_METRICS = 1
 # BUFx12 on M5 keeps the insertion short. Skew is bounded, since the tree
 # builder otherwise spends it on timing, and the port registers must stay
 # within 30 ps of their mean. The SRAM joins the register tree after it is
-# built, and the constraints are read again behind the tree before repair.
-# Setup is repaired with 30 ps in hand, which the routed wires took back.
+# built, and the AXI tree is lengthened to the strips' arrival. The root
+# muxes are not copied, so that one chain after the AXI mux delays all of it.
+# The constraints are read again behind the tree before repair, and setup is
+# repaired with 30 ps in hand, which the routed wires took back.
 export PRE_CTS_TCL = $(TOP_DIR)/pre_cts.tcl
-export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 60
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -max_skew 40 -max_slew 60 -no_gate_clones
 export SETUP_SLACK_MARGIN = 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl

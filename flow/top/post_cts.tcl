@@ -29,6 +29,43 @@ dict for {name root} $::sram_clocks {
   puts "Clocked $name from [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um away."
 }
 
+# AXI TREE DELAY
+# The AXI tree is short (about 105 ps at SS against 430 ps at the strips).
+# In shift mode both trees carry scan_clk and the port budgets count from the
+# mean over all registers, so the AXI port registers were 600 ps off it and
+# the AXI outputs missed hold by 450 ps. A chain of buffers after the AXI root
+# mux brings its registers to the strips' mean arrival.
+proc mean_arrival {pattern} {
+  set values [lmap pin [get_pins $pattern] {get_property $pin arrival_max_rise}]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set mux [$block findInst u_clock_mux_axi.u_mux]
+set head [[$mux findITerm Y] getNet]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set added 0
+estimate_parasitics -placement
+set target [mean_arrival {g_tm_link*/CLK g_xb_link*/CLK}]
+set step 0
+while {[mean_arrival u_axi_slave*/CLK] + $step / 2 < $target && $added < 40} {
+  set before [mean_arrival u_axi_slave*/CLK]
+  set net [odb::dbNet_create $block axi_clock_delay_$added]
+  $net setSigType CLOCK
+  [$mux findITerm Y] disconnect
+  [$mux findITerm Y] connect $net
+  set buffer [odb::dbInst_create $block $master axi_clock_delay_buffer_$added]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $head
+  $buffer setLocation {*}[$mux getLocation]
+  $buffer setPlacementStatus PLACED
+  set head $net
+  incr added
+  estimate_parasitics -placement
+  set step [expr {[mean_arrival u_axi_slave*/CLK] - $before}]
+}
+puts [format "Added %d buffers after the AXI root mux: AXI registers at %.1f ps, strips at %.1f ps." \
+  $added [mean_arrival u_axi_slave*/CLK] $target]
+detailed_placement
+
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the port registers,
 # which exists only now, so the constraints are read again before repair.

@@ -13,3 +13,31 @@ foreach inst [[ord::get_db_block] getInsts] {
   $pin disconnect
 }
 puts "Took [dict size $::sram_clocks] SRAM clock pins off the tree."
+
+# CLOCK PORT BUFFERS
+# The port buffering skips clock ports, and sign-off wants a buffer between
+# every switching port and its logic, here the root muxes.
+set block [ord::get_db_block]
+set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+foreach name {clk clk_axi scan_clk} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set buffered [odb::dbNet_create $block ${name}_buffered]
+  $buffered setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered
+  }
+  set buffer [odb::dbInst_create $block $master ${name}_port_buffer]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {[$box yMax] + 1000}]
+  $buffer setPlacementStatus PLACED
+  puts "Buffered clock port $name."
+}
+detailed_placement
