@@ -174,3 +174,13 @@ ci-tile:
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
+
+# FULL SIGN-OFF
+# Every level from the RTL to GDS, the tile first since the top reads its views, then the project's
+# own checks. It runs outside CI and takes about an hour on this machine.
+.PHONY: signoff
+signoff:
+	$(MAKE) signoff-tile
+	$(MAKE) abstract-tile
+	$(MAKE) signoff-top
+	$(MAKE) checks
