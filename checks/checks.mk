@@ -58,12 +58,14 @@ check-xprop:
 
 # FLAT TIMING
 # Both levels' sign-off netlists and parasitics, linked flat. Each mode and corner is a session of its own,
-# and the sessions run one at a time because each takes about 20 GB. A session is kept while none of its
-# inputs has changed.
+# run one at a time, and a session is kept while none of its inputs has changed. Each session is capped at
+# CHECK_FLAT_MEMORY_GB, because a flat session with the tile's parasitics on all eight copies outgrew 22 GB
+# and would otherwise take the memory of a sign-off run beside it. It then fails, never passes.
 CHECK_FLAT := $(CHECKS_BUILD)/flat
+CHECK_FLAT_MEMORY_GB ?= 16
 CHECK_FLAT_CPUS ?= $(firstword $(subst -, ,$(CHECKS_CPUS)))
 flat_timing = python3 checks/flat_timing.py --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
-    --platform $(PLATFORM_DIR) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --reuse $(1)
+    --platform $(PLATFORM_DIR) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --memory-gb $(CHECK_FLAT_MEMORY_GB) --reuse $(1)
 
 check-flat-timing:
 	$(call flat_timing,--sessions func:SS func:FF shift:SS shift:FF)

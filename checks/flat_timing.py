@@ -87,7 +87,9 @@ def run_session(args, mode, corner, cpu):
                                 preexec_fn=lambda: limit_memory(args.memory_gb)).returncode
     result["seconds"] = round(time.time() - start)
     if status != 0 or not (folder / "summary.tcl").is_file():
-        result["error"] = f"the timing session stopped (exit {status}), see {folder / 'session.log'}"
+        log_text = (folder / "session.log").read_text(errors="replace")
+        cause = f"ran out of its {args.memory_gb:g} GB" if "out of memory" in log_text else f"stopped (exit {status})"
+        result["error"] = f"the timing session {cause}, see {folder / 'session.log'}"
         return result
 
     summary = read_summary(folder / "summary.tcl")
@@ -112,7 +114,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--cpus", default="0,1", help="one session runs on each")
-    parser.add_argument("--memory-gb", type=float, default=22.0, help="address space of each session")
+    parser.add_argument("--memory-gb", type=float, default=16.0, help="address space of each session")
     parser.add_argument("--reuse", action="store_true", help="keep a session whose inputs have not changed")
     parser.add_argument("--no-verdict", action="store_true", help="run the sessions without judging slack")
     args = parser.parse_args()
