@@ -14,3 +14,5 @@ top_route_2,2026-12-23,d3c8dce,fsched,GDS,-35,,4,0,0,,,16 um strips and pin-side
 top_route_3,2026-12-24,d3c8dce,fsched,GDS,-152,-9136,4,0,0,,77,variant with timed global placement: +42 ps placed and -6 ps behind the tree; not kept
 top_clock_1,2026-12-24,d3c8dce,fsched,global route,45,0,10,16966,,,,variant with the tiles balanced to the strips (-no_insertion_delay) and the AXI scan ports on clk_axi; hold buffers overflowed global route; not kept
 top_route_4,2026-12-24,29ebd8b,fsched,GDS,102,0,10,0,0,4680,77,extracted wires; setup at SS and hold at FF; 38892 cells with 20.5% SLVT; utilization counts the tiles; tiles' GDS not merged
+top_route_5,2026-12-24,46daa52,fsched,GDS,84,0,10,0,0,4641,77,AXI tree lengthened to the strips and clock ports buffered; 37350 cells with 18.4% SLVT; tiles' routed GDS merged
+signoff_fsched_timing_1,2026-12-24,46daa52,fsched,sign-off timing,96,0,5,,,,,slack clocks and electrical only; shift hold at FF 4.9 ps; port skew 14.9 ps; clock slew 43.4 ps at TT

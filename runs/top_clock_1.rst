@@ -2,12 +2,18 @@ Top clock tree
 ==============
 
 Both trees start at the root muxes at the foot of the centre channel. The
-core tree has 100 BUFx12 cells on M5 and reaches the strips through the
+core tree has 98 BUFx12 cells on M5 and reaches the strips through the
 middle channel and the tiles' clock pins on their north edges. The AXI tree
 has 3. The SRAM is taken off
 the tree before it is built and then clocked from the leaf of the nearest
 weight-table register, since the tree builder otherwise puts it on a macro
 tree with the tiles.
+
+The AXI tree was about 105 ps deep against 430 ps at the strips. In shift
+mode both root muxes pass scan_clk and the port budgets count from the mean
+over all registers, so the AXI registers were 600 ps early there. A chain of
+14 BUFx4 after the AXI root mux now brings them to the strips' arrival, which
+also balances the paths between clk_core and clk_axi.
 
 Arrival at the clock pins in the kept layout (extracted wires, late arrival
 at SS and early at FF, derates included, from 6_final_clock.rpt):
@@ -15,28 +21,28 @@ at SS and early at FF, derates included, from 6_final_clock.rpt):
 ================== ====== ====== ====== ====== ========
 pins               corner min    mean   max    off mean
 ================== ====== ====== ====== ====== ========
-west link regs     SS     420.5  430.1  435.9  9.6
-east link regs     SS     417.6  424.3  428.5  6.7
-credit bus regs    SS     416.7  423.9  427.3  7.3
-west link regs     FF     222.6  230.0  235.8  7.3
-east link regs     FF     219.2  224.6  227.8  5.4
-tile clock pins    SS     222.9  233.5  247.2  13.7
-tile clock pins    FF     121.0  124.7  132.1  7.3
-SRAM clock         SS     455.9  455.9  455.9  0
-AXI port regs      SS     75.3   105.1  110.0  29.9
+west link regs     SS     473.9  485.1  500.0  15.0
+east link regs     SS     472.7  479.2  486.4  7.3
+credit bus regs    SS     474.1  477.7  480.1  3.6
+AXI port regs      SS     468.5  497.9  503.6  29.4
+west link regs     FF     250.1  257.1  265.8  8.7
+east link regs     FF     249.3  253.8  258.3  4.5
+AXI port regs      FF     238.5  253.1  255.9  14.6
+tile clock pins    SS     278.2  282.7  294.7  12.0
+tile clock pins    FF     148.2  151.5  159.6  8.2
+SRAM clock         SS     493.8  493.8  493.8  0
 ================== ====== ====== ====== ====== ========
 
-The strip registers lie within 10 ps of their mean, against sign-off's 5% of
-the period or 30 ps. Their insertion delay, about 427 ps at SS and 227 ps at
-FF, is the figure for chip integration. The tiles' clock pins are 190 ps
-earlier, because the tree balances the tiles' inner latency with the strips.
+Sign-off's clocks check reads the port registers from its own extraction.
+Their mean arrival, the figure for chip integration, is 460 ps at SS,
+345 ps at TT and 279 ps at FF for clk_core, with the worst register 14.9 ps
+from the mean against a limit of 62.5 ps. In shift mode the worst is 92 ps
+against 500 ps. The clock slew at the typical corner is at most 43.4 ps. The
+tiles' clock pins are about 200 ps earlier than the strips, because the tree
+balances the tiles' inner latency with the strips.
 
 Balancing the tiles' pins with the strips instead (clock_tree_synthesis
 -no_insertion_delay) shortened the strips only to 398 ps, since the trunk to
 the far corners sets most of it. Setup behind the tree rose to +44.8 ps, but
 the strip-to-tile paths next to the strips then needed so many hold buffers
 that global routing overflowed (16,966), so that variant was not kept.
-
-The tree builder reports a largest slew of 57.1 ps at a register at SS. The
-60 ps limit at the typical corner is therefore likely met, but sign-off's
-clocks check has not run on the top.

@@ -56,17 +56,38 @@ run                                          setup     TNS      hold      overfl
 16 um strips, pin-side fences, untimed       -35.4     -35.4    +4.2      0          0
 same, timed global placement                 -151.5    -9,136   +3.6      0          0
 AXI chain on clk_axi                         -17.3     -170.5   +8.2      0          0
-setup repaired with 30 ps in hand (kept)     +102.0    0        +9.6      0          0
+setup repaired with 30 ps in hand            +102.0    0        +9.6      0          0
+AXI tree lengthened, clock ports buffered    +84.2     0        +9.9      0          0
 ============================================ ========= ======== ========= ========== ======
 
-The kept run has 38,892 standard cells (4,680 um2, 20.5% SLVT), 7,111 of them
-hold buffers. The placement reads -116 ps before the tree, as no setup repair
-runs there. Its worst setup path at SS runs from the credit bus to tile 4,
-and its worst hold at FF is a scan link in link 14.
+The last two rows differ in the clock tree (see Top clock tree). Sign-off's
+slack check on the next to last showed every shift-mode hold miss that the
+flow cannot see, because the flow times functional mode only:
+
+::
+
+   fail output_hold/shift/SS: -0.45274 ns, u_axi_slave.read_q[10] QN to axi_rdata[10]; 40 of 600 endpoints miss
+   fail port_skew/shift/SS/scan_clk: 0.60581 ns (at most 0.5), u_axi_slave.read_q[0]/CLK at 0.1533, mean 0.7591
+   fail port_buffers: 1 ports meet logic with no buffer or pad between: clk_axi
+
+On the kept layout the same checks pass:
+
+::
+
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       13 of 13 items passed
+   figures: period_ns=1.25 setup_slack_ns=0.096175 hold_slack_ns=0.004853
+
+The kept run has 37,350 standard cells (4,641 um2, 18.4% SLVT), 8,779 of them
+hold buffers. Global routing leaves 1,488 tracks over the adjusted capacity,
+all within the free tracks, and the detailed route ends with no violation.
+The placement reads -116 ps before the tree, as no setup repair runs there.
 
 Not checked
 -----------
 
-The flow's timing uses the flow constraints with scan_en free, the tiles'
-views of the routed tile, and the SRAM's typical view derated. Sign-off
-timing, crossings, IR and DRC of the top were not run on this layout.
+Only the slack, clocks and electrical checks of sign-off ran on the top, with
+the tile's views and routed GDS from the tile flow. Crossings, power, IR, DRC,
+LVS and the levels check were not run, and the SRAM's timing rests on its
+typical view.
