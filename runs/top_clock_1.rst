@@ -4,10 +4,9 @@ Top clock tree
 Both trees start at the root muxes at the foot of the centre channel. The
 core tree has 98 BUFx12 cells on M5 and reaches the strips through the
 middle channel and the tiles' clock pins on their north edges. The AXI tree
-has 3. The SRAM is taken off
-the tree before it is built and then clocked from the leaf of the nearest
-weight-table register, since the tree builder otherwise puts it on a macro
-tree with the tiles.
+has 3. The SRAM is taken off the tree before it is built and then clocked
+from the leaf of the nearest weight-table register, since the tree builder
+otherwise puts it on a macro tree with the tiles.
 
 The AXI tree was about 105 ps deep against 430 ps at the strips. In shift
 mode both root muxes pass scan_clk and the port budgets count from the mean
