@@ -11,8 +11,10 @@ ports, and made the other two one-cycle steps (a legal value stays legal),
 which hold from any start (commit ``50ed374``).
 
 The same run could not draw mutants, because the bench then failed on the
-RTL as Yosys reads it. That bench was a working copy in the middle of an
-edit; the committed bench of ``cff6e6e`` passes there.
+RTL as Yosys reads it. That run read a working copy of the bench in the
+middle of an edit. In the second run the bench (``cff6e6e`` with further edits
+in progress to the two partner models) passed there and the mutants were
+drawn.
 
 The layout was not rebuilt: the change touched assertions only, which
 synthesis does not read.
