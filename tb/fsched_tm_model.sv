@@ -92,6 +92,13 @@ module fsched_tm_model
   int unsigned          random_state;
   int                   cycle;
 
+  int unsigned noise_state;
+
+  function automatic int unsigned noise();
+    noise_state = next_random(noise_state);
+    return noise_state;
+  endfunction
+
   function automatic int unsigned draw();
     random_state = next_random(random_state);
     return random_state;
@@ -323,6 +330,17 @@ module fsched_tm_model
             end
             tm_req_ans[p] <= answer;
             tm_req_valid[p] <= arrival || answer;
+            // The payload is undefined while valid is low, so it carries noise, part valids too.
+            if (!(arrival || answer)) begin
+              tm_req_arr[p] <= 1'(noise());
+              tm_req_arr_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(noise());
+              tm_req_arr_count[p*COUNT_W +: COUNT_W] <= COUNT_W'(noise());
+              tm_req_arr_len[p*LEN_W +: LEN_W] <= LEN_W'(noise());
+              tm_req_ans[p] <= 1'(noise());
+              tm_req_ans_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(noise());
+              tm_req_ans_fix[p*FIX_W +: FIX_W] <= FIX_W'(noise());
+              tm_req_ans_len[p*LEN_W +: LEN_W] <= LEN_W'(noise());
+            end
           end
         end
 
@@ -363,6 +381,7 @@ module fsched_tm_model
   initial begin
     errors = 0;
     random_state = 0;
+    noise_state = 32'h1b873593;
     cycle = 0;
     for (int p = 0; p < NUM_PORTS; p++) begin
       sweep_next[p] = NUM_FLOWS;

@@ -101,6 +101,13 @@ module fsched_xb_model
   int unsigned          random_state;
   int                   cycle;
 
+  int unsigned noise_state;
+
+  function automatic int unsigned noise();
+    noise_state = next_random(noise_state);
+    return noise_state;
+  endfunction
+
   function automatic int unsigned draw();
     random_state = next_random(random_state);
     return random_state;
@@ -364,6 +371,17 @@ module fsched_xb_model
             end
             xb_st_ans[o] <= answer;
             xb_st_valid[o] <= found || answer;
+            // The payload is undefined while valid is low, so it carries noise, part valids too.
+            if (!(found || answer)) begin
+              xb_st_arr[o] <= 1'(noise());
+              xb_st_arr_queue[o*FLOW_W +: FLOW_W] <= FLOW_W'(noise());
+              xb_st_arr_count[o*COUNT_W +: COUNT_W] <= COUNT_W'(noise());
+              xb_st_arr_len[o*LEN_W +: LEN_W] <= LEN_W'(noise());
+              xb_st_ans[o] <= 1'(noise());
+              xb_st_ans_queue[o*FLOW_W +: FLOW_W] <= FLOW_W'(noise());
+              xb_st_ans_fix[o*FIX_W +: FIX_W] <= FIX_W'(noise());
+              xb_st_ans_len[o*LEN_W +: LEN_W] <= LEN_W'(noise());
+            end
           end
         end
 
@@ -405,6 +423,7 @@ module fsched_xb_model
   initial begin
     errors = 0;
     random_state = 0;
+    noise_state = 32'h1b873593;
     cycle = 0;
     phantom_taken = 0;
     for (int o = 0; o < NUM_PORTS; o++)
