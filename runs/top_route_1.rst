@@ -84,10 +84,24 @@ hold buffers. Global routing leaves 1,488 tracks over the adjusted capacity,
 all within the free tracks, and the detailed route ends with no violation.
 The placement reads -116 ps before the tree, as no setup repair runs there.
 
+Sign-off's placement, macros and grid checks pass on the kept layout. Its
+routing check does not:
+
+::
+
+   fail rules/Lef58EolKeepOut/M4: 756, _03511_ and inst:g_tile[7].u_tile at 377.652 197.664 um and 755 more
+   fail rules/Lef58EolKeepOut/M5: 1744, _03564_ and inst:g_tile[7].u_tile at 441.024 143.736 um and 1743 more
+
+Every marker lies within 0.1 um of a tile pin. The tile's abstract lists each
+M4 pin shape again among its obstructions, and on M5 keeps the tile's own
+wire as an obstruction right behind the pin, so the end of any top wire that
+lands on a pin meets an obstruction. The router does not count these. The
+abstract is the tile flow's, and both rows stand in the pending list.
+
 Not checked
 -----------
 
-Only the slack, clocks and electrical checks of sign-off ran on the top, with
-the tile's views and routed GDS from the tile flow. Crossings, power, IR, DRC,
-LVS and the levels check were not run, and the SRAM's timing rests on its
-typical view.
+Of sign-off, only slack, clocks, electrical, placement, macros, grid and
+routing ran on the top, with the tile's views and routed GDS from the tile
+flow. Crossings, power, IR, DRC, LVS and the levels check were not run, and
+the SRAM's timing rests on its typical view.
