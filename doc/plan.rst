@@ -8,18 +8,22 @@ links in a strip along the west edge, the crossbar links in a strip along the
 east edge, the credit bus and weight bus in the channel between the two rows of
 tiles, and the SRAM, AXI slave, clock roots and reset synchronizers in a strip
 along the south edge. The clock is 800 MHz in ASAP7. What is seen at the ports
-and registers is given in the Interface specification.
+and registers is given in the Interface specification, and what chip
+integration must provide is in the Integration notes.
+
+Figures below name the run that measured them (see ``runs/``). Figures that
+are not measured are marked as estimates.
 
 Scheduling arithmetic
 ---------------------
 
 The rules are those of the Interface specification (Scheduling). In short:
 
-* An input scheduler serves 48 flows and an output scheduler 48 crosspoint
-  queues. A flow is eligible when it has backlog, credit and a deficit above
-  zero.
+* An input scheduler serves ``N = 16 * NUM_CLASSES`` flows and an output
+  scheduler ``N`` crosspoint queues, 32 each at two classes. A flow is
+  eligible when it has backlog, credit and a deficit above zero.
 * Preferred flows (deficit above 64) are picked first. Within the chosen set
-  the pick is one 48-way round robin from the flow after the last grant.
+  the pick is one ``N``-way round robin from the flow after the last grant.
 * A grant charges the head length when the flow has no unanswered grant, and
   36 units otherwise. The partner's corrections can then only refund, so a
   ready flow owes at most 35 units.
@@ -53,43 +57,66 @@ eligible and preferred bits for both ``d`` and ``b``. The grant and the round
 boundary only select among these, so no adder follows the pick.
 
 The critical loop of a scheduler runs from the flow flops through the
-eligibility test, the 48-way ORs that decide the round boundary and the
+eligibility test, the ``N``-way ORs that decide the round boundary and the
 preferred set, the select of one of four request vectors, the round-robin
-priority and the grant's fan-out into the next-state muxes of 48 flows. The
-round-boundary net drives 48 x 12 deficit bits and is duplicated for each group
-of flows.
+priority and the grant's fan-out into the next-state muxes of ``N`` flows. The
+round-boundary net drives the deficit bits of every flow and is duplicated for
+each group of flows. In the routed tile the worst setup paths are still the
+output schedulers' deficit updates, with +34 ps at SS
+(``signoff_fsched_tile_1``).
 
 Units
 -----
 
-==================== ======================= ===== ============ ====================
-unit                 module                  count flops        cells (estimate)
-==================== ======================= ===== ============ ====================
-input scheduler      ``fsched_in_sched``     16    1,824        7,200 with its pick
-output scheduler     ``fsched_out_sched``    16    1,632        6,600 with its pick
-pick                 ``fsched_pick``         32    6            400
-tile                 ``fsched_tile``         8     about 7,300  28,500
-traffic-manager link ``fsched_tm_link``      16                 150
-crossbar link        ``fsched_xb_link``      16                 150
-credit bus           ``fsched_credit_bus``   1                  300
-weight table         ``fsched_weight_table`` 1                  600
-AXI slave            ``fsched_axi_slave``    1                  1,500
-==================== ======================= ===== ============ ====================
+We set ``NUM_CLASSES = 2`` from the first synthesis of the whole tile at two,
+three and four classes (``synth_classes``). Two classes gave the tile nearest
+the 26,000 cells that the specification estimates. Class 0 carries network
+control and low-latency traffic, and class 1 best effort.
 
-* The flop column follows from the state in the Interface specification (38
-  flops a flow, 34 a queue) and from the tile's boundary registers (399 flops:
-  the request, status, credit and weight registers, the grant and dequeue
-  registers, ``link_error`` and the reset register).
-* The cell column holds estimates that do not yet count the unanswered
-  counters. The first synthesis replaces both columns.
+=========== ========= ========= ==================
+classes     cells     registers cell area
+=========== ========= ========= ==================
+2           40,902    5,134     4,951.8 um²
+3           69,596    7,502     8,310.5 um²
+4           93,109    9,870     11,045.6 um²
+=========== ========= ========= ==================
+
+The tile is larger than the specification's estimate because each flow forms
+four 13-bit candidate deficits ahead of the pick, and about 8,200 of its cells
+are inverters that keep register polarity behind flops with only an inverted
+output.
+
+Synthesis flattens each level, so cells are measured per level only. Flops are
+counted per unit from the synthesized register maps at two classes:
+
+==================== ======================= ===== ============ =============================
+unit                 module                  count flops each   cells
+==================== ======================= ===== ============ =============================
+input scheduler      ``fsched_in_sched``     16    1,247        in the tile's count
+output scheduler     ``fsched_out_sched``    16    1,119        in the tile's count
+tile boundary        request and status      8     254 + 148    in the tile's count
+                     registers, tile ports
+tile                 ``fsched_tile``         8     5,134        40,902 (``synth_classes``)
+traffic-manager link ``fsched_tm_link``      16    92           in the top's count
+crossbar link        ``fsched_xb_link``      16    92           in the top's count
+credit bus           ``fsched_credit_bus``   1     112          in the top's count
+weight table         ``fsched_weight_table`` 1     284          in the top's count
+AXI slave            ``fsched_axi_slave``    1     91           in the top's count
+reset registers      top level               1     13           in the top's count
+top's own logic      ``fsched``              1     3,444        10,589 (``synth_classes``)
+==================== ======================= ===== ============ =============================
+
+* The tile boundary holds the request and status registers of both ports
+  (148 flops) and 254 other port registers (credit, weight, grant, dequeue,
+  hold, ``link_error``, ``tile_id`` and reset).
+* The synthesis signed off in ``signoff_fsched_tile_1`` is a later one of the
+  same design, with 40,725 cells and 4,938.5 um² (the same 5,134 flops). The
+  routed tile has 45,281 cells and 5,747 um² of cells, 3.3% of them SLVT
+  (``tile_route_1``).
+* The routed top has 37,350 standard cells of its own (4,641 um², 18.4%
+  SLVT), 8,779 of them hold buffers (``top_route_5``).
 * The wrappers ``fsched_clock_gate``, ``fsched_clock_mux``, ``fsched_sync`` and
   ``fsched_sram_128x64`` hold the kit cells and the SRAM.
-
-The requirements expect about 26,000 cells a tile and about 12,000 at the top.
-Our top units add up to about 7,200 cells plus the SRAM. ``NUM_CLASSES`` is set
-to the value in 2 to 4 whose synthesized tile comes nearest 26,000 cells, and
-the chain counts and outlines below are then derived again from the measured
-counts.
 
 Pipelines and latency
 ---------------------
@@ -97,7 +124,11 @@ Pipelines and latency
 Every port of the top is registered in its strip, and every tile input and
 output is registered in the tile. The wire between a strip register and a tile
 register has no register of its own, so it must close in one cycle. The
-farthest tile edge lies ``3 * 87 + 3 * 12 = 297`` um from a strip.
+farthest tile edge lies ``3 * 108.864 + 3 * 11.664 = 361.6`` um from its
+strip. In the top placement the strip-to-tile request reached the farthest
+tile pin about 770 ps after the mean clock arrival (``tile_place_2``). The
+routed top meets setup on every such path by at least 84 ps at SS, timed on
+the tile's views (``top_route_5``).
 
 Request at the west port to grant at the west port, against a bound of 6:
 
@@ -105,14 +136,12 @@ Request at the west port to grant at the west port, against a bound of 6:
 cycle register                                 path into it
 ===== ======================================== ============================================
 0     west input register                      west port, at the pin
-1     tile input register                      west strip to the tile, up to 297 um
+1     tile input register                      west strip to the tile, up to 361.6 um
 2     backlog, head and deficit registers      flow state update
 3     grant register                           pick
-4     west output register                     tile to the west strip, up to 297 um
+4     west output register                     tile to the west strip, up to 361.6 um
 5                                              ``tm_gnt_valid`` high at the west port
 ===== ======================================== ============================================
-
-This takes 5 cycles, one less than the bound.
 
 Dequeue accepted at the east port to its credit usable by the input pick,
 against a bound of 5:
@@ -121,20 +150,21 @@ against a bound of 5:
 cycle register                                 path into it
 ===== ======================================== ============================================
 0     east credit register                     dequeue accepted at the east port
-1     tile credit register                     credit bus to every tile, up to about 430 um
+1     tile credit register                     credit bus to every tile
 2     flow credit register                     credit count update
 3                                              credit usable by the pick
 ===== ======================================== ============================================
 
-This takes 3 cycles, two less than the bound. The 430 um run is from a port pin
-along the east strip to the middle channel and along it to the westmost tile.
-The crossbar status reaches the queue state through the east input register
-and the tile input register in 3 cycles, for which there is no bound.
+The bench measures 5 and 3 cycles (``signoff_fsched_tile_1``). The credit
+registers of the east strip sit beside the middle channel, and the bus runs
+along that channel to the north edges of all eight tiles. The crossbar status
+reaches the queue state through the east input register and the tile input
+register in 3 cycles, for which there is no bound.
 
-If a strip-to-tile wire or the credit bus cannot close in a cycle, a register
-in the channels can take a spare cycle. The request path has one and the credit
-path two. A register on the credit path also lengthens the credit loop below by
-a cycle.
+Neither the strip-to-tile buses nor the credit bus needed the spare register
+that the bounds would allow (one on the request path, two on the credit path).
+A register on the credit path would also lengthen the credit loop below by a
+cycle.
 
 Credit loop
 ~~~~~~~~~~~
@@ -153,21 +183,42 @@ dequeue accepted to credit usable                               3
 =============================================================== =========
 
 With eight credits, one flow alone is limited to ``8 / (10 + d)`` grants a
-cycle, 0.73 at ``d = 1``. A crosspoint queue alone is limited the same way,
-since it refills only from those grants. A port whose traffic spreads over two
-or more flows has 16 credits in the loop and grants in every cycle. One flow at
-line rate would need a queue of at least ``10 + d`` packets, and the
-requirements fix the depth at eight, so this stays open (see Open items).
+cycle, 0.7273 at ``d = 1``. The permutation run measures 0.7275 grants and
+dequeues a cycle (``signoff_fsched_tile_1``). A crosspoint queue alone is
+limited the same way, since it refills only from those grants. A port whose
+traffic spreads over two or more flows has 16 credits in the loop and grants in
+every cycle. One flow at line rate would need a queue of at least ``10 + d``
+packets, and the specification fixes the depth at eight, so this stays open.
 
 Link buffers
 ~~~~~~~~~~~~
 
 Request and status transfers need no buffer, because the tile takes both parts
 in every cycle and the strips hold ``tm_req_ready`` and ``xb_st_ready`` high
-outside reset. The grant and dequeue links each have a buffer in their strip
-that holds the grants still in flight when the partner drops ready. The depth
-of each buffer is derived from the hold latency of ``gnt_hold`` and
-``deq_hold`` given under Tile boundary.
+outside reset. The grant and dequeue links each have a buffer
+(``fsched_link_buffer``) in their strip, whose head entry drives the port. It
+holds the grants still in flight when the partner drops ready.
+
+The buffer raises its hold from its next occupancy, so the hold is registered
+in the cycle after the occupancy reaches the threshold ``T``. A hold at the
+tile pins in cycle ``m`` stops the pick of cycle ``m + 1``. The picks of
+cycles ``m - 1`` and ``m`` still arrive, so the occupancy can reach ``T + 2``
+and the depth must be ``D >= T + 2``. A partner that keeps ready high pops an
+entry every cycle and holds the occupancy at 1, so any ``T >= 2`` never stops
+the scheduler in normal operation. We use the smallest values:
+
+========== ===== ==================================================
+parameter  value reason
+========== ===== ==================================================
+``T``      2     the lowest threshold that an always-ready partner
+                 never reaches
+``D``      4     ``T + 2`` entries for the picks already made
+========== ===== ==================================================
+
+After a stall the port shows a gap of 2 cycles before the first new grant,
+because the hold falls only when one entry is left. A threshold of 4 with 6
+entries would close the gap, at 768 flops more over the 32 buffers (two
+12-bit entries each), and was not taken.
 
 Tile boundary
 -------------
@@ -184,10 +235,10 @@ port               dir width meaning
 ``clk``            in  1     core clock, after the top's clock mux
 ``core_reset``     in  1     synchronous, active high, from the top's reset register
 ``tile_id``        in  3     tile number ``t``
-``scan_en``        in  1     shift enable; also the test enable of every clock gate
-``scan_in``        in  C     chain inputs (``C`` chains, see Scan)
-``scan_out``       out C     chain outputs, low in the RTL
-``req_valid``      in  2     request from the west strip (no ready: the tile always takes it)
+``scan_en``        in  1     shift enable, also the test enable of every clock gate
+``scan_in``        in  13    chain inputs (see Scan)
+``scan_out``       out 13    chain outputs, low in the RTL
+``req_valid``      in  2     request from the west strip, always taken
 ``req_arr``        in  2     arrival part valid
 ``req_arr_flow``   in  12    6 a port
 ``req_arr_count``  in  8     4 a port
@@ -199,7 +250,7 @@ port               dir width meaning
 ``gnt_valid``      out 2     grant to the west strip
 ``gnt_flow``       out 12    6 a port
 ``gnt_len``        out 12    6 a port
-``gnt_hold``       in  2     the west strip's grant buffer has no room: stop picking
+``gnt_hold``       in  2     the west strip's grant buffer is at its threshold, stop picking
 ``st_valid``       in  2     status from the east strip
 ``st_arr``         in  2
 ``st_arr_queue``   in  12
@@ -212,10 +263,10 @@ port               dir width meaning
 ``deq_valid``      out 2     dequeue to the east strip
 ``deq_queue``      out 12
 ``deq_len``        out 12
-``deq_hold``       in  2     the east strip's dequeue buffer has no room: stop picking
+``deq_hold``       in  2     the east strip's dequeue buffer is at its threshold, stop picking
 ``credit_valid``   in  16    credit bus, lane ``o`` from output port ``o``
-``credit_input``   in  64    4 a lane: the input that gets the credit
-``credit_class``   in  32    2 a lane: the class, so the flow is ``o*NUM_CLASSES + class``
+``credit_input``   in  64    4 a lane, the input that gets the credit
+``credit_class``   in  32    2 a lane, the class, so the flow is ``o*NUM_CLASSES + class``
 ``weight_valid``   in  1     weight bus word valid
 ``weight_index``   in  7     table word index
 ``weight_data``    in  64    table word
@@ -223,13 +274,8 @@ port               dir width meaning
 ``link_error``     out 5     one-cycle pulses, bit order of the ERRORS register
 ================== === ===== ==============================================================
 
-``req_valid`` qualifies the two parts; a part is applied when both its own
+``req_valid`` qualifies the two parts. A part is applied when both its own
 valid bit and ``req_valid`` are high. The same holds for ``st_valid``.
-
-The west strip's grant buffer raises ``gnt_hold`` early enough to take every
-grant already picked or in flight when it rises. The hold reaches the pick
-through the tile input register, so three grants can still arrive after the
-strip raises it.
 
 Tile timing
 ~~~~~~~~~~~
@@ -254,7 +300,7 @@ credit lane                    credit count updated at the end of         1
 A pick in cycle ``n`` is at the pins in cycle ``n + 1``. A link error caused
 by a part on the pins in cycle ``n`` pulses ``link_error`` in cycle ``n + 2``.
 A swap in the cycle of a shadow load moves the old shadow. The tile takes
-parts from its pins from the second cycle after ``core_reset`` falls; the
+parts from its pins from the second cycle after ``core_reset`` falls. The
 top's links stay in reset longer than that, so none is offered earlier.
 
 Clocks and modes
@@ -278,8 +324,7 @@ The uncertainty is 40 ps for setup and 10 ps for hold. The rising edge of
 ``clk_axi`` may arrive up to 30 ps either side of the coincident ``clk`` edge,
 and the constraints add this window to the uncertainty of the paths between
 the clocks, which gives them 70 ps for setup and 40 ps for hold. The tightest
-such path has one core period from launch to capture, so it keeps 1.18 ns. The
-Integration notes give the 30 ps window as a requirement on the chip.
+such path has one core period from launch to capture, so it keeps 1.18 ns.
 
 ======= ============= =========== ===================== ============================
 mode    ``test_mode`` ``scan_en`` clocks                timed at
@@ -289,17 +334,65 @@ func    0             0           ``clk_core``,         SS and FF
 shift   1             1           ``scan_clk``          SS and FF
 ======= ============= =========== ===================== ============================
 
-Both root muxes (``fsched_clock_mux``) sit in the south strip. In shift mode
-both select ``scan_clk``, and the constraints of that mode create no other
-clock.
+Both root muxes (``fsched_clock_mux``) sit in the south strip at the foot of
+the centre channel. In shift mode both select ``scan_clk``, and the
+constraints of that mode create no other clock.
 
-The core tree runs from its root up the column channels to the middle channel,
-where every tile has its clock pin on its north edge. The SRAM is clocked from
-the register tree rather than from a macro tree of its own, to keep its clock
-close to the flops that drive it. The strip registers are balanced among
-themselves to sign-off's port-skew bar. Their insertion delay is a target for
-chip integration, stated in the Integration notes from the final layout, and
-the strip-to-tile paths absorb the difference from the tiles' own latency.
+Tile clock tree
+~~~~~~~~~~~~~~~
+
+The tile's tree is built from BUFx12 cells with its wires on M5, from the
+clock pin at the centre of the north edge. Skew is bounded at 40 ps and the
+register clock slew is aimed at 60 ps.
+
+=============================== ============ ==========================
+figure                          value        run
+=============================== ============ ==========================
+insertion delay, mean, SS       192 ps       ``signoff_fsched_tile_1``
+insertion delay, mean, FF       110 ps       ``signoff_fsched_tile_1``
+clock skew, port skew           15 ps, 6 ps  ``signoff_fsched_tile_1``
+clock-pin slew, TT              37.7 ps      ``signoff_fsched_tile_1``
+register skew with derates, SS  52 ps        ``tile_route_1``
+=============================== ============ ==========================
+
+Top clock trees
+~~~~~~~~~~~~~~~
+
+The core tree has 98 BUFx12 cells on M5. It runs from its root up the centre
+channel to the middle channel, and from there to the strips and to the tiles'
+clock pins on their north edges. The tree balances each tile's own insertion
+delay with the strips, so the tiles' pins are clocked about 200 ps ahead of the
+strip registers. The SRAM is taken off the tree before it is built and clocked
+from the leaf of the nearest weight-table register, because the tree builder
+would otherwise put it on a macro tree with the tiles.
+
+The AXI tree has 3 buffers and a chain of 14 BUFx4 after its root mux. The
+chain brings the AXI port registers to the strips' arrival. In shift mode both
+trees carry ``scan_clk`` and the port budgets count from one mean over all
+port registers, and without the chain the AXI registers were 600 ps early.
+
+Arrival at the clock pins of the routed top, with extracted wires and derates
+(``top_route_5``):
+
+================== ====== ========= ========= ========= ==========
+pins               corner min (ps)  mean (ps) max (ps)  off mean
+================== ====== ========= ========= ========= ==========
+west link regs     SS     473.9     485.1     500.0     15.0
+east link regs     SS     472.7     479.2     486.4     7.3
+credit bus regs    SS     474.1     477.7     480.1     3.6
+AXI port regs      SS     468.5     497.9     503.6     29.4
+tile clock pins    SS     278.2     282.7     294.7     12.0
+west link regs     FF     250.1     257.1     265.8     8.7
+east link regs     FF     249.3     253.8     258.3     4.5
+AXI port regs      FF     238.5     253.1     255.9     14.6
+tile clock pins    FF     148.2     151.5     159.6     8.2
+================== ====== ========= ========= ========= ==========
+
+Sign-off's clocks check reads the port registers from its own extraction
+(``signoff_fsched_timing_1``). Their mean arrival for ``clk_core`` is 460 ps at
+SS, 345 ps at TT and 279 ps at FF, with the worst register 14.9 ps from the
+mean, against 62.5 ps. In shift mode the worst is 92 ps against 500 ps. The
+clock slew at TT is at most 43.4 ps.
 
 Resets
 ------
@@ -327,9 +420,8 @@ state reaches its reset values up to three cycles later, behind ports that are
 already quiet.
 
 The reset pins are the only asynchronous inputs. The constraints bound each
-with a maximum delay of one period of its domain's clock to the first
-synchronizer stage and drop its hold check, because the pin has no timing
-relation to the clock.
+with a maximum delay of one core period to the first synchronizer stage and
+drop its hold check, because the pin has no timing relation to the clock.
 
 * A core reset is a plane reset. The traffic managers and the crossbar reset
   their link state with ``rst_n``, because credits, backlog and occupancy
@@ -368,46 +460,64 @@ AXI registers         register       up to 32
 Scan
 ----
 
-Scan is full, and a tile chain holds at most 450 flops. With ``F`` the flop
-count of the synthesized level:
+Scan is full, and a chain holds at most 450 flops. With ``F`` the flop count
+of a level and ``F_axi`` the top's AXI-domain flops:
 
 * tile chains ``C = ceil(F_tile / 450)``
-* top chains ``C_top = ceil(F_top / 450)``
+* top chains ``C_top = ceil((F_top - F_axi) / 450) + 1``
 * block chains ``N = 8 * C + C_top``, each with its own ``scan_in`` and
   ``scan_out`` bit.
 
-The counts are set from the first synthesis at the chosen ``NUM_CLASSES``.
+At two classes this gives the following chains (``TILE_CHAINS`` and
+``TOP_CHAINS`` in ``fsched_pkg``), traced through the routed netlists of
+``tile_route_1`` and ``top_route_5`` by the scan shift check:
+
+============== ========== ======= ===================== ==============
+chains         level      count   flops a chain         block bits
+============== ========== ======= ===================== ==============
+tile ``t``     tile       13      394 (chain 0) or 395  ``13t`` to ``13t + 12``
+core domain    top        8       418 or 419            104 to 111
+AXI domain     top        1       93                    112
+============== ========== ======= ===================== ==============
+
+The block has 113 chains at its pins. The tile's 5,134 flops fill 13 chains,
+and the top's 3,351 core-domain flops fill 8, with its 93 AXI-domain flops
+(the AXI slave and its reset synchronizer) on a chain of their own.
 
 * Chains are stitched by location after the first global placement. In the
   tile a chain stays within one scheduler where it can.
-* The top keeps its AXI-domain flops on chains of their own, because the two
-  trees are balanced apart and a chain that crosses between them would need a
-  lockup latch.
-* ASAP7's scan flop has only an inverted output, so the data inverts at each
-  stage. The scan shift simulation expects this.
+* The AXI-domain flops have a chain of their own, because the two trees are
+  balanced apart in functional mode and a chain that crossed between them
+  would need a lockup latch. Its scan ports are timed against ``clk_axi`` in
+  functional mode.
+* ASAP7's scan flop (SDFH) has only an inverted output, so the data inverts
+  at each stage. A chain of an odd length inverts from ``scan_in`` to
+  ``scan_out`` and one of an even length does not. The scan shift simulation
+  expects this.
 
 Weight table and commit
 -----------------------
 
 The table is one ``fakeram7_128x64`` (16.72 x 21.6 um) on ``clk_core``,
 behind ``fsched_sram_128x64``. The kit ships only an empty stub for it, so the
-project writes its behavioural model. The word layout and the AXI view are in
-the Interface specification (Weight table and registers).
+project writes its behavioural model, and its timing rests on the kit's
+typical view with a 10% derate. The word layout and the AXI view are in the
+Interface specification (Weight table and registers).
 
 * The macro has no write mask. A half-word or byte write reads the word,
   merges the strobed bytes and writes it back, and the copy engine is held off
   between the read and the write.
-* A commit reads the ``32 * NUM_CLASSES`` scheduler words (96 at three classes)
+* A commit reads the ``32 * NUM_CLASSES`` scheduler words (64 at two classes)
   one a cycle onto the weight bus (valid, 7-bit index, 64-bit data). The bus
-  runs from the south strip up a column channel and along the middle channel,
-  and is registered once in each tile.
+  runs from the south strip up the centre channel and along the middle
+  channel, and is registered once in each tile.
 * Each tile loads the words of its four schedulers into their shadow weights.
   After the last word, ``weight_swap`` moves shadow to weight in all 32
   schedulers in the same cycle, and BUSY falls.
 * A scheduler reads its weights only when a round boundary forms its quanta,
   so the new set takes effect at its next boundary.
 
-A commit takes about 100 core cycles at three classes. The weight bus has no
+A commit takes about 64 core cycles and the swap. The weight bus has no
 latency bound, so registers can be added along it if it does not close in a
 cycle, as long as ``weight_swap`` passes as many registers as the words.
 
@@ -422,28 +532,44 @@ tile               hardened once, placed eight times in a 4 x 2 array, tile ``t`
 orientation        row 0 as drawn, row 1 mirrored about x, so both rows face the middle
                    channel with their north edges
 tile regions       input schedulers in the west half, output schedulers in the east half,
-                   each pick at the centre of its flow bank
+                   each pick near the middle of its quarter
 channels           at most 12 um, between columns and between the rows, holding only
                    repeaters, clock buffers and any pipeline register that a path needs
-west, east strips  about 10 um, the registers and buffers of the 16 links
-south strip        about 28 um, the SRAM, AXI slave, weight-table logic, clock roots,
-                   reset synchronizers and test ports
+west, east strips  16 um, the registers, port buffers, hold buffers and repeaters of the
+                   16 links
+south strip        28 um, the SRAM, AXI slave, weight-table logic, clock roots, reset
+                   synchronizers and test ports
 ================== ===========================================================================
 
 Tile outline
 ~~~~~~~~~~~~
 
-We size the tile for 56% final utilization, counting standard cells, taps,
-buffers and the clock tree over the core. A near-square tile of placed cell
-area ``A`` has the side
+We size the tile for 56% utilization, counting standard cells, taps, port
+buffers, the clock tree and repair over the core. The floorplan script
+derives the outline from the synthesized netlist. From the first synthesis at
+two classes (``synth_classes``):
 
-    ``s = sqrt(A / 0.56)``
+=========================================== ============
+term                                        area
+=========================================== ============
+synthesized cells                           4,951.8 um²
+scan flops in place of plain flops          374.3 um²
+with clock tree (2%) and repair (10%)       5,965.2 um²
+port buffers (BUFx2 at every port bit)      31.3 um²
+taps                                        54.8 um²
+total                                       6,051.3 um²
+core at 56%                                 10,806 um²
+=========================================== ============
 
-At three classes we estimate about 7,300 scan flops of 0.36 um² (SDFHx1,
-1.35 x 0.27 um), or 2,660 um², and about 21,200 other cells at an average of
-about 0.075 um², or 1,590 um². These estimates give ``A`` of about 4,250 um²
-and a side of 87 um, the first estimate of 87 x 87 um. The outline is rounded
-to whole rows of 0.27 um and set again from the first placed tile.
+* The height is rounded to whole multiples of 8.64 um, which are whole rows and
+  whole M4 and M6 pitches. The width is rounded up to whole multiples of
+  1.728 um, which are whole sites and whole M1, M3, M5 and M7 pitches.
+* The core stands 1.08 um inside the die on every side.
+* This gives a die of 108.864 x 103.68 um and a core of 106.70 x 101.52 um.
+
+The later synthesis signed off in ``signoff_fsched_tile_1`` gives the same
+outline. The placed tile is at 50.8% (``tile_place_2``) and the signed-off
+tile at 53.5% (``signoff_fsched_tile_1``).
 
 Tile pins
 ~~~~~~~~~
@@ -453,41 +579,51 @@ edge    pins                                                           count
 ======= ============================================================== ==============
 west    request, grant and ``gnt_hold`` of both ports, on M4           104
 east    status, dequeue and ``deq_hold`` of both ports, on M4          104
-north   clock, reset, ``tile_id``, scan, credit bus, weight bus and    ``196 + 2C``
-        ``link_error``, on M5
+north   clock, reset, ``tile_id``, scan, credit bus, weight bus and    ``196 + 2C``,
+        ``link_error``, on M5                                          222
 ======= ============================================================== ==============
 
-An 87 um edge has about 1,800 tracks on M4 or M5, so the pins take well under a
-fifth of them.
+Each port takes half of its edge. The clock pin sits at the centre of the
+north edge. A 103.68 um edge has 2,160 M4 tracks and the 108.864 um north edge
+2,268 M5 tracks, so the pins take about a tenth of them.
 
 Top
 ~~~
 
-The die follows from the tile. At the limits above it is
+The die follows from the tile. The floorplan script snaps each tile origin to
+the 0.432 um macro grid in x and the 0.192 um grid in y, so the channels come
+out slightly under 12 um:
 
-* across: ``2 * 10 + 4 * 87 + 3 * 12 = 404`` um (two strips, four tiles,
-  three channels)
-* up: ``28 + 2 * 87 + 12 = 214`` um (the south strip, two tiles, the middle
-  channel).
+* across: 15.984 (west strip) + 4 x 108.864 (tiles) + 3 x 11.664 (column
+  channels) + 16.092 (east strip) = 502.524 um
+* up: 28.032 (south strip) + 2 x 103.68 (tiles) + 11.904 (middle channel) +
+  2.184 (north edge) = 249.48 um.
 
-This is close to the first estimate of about 400 x 216 um, near 2:1 (1.9).
+The die is 2.01 times as wide as tall. The strips were planned at 10 um and
+widened to 16 um, because global routing overflowed at the edge of the east
+strip (``top_route_1``). The port buffers, inverters and repeaters of the
+links had been pushed out of the full-width link fences into the mouth of the
+middle channel, so most strip-to-tile nets crossed that edge twice. The link
+fences now take only the pin-side half of each strip (``top_route_2``).
 
 * The west and east strips run the height of the die. The 16 links of a strip
-  take 848 pins (53 a port) along 214 um, about one M4 track in five. Ports 0
-  to 7 sit beside row 0 and ports 8 to 15 beside row 1, in port order.
-* A 10 um strip gives about 1,900 um² of rows beside the tiles, room at 56% for
-  about 1,060 um² of cells. That is three times the link estimate, which leaves
-  room for the grant and dequeue buffers once their depth is set.
-* The SRAM stands upright (21.6 um) against the south edge, with its pin edge
-  facing west to the copy engine. Its inputs need about 50 ps of hold at every
-  corner, so the rows beside the pin edge are kept for hold buffers. About
-  6 um above the SRAM keeps a halo and rows below the tiles, which gives the
-  28 um strip.
+  take 848 pins (53 a port). Port ``p`` has an eighth of the height of the
+  tile row that serves it (12.96 um), ports 0 to 7 beside row 0 and ports 8 to
+  15 beside row 1, in port order from the south.
+* Each link's registers, and the logic between them and its pins, are fenced
+  into its port's band. The credit bus registers are fenced beside the middle
+  channel in the east strip.
+* The SRAM stands upright (21.6 um) on the core's south edge at x = 265.248 um,
+  east of the centre channel, with its pin edge facing west to the
+  weight-table logic. Its inputs need about 50 ps of hold at every corner
+  (an estimate from the typical view), so the rows beside the pin edge are kept
+  for hold buffers.
 * The middle channel carries the credit bus (112 wires) and the weight bus
-  (73) east-west on M4 and M6, against about 250 M4 and 187 M6 tracks in
-  12 um, less the straps.
-* The south edge carries the AXI ports (106 pins), the clock, reset and test
-  pins and the ``2N`` scan pins.
+  (73) east-west.
+* The south edge carries the AXI ports (106 pins) west of the centre, the
+  clock, reset and test pins at the foot of the centre channel, and the 226
+  scan pins. The pins of each tile's chains lie under its column, and those of
+  the top's own chains beside the clock pins.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -495,45 +631,71 @@ Routing layers
 ========= ====================================== ==============================
 level     signals                                power
 ========= ====================================== ==============================
-tile      M1 to M6, a third of M6 kept free      M1, M2, M5 and M6
+tile      M2 to M6, four M6 bands kept free      M1, M2, M5 and M6
 top       up to M7                               M7 straps to the tiles, M8, M9
 ========= ====================================== ==============================
 
 The port buses run east-west over the tiles on M6 and north-south on M7, with
-repeaters only in the channels. M7 is free over the tiles, so the top's other
-north-south wiring (scan chains and ``link_error``) also runs there.
+repeaters only in the channels and strips. M7 is free over the tiles, so the
+top's other north-south wiring (scan chains and ``link_error``) also runs
+there.
 
-The tile leaves one third of its M6 tracks free, in bands across its full
-width, holding no tile wire and no strap. An 87 um tile has 1,359 M6 tracks
-(0.064 um pitch), so 453 are kept. A tile in column ``k`` is crossed by the
+The tile keeps one third of its M6 tracks free, in four full-width bands that
+hold no tile wire and no strap. A 103.68 um tile has 1,620 M6 tracks
+(0.064 um pitch), and each band is 135 tracks (8.64 um) wide:
+
+====== ================ =======
+band   y in the tile    tracks
+====== ================ =======
+0      8.608 to 17.248  135
+1      34.592 to 43.232 135
+2      60.512 to 69.152 135
+3      86.432 to 95.072 135
+====== ================ =======
+
+The 540 kept tracks are a third of the 1,620. The bands are symmetric about
+mid-height, so a mirrored tile shows them at the same height, and the bands of
+both rows line up along each row. A tile in column ``k`` is crossed by the
 west buses of the ``3 - k`` tiles east of it and the east buses of the ``k``
-tiles west of it, 104 wires each. That is 312 wires in every column, about
-two thirds of the kept tracks. Because the tiles of a row share an
-orientation, the bands line up along the row and a bus keeps one track from
-its strip to its tile.
+tiles west of it, 104 wires each. That is 312 wires in every column, 58% of the
+kept tracks. No signal segment of the routed tile lies in a band
+(``tile_route_1``).
 
 Power
 -----
 
-The bumps form a 50 um array over the die, VDD and VSS alternating, landing on
-M9. That is about 8 x 4 bumps, 16 a rail.
+The bumps form a 10 x 5 array at 50 um pitch, centred on the die, with 20 um
+pads on M9 and VDD and VSS alternating in both directions (25 a rail). The
+bump file for sign-off is generated from the floorplan's grid by
+``flow/top/bumps.py``, and sign-off feeds the grid only at the bump pads, with
+three points along each M9 strap under a pad, because M9 is thin and one point
+a bump overstates the drop.
 
 ========================= ====================================================================
 level                     grid
 ========================= ====================================================================
-top                       M9 vertical and M8 horizontal straps under the bumps, M7 straps
-                          down to the tiles' M6 pins
-top strips and channels   M1 and M2 rails, with M5 and M6 straps tied to M7
-SRAM                      macro grid of M5 straps over its M4 rails
-tile                      M1 and M2 rails, M5 and M6 straps, with denser M5 straps over the
-                          pick logic so that the extra straps take no M6 or M7 track
+top                       M9 vertical and M8 horizontal straps, 1.6 um wide, VDD and VSS
+                          alternating every 2.8 um, so every pad covers straps of its own
+                          net. M7 straps 0.544 um wide at a 5.4 um pitch come down to the
+                          tiles' M6 pins and leave about 80% of M7 to signals
+top strips and channels   M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um,
+                          tied to M7. Obstructions over the tiles keep these straps off the
+                          tiles' M6 bands
+SRAM                      macro grid of M5 straps over its M4 rails, tied to the strip's M6
+tile                      M1 and M2 rails, M5 straps at 5.4 um, and M6 straps only in the
+                          gaps between the bands (eight VDD and VSS pairs), which are the
+                          tile's supply pins for the top's M7
 ========================= ====================================================================
 
+The pick of each scheduler lands near the middle of its quarter of the tile,
+at a quarter and three quarters of the width. Five more M5 straps around each
+of those two columns halve the M5 pitch there, so that the extra straps take no
+M6 or M7 track.
+
 The via arrays between M6 and M7 and between M8 and M9 are given an explicit
-cut pitch, because the defaults break the kit's via spacing rules. M8 and M9
-get resistances in the flow, which the platform leaves out. Sign-off is fed at
-the bump pads, with points spread over each pad, because M9 is thin and one
-point a bump overstates the drop.
+cut pitch (0.34 um and 0.114 um), because the defaults break the kit's via
+spacing rules. M8 and M9 get resistances in the flow, which the platform
+leaves out.
 
 A static drop scales with current, so the limit of 3% at 1.25 times the
 power-virus power is 2.4% at the virus power, and the clock-tree limit of 2%
@@ -549,6 +711,20 @@ sum, checked flat on the final grid  2.4% (15.1 mV) 1.6% (10.1 mV)
 
 The millivolts are at the IR corner, SS at 0.63 V. The load is the power-virus
 run, and the SRAM counts as 4 mW.
+
+The tile draws 3.0 mW in the virus run at SS (``signoff_fsched_tile_1``), from
+a simulation without cell delays, so glitch power is left out. Its drops on
+the sign-off IR maps (the same layout in ``signoff_fsched_tile_1`` and
+``signoff_fsched_tile_2``), as read by the project's clock-tree IR check:
+
+====== =================== ===================
+rail   all cells           clock-tree cells
+====== =================== ===================
+VDD    0.174% (1.10 mV)    0.174% (1.10 mV)
+VSS    0.212% (1.34 mV)    0.191% (1.20 mV)
+====== =================== ===================
+
+The top's power and drop and the flat sums are not measured yet.
 
 Port timing budgets
 -------------------
@@ -575,8 +751,21 @@ alone.
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
 
-The tile's input and output delays follow from the top floorplan, from the
-strip registers and the middle channel to each tile edge.
+The tile registers every input and output next to its pins, so most of the
+period belongs to the wire outside. We give 800 ps outside for every input
+and output of the tile, counted from the mean clock arrival at the tile's
+port registers (``tile_place_2``):
+
+* Input. The strip register's clock-to-output and up to 361.6 um of repeated
+  wire reached the farthest tile pin at about 770 ps in the top placement. The
+  800 ps budget leaves ``1250 - 800 - 40 = 410`` ps inside for the input
+  buffer, the wire to the tile input register and its setup.
+* Output. The same wire runs back to a strip register. Inside, a port
+  register's clock-to-output and the output buffer take about 150 ps of the
+  410 ps (an estimate from placement).
+
+The minimum delay is 0, so the tile's input registers take three or four hold
+buffers behind each port buffer (``tile_route_1``).
 
 Verification
 ------------
@@ -624,7 +813,7 @@ each in func and shift mode at SS and FF. It checks:
 * placement, routing, the grid and static IR drop at 1.2% a level
 * DRC and LVS
 * the goals on the bench figures, at least 16.0 grants and dequeues a cycle
-  and at most 6 and 5 cycles of latency
+  and at most 6 and 5 cycles of latency.
 
 The project's own scripts cover the rest:
 
@@ -646,16 +835,33 @@ netlist, the early checks of each level and the floorplan and scan script.
 Open items
 ----------
 
-* One flow per port reaches at most ``8 / (10 + d)`` grants a cycle within the
-  eight-deep crosspoint queue (Design review, row I1).
-* ``NUM_CLASSES``, the chain counts, the tile outline and the die follow from
-  the first synthesis.
-* The specification's planned sizes (52,000 cells for the tile and 24,000 for
-  the top) are about twice our estimates. A tile near 52,000 cells would grow
-  to about 118 um a side and the die to about 526 x 275 um.
-* The depth of the grant and dequeue buffers, from the hold latency.
-* The tile port budgets.
-* Whether the strip-to-tile buses (297 um) and the credit bus (about 430 um)
-  close in one cycle, or need their spare cycles.
-* The power-virus power, and with it the real IR margins, is not yet measured.
-* The strip registers' insertion delay for the Integration notes.
+The design is not signed off. These rows stand in ``signoff/pending``:
+
+* The tile's mutants. 25 of 30 are caught at the tile's own draw against a bar
+  of 26 (``signoff_fsched_tile_2``). The bench does not yet provoke each
+  survivor in every scheduler.
+* End-of-line markers at the tile pins in the top's routing check, 756 on M4
+  and 1,744 on M5 (``signoff_fsched_layout_1``). The tile's abstract repeats
+  each M4 pin shape among its obstructions and keeps the tile's own M5 wire as
+  an obstruction right behind each north pin. The router ends with no
+  violation.
+
+These have not been run yet:
+
+* A whole sign-off of the top. Only its slack, clocks, electrical, placement,
+  macros, grid and routing checks have run. Its crossings, power, IR, DRC, LVS
+  and levels checks have not.
+* Flat timing across both levels, and the flat IR sums at all cells and at
+  clock-tree cells. Both need the top's sign-off netlist and parasitics.
+* The top's IR drop and power under the virus run.
+* The top's own LEF and Liberty views.
+
+These stay open by design or rest on estimates:
+
+* One flow alone reaches at most ``8 / (10 + d)`` grants a cycle within the
+  eight-deep crosspoint queue (Design review, row I1). The permutation run
+  measures 0.7275.
+* The SRAM's timing rests on its typical view, and its power is the
+  specification's 4 mW.
+* The tile's DRC deck ran on 36 of the die's 121 windows, and its 17,730
+  markers of the stock block were not judged (``signoff_fsched_tile_1``).

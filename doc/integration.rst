@@ -1,0 +1,211 @@
+Integration notes
+=================
+
+``fsched`` is delivered as one hard block of 502.524 x 249.48 um, one for each
+fabric plane. Its signals route up to M7, its supply grid uses M8 and M9 under
+its own bump array, and all of its pins lie on the west, east and south edges.
+The north edge has no pins. Inside are eight copies of the hardened tile
+``fsched_tile`` (108.864 x 103.68 um) and the top's own logic and SRAM. The
+ports and registers are specified in the Interface specification, and the
+floorplan, clocking and budgets are derived in the implementation plan.
+
+Figures name the run that measured them (see ``runs/``). The design is not
+signed off yet, and what is still open is listed at the end of these notes.
+
+Pins and budgets
+----------------
+
+Port delays count from the mean clock arrival at the block's own port
+registers, not from its clock pin (see Clock arrival). Inputs are driven by a
+BUFx2 and outputs loaded with 10 fF in the constraints, and each port has a
+buffer at its pin.
+
+================================== ===== ==== ====== ==================== =============
+ports                              edge  pins layers clock                outside delay
+================================== ===== ==== ====== ==================== =============
+``tm_*``, 16 ports                 west  848  M4, M6 ``clk_core``         680 ps
+``xb_*``, 16 ports                 east  848  M4, M6 ``clk_core``         500 ps
+``axi_*``                          south 106  M5, M7 ``clk_axi``          1.1 of 2.5 ns
+``scan_in``, ``scan_out``          south 226  M5, M7 ``scan_clk`` (shift) 3.0 of 10 ns
+``test_mode``, ``scan_en``         south 2    M5, M7 ``scan_clk`` (shift) 3.0 of 10 ns
+``clk``, ``clk_axi``, ``scan_clk`` south 3    M5, M7 clock inputs
+``rst_n``, ``rst_axi_n``           south 2    M5, M7 asynchronous
+================================== ===== ==== ====== ==================== =============
+
+* The west and east pins of port ``p`` lie in an eighth of the height of the
+  tile row that serves it (12.96 um a port, 53 pins). Ports 0 to 7 are beside
+  the south row and ports 8 to 15 beside the north row, in port order from
+  the south. Port ``p`` of a bus occupies bits ``[p*W +: W]``.
+* The AXI pins lie west of the centre of the south edge, and the clock, reset
+  and test pins at the centre.
+* The minimum delay is 0 at every port. An input may change at the mean clock
+  arrival itself, and an output does not change before it, so the wire on the
+  chip must cover the partner register's own hold time.
+* The scan pins carry no data in functional mode and are timed there at half
+  a core period. The last chain is timed against ``clk_axi`` because it holds
+  the AXI flops.
+* The reset pins are asynchronous. Inside, each is bounded to one core period
+  from the pin to its synchronizer.
+
+Clock arrival
+-------------
+
+The strip and AXI port registers are clocked well after the ``clk`` and
+``clk_axi`` pins, and the budgets above count from their mean arrival. The
+chip must clock the partners' registers that much later than the block's
+clock pins, or take the difference out of the partners' own budgets.
+
+Mean arrival at the port registers after the clock pin, from sign-off's clocks
+check on its own extraction (``signoff_fsched_timing_1``):
+
+============ ========= ========= =========
+clock        SS        TT        FF
+============ ========= ========= =========
+``clk_core`` 460 ps    345 ps    279 ps
+============ ========= ========= =========
+
+The worst port register is 14.9 ps from that mean in functional mode and
+92 ps in shift mode. The routed top's own extraction, with late derates at SS
+and early derates at FF, gives these means by group (``top_route_5``):
+
+================== ========= =========
+port registers     SS        FF
+================== ========= =========
+west links         485.1 ps  257.1 ps
+east links         479.2 ps  253.8 ps
+AXI                497.9 ps  253.1 ps
+================== ========= =========
+
+The AXI tree is lengthened on purpose to the strips' arrival, so both clocks
+reach their port registers at about the same delay.
+
+``clk_axi`` must come from the divider that also clocks the AXI master, and
+rise on every other rising edge of ``clk``. Its rising edge must reach the
+``clk_axi`` pin within 30 ps of the coincident ``clk`` edge, early or late, at
+every corner. The constraints charge this window to every path between the
+two clocks, and a wider window is not covered by sign-off.
+
+Test
+----
+
+``test_mode`` selects ``scan_clk`` at both clock roots, and ``scan_en`` turns
+every scan flop and clock gate to its test input. Both must be low in
+functional mode. In shift mode ``clk`` and ``clk_axi`` reach only the
+unselected inputs of the root muxes. ``scan_clk`` runs at 100 MHz.
+
+============== ======= ===================== ===================== ==============
+chains         count   flops                 end to end            block bits
+============== ======= ===================== ===================== ==============
+tile ``t``     13 each 394 (first) or 395    even keeps, odd       ``13t`` to
+                                             inverts               ``13t + 12``
+top, core      8       418 or 419            even keeps, odd       104 to 111
+                                             inverts
+top, AXI       1       93                    inverts               112
+============== ======= ===================== ===================== ==============
+
+ASAP7's scan flop has only an inverted output, so a chain of an odd length
+inverts its data from ``scan_in`` to ``scan_out``. The chains were traced and
+shifted in simulation on the routed netlists of ``tile_route_1`` and
+``top_route_5``.
+
+Resets
+------
+
+The block takes two active-low resets, asynchronous at the pins and
+synchronized inside. The rules below are those of the Interface specification
+(Resets).
+
+* ``rst_n`` is a plane reset. The traffic managers and the crossbar must reset
+  their link state with it, because credits, backlog and occupancy cannot be
+  rebuilt from one side.
+* ``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running.
+  The ports show reset from at most 3 cycles after it falls until at most 8
+  cycles after it rises, counted from the first ``clk`` edge that samples it.
+  The tiles reach their reset values at most 3 cycles after the ports do.
+* ``rst_axi_n`` must stay low for at least 8 ``clk_axi`` cycles with
+  ``clk_axi`` running. The AXI domain is in reset from at most 3 ``clk_axi``
+  cycles after it falls until at most 4 after it rises.
+* While a domain is in reset its ports take no transfer. ``tm_req_ready``,
+  ``xb_st_ready`` and the grant and dequeue valids are low in a core reset,
+  and every AXI ready and valid is low in an AXI reset.
+* Each domain keeps running through a reset of the other. After a core reset
+  the weight table is cleared for 128 cycles, and table accesses wait for the
+  clear.
+
+Supply
+------
+
+The block is fed from its own bump array on M9. There are no other supply
+pins.
+
+=========================== ===============================================
+item                        value
+=========================== ===============================================
+array                       10 x 5 bumps, 50 um pitch, centred on the die
+first bump (VDD)            x = 26.262 um, y = 24.74 um from the die origin
+pad                         20 um square on M9
+rails                       VDD and VSS alternating in both directions,
+                            25 bumps each
+supply at the IR corner     0.63 V at SS
+=========================== ===============================================
+
+The static drop limits count from the bump pads. They are 2.4% on all cells
+and 1.6% on clock-tree cells at the power-virus power, shared between the top
+and the tiles (see the implementation plan, Power). The drop in the package and
+above the bumps is not part of them.
+
+Each tile draws 3.0 mW in the virus run at SS, with a drop of 0.21% (1.34 mV)
+on its worst cell (``signoff_fsched_tile_1``). The eight tiles and the SRAM's
+4 mW give an estimate of 28 mW for the block without the top's own logic. The
+top's power and drop are not measured yet.
+
+Link rules
+----------
+
+The partners must keep the rules of the Interface specification:
+
+* the valid/ready handshake of Conventions, with a sender holding valid and
+  its payload until the transfer
+* the backlog and occupancy bounds, the answer order, the earliest answer, the
+  head-length range and the limit of unanswered grants of Link rules for the
+  partners
+* the plane reset of Resets (Core reset).
+
+The block holds ``tm_req_ready`` and ``xb_st_ready`` high outside a core
+reset, so a partner can send a request or a status in every cycle. The grant
+and dequeue readies may fall in any cycle, and no grant or dequeue is lost.
+Once ready rises again, the port shows a gap of 2 cycles before the first new
+grant. The credit of a dequeue returns when the dequeue is accepted at the
+port. A partner that breaks a rule gets the outcome of Updates in one cycle
+and an ERRORS bit, and the block does not hang.
+
+Hand-off views
+--------------
+
+Every view is built under ``build/`` by make:
+
+=========== ===================================== ==================================== ==========
+view        ``fsched_tile``                       ``fsched``                           status
+=========== ===================================== ==================================== ==========
+GDS         routed layout (``make route-tile``)   routed top with the tiles merged     both exist
+                                                  (``make gds-top``)
+LEF         abstract (``make abstract-tile``)     not built                            tile only
+Liberty     SS, TT and FF models                  not built                            tile only
+            (``make abstract-tile``)
+netlist     routed netlist (``make route-tile``)  routed netlist (``make gds-top``)    both exist
+SPEF        flow extraction (``make route-tile``) flow extraction (``make gds-top``)   both exist
+SDC         ``constraints/fsched_tile``, func     ``constraints/fsched``, func and     both exist
+            and shift                             shift
+=========== ===================================== ==================================== ==========
+
+* The constraints take the mean clock arrival at the port registers from a
+  procedure of the sign-off command (``signoff``), so they load only where
+  that command is installed.
+* The SRAM's timing rests on the kit's typical view with a 10% derate, so the
+  top's timing around it is an estimate.
+* The tile's IR maps per rail come from its sign-off run. The top's IR maps
+  and a whole sign-off of the top are not available yet, nor is flat timing
+  across both levels.
+* The top's routing check reports end-of-line markers at every tile pin that
+  come from obstructions in the tile's abstract (``signoff_fsched_layout_1``).
+  The router itself ends with no violation.
