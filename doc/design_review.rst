@@ -137,7 +137,7 @@ Later changes to the architecture get the same review and add their rows here.
      - CI floorplan and scan script, chain lengths and utilization at the
        chosen value.
    * - S1
-     - Weights had almost no effect. A weight-15 flow among 47 weight-0 flows
+     - Weights had almost no effect. At three classes, a weight-15 flow among 47 weight-0 flows
        got one grant in 48 until the light flows were spent, then only the
        eight credits of one round trip before the next boundary capped it.
      - high
@@ -146,7 +146,8 @@ Later changes to the architecture get the same review and add their rows here.
        for credit. An interleaved weighted round robin was suggested and not
        taken. A pass-based interleave still leaves the heavy flow alone in the
        late passes, capped by its credits, while the preference keeps the pick
-       one 48-way round robin and stays work-conserving.
+       one round robin over all flows (32 at two classes) and stays
+       work-conserving.
      - Fairness run. Tests of the reference model.
    * - S2
      - The skew between the ``clk`` and ``clk_axi`` pins had no bound, so a

@@ -13,7 +13,7 @@ Sizes used below: 16 ports and ``NUM_CLASSES`` = 2 fabric classes (class 0
 carries network control and low-latency traffic, class 1 best effort), so
 ``N = 16 * NUM_CLASSES`` = 32 flows per input scheduler and 32 queues per
 output scheduler. The class count was set from the first synthesis (see the
-implementation plan); every rule below holds for 2 to 4 classes.
+implementation plan). Every rule below holds for 2 to 4 classes.
 
 Conventions
 -----------
@@ -66,7 +66,7 @@ below), so it never wraps.
 Eligibility and the pick
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-A flow is *ready* when its backlog and its credit are both above zero; a queue
+A flow is *ready* when its backlog and its credit are both above zero, and a queue
 is ready when its occupancy is above zero. A ready flow is *eligible* when its
 deficit is above zero, and *preferred* when its deficit is above 64.
 
@@ -166,7 +166,7 @@ Output schedulers
 
 An output scheduler applies the same rules to its queues, with occupancy in
 place of both backlog and credit. A dequeue takes one packet of occupancy and
-carries ``L``; the crossbar answers every dequeue in order as the traffic
+carries ``L``. The crossbar answers every dequeue in order as the traffic
 manager answers grants.
 
 Every dequeue that the crossbar accepts at port ``o`` returns one credit to
@@ -213,7 +213,7 @@ port                dir width meaning
 
 Grants of a port leave in the order in which they were picked. When
 ``tm_gnt_ready`` falls, grants already picked wait in the block, and the port's
-scheduler stops picking while they fill its buffer; none is lost. A scheduler
+scheduler stops picking while they fill its buffer, so none is lost. A scheduler
 that has stopped forms no round boundary.
 
 Crossbar status (east edge)
@@ -238,7 +238,7 @@ Link rules for the partners
 
 * The traffic manager announces a packet once, in an arrival part, and never
   lets a flow's backlog (announced and not yet granted) pass 15. The crossbar
-  never lets a queue's occupancy pass 8; it can't, since the credits keep every
+  never lets a queue's occupancy pass 8, which the credits ensure by keeping every
   crosspoint queue within eight packets.
 * A partner answers every grant (or dequeue) of a flow (or queue), in the order
   of the grants, and sends the packet that it names. It answers a grant at the
@@ -251,7 +251,7 @@ Link rules for the partners
 * Both partners reset their link state with ``rst_n`` (see Resets).
 
 A partner that breaks these rules gets the outcome given under Updates in one
-cycle; the block never hangs and no held value leaves its range.
+cycle. The block never hangs and no held value leaves its range.
 
 AXI4-Lite (south edge)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -269,7 +269,7 @@ AXI4-Lite (south edge)
   read address and answers with one R response. It serves one access at a
   time, and takes a new one only after the response of the last has been
   accepted. When a write and a read are both waiting, the write goes first.
-* Addresses are byte addresses; bits 1 and 0 are ignored.
+* Addresses are byte addresses, and bits 1 and 0 are ignored.
 * A response is OKAY (0) or SLVERR (2). SLVERR answers an address above the
   last register, and a table access or a commit while the core domain is in
   reset. A read that gets SLVERR returns 0, and a write that gets it changes
@@ -293,11 +293,11 @@ port            dir width meaning
 =============== === ===== ==========================================================
 
 ``clk_axi`` rises at every other rising edge of ``clk``. Its rising edge must
-arrive at the pin within 30 ps of the coincident ``clk`` edge, early or late;
-the constraints add this window to the uncertainty of the paths between the
+arrive at the pin within 30 ps of the coincident ``clk`` edge, early or late.
+The constraints add this window to the uncertainty of the paths between the
 two clocks, and chip integration must hold it. In functional mode
 ``test_mode`` and ``scan_en`` are low. The chain count ``N`` and the chain
-lengths are given in the implementation plan; in the RTL ``scan_out`` is low.
+lengths are given in the implementation plan. In the RTL ``scan_out`` is low.
 
 Weight table and registers
 --------------------------
@@ -305,12 +305,12 @@ Weight table and registers
 Table
 ~~~~~
 
-The table has 128 words of 64 bits, each with 16 four-bit weights; weight ``k``
+The table has 128 words of 64 bits, each with 16 four-bit weights, and weight ``k``
 of a word is bits ``[4k +: 4]``. The weight of flow ``f`` of input scheduler
 ``p`` is weight ``f mod 16`` of word ``NUM_CLASSES*p + f/16``. The weight of
 queue ``q`` of output scheduler ``o`` is weight ``q mod 16`` of word
 ``16*NUM_CLASSES + NUM_CLASSES*o + q/16``. At two classes words 0 to 63 are
-used; the others read and write as memory and are never copied.
+used. The others read and write as memory and are never copied.
 
 AXI sees word ``w`` at byte address ``8w`` (bits 31:0) and ``8w + 4``
 (bits 63:32). A table write changes only the bytes that ``axi_wstrb`` selects.
@@ -343,9 +343,9 @@ Commit
 Writing COMMIT sets BUSY at least one ``clk`` cycle before its B response,
 also when the table is still clearing (the copy then runs after the clear). The copy then reads
 the used words one a cycle and loads the shadow weights, and all 32 schedulers
-move shadow to weight in one cycle after the last word; BUSY falls and COMMITS
+move shadow to weight in one cycle after the last word. BUSY falls and COMMITS
 counts up at that point. A commit written while BUSY is high is held and runs
-after the copy in progress; any number of such writes make one held commit.
+after the copy in progress, and any number of such writes make one held commit.
 A commit taken in the cycle of a swap is such a held commit.
 Table accesses wait while a copy runs, and a copy waits for a table write in
 progress. Table accesses, register accesses and commits are served in the
@@ -452,12 +452,12 @@ over two or more flows.
 Figures printed by the bench
 ----------------------------
 
-============================ ============== ============================================
-line                         run            how
-============================ ============== ============================================
-``FIGURE grants_per_cycle``  sustained      grant transfers at all 16 west ports in the
-                                            measurement window, over its cycles
-``FIGURE dequeues_per_cycle`` sustained     dequeue transfers at all 16 east ports, alike
-``FIGURE req_to_grant_cycles`` latency      largest measured value, as above
-``FIGURE credit_return_cycles`` latency     largest measured value, as above
-============================ ============== ============================================
+================================== ============== ============================================
+line                               run            how
+================================== ============== ============================================
+``FIGURE grants_per_cycle``        sustained      grant transfers at all 16 west ports in the
+                                                  measurement window, over its cycles
+``FIGURE dequeues_per_cycle``      sustained      dequeue transfers at all 16 east ports, alike
+``FIGURE req_to_grant_cycles``     latency        largest measured value, as above
+``FIGURE credit_return_cycles``    latency        largest measured value, as above
+================================== ============== ============================================
