@@ -596,8 +596,8 @@ out slightly under 12 um:
 
 * across: 15.984 (west strip) + 4 x 108.864 (tiles) + 3 x 11.664 (column
   channels) + 16.092 (east strip) = 502.524 um
-* up: 28.032 (south strip) + 2 x 103.68 (tiles) + 11.904 (middle channel) +
-  2.184 (north edge) = 249.48 um.
+* up: 28.032 (south strip) + 2 x 103.68 (tiles) + 11.928 (middle channel) +
+  2.16 (north edge) = 249.48 um, as placed in the routed DEF.
 
 The die is 2.01 times as wide as tall. The strips were planned at 10 um and
 widened to 16 um, because global routing overflowed at the edge of the east
