@@ -8,7 +8,10 @@ they could show, each with its failing case. Rows R1 to R11 come from
 that review, and their fixes went into the plan before the Interface
 specification was written. Rows S1 to S4 come from a second review of the
 plan, and row I1 was found while the Interface specification was written.
-Later changes to the architecture get the same review and add their rows here.
+Rows L1 to L3 come from the review of the later changes (two classes, 16 um
+strips, the link buffers' threshold and depth, the tile's 800 ps port budgets,
+the preference and the 36-unit charge, the table clear), which found no fault
+in the strips, budgets, preference, charge or clear.
 
 .. list-table::
    :header-rows: 1
@@ -181,3 +184,29 @@ Later changes to the architecture get the same review and add their rows here.
      - None within the eight-deep crosspoint queue that the requirements fix.
        The item stays open.
      - Permutation run, against the bound ``8 / (10 + d)``.
+   * - L1
+     - A link buffer with threshold 2 and depth 4 reaches its threshold on a
+       single cycle of ready low, and the hold then costs two more slots. A
+       partner ready 7 cycles in 8 gets 5 grants in 8 (500 Mpps), below the
+       595 Mpps of 400GE at minimum size, where the partner alone allows 700.
+     - medium
+     - Open. Threshold 4 and depth 6 (768 flops) give the partner's own rate.
+       The change waits for the next RTL update with a bench case that holds
+       ready low one cycle in eight.
+     - None yet. The backpressure run checks only that nothing is lost.
+   * - L2
+     - The plan said the hold is registered in the cycle after the occupancy
+       reaches the threshold. Read so, three picks still land and a depth of 4
+       overflows, losing a grant and its credit.
+     - medium
+     - Wording. The hold register is loaded from the next occupancy, so the
+       hold is high in the cycle of the threshold, as the RTL builds it. The
+       plan now says so.
+     - Backpressure run, with stalls of many cycles.
+   * - L3
+     - The plan's chain formula ``ceil(5134 / 450) = 12`` disagreed with the 13
+       chains stitched, the 222 north pins and the 113 block chains.
+     - low
+     - The formula now adds one chain on purpose, to keep chains near 400
+       flops.
+     - Scan shift check, chain lengths.

@@ -199,8 +199,8 @@ outside reset. The grant and dequeue links each have a buffer
 (``fsched_link_buffer``) in their strip, whose head entry drives the port. It
 holds the grants still in flight when the partner drops ready.
 
-The buffer raises its hold from its next occupancy, so the hold is registered
-in the cycle after the occupancy reaches the threshold ``T``. A hold at the
+The hold register is loaded from the buffer's next occupancy, so the hold is
+high in the same cycle as an occupancy of ``T``. A hold at the
 tile pins in cycle ``m`` stops the pick of cycle ``m + 1``. The picks of
 cycles ``m - 1`` and ``m`` still arrive, so the occupancy can reach ``T + 2``
 and the depth must be ``D >= T + 2``. A partner that keeps ready high pops an
@@ -218,7 +218,10 @@ parameter  value reason
 After a stall the port shows a gap of 2 cycles before the first new grant,
 because the hold falls only when one entry is left. A threshold of 4 with 6
 entries would close the gap, at 768 flops more over the 32 buffers (two
-12-bit entries each), and was not taken.
+12-bit entries each), and was not taken. A later review showed the cost of
+that choice: a single cycle of ready low from a partner reaches the threshold
+and loses three transfers, so a partner ready 7 cycles in 8 gets 5 grants in 8
+(see the design review, row L1).
 
 Tile boundary
 -------------
@@ -463,7 +466,9 @@ Scan
 Scan is full, and a chain holds at most 450 flops. With ``F`` the flop count
 of a level and ``F_axi`` the top's AXI-domain flops:
 
-* tile chains ``C = ceil(F_tile / 450)``
+* tile chains ``C = ceil(F_tile / 450) + 1``, one more than the bar needs, so
+  that chains stay near 400 flops and a register added by an ECO does not
+  force a new stitch
 * top chains ``C_top = ceil((F_top - F_axi) / 450) + 1``
 * block chains ``N = 8 * C + C_top``, each with its own ``scan_in`` and
   ``scan_out`` bit.
