@@ -16,7 +16,6 @@ include tools/tools.mk
 -include tools/sim.mk
 -include model/model.mk
 -include checks/checks.mk
--include ci.mk
 
 .PHONY: synth-tile place-tile route-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile \
     signoff-tile ci-tile clean-tile
@@ -184,3 +183,6 @@ signoff:
 	$(MAKE) abstract-tile
 	$(MAKE) signoff-top
 	$(MAKE) checks
+
+# The CI targets use the tile's paths, so they are read last.
+-include ci.mk
