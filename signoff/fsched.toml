@@ -53,14 +53,21 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["func"]
 reason = "asynchronous at the pins; each reset is synchronised in its own domain by a chain of plain flops"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "rst_axi_n"]
-modes = ["shift"]
-reason = "the tester holds both resets inactive while it shifts, and the synchroniser stages are links of the chains"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's own chains are stitched in the layout"
+
+# AXI4-Lite with 32-bit data addresses whole words, and the slave answers
+# only OKAY (00) and SLVERR (10).
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "the slave addresses 32-bit words, so the byte-offset bits of both addresses are not read"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, whose low response bit is 0"
