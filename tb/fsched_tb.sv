@@ -1967,9 +1967,12 @@ module fsched_tb;
     tm_inject(0, 1'b1, 0, 1, 5, 1'b0, 0, 0, 0);
     expect_errors(5'b00001, "backlog over 15");
 
-    // an answer with no grant unanswered
-    tm_inject(2, 1'b0, 0, 0, 0, 1'b1, 7, 3, 5);
-    expect_errors(5'b01000, "answer with nothing unanswered");
+    // An answer with no grant unanswered, at one input at a time, because ERRORS is the OR of
+    // every scheduler and one input alone would hide a dead bit at the others.
+    for (int p = 0; p < port_count; p++) begin
+      tm_inject(p, 1'b0, 0, 0, 0, 1'b1, 7, 3, 5);
+      expect_errors(5'b01000, $sformatf("answer with nothing unanswered at input %0d", p));
+    end
 
     // parts naming flows and queues past the last one
     tm_inject(4, 1'b1, NUM_FLOWS + 2, 2, 5, 1'b1, 63, 0, 5);
