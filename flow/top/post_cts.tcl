@@ -1,32 +1,55 @@
 # SRAM CLOCK
-# Each SRAM is clocked from the leaf net of the weight-table register nearest
-# to its clock pin, so that its clock arrives with theirs.
+# Each SRAM is clocked from the leaf net of the nearest register whose clock
+# comes from the SRAM's own root through tree buffers alone. The nearest
+# weight-table register sits behind a clock gate, which would have gated the
+# SRAM too.
 set block [ord::get_db_block]
+proc ungated_from {net root} {
+  for {set step 0} {$step < 30} {incr step} {
+    if {[$net getName] eq $root} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
 dict for {name root} $::sram_clocks {
   set inst [$block findInst $name]
   set pin [$inst findITerm clk]
   set box [$pin getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nearest ""
-  set best 1e18
+  set candidates {}
   foreach flop [$block getInsts] {
-    if {![string match u_weight_table* [$flop getName]] || ![string match SDFH* [[$flop getMaster] getName]]} {
+    if {![string match SDFH* [[$flop getMaster] getName]]} {
       continue
     }
-    set net [[$flop findITerm CLK] getNet]
     lassign [$flop getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best} {
-      set best $distance
+    lappend candidates [list $flop [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+  }
+  set nearest ""
+  foreach candidate [lsort -integer -index 1 $candidates] {
+    lassign $candidate flop distance
+    set net [[$flop findITerm CLK] getNet]
+    if {[ungated_from $net $root]} {
       set nearest $net
+      break
     }
   }
   if {$nearest eq ""} {
-    error "no weight-table register to clock $name from"
+    error "no register on an ungated leaf of $root to clock $name from"
   }
   $pin connect $nearest
-  puts "Clocked $name from [$nearest getName], [format %.1f [ord::dbu_to_microns $best]] um away."
+  puts "Clocked $name from [$nearest getName] of [$flop getName], [format %.1f [ord::dbu_to_microns $distance]] um away."
 }
 
 # AXI TREE DELAY
