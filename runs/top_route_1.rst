@@ -58,6 +58,7 @@ same, timed global placement                 -151.5    -9,136   +3.6      0     
 AXI chain on clk_axi                         -17.3     -170.5   +8.2      0          0
 setup repaired with 30 ps in hand            +102.0    0        +9.6      0          0
 AXI tree lengthened, clock ports buffered    +84.2     0        +9.9      0          0
+SRAM clocked from an ungated leaf (kept)      +69.1     0        +10.2     0          0
 ============================================ ========= ======== ========= ========== ======
 
 The last two rows differ in the clock tree (see Top clock tree). Sign-off's
@@ -79,10 +80,21 @@ On the kept layout the same checks pass:
    PASS  clocks       13 of 13 items passed
    figures: period_ns=1.25 setup_slack_ns=0.096175 hold_slack_ns=0.004853
 
-The kept run has 37,350 standard cells (4,641 um2, 18.4% SLVT), 8,779 of them
-hold buffers. Global routing leaves 1,488 tracks over the adjusted capacity,
-all within the free tracks, and the detailed route ends with no violation.
-The placement reads -116 ps before the tree, as no setup repair runs there.
+The whole sign-off that ran on the next to last layout found that the SRAM's
+clock pin had been hung on the leaf of the nearest weight-table register,
+which sits behind the write-data clock gate:
+
+::
+
+   fail macros: 1 of 2954 macro inputs differ from the synthesised netlist: u_weight_table.u_sram.u_macro/clk
+
+The SRAM now takes the nearest leaf that comes from its own root through tree
+buffers alone (that of tile_reset_q[2], 10.9 um away). The kept run has
+40,215 standard cells (4,752 um2, 15.0% SLVT), 8,403 of them hold buffers.
+Global routing leaves 17,165 tracks over the adjusted capacity, all within
+the free tracks, and the detailed route ends with no violation. The
+placement reads -116 ps before the tree, as no setup repair runs there. The
+sign-off figures above are those of the next to last layout.
 
 Sign-off's placement, macros and grid checks pass on the kept layout. Its
 routing check does not:
