@@ -7,6 +7,7 @@ module fsched_ref_model
   input  logic                           compare,        // hold the grants and dequeues to the model
   input  logic [NUM_PORTS-1:0]           in_sync,
   input  logic [NUM_PORTS-1:0]           out_sync,
+  input  logic                           rules_broken,   // a partner's fixes may take a deficit past its bounds
   input  logic                           load_weights,
   input  logic [TABLE_WORDS*WORD_W-1:0]  table_words,
 
@@ -284,7 +285,7 @@ module fsched_ref_model
             next_deficit -= charge;
           if (answer_taken && f == ev_ans_flow[apply][s])
             next_deficit -= ev_ans_fix[apply][s];
-          if (next_deficit < MIN_DEFICIT || next_deficit > MAX_DEFICIT)
+          if (!rules_broken && (next_deficit < MIN_DEFICIT || next_deficit > MAX_DEFICIT))
             fail($sformatf("%s scheduler %0d flow %0d: deficit %0d out of its range",
                            s < NUM_PORTS ? "input" : "output", s % NUM_PORTS, f, next_deficit));
           if (next_deficit < -2048)

@@ -105,6 +105,7 @@ module fsched_tb;
   int   add_count;
   logic add_all;
   logic tm_inject_valid;
+  logic tm_inject_counted;
   int   tm_inject_port;
   logic tm_inject_arr;
   int   tm_inject_arr_flow;
@@ -127,6 +128,7 @@ module fsched_tb;
   int   xb_inject_ans_len;
   logic tm_sweep_valid;
   int   tm_sweep_count;
+  logic tm_rogue_fix;
   logic xb_sweep_valid;
   int   xb_sweep_count;
 
@@ -157,6 +159,7 @@ module fsched_tb;
   logic [NUM_PORTS-1:0]            in_sync;
   logic [NUM_PORTS-1:0]            out_sync;
   logic                            load_weights;
+  logic                            rules_broken;
   logic [TABLE_WORDS*WORD_W-1:0]   table_words;   // what the table should hold
 
   // BENCH STATE
@@ -255,6 +258,7 @@ module fsched_tb;
     .add_count        (add_count),
     .add_all          (add_all),
     .inject_valid     (tm_inject_valid),
+    .inject_counted   (tm_inject_counted),
     .inject_port      (tm_inject_port),
     .inject_arr       (tm_inject_arr),
     .inject_arr_flow  (tm_inject_arr_flow),
@@ -266,6 +270,7 @@ module fsched_tb;
     .inject_ans_len   (tm_inject_ans_len),
     .sweep_valid      (tm_sweep_valid),
     .sweep_count      (tm_sweep_count),
+    .rogue_fix        (tm_rogue_fix),
     .tm_req_valid     (tm_req_valid),
     .tm_req_ready     (tm_req_ready),
     .tm_req_arr       (tm_req_arr),
@@ -375,6 +380,7 @@ module fsched_tb;
     .compare          (compare),
     .in_sync          (in_sync),
     .out_sync         (out_sync),
+    .rules_broken     (rules_broken),
     .load_weights     (load_weights),
     .table_words      (table_words),
     .tm_req_valid     (tm_req_valid),
@@ -590,6 +596,9 @@ module fsched_tb;
     add_flow          <= 0;
     add_count         <= 0;
     tm_inject_valid   <= 1'b0;
+    tm_inject_counted <= 1'b0;
+    tm_rogue_fix      <= 1'b0;
+    rules_broken      <= 1'b0;
     xb_inject_valid   <= 1'b0;
     tm_sweep_valid    <= 1'b0;
     xb_sweep_valid    <= 1'b0;
@@ -629,6 +638,13 @@ module fsched_tb;
     tm_inject_ans_len   <= ans_len;
     @(posedge clk);
     tm_inject_valid <= 1'b0;
+  endtask
+
+  // An arrival of real packets, of which the model keeps what fits under a backlog of 15.
+  task automatic tm_arrive(input int port, input int flow, input int count);
+    tm_inject_counted <= 1'b1;
+    tm_inject(port, 1'b1, flow, count, len_fixed, 1'b0, 0, 0, 0);
+    tm_inject_counted <= 1'b0;
   endtask
 
   task automatic xb_inject(input int port, input int phantom, input logic arr, input int arr_queue, input int arr_count,
@@ -1944,8 +1960,10 @@ module fsched_tb;
   endtask
 
   task automatic run_errors();
-    int start;
-    int taken;
+    int                   start;
+    int                   taken;
+    int                   waited;
+    logic [ALL_FLOWS-1:0] topped;   // flows whose deficit the model has seen at 2,047
     watchdog_cycles = 20000;
     len_mode <= LEN_FIXED;
     len_fixed <= 5;
@@ -2019,6 +2037,54 @@ module fsched_tb;
     drain(3000, "errors traffic");
     credit_audit("errors", 15);
     expect_errors(5'b00000, "after traffic");
+
+    // Backlog and arrival summing to exactly 24 in the cycle of a grant, on every flow. Arrivals
+    // of 15 and then 9 go to an idle flow in consecutive cycles, so the second one reaches the
+    // flow in the cycle of its first grant. The backlog must hold at 15. Every input takes a
+    // flow to another output, so that the bursts drain together.
+    len_mode <= LEN_FIXED;
+    for (int f = 0; f < flow_count; f++) begin
+      for (int p = 0; p < port_count; p++) begin
+        tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 15);
+        tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 9);
+      end
+      drain(1000, $sformatf("backlog of 24 from flow %0d", f));
+    end
+    expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
+    len_mode <= LEN_RANDOM;
+
+    // A partner that answers every grant with a fix of -64 drives every deficit up to 2,047,
+    // where it must hold while the flow goes on being granted. The core is reset first and
+    // every weight set to 15, so that the first boundary lifts all flows to 1,024 and above
+    // the preference level, and no flow is starved on the way up. This is left for last,
+    // because deficits stay above their usual bound for a long time afterwards.
+    core_reset(CORE_RESET_CYCLES);
+    table_words = '0;
+    wait_core_ready("before the deficit range");
+    for (int w = 0; w < used_word_count; w++)
+      for (int slot = 0; slot < 16; slot++)
+        set_weight(w, slot, 15);
+    write_table(table_words, '0);
+    commit_and_load("before the deficit range");
+    rules_broken <= 1'b1;
+    tm_rogue_fix <= 1'b1;
+    backlogged <= '1;
+    topped = '0;
+    waited = 0;
+    while (topped != '1 && waited < 4000) begin
+      @(posedge clk);
+      waited++;
+      for (int p = 0; p < port_count; p++)
+        for (int f = 0; f < flow_count; f++)
+          if (u_ref.deficit[p][f] == 2047)
+            topped[p*NUM_FLOWS + f] = 1'b1;
+    end
+    if (topped != '1)
+      fail($sformatf("deficit range: %0d flows never reached 2,047", ALL_FLOWS - $countones(topped)));
+    wait_cycles(300);
+    tm_rogue_fix <= 1'b0;
+    drain(3000, "deficit range");
+    expect_errors(5'b00000, "deficit range");
   endtask
 
   // RUN

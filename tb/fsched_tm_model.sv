@@ -24,6 +24,7 @@ module fsched_tm_model
   input  int                             add_count,
   input  logic                           add_all,        // add_count packets to every flow
   input  logic                           inject_valid,
+  input  logic                           inject_counted, // the arrival's packets are real, kept as the flow takes them
   input  int                             inject_port,
   input  logic                           inject_arr,
   input  int                             inject_arr_flow,
@@ -35,6 +36,7 @@ module fsched_tm_model
   input  int                             inject_ans_len,
   input  logic                           sweep_valid,    // announce sweep_count packets to every flow
   input  int                             sweep_count,
+  input  logic                           rogue_fix,      // every answer carries a fix of -64
 
   // LINKS
   output logic [NUM_PORTS-1:0]           tm_req_valid,
@@ -57,6 +59,8 @@ module fsched_tm_model
 );
 
   localparam int DEPTH = 64;
+  localparam int TO_GRANT = 4;   // an arrival sent in cycle n meets the grant at the port in cycle n + 4, with ready high
+  localparam int RING = 8;
 
   // FLOW STATE
   int created   [NUM_PORTS][NUM_FLOWS];
@@ -85,6 +89,11 @@ module fsched_tm_model
   int                   sweep_amount;
   logic [NUM_PORTS-1:0] pending_sweep;
   logic [NUM_PORTS-1:0] grant_waited;
+  logic [NUM_PORTS-1:0] inject_count_hold;
+  logic [NUM_PORTS-1:0] pending_counted;
+  logic                 keep_valid [NUM_PORTS][RING];
+  int                   keep_flow  [NUM_PORTS][RING];
+  int                   keep_count [NUM_PORTS][RING];
   int                   grant_flow_held [NUM_PORTS];
   int                   grant_len_held  [NUM_PORTS];
   int                   ready_left      [NUM_PORTS];
@@ -142,7 +151,10 @@ module fsched_tm_model
         answer_latest[p] = 0;
         arrival_next[p]  = 0;
         ready_left[p]    = 0;
+        for (int r = 0; r < RING; r++)
+          keep_valid[p][r] = 1'b0;
       end
+      pending_counted = '0;
       pending_raw    = '0;
       inject_waiting = '0;
       pending_sweep  = '0;
@@ -166,6 +178,7 @@ module fsched_tm_model
       if (inject_valid && inject_port >= 0 && inject_port < NUM_PORTS) begin
         inject_waiting[inject_port] = 1'b1;
         inject_arr_hold[inject_port] = inject_arr;
+        inject_count_hold[inject_port] = inject_counted;
         inject_fields[inject_port][0] = inject_arr_flow;
         inject_fields[inject_port][1] = inject_arr_count;
         inject_fields[inject_port][2] = inject_arr_len;
@@ -185,18 +198,16 @@ module fsched_tm_model
 
         // REQUEST TRANSFER
         req_done = tm_req_valid[p] && tm_req_ready[p];
+        // Only what fits under a backlog of 15 is kept. That is judged once the grants that the
+        // flow takes up to the arrival's own cycle are seen at the port.
+        if (req_done && tm_req_arr[p] && (pending_sweep[p] || pending_counted[p])) begin
+          slot = (cycle + TO_GRANT) % RING;
+          keep_valid[p][slot] = 1'b1;
+          keep_flow[p][slot]  = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
+          keep_count[p][slot] = int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
+        end
         if (req_done && !pending_raw[p]) begin
-          if (tm_req_arr[p] && pending_sweep[p]) begin
-            // Only what fits under a backlog of 15 is kept. The count is exact only for a flow
-            // that no grant can reach meanwhile, which is how the bench uses the sweep.
-            flow = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
-            room = 15 - (announced[p][flow] - granted[p][flow]);
-            count = int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
-            if (count > room)
-              count = room;
-            announced[p][flow] += count;
-            created[p][flow] += count;
-          end else if (tm_req_arr[p]) begin
+          if (tm_req_arr[p] && !pending_sweep[p]) begin
             flow = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
             announced[p][flow] += int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
           end
@@ -257,6 +268,19 @@ module fsched_tm_model
           end
         end
 
+        // PACKETS KEPT
+        slot = cycle % RING;
+        if (keep_valid[p][slot]) begin
+          keep_valid[p][slot] = 1'b0;
+          flow = keep_flow[p][slot];
+          room = 15 - (announced[p][flow] - granted[p][flow]);
+          count = keep_count[p][slot];
+          if (count > room)
+            count = room;
+          announced[p][flow] += count;
+          created[p][flow] += count;
+        end
+
         // PACKET SOURCES
         for (int f = 0; f < NUM_FLOWS; f++) begin
           if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < 15)
@@ -273,9 +297,11 @@ module fsched_tm_model
         if (req_done || !tm_req_valid[p]) begin
           pending_raw[p] = 1'b0;
           pending_sweep[p] = 1'b0;
+          pending_counted[p] = 1'b0;
           if (inject_waiting[p]) begin
             inject_waiting[p] = 1'b0;
             pending_raw[p] = 1'b1;
+            pending_counted[p] = inject_count_hold[p];
             tm_req_valid[p] <= 1'b1;
             tm_req_arr[p]   <= inject_arr_hold[p];
             tm_req_arr_flow[p*FLOW_W +: FLOW_W]    <= FLOW_W'(inject_fields[p][0]);
@@ -323,7 +349,8 @@ module fsched_tm_model
                 seq = answer_seq[p][slot];
                 answer_head[p] += 1;
                 tm_req_ans_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(flow);
-                tm_req_ans_fix[p*FIX_W +: FIX_W]    <= FIX_W'(length_of(p, flow, seq) - answer_charge[p][slot]);
+                tm_req_ans_fix[p*FIX_W +: FIX_W]    <= rogue_fix ? FIX_W'(-64) :
+                                                       FIX_W'(length_of(p, flow, seq) - answer_charge[p][slot]);
                 tm_req_ans_len[p*LEN_W +: LEN_W]    <= (seq + 1 < created[p][flow]) ?
                                                        LEN_W'(length_of(p, flow, seq + 1)) : '0;
               end
@@ -372,6 +399,9 @@ module fsched_tm_model
     for (int p = 0; p < NUM_PORTS; p++) begin
       if (answer_head[p] != answer_tail[p] || sweep_next[p] < NUM_FLOWS)
         idle = 1'b0;
+      for (int r = 0; r < RING; r++)
+        if (keep_valid[p][r])
+          idle = 1'b0;
       for (int f = 0; f < NUM_FLOWS; f++)
         if (created[p][f] != granted[p][f] || announced[p][f] != created[p][f] || answered[p][f] != granted[p][f])
           idle = 1'b0;
