@@ -805,7 +805,9 @@ reset            each reset alone in mid-traffic at its minimum length, both
                  each, partner models reset with ``rst_n``
 errors           partners that break the link rules, the ERRORS bits and the
                  dropped parts, occupancy over 8 at every queue, credit over 8 and
-                 backlog over 15 at every flow
+                 backlog over 15 at every flow, a backlog of exactly 24 in the cycle
+                 of a grant, the unanswered-answer bit at each input in turn, and
+                 every input deficit driven to its 2,047 limit by refunds
 ================ ====================================================================
 
 Sign-off (``signoff``) runs on both levels, ``fsched_tile`` and ``fsched``,

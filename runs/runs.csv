@@ -20,3 +20,4 @@ signoff_fsched_tile_2,2026-12-24,6836987,fsched_tile,sign-off,34,0,17,0,0,5747,5
 signoff_fsched_layout_1,2026-12-24,46daa52,fsched,sign-off layout,,,,,2500,4365,,placement macros and grid pass; routing checker finds 2500 end-of-line markers at tile pins against the tile abstract's obstructions
 check_ir_clock_tile_1,2026-12-24,6836987,fsched_tile,own check,,,,,,,,IR at the tile's 277 clock-tree cells on the sign-off maps of signoff_fsched_tile_2: 0.174% VDD and 0.191% VSS against the 0.4% share; flat sums not run, no top sign-off
 top_route_6,2026-12-24,38d999b,fsched,GDS,69,0,10,0,0,4752,77,SRAM clocked from an ungated leaf of the core tree; 40215 cells with 15.0% SLVT; built in build/top_fix while sign-off read the previous layout
+mutants_tile_2,2026-12-24,d1c44ed,fsched_tile,mutants,,,,,,,,tile draw 28 of 30 and control 16 of 20 (bars 26 and 14) with per-input error bits, backlog of 24 and deficits at the 2047 limit in the errors run; was 25 of 30
