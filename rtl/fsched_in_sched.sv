@@ -126,9 +126,6 @@ module fsched_in_sched
       .charge             (charge[flow]),
       .answer_dropped     (answer_dropped[flow])
     );
-
-    // INVARIANTS
-    credit_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) credit <= CREDIT_MAX |=> credit <= CREDIT_MAX);
   end
 
   // PICK

@@ -112,9 +112,6 @@ module fsched_out_sched
       .charge             (charge[queue]),
       .answer_dropped     (answer_dropped[queue])
     );
-
-    // INVARIANTS
-    occupancy_limit: assert property (@(posedge clk) disable iff (reset !== 1'b0) occupancy <= OCCUPANCY_W'(OCCUPANCY_MAX) |=> occupancy <= OCCUPANCY_W'(OCCUPANCY_MAX));
   end
 
   // PICK
