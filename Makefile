@@ -17,7 +17,7 @@ include tools/tools.mk
 -include model/model.mk
 -include checks/checks.mk
 
-.PHONY: synth-tile place-tile route-tile early-tile check-floorplan-tile eqcheck-tile picture-tile abstract-tile \
+.PHONY: synth-tile place-tile route-tile early-tile check-floorplan-tile equivalence-tile picture-tile abstract-tile \
     signoff-tile ci-tile clean-tile
 
 # TILE SOURCES
@@ -146,7 +146,7 @@ $(TILE_ABSTRACT)/fsched_tile_fast.lib: $(TILE_ABSTRACT_INPUTS)
 # TILE CHECKS
 TILE_LIBRARIES := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
 TILE_EARLY := $(TILE_BUILD)/early
-TILE_EQUIVALENCE := $(realpath $(BUILD))/tile/eqcheck
+TILE_EQUIVALENCE := $(realpath $(BUILD))/tile/equivalence
 
 check-floorplan-tile: $(TILE_RESULTS)/3_place.def
 	python3 flow/check_floorplan.py --def $< $(CELL_LEFS:%=--lef %) --config flow/tile/config.mk \
@@ -155,7 +155,7 @@ check-floorplan-tile: $(TILE_RESULTS)/3_place.def
 early-tile: $(TILE_RESULTS)/3_place.def
 	signoff run signoff/fsched_tile.toml --early $< --out $(TILE_EARLY)
 
-eqcheck-tile: $(TILE_RESULTS)/3_place.v
+equivalence-tile: $(TILE_RESULTS)/3_place.v
 	$(call check_equivalence,fsched_tile,$(TILE_EQUIVALENCE),$(TILE_SOURCES),$<,$(TILE_SYNTH)/stages,$(TILE_LIBRARIES))
 
 # TILE SIGN-OFF
@@ -168,7 +168,7 @@ ci-tile:
 	$(MAKE) place-tile
 	$(MAKE) check-floorplan-tile
 	$(MAKE) early-tile
-	$(MAKE) eqcheck-tile
+	$(MAKE) equivalence-tile
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
