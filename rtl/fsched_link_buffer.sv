@@ -1,8 +1,8 @@
 // Grant or dequeue buffer of one port, with its head entry on the port.
 module fsched_link_buffer #(
   parameter int WIDTH     = 12,
-  parameter int DEPTH     = 4,
-  parameter int THRESHOLD = 2
+  parameter int DEPTH     = 6,
+  parameter int THRESHOLD = 4
 ) (
   input  logic             clk,
   input  logic             reset,
