@@ -122,16 +122,20 @@ $(TILE_BUILD)/tile_routed.png: $(TILE_RESULTS)/6_final.def flow/common/picture.t
 # Views of the routed tile for the top: its LEF, and one timing model for each corner, each written in a
 # session of its own so that no corner's clock-to-output leaks into another.
 TILE_ABSTRACT := $(TILE_BUILD)/abstract
+TILE_ABSTRACT_EDGE := 0.5
 TILE_ABSTRACT_INPUTS := $(TILE_RESULTS)/6_final.gds flow/tile/abstract.tcl $(TILE_FUNC_SDC)
 TILE_ABSTRACT_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/6_final.odb ABSTRACT_SPEF=$(TILE_RESULTS)/6_final.spef \
-    ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) ABSTRACT_VT_LIST="$(VT_LIST)"
+    ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) ABSTRACT_VT_LIST="$(VT_LIST)" ABSTRACT_EDGE=$(TILE_ABSTRACT_EDGE)
 
 abstract-tile: $(TILE_ABSTRACT)/fsched_tile.lef $(TILE_ABSTRACT)/fsched_tile_typical.lib $(TILE_ABSTRACT)/fsched_tile_fast.lib
 
-$(TILE_ABSTRACT)/fsched_tile.lef: $(TILE_ABSTRACT_INPUTS)
+# The tile's own wires in the open band at its edge are moved from the obstructions into their pins, so that
+# a top wire landing on a pin meets metal of its own net within its end-of-line keep-out.
+$(TILE_ABSTRACT)/fsched_tile.lef: $(TILE_ABSTRACT_INPUTS) flow/tile/abstract_pins.py
 	mkdir -p $(TILE_ABSTRACT)
 	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/fsched_tile_slow.lib \
-	    ABSTRACT_LEF=$@ $(call route_script,flow/tile/abstract.tcl)
+	    ABSTRACT_LEF=$(TILE_ABSTRACT)/fsched_tile_raw.lef $(call route_script,flow/tile/abstract.tcl)
+	python3 flow/tile/abstract_pins.py $(TILE_ABSTRACT)/fsched_tile_raw.lef --margin $(TILE_ABSTRACT_EDGE) --out $@
 
 $(TILE_ABSTRACT)/fsched_tile_slow.lib: $(TILE_ABSTRACT)/fsched_tile.lef ;
 

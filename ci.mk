@@ -5,7 +5,7 @@
 CI_BUILD := $(BUILD)/ci
 CI_TILE_VIEWS := $(CI_BUILD)/tile_views
 CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
-    ABSTRACT_VT_LIST="$(VT_LIST)"
+    ABSTRACT_VT_LIST="$(VT_LIST)" ABSTRACT_EDGE=$(TILE_ABSTRACT_EDGE)
 
 .PHONY: ci ci-signoff ci-model ci-views ci-top check-floorplan-top
 
@@ -20,7 +20,9 @@ ci-model: model-test tile-vectors
 ci-views: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(CI_TILE_VIEWS)
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_slow.lib \
-	    ABSTRACT_LEF=$(CI_TILE_VIEWS)/fsched_tile.lef $(call route_script,flow/tile/abstract.tcl)
+	    ABSTRACT_LEF=$(CI_TILE_VIEWS)/fsched_tile_raw.lef $(call route_script,flow/tile/abstract.tcl)
+	python3 flow/tile/abstract_pins.py $(CI_TILE_VIEWS)/fsched_tile_raw.lef --margin $(TILE_ABSTRACT_EDGE) \
+	    --out $(CI_TILE_VIEWS)/fsched_tile.lef
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=TT ABSTRACT_ROLE=typical ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_typical.lib \
 	    $(call route_script,flow/tile/abstract.tcl)
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=FF ABSTRACT_ROLE=fast ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_fast.lib \

@@ -49,7 +49,7 @@ foreach obstruction [$block getObstructions] {
   lappend bands [list [$box yMin] [$box yMax]]
   odb::dbObstruction_destroy $obstruction
 }
-set edge [ord::microns_to_dbu 0.5]
+set edge [ord::microns_to_dbu $::env(ABSTRACT_EDGE)]
 foreach layer {M1 M2 M3 M4 M5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] $edge $edge [expr {$width - $edge}] [expr {$height - $edge}]
 }
