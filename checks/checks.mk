@@ -57,15 +57,15 @@ check-xprop:
 	grep -q '^XCHECK PASS' $(CHECKS_BUILD)/xprop/simulation.log
 
 # FLAT TIMING
-# Both levels' sign-off netlists and parasitics, linked flat. Each mode and corner is a session of its own,
-# run one at a time, and a session is kept while none of its inputs has changed. Each session is capped at
-# CHECK_FLAT_MEMORY_GB, because a flat session with the tile's parasitics on all eight copies outgrew 22 GB
-# and would otherwise take the memory of a sign-off run beside it. It then fails, never passes.
+# Both levels' sign-off netlists and parasitics, linked flat in the router's timer. Each mode and corner is a
+# session of its own, and a session is kept while none of its inputs has changed. Each session is capped at
+# CHECK_FLAT_MEMORY_GB, because the stand-alone timer outgrew 22 GB with the tile's parasitics on all eight
+# copies; the router's timer takes about 3 GB. A session that outgrows its cap fails, never passes.
 CHECK_FLAT := $(CHECKS_BUILD)/flat
 CHECK_FLAT_MEMORY_GB ?= 16
 CHECK_FLAT_CPUS ?= $(firstword $(subst -, ,$(CHECKS_CPUS)))
 flat_timing = python3 checks/flat_timing.py --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
-    --platform $(PLATFORM_DIR) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --memory-gb $(CHECK_FLAT_MEMORY_GB) --reuse $(1)
+    --platform $(PLATFORM_DIR) --sta $(ROUTER) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --memory-gb $(CHECK_FLAT_MEMORY_GB) --reuse $(1)
 
 check-flat-timing:
 	$(call flat_timing,--sessions func:SS func:FF shift:SS shift:FF)

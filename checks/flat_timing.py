@@ -94,7 +94,10 @@ def run_session(args, mode, corner, cpu):
 
     summary = read_summary(folder / "summary.tcl")
     scale = {"ps": 1.0, "ns": 1000.0}[summary["unit"]]
-    for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns"):
+    for key in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "internal_setup_wns", "internal_hold_wns"):
+        if summary.get(key, "") == "":
+            result["error"] = f"the timing session gave no {key}, see {folder / 'session.log'}"
+            return result
         result[key + "_ps"] = float(summary[key]) * scale
     result["annotated"] = int(summary["annotated"])
     if summary["missing"]:
@@ -126,19 +129,22 @@ def main():
                                 enumerate(sessions)))
 
     failed = False
-    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>10} {'hold TNS':>10}  (ps)")
+    print("register to register, judged; all paths with ports, whose budgets the levels' sign-off judges, in brackets")
+    print(f"{'mode':6} {'corner':6} {'setup WNS':>10} {'hold WNS':>10} {'[setup WNS':>11} {'setup TNS':>10} "
+          f"{'hold WNS':>9} {'hold TNS]':>10}  (ps)")
     for result in results:
         if "error" in result:
             print(f"{result['mode']:6} {result['corner']:6} FAIL: {result['error']}")
             failed = True
             continue
-        print(f"{result['mode']:6} {result['corner']:6} {result['setup_wns_ps']:10.1f} {result['setup_tns_ps']:11.1f} "
-              f"{result['hold_wns_ps']:10.1f} {result['hold_tns_ps']:10.1f}")
+        print(f"{result['mode']:6} {result['corner']:6} {result['internal_setup_wns_ps']:10.1f} "
+              f"{result['internal_hold_wns_ps']:10.1f} {result['setup_wns_ps']:11.1f} {result['setup_tns_ps']:10.1f} "
+              f"{result['hold_wns_ps']:9.1f} {result['hold_tns_ps']:10.1f}")
         if result["missing"]:
             print(f"       FAIL: not annotated or not found: {'; '.join(result['missing'])}")
             failed = True
-        if not args.no_verdict and min(result["setup_wns_ps"], result["hold_wns_ps"]) < 0:
-            print(f"       FAIL: negative slack, paths in {result['folder']}/setup.rpt and hold.rpt")
+        if not args.no_verdict and min(result["internal_setup_wns_ps"], result["internal_hold_wns_ps"]) < 0:
+            print(f"       FAIL: negative slack, paths in {result['folder']}/internal_setup.rpt and internal_hold.rpt")
             failed = True
     if not args.no_verdict:
         print("FAIL: flat timing" if failed else "PASS: flat timing, both modes at SS and FF")

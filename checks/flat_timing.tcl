@@ -49,7 +49,24 @@ set_propagated_clock [all_clocks]
 puts "flat timing: constraints read at [clock format [clock seconds] -format %T]"
 
 # SLACK
+# Register-to-register paths are judged. A port's budget counts from the mean arrival at the registers, which
+# in a flat session takes in the tiles' registers too, so port paths are reported here and judged by each
+# level's own sign-off.
+proc worst_internal {delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+      -group_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 set summary [open $out/summary.tcl w]
+puts $summary "set internal_setup_wns [worst_internal max]"
+puts $summary "set internal_hold_wns [worst_internal min]"
 puts $summary "set annotated $annotated"
 puts $summary "set missing [list $missing]"
 puts $summary "set setup_wns [worst_slack -max]"
@@ -62,6 +79,10 @@ close $summary
 puts "flat timing: slack found at [clock format [clock seconds] -format %T]"
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $out/hold.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 \
+    -digits 3 > $out/internal_setup.rpt
+report_checks -path_delay min -from [all_registers -clock_pins] -to [all_registers -data_pins] -group_path_count 5 \
+    -digits 3 > $out/internal_hold.rpt
 report_check_types -max_slew -max_capacitance -violators > $out/electrical.rpt
 
 # CLOCK ARRIVALS

@@ -69,7 +69,8 @@ def voltages(path):
             except (TypeError, ValueError):
                 raise CheckError(f"{path}: unreadable voltage {row['Voltage']!r}")
             drop = SUPPLY_V - volts if RAILS[rail] == "power" else volts
-            worst[row["Instance"]] = max(drop, worst.get(row["Instance"], drop))
+            name = row["Instance"].replace("\\", "")
+            worst[name] = max(drop, worst.get(name, drop))
     if not worst:
         raise CheckError(f"{path} holds no pin")
     return worst
