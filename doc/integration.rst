@@ -174,8 +174,8 @@ The partners must keep the rules of the Interface specification:
 The block holds ``tm_req_ready`` and ``xb_st_ready`` high outside a core
 reset, so a partner can send a request or a status in every cycle. The grant
 and dequeue readies may fall in any cycle, and no grant or dequeue is lost.
-Once ready rises again, the port shows a gap of 2 cycles before the first new
-grant. The credit of a dequeue returns when the dequeue is accepted at the
+Once ready rises again, the port sends in every cycle in which ready is high,
+with no gap after a stall. The credit of a dequeue returns when the dequeue is accepted at the
 port. A partner that breaks a rule gets the outcome of Updates in one cycle
 and an ERRORS bit, and the block does not hang.
 

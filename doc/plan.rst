@@ -203,24 +203,26 @@ The hold register is loaded from the buffer's next occupancy, so the hold is
 high in the same cycle as an occupancy of ``T``. A hold at the
 tile pins in cycle ``m`` stops the pick of cycle ``m + 1``. The picks of
 cycles ``m - 1`` and ``m`` still arrive, so the occupancy can reach ``T + 2``
-and the depth must be ``D >= T + 2``. A partner that keeps ready high pops an
-entry every cycle and holds the occupancy at 1, so any ``T >= 2`` never stops
-the scheduler in normal operation. We use the smallest values:
+and the depth must be ``D >= T + 2``. When the hold falls, the first new pick
+reaches the buffer 3 cycles later, so ``T - 1`` entries must cover those 3
+cycles for the port to send in every cycle.
 
 ========== ===== ==================================================
 parameter  value reason
 ========== ===== ==================================================
-``T``      2     the lowest threshold that an always-ready partner
-                 never reaches
-``D``      4     ``T + 2`` entries for the picks already made
+``T``      4     ``T - 1`` entries cover the 3 cycles from the hold
+                 falling to the next pick's arrival
+``D``      6     ``T + 2`` entries for the picks already made
 ========== ===== ==================================================
 
-After a stall the port shows a gap of 2 cycles before the first new grant,
-because the hold falls only when one entry is left. A threshold of 4 with 6
-entries would close the gap, at 768 flops more over the 32 buffers (two
-12-bit entries each), and was not taken. A later review showed the cost of
-that choice: a single cycle of ready low from a partner reaches the threshold
-and loses three transfers, so a partner ready 7 cycles in 8 gets 5 grants in 8
+A partner that keeps ready high pops an entry every cycle and holds the
+occupancy at 1. Each single cycle of ready low raises it by one until it
+reaches ``T``. The hold then pauses the picks, and the ``T - 1`` entries left
+when it falls cover the restart. The port sends in every cycle in which its
+partner is ready, so a partner ready 7 cycles in 8 gets 7 grants in 8, and a
+port shows no gap after a stall. The 32 buffers
+hold two 12-bit entries more than the first choice of ``T = 2`` and ``D = 4``
+(768 flops), which lost three transfers for every single cycle of ready low
 (see the design review, row L1).
 
 Tile boundary
@@ -474,20 +476,23 @@ of a level and ``F_axi`` the top's AXI-domain flops:
   ``scan_out`` bit.
 
 At two classes this gives the following chains (``TILE_CHAINS`` and
-``TOP_CHAINS`` in ``fsched_pkg``), traced through the routed netlists of
-``tile_route_1`` and ``top_route_5`` by the scan shift check:
+``TOP_CHAINS`` in ``fsched_pkg``). The tile's chains were traced through the
+routed netlist of ``tile_route_1`` by the scan shift check, and the top's are
+counted by the stitch of ``top_route_7``:
 
 ============== ========== ======= ===================== ==============
 chains         level      count   flops a chain         block bits
 ============== ========== ======= ===================== ==============
 tile ``t``     tile       13      394 (chain 0) or 395  ``13t`` to ``13t + 12``
-core domain    top        8       418 or 419            104 to 111
-AXI domain     top        1       93                    112
+core domain    top        10      418 or 419            104 to 113
+AXI domain     top        1       93                    114
 ============== ========== ======= ===================== ==============
 
-The block has 113 chains at its pins. The tile's 5,134 flops fill 13 chains,
-and the top's 3,351 core-domain flops fill 8, with its 93 AXI-domain flops
-(the AXI slave and its reset synchronizer) on a chain of their own.
+The block has 115 chains at its pins. The tile's 5,134 flops fill 13 chains,
+and the top's 4,183 core-domain flops fill 10, with its 93 AXI-domain flops
+(the AXI slave and its reset synchronizer) on a chain of their own. The top
+had 3,351 core-domain flops on 8 chains until the link buffers grew from four
+to six entries.
 
 * Chains are stitched by location after the first global placement. In the
   tile a chain stays within one scheduler where it can.
@@ -609,7 +614,11 @@ widened to 16 um, because global routing overflowed at the edge of the east
 strip (``top_route_1``). The port buffers, inverters and repeaters of the
 links had been pushed out of the full-width link fences into the mouth of the
 middle channel, so most strip-to-tile nets crossed that edge twice. The link
-fences now take only the pin-side half of each strip (``top_route_2``).
+fences then took the pin-side half of each strip (``top_route_2``). Once the
+grant and dequeue buffers grew to six entries, those halves were full (75% to
+95% with their own cells alone) and the hold repair of the port inputs found
+no room, leaving -61 ps at FF, so the fences now take the pin-side three
+quarters (``top_route_7``).
 
 * The west and east strips run the height of the die. The 16 links of a strip
   take 848 pins (53 a port). Port ``p`` has an eighth of the height of the

@@ -43,7 +43,7 @@ package fsched_pkg;
 
   // SCAN
   localparam int TILE_CHAINS = 13;  // 5,130 tile flops at two classes, at most 395 a chain
-  localparam int TOP_CHAINS  = 9;   // the top's own flops
+  localparam int TOP_CHAINS  = 11;  // the top's own flops, 10 core-domain chains and one AXI chain
   localparam int SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS;
 
 endpackage

@@ -13,14 +13,16 @@ proc inset {box} {
   return [list [expr {$x0 + 1.0}] [expr {$y0 + 1.0}] [expr {$x1 - 1.0}] [expr {$y1 - 1.0}]]
 }
 
-# The placer keeps other cells out of a fence, so the link fences take only
-# the half of the west and east strips on the pin side. The half beside the
-# tiles stays free for the inverters, repeaters and hold buffers between the
-# links and the tiles, which otherwise were pushed into the middle channel.
-proc pin_half {box side} {
+# The link fences take three quarters of the west and east strips on the pin
+# side. The quarter beside the tiles stays free for the inverters, repeaters
+# and hold buffers between the links and the tiles, which were pushed into the
+# middle channel when the fences took the whole strip. A pin-side half was
+# full once the grant and dequeue buffers grew to six entries, and left no
+# room for the hold buffers of the port inputs.
+proc pin_side {box side} {
   lassign $box x0 y0 x1 y1
-  set middle [expr {($x0 + $x1) / 2}]
-  return [expr {$side eq "west" ? [list $x0 $y0 $middle $y1] : [list $middle $y0 $x1 $y1]}]
+  set width [expr {0.75 * ($x1 - $x0)}]
+  return [expr {$side eq "west" ? [list $x0 $y0 [expr {$x0 + $width}] $y1] : [list [expr {$x1 - $width}] $y0 $x1 $y1]}]
 }
 
 # GROUPS
@@ -37,12 +39,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[regexp {^g_(tm|xb)_link\\?\[(\d+)\\?\]} $name -> side port]} {
     set strip [expr {$side eq "tm" ? "west" : "east"}]
-    lassign [pin_half [inset [dict get $floorplan_areas ${strip}_strip]] $strip] x0 - x1 -
+    lassign [pin_side [inset [dict get $floorplan_areas ${strip}_strip]] $strip] x0 - x1 -
     lassign [dict get $port_bands $port] y0 y1
     set key ${side}_$port
   } elseif {[string match u_credit_bus* $name]} {
     # Between the bands of crossbar ports 7 and 8.
-    lassign [pin_half [inset [dict get $floorplan_areas east_strip]] east] x0 - x1 -
+    lassign [pin_side [inset [dict get $floorplan_areas east_strip]] east] x0 - x1 -
     set y0 $middle_low
     set y1 $middle_high
     set key credit_bus
