@@ -180,6 +180,8 @@ module fsched_tb;
   int    window_dequeues;
   int    port_window_grants   [NUM_PORTS];
   int    port_window_dequeues [NUM_PORTS];
+  int    port_window_grant_ready   [NUM_PORTS];   // cycles with tm_gnt_ready high
+  int    port_window_dequeue_ready [NUM_PORTS];   // cycles with xb_deq_ready high
 
   // DUT
   fsched dut (
@@ -451,6 +453,10 @@ module fsched_tb;
           port_window_grants[p] <= port_window_grants[p] + 1;
         if (xb_deq_valid[p] && xb_deq_ready[p])
           port_window_dequeues[p] <= port_window_dequeues[p] + 1;
+        if (tm_gnt_ready[p])
+          port_window_grant_ready[p] <= port_window_grant_ready[p] + 1;
+        if (xb_deq_ready[p])
+          port_window_dequeue_ready[p] <= port_window_dequeue_ready[p] + 1;
       end
       window_grants <= window_grants + $countones(tm_gnt_valid & tm_gnt_ready);
       window_dequeues <= window_dequeues + $countones(xb_deq_valid & xb_deq_ready);
@@ -464,6 +470,8 @@ module fsched_tb;
     for (int p = 0; p < NUM_PORTS; p++) begin
       port_window_grants[p] <= 0;
       port_window_dequeues[p] <= 0;
+      port_window_grant_ready[p] <= 0;
+      port_window_dequeue_ready[p] <= 0;
     end
     measure <= 1'b1;
     @(posedge clk);
@@ -1489,7 +1497,60 @@ module fsched_tb;
   endtask
 
   // BACKPRESSURE
+  // Every partner drops ready for one cycle in eight, at a phase of its own port, while every
+  // flow stays backlogged. The link buffer must then hide the drop, so the port transfers in
+  // every cycle in which its ready is high, at the partner's own rate of 7 in 8.
+  task automatic ready_drops(input logic dequeue_side, output real worst_rate);
+    localparam int FILL = 64;
+    localparam int START_UP = 50;
+    localparam int WINDOW = 60 * READY_PERIOD;
+    string link;
+    int ready_cycles;
+    int transfers;
+    int worst_port;
+    int worst_ready;
+    int worst_transfers;
+    link = dequeue_side ? "dequeue" : "grant";
+    tm_ready_mode <= dequeue_side ? READY_ALWAYS : READY_PERIODIC;
+    xb_ready_mode <= dequeue_side ? READY_PERIODIC : READY_ALWAYS;
+
+    // The crossbar first holds every dequeue, so that every output has packets queued when the
+    // drops start. Otherwise its queues fill only by the one packet in eight that the inputs
+    // gain on it, and an output can run dry in the window.
+    if (dequeue_side) begin
+      xb_ready_off <= '1;
+      wait_cycles(FILL);
+      xb_ready_off <= '0;
+    end
+    wait_cycles(START_UP);
+
+    // open_window counts its own edge, so the window holds a whole number of ready periods
+    open_window();
+    wait_cycles(WINDOW - 1);
+    close_window();
+
+    for (int p = 0; p < port_count; p++) begin
+      ready_cycles = dequeue_side ? port_window_dequeue_ready[p] : port_window_grant_ready[p];
+      transfers = dequeue_side ? port_window_dequeues[p] : port_window_grants[p];
+      if (p == 0 || real'(transfers) / real'(window_cycles) < worst_rate) begin
+        worst_rate = real'(transfers) / real'(window_cycles);
+        worst_port = p;
+        worst_ready = ready_cycles;
+        worst_transfers = transfers;
+      end
+      // Two transfers of slack cover the window's edges, in case a port's buffer is still
+      // settling when the window opens.
+      if (transfers < ready_cycles - 2)
+        fail($sformatf("backpressure: port %0d made %0d %s transfers in %0d cycles of ready high, over %0d cycles",
+                       p, transfers, link, ready_cycles, window_cycles));
+    end
+    $display("backpressure: ready low one cycle in %0d, worst port %0d made %0d %s transfers in %0d cycles of ready high",
+             READY_PERIOD, worst_port, worst_transfers, link, worst_ready);
+  endtask
+
   task automatic run_backpressure();
+    real grant_rate;
+    real dequeue_rate;
     watchdog_cycles = 12000;
     compare <= 1'b0;
     backlogged <= '1;
@@ -1507,6 +1568,13 @@ module fsched_tb;
     tm_ready_mode <= READY_STRETCH;
     xb_ready_mode <= READY_ALWAYS;
     wait_cycles(600);
+
+    // single-cycle drops
+    ready_drops(1'b0, grant_rate);
+    ready_drops(1'b1, dequeue_rate);
+    $display("FIGURE ready_drop_grants_per_cycle %0.4f", grant_rate);
+    $display("FIGURE ready_drop_dequeues_per_cycle %0.4f", dequeue_rate);
+
     tm_ready_mode <= READY_ALWAYS;
     xb_ready_mode <= READY_ALWAYS;
     drain(4000, "backpressure");

@@ -8,9 +8,11 @@ package fsched_tb_pkg;
   localparam int LEN_LONG      = 3;
 
   // READY PATTERNS
-  localparam int READY_ALWAYS  = 0;
-  localparam int READY_RANDOM  = 1;
-  localparam int READY_STRETCH = 2;
+  localparam int READY_ALWAYS   = 0;
+  localparam int READY_RANDOM   = 1;
+  localparam int READY_STRETCH  = 2;
+  localparam int READY_PERIODIC = 3;   // low one cycle in READY_PERIOD, at a phase set by the port
+  localparam int READY_PERIOD   = 8;
 
   function automatic int unsigned mix(int unsigned value);
     int unsigned x;

@@ -388,6 +388,8 @@ module fsched_tm_model
           end
           ready_left[p] -= 1;
           tm_gnt_ready[p] <= ready_level[p];
+        end else if (ready_mode == READY_PERIODIC) begin
+          tm_gnt_ready[p] <= (cycle + 3 * p) % READY_PERIOD != 0;
         end else begin
           tm_gnt_ready[p] <= 1'b1;
         end

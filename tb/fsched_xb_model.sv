@@ -402,6 +402,8 @@ module fsched_xb_model
           end
           ready_left[o] -= 1;
           xb_deq_ready[o] <= ready_level[o];
+        end else if (ready_mode == READY_PERIODIC) begin
+          xb_deq_ready[o] <= (cycle + 3 * o) % READY_PERIOD != 0;
         end else begin
           xb_deq_ready[o] <= 1'b1;
         end
