@@ -190,10 +190,12 @@ in the strips, budgets, preference, charge or clear.
        partner ready 7 cycles in 8 gets 5 grants in 8 (500 Mpps), below the
        595 Mpps of 400GE at minimum size, where the partner alone allows 700.
      - medium
-     - Open. Threshold 4 and depth 6 (768 flops) give the partner's own rate.
-       The change waits for the next RTL update with a bench case that holds
-       ready low one cycle in eight.
-     - None yet. The backpressure run checks only that nothing is lost.
+     - Fixed. Threshold 4 and depth 6 (768 flops more) give the partner's own
+       rate. The top grew from 9 to 11 scan chains, and its link fences were
+       widened to make room.
+     - Backpressure run, ready low one cycle in eight on every grant port and
+       then every dequeue port: 0.875 transfers a cycle on each (0.625 with
+       threshold 2 and depth 4).
    * - L2
      - The plan said the hold is registered in the cycle after the occupancy
        reaches the threshold. Read so, three picks still land and a depth of 4
