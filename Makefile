@@ -188,5 +188,7 @@ signoff:
 	$(MAKE) signoff-top
 	$(MAKE) checks
 
+-include flow/handoff.mk
+
 # The CI targets use the tile's paths, so they are read last.
 -include ci.mk

@@ -182,30 +182,62 @@ and an ERRORS bit, and the block does not hang.
 Hand-off views
 --------------
 
-Every view is built under ``build/`` by make:
+``make handoff`` gathers the views of both levels into ``build/handoff/``, one
+folder for each level, after the layouts and sign-off runs have finished. It
+rebuilds no layout. A file that it needs and does not find stops it with the
+name of that file. It writes the top's own LEF and Liberty views and the
+resolved constraints, which have no other target, and draws the IR maps.
 
-=========== ===================================== ==================================== ==========
-view        ``fsched_tile``                       ``fsched``                           status
-=========== ===================================== ==================================== ==========
-GDS         routed layout (``make route-tile``)   routed top with the tiles merged     both exist
-                                                  (``make gds-top``)
-LEF         abstract (``make abstract-tile``)     not built                            tile only
-Liberty     SS, TT and FF models                  not built                            tile only
-            (``make abstract-tile``)
-netlist     routed netlist (``make route-tile``)  routed netlist (``make gds-top``)    both exist
-SPEF        flow extraction (``make route-tile``) flow extraction (``make gds-top``)   both exist
-SDC         ``constraints/fsched_tile``, func     ``constraints/fsched``, func and     both exist
-            and shift                             shift
-=========== ===================================== ==================================== ==========
+=============== ========================================= ========================================
+view            ``fsched_tile/``                          ``fsched/``
+=============== ========================================= ========================================
+GDS             ``fsched_tile.gds``, the routed tile      ``fsched.gds``, the routed top with the
+                                                          eight tiles merged
+LEF             ``fsched_tile.lef``, the tile's abstract  ``fsched.lef``, every layer in use closed
+                                                          over the die
+Liberty         ``fsched_tile_slow.lib``, ``_typical``,   ``fsched_slow.lib``, ``_typical``,
+                ``_fast`` (SS, TT, FF)                    ``_fast`` (SS, TT, FF)
+netlist         ``fsched_tile.v``, routed                 ``fsched.v``, routed, with the tiles as
+                                                          instances
+SPEF            ``fsched_tile.spef``                      ``fsched.spef``, the top's own nets
+SDC             ``fsched_tile_func.sdc``,                 ``fsched_func.sdc``, ``fsched_shift.sdc``
+                ``fsched_tile_shift.sdc``
+IR maps         ``ir/VDD.png``, ``ir/VSS.png``, legends   ``ir/VDD.png``, ``ir/VSS.png``, legends
+                and voltage tables                        and voltage tables
+timing reports  ``timing/MODE/CORNER/*.rpt``              ``timing/MODE/CORNER/*.rpt``
+=============== ========================================= ========================================
 
-* The constraints take the mean clock arrival at the port registers from a
-  procedure of the sign-off command (``signoff``), so they load only where
-  that command is installed.
+``build/handoff/MANIFEST.txt`` lists every file with its SHA-256 and its size
+in bytes. Session logs and the read-back results of the constraints are kept
+in ``build/handoff/logs/``.
+
+* The project's constraints take the mean clock arrival at the port registers
+  from a procedure of the sign-off command (``signoff``), so they load only
+  where that command is installed. The hand-off constraints are resolved from
+  them on the routed layout at SS, with the reference register of every port
+  delay written out by name. They load in any OpenSTA-based timer.
+* Each resolved file is read back in a fresh session that never loads the
+  sign-off command. The target fails if the file still names ``signoff`` or
+  ``at_mean_arrival``, or if its worst setup or hold slack, or the slack at
+  any endpoint, differs from that of the project's constraints by more than
+  1 ps. The endpoints are compared because a lost constraint off the worst
+  path leaves the worst slack as it was.
+* The top's Liberty views are written one corner to a session, from the
+  functional constraints without the driving cells and derates, as for the
+  tile. Each view reads the tile's view of its corner and the SRAM's typical
+  view, so the top's arcs rest on those models.
+* The top's LEF has its signal pins at the west, east and south edges on M4
+  to M7, and its M8 and M9 supply straps as the ``VDD`` and ``VSS`` pins. The
+  chip supplies the block through its bump array alone.
+* The IR maps show the worst static drop in each grid cell (1 um in the tile,
+  2 um in the top) under the power-virus load at SS, 0.63 V, from the last
+  sign-off run of each level. Each picture has a legend line beside it with
+  the least and worst drop in mV and percent of the supply.
+* The timing reports are those of the last sign-off run of each level, in
+  both modes at SS, TT and FF.
+* The design is not signed off, so the views are those of the last routed
+  layouts and sign-off runs. The sources can be pointed at other copies with
+  ``HANDOFF_TILE_RESULTS``, ``HANDOFF_TILE_VIEWS``, ``HANDOFF_TOP_RESULTS``,
+  ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``.
 * The SRAM's timing rests on the kit's typical view with a 10% derate, so the
   top's timing around it is an estimate.
-* The tile's IR maps per rail come from its sign-off run. The top's IR maps
-  and a whole sign-off of the top are not available yet, nor is flat timing
-  across both levels.
-* The top's routing check reports end-of-line markers at every tile pin that
-  come from obstructions in the tile's abstract (``signoff_fsched_layout_1``).
-  The router itself ends with no violation.
