@@ -89,6 +89,65 @@ puts [format "Added %d buffers after the AXI root mux: AXI registers at %.1f ps,
   $added [mean_arrival u_axi_slave*/CLK] $target]
 detailed_placement
 
+# FAR LEAF SINKS
+# The tree builder can hang a register far from its leaf buffer on that leaf,
+# such as the core reset synchronizer in the middle channel on a west-strip
+# leaf 84 um away, whose clock slew then passed 60 ps at TT. Registers more
+# than 40 um from their leaf buffer get a buffer of their own at their centre.
+set far_limit [ord::microns_to_dbu 40.0]
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set split 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_leaf_* [$net getName]]} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [$driver getLocation] driver_x driver_y
+  set far {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $far {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set branch [odb::dbNet_create $block far_leaf_net_$split]
+  $branch setSigType CLOCK
+  set buffer [odb::dbInst_create $block $leaf_master far_leaf_buffer_$split]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  $buffer setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+  $buffer setPlacementStatus PLACED
+  puts "[llength $far] registers of [$net getName] moved behind far_leaf_buffer_$split"
+  incr split
+}
+detailed_placement
+
 # CONSTRAINTS BEHIND THE TREE
 # The port budgets count from the mean clock arrival at the port registers,
 # which exists only now, so the constraints are read again before repair.
