@@ -22,3 +22,4 @@ check_ir_clock_tile_1,2026-12-24,6836987,fsched_tile,own check,,,,,,,,IR at the 
 top_route_6,2026-12-24,38d999b,fsched,GDS,69,0,10,0,0,4752,77,SRAM clocked from an ungated leaf of the core tree; 40215 cells with 15.0% SLVT; built in build/top_fix while sign-off read the previous layout
 mutants_tile_2,2026-12-24,d1c44ed,fsched_tile,mutants,,,,,,,,tile draw 28 of 30 and control 16 of 20 (bars 26 and 14) with per-input error bits, backlog of 24 and deficits at the 2047 limit in the errors run; was 25 of 30
 signoff_fsched_1,2026-12-24,d0806e3,fsched,sign-off,96,0,5,,,4365,,whole run on the layout before the SRAM clock fix; 20 checks pass, IR and power pass; fails structure, equiv, rtl, crossings and gatesim; routing open on 2500 pin markers; mutants, drc, levels and goals had not finished at 02:09
+signoff_fsched_tile_3,2026-12-24,4f433b0,fsched_tile,sign-off,34,0,17,0,0,5747,53.5,SIGNOFF PASS; mutants 28 of 30 and control 16 of 20; coverage 100% lines and branches; IR 0.174% VDD and 0.214% VSS; ready-drop figures 0.875; layout of f34604c

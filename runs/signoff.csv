@@ -6,6 +6,8 @@ fsched_tile,bench_fairness_ratio_output,16.988
 fsched_tile,bench_grants_per_cycle,16
 fsched_tile,bench_permutation_dequeues_per_cycle,0.7275
 fsched_tile,bench_permutation_grants_per_cycle,0.7275
+fsched_tile,bench_ready_drop_dequeues_per_cycle,0.875
+fsched_tile,bench_ready_drop_grants_per_cycle,0.875
 fsched_tile,bench_req_to_grant_cycles,5
 fsched_tile,cell_area_um2,5746.78
 fsched_tile,core_area_um2,10832.6
@@ -14,7 +16,7 @@ fsched_tile,excepted_endpoints,0
 fsched_tile,exceptions,2
 fsched_tile,hold_slack_ns,0.017158
 fsched_tile,period_ns,1.25
-fsched_tile,power_mw,2.99931
+fsched_tile,power_mw,3.02111
 fsched_tile,setup_slack_ns,0.034422
 fsched_tile,synth_cells,40725
 fsched_tile,timed_endpoints,20982
