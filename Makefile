@@ -134,8 +134,9 @@ abstract-tile: $(TILE_ABSTRACT)/fsched_tile.lef $(TILE_ABSTRACT)/fsched_tile_typ
 $(TILE_ABSTRACT)/fsched_tile.lef: $(TILE_ABSTRACT_INPUTS) flow/tile/abstract_pins.py
 	mkdir -p $(TILE_ABSTRACT)
 	$(TILE_ABSTRACT_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(TILE_ABSTRACT)/fsched_tile_slow.lib \
-	    ABSTRACT_LEF=$(TILE_ABSTRACT)/fsched_tile_raw.lef $(call route_script,flow/tile/abstract.tcl)
-	python3 flow/tile/abstract_pins.py $(TILE_ABSTRACT)/fsched_tile_raw.lef --margin $(TILE_ABSTRACT_EDGE) --out $@
+	    ABSTRACT_LEF=$(TILE_ABSTRACT)/fsched_tile_raw.lef ABSTRACT_CUTS=$(TILE_ABSTRACT)/fsched_tile_cuts.txt $(call route_script,flow/tile/abstract.tcl)
+	python3 flow/tile/abstract_pins.py $(TILE_ABSTRACT)/fsched_tile_raw.lef --margin $(TILE_ABSTRACT_EDGE) \
+	    --cuts $(TILE_ABSTRACT)/fsched_tile_cuts.txt --out $@
 
 $(TILE_ABSTRACT)/fsched_tile_slow.lib: $(TILE_ABSTRACT)/fsched_tile.lef ;
 
@@ -179,14 +180,20 @@ clean-tile:
 
 
 # FULL SIGN-OFF
-# Every level from the RTL to GDS, the tile first since the top reads its views, then the project's
-# own checks. It runs outside CI and takes about an hour on this machine.
+# Every level from the RTL to GDS, the tile first since the top reads its views, then the hand-off views
+# and the project's own checks. Every step runs even when an earlier one fails, and the target fails if
+# any did. It runs outside CI and takes about an hour and a half on this machine.
+SIGNOFF_STEPS := signoff-tile abstract-tile signoff-top handoff checks
+
 .PHONY: signoff
 signoff:
-	$(MAKE) signoff-tile
-	$(MAKE) abstract-tile
-	$(MAKE) signoff-top
-	$(MAKE) checks
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
+	echo "make signoff passed: $(SIGNOFF_STEPS)"
 
 -include flow/handoff.mk
 

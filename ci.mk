@@ -1,7 +1,7 @@
 # CONTINUOUS INTEGRATION
-# The landing checks: locked limits, design and bench with mutants, the reference model and the tile
-# vectors, the tile flow through placement with its checks and equivalence, and the early sign-off of
-# both levels. The top is placed against views of the placed tile, so CI routes nothing.
+# The landing checks: locked limits, design and bench with coverage (from RTL freeze on) and mutants, the
+# reference model and the tile vectors, the tile flow through placement with its checks and equivalence,
+# and the early sign-off of both levels. The top is placed against views of the placed tile, so CI routes nothing.
 CI_BUILD := $(BUILD)/ci
 CI_TILE_VIEWS := $(CI_BUILD)/tile_views
 CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
@@ -12,7 +12,7 @@ CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_R
 ci: ci-signoff ci-model ci-tile ci-top
 
 ci-signoff:
-	signoff run signoff/fsched.toml --only lock,design,bench,mutants --out $(CI_BUILD)/signoff_fsched
+	signoff run signoff/fsched.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/signoff_fsched
 	signoff run signoff/fsched_tile.toml --only lock,design --out $(CI_BUILD)/signoff_fsched_tile
 
 ci-model: model-test tile-vectors
@@ -20,9 +20,10 @@ ci-model: model-test tile-vectors
 ci-views: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(CI_TILE_VIEWS)
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=SS ABSTRACT_ROLE=slow ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_slow.lib \
-	    ABSTRACT_LEF=$(CI_TILE_VIEWS)/fsched_tile_raw.lef $(call route_script,flow/tile/abstract.tcl)
+	    ABSTRACT_LEF=$(CI_TILE_VIEWS)/fsched_tile_raw.lef ABSTRACT_CUTS=$(CI_TILE_VIEWS)/fsched_tile_cuts.txt \
+	    $(call route_script,flow/tile/abstract.tcl)
 	python3 flow/tile/abstract_pins.py $(CI_TILE_VIEWS)/fsched_tile_raw.lef --margin $(TILE_ABSTRACT_EDGE) \
-	    --out $(CI_TILE_VIEWS)/fsched_tile.lef
+	    --cuts $(CI_TILE_VIEWS)/fsched_tile_cuts.txt --out $(CI_TILE_VIEWS)/fsched_tile.lef
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=TT ABSTRACT_ROLE=typical ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_typical.lib \
 	    $(call route_script,flow/tile/abstract.tcl)
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=FF ABSTRACT_ROLE=fast ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_fast.lib \

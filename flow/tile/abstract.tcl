@@ -83,3 +83,71 @@ foreach {low high} $edges {
 }
 # Shapes are not grown, since growth would close the gaps left beside the straps.
 write_abstract_lef -bloat_factor 0 $::env(ABSTRACT_LEF)
+
+# CUTS IN THE OPEN EDGE BAND
+# The abstract carries no cut layer, so the top's router could drop a via on a pin's wire beside one of the
+# tile's own vias in the band. Every cut within reach of the band is listed for the abstract's obstructions.
+set reach [expr {$edge + [ord::microns_to_dbu 0.1]}]
+set cuts [open $::env(ABSTRACT_CUTS) w]
+set shape [odb::dbShape]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shapes [odb::dbWireShapeItr]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {![$shape isVia]} {
+      continue
+    }
+    set via [$shape getTechVia]
+    if {$via eq "NULL"} {
+      set via [$shape getVia]
+    }
+    lassign [$shape getViaXY] x y
+    foreach box [$via getBoxes] {
+      set layer [$box getTechLayer]
+      if {[$layer getType] ne "CUT"} {
+        continue
+      }
+      set x0 [expr {$x + [$box xMin]}]
+      set y0 [expr {$y + [$box yMin]}]
+      set x1 [expr {$x + [$box xMax]}]
+      set y1 [expr {$y + [$box yMax]}]
+      if {$x0 < $reach || $y0 < $reach || $x1 > $width - $reach || $y1 > $height - $reach} {
+        puts $cuts [format "%s %.3f %.3f %.3f %.3f" [$layer getName] [ord::dbu_to_microns $x0] [ord::dbu_to_microns $y0] \
+          [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      set via [$wire getTechVia]
+      if {$via eq "NULL"} {
+        set via [$wire getBlockVia]
+      }
+      lassign [$wire getViaXY] x y
+      foreach box [$via getBoxes] {
+        set layer [$box getTechLayer]
+        if {[$layer getType] ne "CUT"} {
+          continue
+        }
+        set x0 [expr {$x + [$box xMin]}]
+        set y0 [expr {$y + [$box yMin]}]
+        set x1 [expr {$x + [$box xMax]}]
+        set y1 [expr {$y + [$box yMax]}]
+        if {$x0 < $reach || $y0 < $reach || $x1 > $width - $reach || $y1 > $height - $reach} {
+          puts $cuts [format "%s %.3f %.3f %.3f %.3f" [$layer getName] [ord::dbu_to_microns $x0] \
+            [ord::dbu_to_microns $y0] [ord::dbu_to_microns $x1] [ord::dbu_to_microns $y1]]
+        }
+      }
+    }
+  }
+}
+close $cuts

@@ -23,6 +23,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("lef")
     parser.add_argument("--margin", type=float, required=True, help="width of the open edge band in um")
+    parser.add_argument("--cuts", required=True, help="cut shapes near the edge, one 'LAYER x0 y0 x1 y1' a line")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -104,9 +105,21 @@ def main():
         if LAYER.match(line) and following and following[0] in ("LAYER", "END"):
             continue
         cleaned.append(line)
+    # CUTS
+    # The tile's own vias near its edge join the obstructions, so that the top keeps its vias clear of them.
+    cut_lines = []
+    for line in open(args.cuts):
+        words = line.split()
+        if len(words) != 5:
+            sys.exit(f"{args.cuts}: unreadable line {line!r}")
+        cut_lines.append(f"    LAYER {words[0]} ;")
+        cut_lines.append("      RECT  {} {} {} {} ;".format(*words[1:]))
+    start = next(index for index, line in enumerate(cleaned) if line.strip() == "OBS")
+    end = next(index for index in range(start, len(cleaned)) if cleaned[index].strip() == "END")
+    cleaned[end:end] = cut_lines
     open(args.out, "w").write("\n".join(cleaned))
     moved_pins = len(additions)
-    print(f"{len(taken)} edge shapes moved into {moved_pins} of {len(pins)} pins")
+    print(f"{len(taken)} edge shapes moved into {moved_pins} of {len(pins)} pins, {len(cut_lines) // 2} cuts added")
 
 
 if __name__ == "__main__":

@@ -24,7 +24,7 @@ MACRO_GRID_X = 0.432  # sites and M5 tracks meet every 0.432 um
 MACRO_GRID_Y = 0.192  # M4 and M6 tracks meet every 0.192 um
 
 # SRAM
-SRAM_OFFSET = 14.0    # pin edge east of the centre channel, room for the weight-table logic
+SRAM_OFFSET = -5.4    # pin edge inside the centre channel, midway between a VDD and a VSS bump
 
 
 def macro_size(lef, name):

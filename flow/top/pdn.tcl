@@ -55,9 +55,16 @@ define_pdn_grid -macro -cells fsched_tile -name tiles -voltage_domains CORE -hal
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # WEIGHT-TABLE SRAM
-# M5 straps cross the SRAM's horizontal M4 rails and join the M6 straps of
-# the south strip above it.
+# The SRAM draws its 4 mW and Liberty's clock power through one corner of the
+# south strip, and the strip's grid gave it the worst static drop of the top
+# (9.1 mV, 1.45%). Its own grid doubles the M5 straps that cross its M4 rails
+# and replaces the strip's M6 straps over it with twice as many, each joined
+# to the M7 straps above.
 define_pdn_grid -macro -cells fakeram7_128x64 -name sram -voltage_domains CORE -halo {1.0 0.54 1.0 0.54}
-add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 2.16 -offset 0.576
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_stripe -grid sram -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 1.35
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid sram -layers {M7 M8}
