@@ -627,9 +627,11 @@ quarters (``top_route_7``).
 * Each link's registers, and the logic between them and its pins, are fenced
   into its port's band. The credit bus registers are fenced beside the middle
   channel in the east strip.
-* The SRAM stands upright (21.6 um) on the core's south edge at x = 265.248 um,
-  east of the centre channel, with its pin edge facing west to the
-  weight-table logic. Its inputs need about 50 ps of hold at every corner
+* The SRAM stands upright (21.6 um) on the core's south edge at x = 245.808 um,
+  its pin edge on the west side of the centre channel, facing west to the
+  weight-table logic. That sets it midway between a VDD bump and a VSS bump
+  (``top_route_8``). At x = 265.248 um it stood under a VSS bump, 46 um from
+  the nearest VDD bump, and its VDD drop was 1.45% (``signoff_fsched_2``). Its inputs need about 50 ps of hold at every corner
   (an estimate from the typical view), so the rows beside the pin edge are kept
   for hold buffers.
 * The middle channel carries the credit bus (112 wires) and the weight bus
@@ -695,7 +697,9 @@ top                       M9 vertical and M8 horizontal straps, 1.6 um wide, VDD
 top strips and channels   M1 and M2 rails, M5 straps at 2.16 um and M6 straps at 4.32 um,
                           tied to M7. Obstructions over the tiles keep these straps off the
                           tiles' M6 bands
-SRAM                      macro grid of M5 straps over its M4 rails, tied to the strip's M6
+SRAM                      macro grid of M5 straps at 1.08 um over its M4 rails, M6 straps at
+                          2.16 um and M7 straps at 2.7 um, twice the density of the strip's
+                          grid, joined to the top's M8
 tile                      M1 and M2 rails, M5 straps at 5.4 um, and M6 straps only in the
                           gaps between the bands (eight VDD and VSS pairs), which are the
                           tile's supply pins for the top's M7
@@ -724,7 +728,9 @@ sum, checked flat on the final grid  2.4% (15.1 mV) 1.6% (10.1 mV)
 ==================================== ============== ==================
 
 The millivolts are at the IR corner, SS at 0.63 V. The load is the power-virus
-run, and the SRAM counts as 4 mW.
+run, and the SRAM counts as 4 mW. The sign-off command adds those 4 mW to the
+SRAM's Liberty power, 2.28 mW in the virus run with its clock free-running,
+so the top's IR figures take the SRAM at 6.28 mW.
 
 The tile draws 3.0 mW in the virus run at SS (``signoff_fsched_tile_1``), from
 a simulation without cell delays, so glitch power is left out. Its drops on
@@ -803,7 +809,10 @@ virus            every input backlogged in every class, lengths alternating 1 an
                  giving the activity for power and IR
 latency          ``req_to_grant_cycles`` and ``credit_return_cycles`` with no
                  contention, and the debt case of late corrections
-backpressure     grant and dequeue ready held low, in order and with no grant lost
+backpressure     grant and dequeue ready held low, in order and with no grant lost,
+                 then ready low one cycle in eight at every grant port and then
+                 every dequeue port, with a transfer in every cycle of ready high
+                 (``ready_drop_grants_per_cycle``, ``ready_drop_dequeues_per_cycle``)
 fairness         mixed weights with a partner round trip of at least 8 cycles, each
                  flow's byte share against its quantum share
 permutation      one flow per port in one class, the rate against ``8 / (10 + d)``
@@ -844,9 +853,33 @@ The project's own scripts cover the rest:
 * a scan shift simulation through each chain
 * a four-state simulation in which no control output is unknown after reset.
 
-CI runs ``signoff run --only lock,design,bench`` on each landing, the flow
-through global placement of the tile with an equivalence check of its
-netlist, the early checks of each level and the floorplan and scan script.
+CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on each
+landing, the flow through global placement of the tile with an equivalence
+check of its netlist, the top placed on views of the placed tile, the early
+checks of each level and the floorplan and scan scripts.
+
+RTL freeze
+----------
+
+The RTL is frozen at ``47d227b``. Its last changes were the link buffers at
+threshold 4 and depth 6 (design review, row L1) and the 11 top scan chains
+that their flops need. A later change to the RTL needs a reason from a
+sign-off report, a review row or a failing test, and names it in its commit.
+
+The outlines that the utilization gives are fixed with it:
+
+================ ============ ============ =============== ==========================
+level            width        height       area            utilization
+================ ============ ============ =============== ==========================
+``fsched_tile``  108.864 um   103.68 um    11,287 um2      53.5% (56% planned)
+``fsched``       502.524 um   249.48 um    125,370 um2     77.7%, the tiles counted
+                                                           as macros
+================ ============ ============ =============== ==========================
+
+The top is 2.01 times as wide as tall. At freeze the bench covered 99.1% of
+the RTL's lines and 98.9% of its branches (``signoff_fsched_2``), and 100% of
+the tile's (``signoff_fsched_tile_3``). CI checks coverage on every landing
+from the freeze on.
 
 Open items
 ----------

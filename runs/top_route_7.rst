@@ -57,6 +57,13 @@ SLVT share          15.0%          n/a            9.9%
 router DRC          0              0              0
 =================== ============== ============== ==============
 
+A partial sign-off of this build (``so_check``) then failed the clock slew
+at TT on two pins (63.4 ps against 60 ps). The tree builder had hung the core
+reset synchronizer, placed in the middle channel, on a west-strip leaf 84 um
+away. After the tree, registers more than 40 um from their leaf buffer now get
+a buffer of their own (three registers here), which gave setup +33 ps and hold
++9 ps, and the clocks check passes.
+
 The sign-off routing check on this layout, with the new abstract, finds no
 marker (the 2,500 end-of-line markers at the tile pins of ``signoff_fsched_1``
 are gone). Slack, electrical and clock checks of the sign-off command pass on
