@@ -66,6 +66,15 @@ module fsched_ref_model
   // would have changed the grant.
   int preference_decided [SCHEDULERS][NUM_FLOWS];
 
+  // Boundary picks that wrapped past the last flow to flow f while flow f + 1 was preferred too,
+  // so that the search had to stop at f.
+  int wrapped_before_next [SCHEDULERS][NUM_FLOWS];
+
+  // Answers that took a flow's unanswered count down from above eight in a cycle without a grant
+  // of the flow, or from eight when a grant then came before the flow's next answer.
+  logic answered_at_eight [SCHEDULERS][NUM_FLOWS];
+  int   answered_from_eight [SCHEDULERS][NUM_FLOWS];
+
   // TRANSFERS ON THEIR WAY TO THE FLOW STATE
   logic ev_arr       [RING][SCHEDULERS];
   int   ev_arr_flow  [RING][SCHEDULERS];
@@ -104,6 +113,7 @@ module fsched_ref_model
         count[s][f]      = 0;
         credit[s][f]     = CREDITS;
         unanswered[s][f] = 0;
+        answered_at_eight[s][f] = 1'b0;
       end
       last[s] = NUM_FLOWS - 1;
       for (int r = 0; r < RING; r++) begin
@@ -265,6 +275,9 @@ module fsched_ref_model
           if (rival >= 0 && rival != granted)
             preference_decided[s][granted] += 1;
         end
+        if (boundary && any_preferred && granted >= 0 && granted <= last[s] && granted + 1 < NUM_FLOWS &&
+            preferred[granted + 1])
+          wrapped_before_next[s][granted] += 1;
         charge = 0;
         if (granted >= 0) begin
           charge = (unanswered[s][granted] == 0 && head[s][granted] >= 1 && head[s][granted] <= MAX_LEN) ?
@@ -310,6 +323,15 @@ module fsched_ref_model
               credit[s][f] = CREDITS;
           end
 
+          if (answer_taken && f == ev_ans_flow[apply][s]) begin
+            if (f != granted && unanswered[s][f] > CREDITS)
+              answered_from_eight[s][f] += 1;
+            answered_at_eight[s][f] = f != granted && unanswered[s][f] == CREDITS;
+          end else if (f == granted && answered_at_eight[s][f]) begin
+            answered_from_eight[s][f] += 1;
+            answered_at_eight[s][f] = 1'b0;
+          end
+
           if (f == granted)
             unanswered[s][f] += 1;
           if (answer_taken && f == ev_ans_flow[apply][s])
@@ -334,8 +356,11 @@ module fsched_ref_model
     cycle = 0;
     for (int s = 0; s < SCHEDULERS; s++) begin
       boundaries[s] = 0;
-      for (int f = 0; f < NUM_FLOWS; f++)
+      for (int f = 0; f < NUM_FLOWS; f++) begin
         preference_decided[s][f] = 0;
+        wrapped_before_next[s][f] = 0;
+        answered_from_eight[s][f] = 0;
+      end
     end
     clear_state();
   end

@@ -86,12 +86,14 @@ module fsched_tb;
   int                       len_fixed;
   int                       tm_answer_min;
   int                       tm_answer_max;
+  logic                     tm_answer_at_limit;
   int                       tm_ready_mode;
   int                       tm_ready_percent;
   logic [NUM_PORTS-1:0]     tm_ready_off;
   int                       xb_transit;
   int                       xb_answer_min;
   int                       xb_answer_max;
+  logic                     xb_answer_at_limit;
   int                       xb_ready_mode;
   int                       xb_ready_percent;
   logic [NUM_PORTS-1:0]     xb_ready_off;
@@ -251,6 +253,7 @@ module fsched_tb;
     .len_fixed        (len_fixed),
     .answer_min       (tm_answer_min),
     .answer_max       (tm_answer_max),
+    .answer_at_limit  (tm_answer_at_limit),
     .ready_mode       (tm_ready_mode),
     .ready_percent    (tm_ready_percent),
     .ready_off        (tm_ready_off),
@@ -300,6 +303,7 @@ module fsched_tb;
     .transit          (xb_transit),
     .answer_min       (xb_answer_min),
     .answer_max       (xb_answer_max),
+    .answer_at_limit  (xb_answer_at_limit),
     .ready_mode       (xb_ready_mode),
     .ready_percent    (xb_ready_percent),
     .ready_off        (xb_ready_off),
@@ -587,12 +591,14 @@ module fsched_tb;
     len_fixed         <= 1;
     tm_answer_min     <= 1;
     tm_answer_max     <= 3;
+    tm_answer_at_limit <= 1'b0;
     tm_ready_mode     <= READY_ALWAYS;
     tm_ready_percent  <= 100;
     tm_ready_off      <= '0;
     xb_transit        <= 1;
     xb_answer_min     <= 1;
     xb_answer_max     <= 3;
+    xb_answer_at_limit <= 1'b0;
     xb_ready_mode     <= READY_ALWAYS;
     xb_ready_percent  <= 100;
     xb_ready_off      <= '0;
@@ -711,6 +717,20 @@ module fsched_tb;
         report_stuck();
         return;
       end
+    end
+  endtask
+
+  // Waits until every packet is granted, dequeued and answered, without the quiet cycles of drain.
+  task automatic settle(input int limit, input string label);
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(tm_idle && xb_idle && tm_gnt_valid == '0 && xb_deq_valid == '0) && waited < limit);
+    if (waited >= limit) begin
+      fail($sformatf("%s: traffic did not settle within %0d cycles", label, limit));
+      report_stuck();
     end
   endtask
 
@@ -931,6 +951,12 @@ module fsched_tb;
         set_weight(w, slot, (((w % NUM_CLASSES) * 16 + slot) % NUM_CLASSES == preferred_class) ? 1 : 0);
   endtask
 
+  task automatic class_weights(input int first_class, input int second_class);
+    for (int w = 0; w < used_word_count; w++)
+      for (int slot = 0; slot < 16; slot++)
+        set_weight(w, slot, (((w % NUM_CLASSES) * 16 + slot) % NUM_CLASSES == 0) ? first_class : second_class);
+  endtask
+
   // Schedulers 0 to 15 are the inputs and 16 to 31 the outputs, as in the model.
   task automatic wait_boundaries_of(input logic [2*NUM_PORTS-1:0] schedulers, input int count, input int limit,
                                     input string label);
@@ -1033,6 +1059,60 @@ module fsched_tb;
     drain(2000, "sustained pair sweep");
   endtask
 
+  // ADJACENT PAIRS
+  // Every scheduler serves two flows that are next to each other in the round robin, the second
+  // with the larger quantum, so that it is served last in each round and the boundary after it
+  // wraps to the first. Both are preferred after the boundary, and the search must stop at the
+  // first. Weights 1 and 2 by class pair each even flow or queue with the one after it (in the
+  // sustained run), and weights 2 and 1 each odd one (in the fairness run). Each input feeds one
+  // or two outputs and each output one or two inputs, moving on at each step until every pair has
+  // been served at every scheduler. The first step comes again at the end, because its flows start
+  // with the deficits of the weights before.
+  task automatic adjacent_pairs(input logic odd_first);
+    localparam int FILL = 8;
+    logic [ALL_FLOWS-1:0] mask;
+    int out;
+    for (int step = 0; step <= port_count; step++) begin
+      mask = '0;
+      for (int p = 0; p < port_count; p++) begin
+        if (odd_first) begin
+          out = (step + NUM_PORTS - p) % NUM_PORTS;
+          mask[p * NUM_FLOWS + out * NUM_CLASSES + 1] = 1'b1;
+          mask[p * NUM_FLOWS + ((out + 1) % NUM_PORTS) * NUM_CLASSES] = 1'b1;
+        end else begin
+          out = (p + step) % NUM_PORTS;
+          mask[p * NUM_FLOWS + out * NUM_CLASSES] = 1'b1;
+          mask[p * NUM_FLOWS + out * NUM_CLASSES + 1] = 1'b1;
+        end
+      end
+      xb_status_hold <= '1;
+      backlogged <= mask;
+      @(posedge clk);
+      backlogged <= '0;
+      wait_cycles(FILL);
+      xb_status_hold <= '0;
+      settle(600, "adjacent pairs");
+    end
+  endtask
+
+  task automatic check_adjacent_pairs(input logic odd_first);
+    int missed;
+    int pairs;
+    missed = 0;
+    pairs = 0;
+    for (int s = 0; s < 2 * port_count; s++)
+      for (int f = int'(odd_first); f + 1 < flow_count; f += 2) begin
+        pairs++;
+        if (u_ref.wrapped_before_next[s][f] == 0) begin
+          missed++;
+          if (missed <= 8)
+            fail($sformatf("adjacent pairs: %s scheduler %0d never wrapped to flow %0d with flow %0d preferred too",
+                           s < NUM_PORTS ? "input" : "output", s % NUM_PORTS, f, f + 1));
+        end
+      end
+    $display("adjacent pairs: %0d of %0d pairs seen at a wrapping boundary", pairs - missed, pairs);
+  endtask
+
   task automatic run_sustained();
     logic [TABLE_WORDS*WORD_W-1:0] held;
     real grants_rate;
@@ -1112,7 +1192,21 @@ module fsched_tb;
       end
     join
     commit_and_load("sustained class 1 weights");
-    pair_sweep(1);
+    held = table_words;
+    class_weights(1, 2);
+    fork
+      pair_sweep(1);
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
+    join
+
+    commit_and_load("adjacent pairs from even flows");
+    len_mode <= LEN_FIXED;
+    len_fixed <= MAX_LEN;
+    adjacent_pairs(1'b0);
+    check_adjacent_pairs(1'b0);
 
     decided_flows = 0;
     decided_queues = 0;
@@ -1304,6 +1398,49 @@ module fsched_tb;
       fail($sformatf("latency: credit return %0d cycles, over the limit of 5", worst_credit));
   endtask
 
+  // LATE ANSWERS
+  // Both partners answer late, each answer going out once its flow or queue has eight grants or
+  // dequeues unanswered at the port, the most that the link rules allow. With the grants and
+  // answers still on their way, the flow then holds eight or more when each answer reaches it,
+  // and grants go on between the answers. The model counts these answers, and every flow and
+  // queue must see one. One flow a port and one queue an output take their turn at each step,
+  // and the answers left at the end of a step go out at their delay.
+  task automatic late_answers();
+    localparam int DELAY = 10;
+    logic [ALL_FLOWS-1:0] mask;
+    int missed;
+    tm_answer_at_limit <= 1'b1;
+    xb_answer_at_limit <= 1'b1;
+    tm_answer_min <= DELAY;
+    tm_answer_max <= DELAY;
+    xb_answer_min <= DELAY;
+    xb_answer_max <= DELAY;
+    for (int step = 0; step < port_count * NUM_CLASSES; step++) begin
+      mask = '0;
+      for (int p = 0; p < port_count; p++)
+        mask[p * NUM_FLOWS + ((p + step) % NUM_PORTS) * NUM_CLASSES + step / NUM_PORTS] = 1'b1;
+      backlogged <= mask;
+      @(posedge clk);
+      backlogged <= '0;
+      settle(400, "late answers");
+    end
+    tm_answer_at_limit <= 1'b0;
+    xb_answer_at_limit <= 1'b0;
+
+    missed = 0;
+    for (int s = 0; s < 2 * port_count; s++)
+      for (int f = 0; f < flow_count; f++)
+        if (u_ref.answered_from_eight[s][f] == 0) begin
+          missed++;
+          if (missed <= 8)
+            fail($sformatf("late answers: %s scheduler %0d flow %0d took no answer from eight or more unanswered",
+                           s < NUM_PORTS ? "input" : "output", s % NUM_PORTS, f));
+        end
+    $display("late answers: %0d of %0d flows and queues took an answer from eight or more unanswered",
+             ALL_FLOWS * 2 - missed, ALL_FLOWS * 2);
+    expect_errors(5'b00000, "late answers");
+  endtask
+
   // PERMUTATION
   // One flow a port. Its eight credits come back 10 + d cycles after their grants, so it
   // takes 8 grants in every 10 + d cycles; a window of W cycles can miss one partial loop.
@@ -1350,6 +1487,7 @@ module fsched_tb;
     $display("FIGURE permutation_grants_per_cycle %0.4f", lowest_grant);
     $display("FIGURE permutation_dequeues_per_cycle %0.4f", lowest_dequeue);
     drain(2000, "permutation");
+    late_answers();
   endtask
 
   // FAIRNESS
@@ -1489,11 +1627,29 @@ module fsched_tb;
     light_out = '1;
     light_out[0] = 1'b0;
     light_out[NUM_CLASSES +: NUM_CLASSES] = '0;
+    held = table_words;
+    class_weights(2, 1);
     fork
       check_ratio("input", 1, 2, 3, light_in);
       check_ratio("output", NUM_PORTS, 2, 0, light_out);
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
     join
     drain(3000, "fairness 16:1");
+
+    // adjacent pairs from odd flows, whose weights were written meanwhile, with the partners
+    // answering at once again
+    commit_and_load("adjacent pairs from odd flows");
+    len_fixed <= MAX_LEN;
+    tm_answer_min <= 1;
+    tm_answer_max <= 3;
+    xb_answer_min <= 1;
+    xb_answer_max <= 3;
+    xb_transit <= 1;
+    adjacent_pairs(1'b1);
+    check_adjacent_pairs(1'b1);
   endtask
 
   // BACKPRESSURE
@@ -2100,6 +2256,19 @@ module fsched_tb;
     len_mode <= LEN_RANDOM;
     wait_cycles(2);
     drain(2000, "errors");
+
+    // One credit too many at every flow: each crossbar port announces one packet that it never
+    // received to each of its queues, and its dequeue returns a credit to a flow that holds all
+    // eight. The credit must stay at eight. A ninth one would outlast the traffic below, which
+    // takes and returns credits in equal numbers, and show in the credit audit after it.
+    taken = u_xb.phantom_taken;
+    xb_sweep(1);
+    drain(1500, "credit sweep");
+    if (u_xb.phantom_taken - taken != ALL_FLOWS)
+      fail($sformatf("credit sweep: %0d dequeues, expected %0d", u_xb.phantom_taken - taken, ALL_FLOWS));
+    expect_errors(5'b00100, "credit sweep");
+
+    // traffic after the link errors
     backlogged <= '1;
     wait_cycles(500);
     drain(3000, "errors traffic");

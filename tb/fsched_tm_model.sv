@@ -13,6 +13,7 @@ module fsched_tm_model
   input  int                             len_fixed,
   input  int                             answer_min,
   input  int                             answer_max,
+  input  logic                           answer_at_limit, // also answer once the flow has eight grants unanswered
   input  int                             ready_mode,
   input  int                             ready_percent,
   input  logic [NUM_PORTS-1:0]           ready_off,
@@ -343,9 +344,10 @@ module fsched_tm_model
             answer = 1'b0;
             if (answer_head[p] != answer_tail[p]) begin
               slot = answer_head[p] % DEPTH;
-              if (answer_time[p][slot] <= cycle) begin
+              flow = answer_flow[p][slot];
+              if (answer_time[p][slot] <= cycle ||
+                  (answer_at_limit && granted[p][flow] - answered[p][flow] >= CREDITS)) begin
                 answer = 1'b1;
-                flow = answer_flow[p][slot];
                 seq = answer_seq[p][slot];
                 answer_head[p] += 1;
                 tm_req_ans_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(flow);

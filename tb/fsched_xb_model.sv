@@ -13,6 +13,7 @@ module fsched_xb_model
   input  int                            transit,        // grant transfer to status transfer, cycles
   input  int                            answer_min,
   input  int                            answer_max,
+  input  logic                          answer_at_limit, // also answer once the queue has eight dequeues unanswered
   input  int                            ready_mode,
   input  int                            ready_percent,
   input  logic [NUM_PORTS-1:0]          ready_off,
@@ -351,9 +352,10 @@ module fsched_xb_model
             answer = 1'b0;
             if (answer_head[o] != answer_tail[o]) begin
               slot = answer_head[o] % DEPTH;
-              if (answer_time[o][slot] <= cycle) begin
+              queue = answer_queue[o][slot];
+              if (answer_time[o][slot] <= cycle ||
+                  (answer_at_limit && dequeued[o][queue] - answered[o][queue] >= CREDITS)) begin
                 answer = 1'b1;
-                queue = answer_queue[o][slot];
                 seq = answer_seq[o][slot];
                 answer_head[o] += 1;
                 pending_answer_phantom[o] = seq < 0;
