@@ -56,25 +56,19 @@ chip must clock the partners' registers that much later than the block's
 clock pins, or take the difference out of the partners' own budgets.
 
 Mean arrival at the port registers after the clock pin, from sign-off's clocks
-check on its own extraction (``signoff_fsched_timing_1``):
+check on its own extraction (``signoff_fsched_3``):
 
 ============ ========= ========= =========
 clock        SS        TT        FF
 ============ ========= ========= =========
-``clk_core`` 460 ps    345 ps    279 ps
+``clk_core`` 455 ps    344 ps    281 ps
+``clk_axi``  447 ps    327 ps    258 ps
 ============ ========= ========= =========
 
-The worst port register is 14.9 ps from that mean in functional mode and
-92 ps in shift mode. The routed top's own extraction, with late derates at SS
-and early derates at FF, gives these means by group (``top_route_5``):
-
-================== ========= =========
-port registers     SS        FF
-================== ========= =========
-west links         485.1 ps  257.1 ps
-east links         479.2 ps  253.8 ps
-AXI                497.9 ps  253.1 ps
-================== ========= =========
+The worst core port register is 18.1 ps from that mean in functional mode
+(at most 62.5 ps) and the worst AXI port register 5.0 ps (at most 125 ps).
+In shift mode all port registers share one mean (553 ps at SS), and the worst
+is 102 ps from it (at most 500 ps).
 
 The AXI tree is lengthened on purpose to the strips' arrival, so both clocks
 reach their port registers at about the same delay.
@@ -98,15 +92,15 @@ chains         count   flops                 end to end            block bits
 ============== ======= ===================== ===================== ==============
 tile ``t``     13 each 394 (first) or 395    even keeps, odd       ``13t`` to
                                              inverts               ``13t + 12``
-top, core      8       418 or 419            even keeps, odd       104 to 111
+top, core      10      418 or 419            even keeps, odd       104 to 113
                                              inverts
-top, AXI       1       93                    inverts               112
+top, AXI       1       93                    inverts               114
 ============== ======= ===================== ===================== ==============
 
 ASAP7's scan flop has only an inverted output, so a chain of an odd length
 inverts its data from ``scan_in`` to ``scan_out``. The chains were traced and
 shifted in simulation on the routed netlists of ``tile_route_1`` and
-``top_route_5``.
+``top_route_8``.
 
 Resets
 ------
@@ -235,9 +229,10 @@ in ``build/handoff/logs/``.
   the least and worst drop in mV and percent of the supply.
 * The timing reports are those of the last sign-off run of each level, in
   both modes at SS, TT and FF.
-* The design is not signed off, so the views are those of the last routed
-  layouts and sign-off runs. The sources can be pointed at other copies with
+* The views are those of the signed-off layouts (``signoff_fsched_tile_3``
+  and ``signoff_fsched_3``). The sources can be pointed at other copies with
   ``HANDOFF_TILE_RESULTS``, ``HANDOFF_TILE_VIEWS``, ``HANDOFF_TOP_RESULTS``,
-  ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``.
+  ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``. The target does not
+  check that a sign-off run was made on the layout that it gathers.
 * The SRAM's timing rests on the kit's typical view with a 10% derate, so the
   top's timing around it is an estimate.

@@ -394,10 +394,11 @@ tile clock pins    FF     148.2     151.5     159.6     8.2
 ================== ====== ========= ========= ========= ==========
 
 Sign-off's clocks check reads the port registers from its own extraction
-(``signoff_fsched_timing_1``). Their mean arrival for ``clk_core`` is 460 ps at
-SS, 345 ps at TT and 279 ps at FF, with the worst register 14.9 ps from the
-mean, against 62.5 ps. In shift mode the worst is 92 ps against 500 ps. The
-clock slew at TT is at most 43.4 ps.
+(``signoff_fsched_3``). Their mean arrival for ``clk_core`` is 455 ps at SS,
+344 ps at TT and 281 ps at FF, with the worst register 18.1 ps from the mean,
+against 62.5 ps. In shift mode the worst is 102 ps against 500 ps. The clock
+slew at TT is at most 46.4 ps. After the tree, a register more than 40 um from
+its leaf buffer gets a buffer of its own (``top_route_7``).
 
 Resets
 ------
@@ -853,6 +854,10 @@ The project's own scripts cover the rest:
 * a scan shift simulation through each chain
 * a four-state simulation in which no control output is unknown after reset.
 
+The constraints set no slew limit on clock paths, so no check of our own
+reads the slew at each clock-tree pin. The sign-off command's clocks check
+holds the slew at every clock pin of both levels to 60 ps at TT.
+
 CI runs ``signoff run --only lock,design,bench,coverage,mutants`` on each
 landing, the flow through global placement of the tile with an equivalence
 check of its netlist, the top placed on views of the placed tile, the early
@@ -884,33 +889,38 @@ from the freeze on.
 Open items
 ----------
 
-The design is not signed off. These rows stand in ``signoff/pending``:
-
-* The tile's mutants. 25 of 30 are caught at the tile's own draw against a bar
-  of 26 (``signoff_fsched_tile_2``). The bench does not yet provoke each
-  survivor in every scheduler.
-* End-of-line markers at the tile pins in the top's routing check, 756 on M4
-  and 1,744 on M5 (``signoff_fsched_layout_1``). The tile's abstract repeats
-  each M4 pin shape among its obstructions and keeps the tile's own M5 wire as
-  an obstruction right behind each north pin. The router ends with no
-  violation.
-
-These have not been run yet:
-
-* A whole sign-off of the top. Only its slack, clocks, electrical, placement,
-  macros, grid and routing checks have run. Its crossings, power, IR, DRC, LVS
-  and levels checks have not.
-* Flat timing across both levels, and the flat IR sums at all cells and at
-  clock-tree cells. Both need the top's sign-off netlist and parasitics.
-* The top's IR drop and power under the virus run.
-* The top's own LEF and Liberty views.
-
-These stay open by design or rest on estimates:
+Both levels have a whole sign-off on their current layouts
+(``signoff_fsched_tile_3`` and ``signoff_fsched_3``). One row stands in
+``signoff/pending``, under a key of the project's own:
 
 * One flow alone reaches at most ``8 / (10 + d)`` grants a cycle within the
-  eight-deep crosspoint queue (Design review, row I1). The permutation run
-  measures 0.7275.
-* The SRAM's timing rests on its typical view, and its power is the
-  specification's 4 mW.
-* The tile's DRC deck ran on 36 of the die's 121 windows, and its 17,730
-  markers of the stock block were not judged (``signoff_fsched_tile_1``).
+  eight-deep crosspoint queue (design review, row I1). The permutation run
+  measures 0.7275. One flow at line rate would need a queue of at least 11
+  packets, and the specification fixes eight.
+
+These rest on estimates or on samples:
+
+* The SRAM's timing rests on its typical view with a 10% derate. The sign-off
+  command counts the SRAM at its Liberty power plus the specification's 4 mW
+  (6.28 mW in the virus run), more than the 4 mW that the specification asks
+  for, so the top's IR figures at the SRAM are on the safe side.
+* The DRC deck runs on a sample of windows (36 of 121 in the tile, 255 of
+  1,275 in the top), and the markers in rules that a stock block also breaks
+  are not judged (17,730 in the tile's sample).
+* The flat IR sums add the top's drop at each tile, as the sign-off IR map
+  gives it at one point of the tile, to the tile's own worst drop. The top's
+  drop across a tile's supply pins is not resolved further.
+* Flat timing judges register-to-register paths. In a flat session the mean
+  clock arrival, from which the port budgets count, takes in the tiles'
+  registers as well, so the port paths read up to 11 ps short of hold there
+  while each level's sign-off, which counts from its own port registers,
+  passes them.
+
+Known weaknesses of the project's own checks:
+
+* The four-state check does not catch a clock-gate enable that misses its
+  reset term, because four-state simulation clocks a gate whose enable is
+  unknown.
+* ``make handoff`` does not check that the sign-off runs it gathers were made
+  on the layout it gathers.
+* The top's LEF has not been used by a chip-level router.

@@ -23,4 +23,8 @@ top_route_6,2026-12-24,38d999b,fsched,GDS,69,0,10,0,0,4752,77,SRAM clocked from 
 mutants_tile_2,2026-12-24,d1c44ed,fsched_tile,mutants,,,,,,,,tile draw 28 of 30 and control 16 of 20 (bars 26 and 14) with per-input error bits, backlog of 24 and deficits at the 2047 limit in the errors run; was 25 of 30
 signoff_fsched_1,2026-12-24,d0806e3,fsched,sign-off,96,0,5,,,4365,,whole run on the layout before the SRAM clock fix; 20 checks pass, IR and power pass; fails structure, equiv, rtl, crossings and gatesim; routing open on 2500 pin markers; mutants, drc, levels and goals had not finished at 02:09
 signoff_fsched_tile_3,2026-12-24,4f433b0,fsched_tile,sign-off,34,0,17,0,0,5747,53.5,SIGNOFF PASS; mutants 28 of 30 and control 16 of 20; coverage 100% lines and branches; IR 0.174% VDD and 0.214% VSS; ready-drop figures 0.875; layout of f34604c
+top_route_7,2026-12-24,1a79fdc,fsched,GDS,33,0,9,0,0,,77.7,link buffers at six entries with 11 top chains; link fences widened to three quarters of the strips; far leaf sinks buffered; 46266 cells with 9.9% SLVT
 signoff_fsched_2,2026-12-24,1a79fdc,fsched,sign-off,38,0,9,0,222,5279,77.7,27 checks pass; fails IR (VDD 1.447% at the SRAM) and DRC (222 V4 spacing markers at tile pins in 255 of 1275 windows); mutants 28 of 30 and 18 of 20; coverage 99.1% lines and 98.9% branches; power 43.09 mW
+mutants_tile_3,2026-12-24,88d2884,fsched_tile,mutants,,,,,,,,tile draw 29 of 30 and control 18 of 20 (bars 26 and 14) with the bench's wrapping-boundary pairs, late answers and one extra credit return per flow; survivors are two clock-gate enables and a test enable; run on the bench before it joined main
+top_route_8,2026-12-24,10ded6e,fsched,GDS,55,0,7,0,0,5128,77.6,SRAM's own grid at twice the strip density and the SRAM midway between a VDD and a VSS bump; tile abstract lists its edge cuts; 45635 cells with 13.3% SLVT
+signoff_fsched_3,2026-12-24,88d2884,fsched,sign-off,58,0,7,0,0,5128,77.6,SIGNOFF PASS; IR 1.037% VDD and 0.925% VSS at the SRAM; no DRC marker in 255 of 1275 windows; mutants 28 of 30 and 18 of 20; coverage 99.1% lines and 98.9% branches; power 43.01 mW

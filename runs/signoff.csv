@@ -1,4 +1,27 @@
 name,figure,value
+fsched,bench_credit_return_cycles,3
+fsched,bench_dequeues_per_cycle,16
+fsched,bench_fairness_ratio_input,16.277
+fsched,bench_fairness_ratio_output,16.988
+fsched,bench_grants_per_cycle,16
+fsched,bench_permutation_dequeues_per_cycle,0.7275
+fsched,bench_permutation_grants_per_cycle,0.7275
+fsched,bench_ready_drop_dequeues_per_cycle,0.875
+fsched,bench_ready_drop_grants_per_cycle,0.875
+fsched,bench_req_to_grant_cycles,5
+fsched,cell_area_um2,5127.71
+fsched,core_area_um2,123750
+fsched,die_area_um2,125370
+fsched,excepted_endpoints,8
+fsched,exceptions,8
+fsched,hold_slack_ns,0.00655
+fsched,max_delays_ns,1.25
+fsched,period_ns,1.25
+fsched,power_mw,43.01
+fsched,setup_slack_ns,0.058303
+fsched,synth_cells,14341
+fsched,timed_endpoints,24114
+fsched,wire_length_um,824462
 fsched_tile,bench_credit_return_cycles,3
 fsched_tile,bench_dequeues_per_cycle,16
 fsched_tile,bench_fairness_ratio_input,16.277
