@@ -40,4 +40,8 @@ one on the same folders) pass:
 * scan shift through all 115 chains, SLVT 13.3% of the top's cells, and no
   unknown control output after reset
 
+Flat timing now runs in the router's timer and judges register-to-register
+paths. Fed the same outputs with the core period cut to 1,150 ps in a scratch
+copy of the constraints, it failed with -66.7 ps, as it must.
+
 The run's lines are in ``signoff_fsched.txt``.
