@@ -28,3 +28,4 @@ signoff_fsched_2,2026-12-24,1a79fdc,fsched,sign-off,38,0,9,0,222,5279,77.7,27 ch
 mutants_tile_3,2026-12-24,88d2884,fsched_tile,mutants,,,,,,,,tile draw 29 of 30 and control 18 of 20 (bars 26 and 14) with the bench's wrapping-boundary pairs, late answers and one extra credit return per flow; survivors are two clock-gate enables and a test enable; run on the bench before it joined main
 top_route_8,2026-12-24,10ded6e,fsched,GDS,55,0,7,0,0,5128,77.6,SRAM's own grid at twice the strip density and the SRAM midway between a VDD and a VSS bump; tile abstract lists its edge cuts; 45635 cells with 13.3% SLVT
 signoff_fsched_3,2026-12-24,88d2884,fsched,sign-off,58,0,7,0,0,5128,77.6,SIGNOFF PASS; IR 1.037% VDD and 0.925% VSS at the SRAM; no DRC marker in 255 of 1275 windows; mutants 28 of 30 and 18 of 20; coverage 99.1% lines and 98.9% branches; power 43.01 mW
+make_signoff_1,2026-12-24,ec9ad5c,both,make signoff,58,0,7,0,0,,,clean clone in 1 h 46 min on 8 cores: SIGNOFF PASS at both levels (lock not compared in the clone) and every project check; tile and top DEF identical to the signed-off ones
