@@ -80,3 +80,8 @@ max = 6
 [[goal]]
 figure = "bench_max_credit_return_cycles"
 max = 5
+
+# Eight tiles at their 56% outline in a 4x2 array, channels of at most 12 um, and the link and south strips.
+[[goal]]
+figure = "die_area_um2"
+max = 122000

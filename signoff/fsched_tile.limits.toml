@@ -25,3 +25,8 @@ top_supply_layer = "M6"
 mode = "func"
 corner = "SS"
 workload = "test=virus"
+
+# The outline at 56% utilization, from the frozen netlist's placed cell area.
+[[goal]]
+figure = "die_area_um2"
+max = 10800
