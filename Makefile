@@ -45,6 +45,8 @@ TILE_PLAN := $(TILE_BUILD)/floorplan
 $(TILE_PLAN)/plan.json: $(TILE_NETLIST) flow/tile/floorplan.py
 	python3 flow/tile/floorplan.py --netlist $(TILE_NETLIST) $(CELL_LEFS:%=--lef %) --out $(TILE_PLAN)
 
+$(TILE_PLAN)/floorplan.tcl $(TILE_PLAN)/floorplan.mk $(TILE_PLAN)/pins.tcl: $(TILE_PLAN)/plan.json ;
+
 # TILE LAYOUT
 # The flow's own make runs each stage. The hooks of each stage are listed here, so that a change to one
 # removes that stage's database and the flow restarts from it.
@@ -56,7 +58,7 @@ TILE_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     DONT_USE_CELLS="$(DONT_USE)" $(ROUTER_FLOW_VARS)
 TILE_STAGE_HOOKS := \
     1_synth:flow/tile/config.mk,flow/tile/stage_setup.tcl \
-    2_1_floorplan:flow/tile/pre_floorplan.tcl,flow/tile/post_floorplan.tcl,flow/tile/scan_swap.tcl,$(TILE_PLAN)/floorplan.tcl \
+    2_1_floorplan:flow/tile/pre_floorplan.tcl,flow/tile/post_floorplan.tcl,flow/tile/scan_swap.tcl,$(TILE_PLAN)/floorplan.tcl,$(TILE_PLAN)/floorplan.mk,$(TILE_PLAN)/pins.tcl \
     3_1_place_gp_skip_io:flow/tile/scan_stitch.tcl \
     3_4_place_resized:flow/tile/scan_enable_tree.tcl \
     3_5_place_dp:flow/tile/check_place.tcl \
@@ -153,9 +155,9 @@ TILE_LIBRARIES := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(PLATFORM_DIR)/lib/
 TILE_EARLY := $(TILE_BUILD)/early
 TILE_EQUIVALENCE := $(realpath $(BUILD))/tile/equivalence
 
-check-floorplan-tile: $(TILE_RESULTS)/3_place.def
+check-floorplan-tile: $(TILE_RESULTS)/3_place.def $(TILE_PLAN)/plan.json
 	python3 flow/check_floorplan.py --def $< $(CELL_LEFS:%=--lef %) --config flow/tile/config.mk \
-	    --package rtl/fsched_pkg.sv --utilization $(TILE_UTILIZATION)
+	    --package rtl/fsched_pkg.sv --utilization $(TILE_UTILIZATION) --plan $(TILE_PLAN)/plan.json
 
 early-tile: $(TILE_RESULTS)/3_place.def
 	signoff run signoff/fsched_tile.toml --early $< --out $(TILE_EARLY)

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import json
 import math
 import re
 import sys
@@ -103,14 +104,18 @@ class Checker:
             self.failures.append(text)
 
 
-def check_utilization(design, sizes, checker, target, margin):
+def check_utilization(design, sizes, checker, target, margin, final_area):
     x0, y0, x1, y1 = core_box(design)
     core = (x1 - x0) * (y1 - y0)
+    final = final_area / core
+    checker.check(abs(final - target) <= 0.01,
+                  f"final utilization {final:.3f} of a {x1 - x0:.2f} x {y1 - y0:.2f} um core "
+                  f"({final_area:.1f} um2 of cells and taps, from the growth measured on the routed tile), allowed {target - 0.01:.3f} to {target + 0.01:.3f}")
     cells = sum(sizes[master][0] * sizes[master][1] for master, _, _ in design.components.values())
-    utilization = cells / core
-    checker.check(target - margin <= utilization <= target,
-                  f"utilization {utilization:.3f} of a {x1 - x0:.2f} x {y1 - y0:.2f} um core, "
-                  f"allowed {target - margin:.3f} to {target:.3f} before the clock tree and late repairs")
+    placed = cells / core
+    checker.check(target - margin <= placed <= final,
+                  f"placed utilization {placed:.3f}, allowed {target - margin:.3f} to the final {final:.3f} "
+                  f"before the clock tree and late repairs")
 
 
 def core_box(design):
@@ -269,6 +274,7 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--package", required=True)
     parser.add_argument("--utilization", type=float, required=True)
+    parser.add_argument("--plan", required=True, help="the floorplan plan, with the final cell area")
     parser.add_argument("--margin", type=float, default=0.08)
     parser.add_argument("--top-layer", default="M6")
     parser.add_argument("--first-stage", action="append", default=[])
@@ -281,7 +287,8 @@ def main():
         raise SystemExit(f"no LEF size for {missing}")
 
     checker = Checker()
-    check_utilization(design, sizes, checker, args.utilization, args.margin)
+    final_area = json.loads(Path(args.plan).read_text())["final_um2"]
+    check_utilization(design, sizes, checker, args.utilization, args.margin, final_area)
     check_bands(design, checker)
     check_pins(design, checker)
     check_layers(design, checker, args.config, args.top_layer)

@@ -14,11 +14,12 @@ CORE_MARGIN = 1.08
 M6_PITCH = 0.064
 
 # GROWTH AFTER SYNTHESIS
+# The routed cell area (taps left out) of the frozen netlist over its synthesized area with the scan flops
+# swapped in: 5,746.8 um2 over 4,938.5 + 374.3 um2 in run signoff_fsched_tile_3. It holds the port buffers,
+# the clock tree and every repair.
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
-CLOCK_TREE_SHARE = 0.02
-REPAIR_SHARE = 0.10
+FINAL_GROWTH = 1.0817
 TAP_DISTANCE = 20.0   # taps alternate between rows, so each row has one every 40 um, and endcaps
-PORT_BUFFER = "BUFx2_ASAP7_75t_R"
 
 # M6 RESERVATION
 BANDS = 4
@@ -80,40 +81,45 @@ def bits(name, width, port=None):
     return [f"{name}[{i}]" for i in range(port * share, (port + 1) * share)]
 
 
-def size_tile(ports, cells, sizes, utilization):
+def tap_count(width, height):
+    rows = round((height - 2 * CORE_MARGIN) / ROW_HEIGHT)
+    return rows * (math.ceil((width - 2 * CORE_MARGIN) / (2 * TAP_DISTANCE)) + 2)
+
+
+def size_tile(cells, sizes, utilization):
     synthesized = sum(sizes[cell] for cell in cells)
     flops = [cell for cell in cells if cell.split("_")[0] in SCAN_TWINS]
     scan = sum(sizes[cell.replace(cell.split("_")[0], SCAN_TWINS[cell.split("_")[0]])] - sizes[cell]
                for cell in flops)
-    port_bits = sum(width for _, width in ports.values())
-    port_buffers = port_bits * sizes[PORT_BUFFER]
-    grown = (synthesized + scan) * (1 + CLOCK_TREE_SHARE + REPAIR_SHARE) + port_buffers
+    grown = (synthesized + scan) * FINAL_GROWTH
+    tap_area = sizes["TAPCELL_ASAP7_75t_L"]
+
+    # Near-square: the height is the whole number of row groups nearest the side of a square core, and the
+    # width the grid step whose final utilization comes nearest the target.
     side = math.sqrt(grown / utilization)
     height = max(HEIGHT_STEP, round((side + 2 * CORE_MARGIN) / HEIGHT_STEP) * HEIGHT_STEP)
-    rows = round((height - 2 * CORE_MARGIN) / ROW_HEIGHT)
-    tap_area = sizes["TAPCELL_ASAP7_75t_L"]
-    width = round_up(grown / utilization / (height - 2 * CORE_MARGIN) + 2 * CORE_MARGIN, WIDTH_STEP)
-    while True:
-        core_width = width - 2 * CORE_MARGIN
-        taps = rows * (math.ceil(core_width / (2 * TAP_DISTANCE)) + 2)
-        core = core_width * (height - 2 * CORE_MARGIN)
-        if grown + taps * tap_area <= utilization * core:
-            break
-        width += WIDTH_STEP
+    core_height = height - 2 * CORE_MARGIN
+    first = round_up(grown / utilization / core_height + 2 * CORE_MARGIN, WIDTH_STEP) - 2 * WIDTH_STEP
+
+    def final_utilization(width):
+        core = (width - 2 * CORE_MARGIN) * core_height
+        return (grown + tap_count(width, height) * tap_area) / core
+
+    width = min((first + step * WIDTH_STEP for step in range(5)),
+                key=lambda width: abs(final_utilization(width) - utilization))
+    taps = tap_count(width, height)
     return {
         "synthesized_um2": round(synthesized, 1),
         "cells": len(cells),
         "flops": len(flops),
         "scan_growth_um2": round(scan, 1),
-        "clock_tree_share": CLOCK_TREE_SHARE,
-        "repair_share": REPAIR_SHARE,
-        "port_buffer_um2": round(port_buffers, 1),
+        "final_growth": FINAL_GROWTH,
         "tap_um2": round(taps * tap_area, 1),
         "final_um2": round(grown + taps * tap_area, 1),
         "utilization": utilization,
         "die_um": [round(width, 3), round(height, 3)],
         "core_um": [CORE_MARGIN, CORE_MARGIN, round(width - CORE_MARGIN, 3), round(height - CORE_MARGIN, 3)],
-        "final_utilization": round((grown + taps * tap_area) / core, 4),
+        "final_utilization": round(final_utilization(width), 4),
     }
 
 
@@ -182,7 +188,7 @@ def main():
     if missing or unsided:
         raise SystemExit(f"ports not in the netlist: {missing}; ports with no side: {unsided}")
 
-    plan = size_tile(ports, cells, lef_sizes(args.lef), args.utilization)
+    plan = size_tile(cells, lef_sizes(args.lef), args.utilization)
     plan["m6"] = plan_bands(*plan["die_um"])
     plan["sides"] = {"west": WEST, "east": EAST, "north": NORTH}
 
