@@ -63,9 +63,11 @@ check-xprop:
 # copies; the router's timer takes about 3 GB. A session that outgrows its cap fails, never passes.
 CHECK_FLAT := $(CHECKS_BUILD)/flat
 CHECK_FLAT_MEMORY_GB ?= 16
-CHECK_FLAT_CPUS ?= $(firstword $(subst -, ,$(CHECKS_CPUS)))
+CHECK_FLAT_CPUS ?= $(CHECKS_CPUS)
+CHECK_FLAT_OPTIONS ?=
 flat_timing = python3 checks/flat_timing.py --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF) \
-    --platform $(PLATFORM_DIR) --sta $(ROUTER) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --memory-gb $(CHECK_FLAT_MEMORY_GB) --reuse $(1)
+    --platform $(PLATFORM_DIR) --sta $(ROUTER) --out $(CHECK_FLAT) --cpus $(CHECK_FLAT_CPUS) --memory-gb $(CHECK_FLAT_MEMORY_GB) --reuse \
+    $(CHECK_FLAT_OPTIONS) $(1)
 
 check-flat-timing:
 	$(call flat_timing,--sessions func:SS func:FF shift:SS shift:FF)

@@ -119,8 +119,9 @@ in the strips, budgets, preference, charge or clear.
      - The strip registers are balanced among themselves to the port-skew bar,
        and their insertion delay is a clock-plan target stated for
        integration. The strip-to-tile paths absorb the difference.
-     - Sign-off clocks and slack at both corners. The Integration notes give
-       the insertion delay from the final layout.
+     - Sign-off clocks and slack at both corners. Flat timing of the port
+       paths from the top's own reference, in both modes at SS and FF. The
+       Integration notes give the insertion delay from the final layout.
    * - R10
      - The top grid had no rails in the strips and channels and no way down to
        the SRAM's M4 rails, so the top's cells, clock roots and SRAM were

@@ -788,6 +788,49 @@ port registers (``tile_place_2``):
 The minimum delay is 0, so the tile's input registers take three or four hold
 buffers behind each port buffer (``tile_route_1``).
 
+Flat timing
+~~~~~~~~~~~
+
+Both levels' sign-off netlists and parasitics are also timed flat, in each
+mode at SS and FF, with the top's constraints and their 40 ps and 10 ps of
+uncertainty. Every path is judged. The worst slack is reported for
+register-to-register paths, for paths from the inputs and for paths to the
+outputs, and the check fails when a reported clocked path carries less than
+that uncertainty.
+
+The port budgets count from the top's own reference, as in the top's
+sign-off. That is the register nearest the mean clock arrival over the top's
+registers, with the tiles left out. Taken over the flat design, the mean would
+move into the tiles, whose registers are clocked 21 to 28 ps ahead of the
+strips, and the port paths would read up to 11 ps short of hold. The router's
+timer also counts an output delay from the reference's early arrival for
+setup and its late arrival for hold, where the sign-off timer takes the
+arrival on the side of the check. The flat session therefore sets each port
+delay from the ideal clock edge, and adds the reference's late arrival for
+setup and its early arrival for hold to an input delay, or takes them from an
+output delay. A register whose clock arrival cannot be read stops the session.
+
+``make check-flat-timing`` on ``signoff_fsched_tile_3`` and
+``signoff_fsched_3`` (worst slack in ps):
+
+====== ====== ====== ==================== =========== ==========
+mode   corner check  register to register from inputs to outputs
+====== ====== ====== ==================== =========== ==========
+func   SS     setup  33.3                 59.4        102.5
+func   SS     hold   25.9                 39.1        126.9
+func   FF     setup  558.9                247.4       301.4
+func   FF     hold   8.6                  9.1         52.4
+shift  SS     setup  8,783.3              1,154.3     6,474.4
+shift  SS     hold   25.9                 27.5        45.4
+shift  FF     setup  9,308.9              1,204.7     6,675.1
+shift  FF     hold   8.6                  6.7         6.8
+====== ====== ====== ==================== =========== ==========
+
+The references of that run lie within 0.5 ps of those that the top's sign-off
+applied (455.3 against 455.4 ps for ``clk_core`` at SS, 318.5 against
+318.6 ps for ``scan_clk`` at FF), and its port figures within 1 ps of the
+top's own. The four sessions took 68 s on three cores, at most 2.4 GB each.
+
 Verification
 ------------
 
@@ -910,11 +953,6 @@ These rest on estimates or on samples:
 * The flat IR sums add the top's drop at each tile, as the sign-off IR map
   gives it at one point of the tile, to the tile's own worst drop. The top's
   drop across a tile's supply pins is not resolved further.
-* Flat timing judges register-to-register paths. In a flat session the mean
-  clock arrival, from which the port budgets count, takes in the tiles'
-  registers as well, so the port paths read up to 11 ps short of hold there
-  while each level's sign-off, which counts from its own port registers,
-  passes them.
 
 Known weaknesses of the project's own checks:
 
@@ -924,3 +962,6 @@ Known weaknesses of the project's own checks:
 * ``make handoff`` does not check that the sign-off runs it gathers were made
   on the layout it gathers.
 * The top's LEF has not been used by a chip-level router.
+* Flat timing measures the top's reference in its own session. It agreed with
+  the reference of the top's sign-off within 0.5 ps on ``signoff_fsched_3``,
+  but the two are not compared on every run.
