@@ -107,8 +107,9 @@ in the strips, budgets, preference, charge or clear.
      - Shares by cell type: 1.2% top and 1.2% tile for all cells, 1.2% top and
        0.4% tile at clock-tree cells. The specification's limit is 1.2% at
        each level.
-     - Sign-off IR at both levels. The project's scripts for the tile's clock-tree cells
-       and the flat sums on the final grid.
+     - Sign-off IR at both levels. The project's check of the tile's
+       clock-tree cells and of the flat sums, for each tile and rail, of the
+       top's drop at the tile's pins and the tile's own worst drop.
    * - R9
      - With one balanced tree the west port registers were clocked about
        450 ps late, so a grant missed the 680 ps output budget by about 110 ps

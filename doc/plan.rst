@@ -745,7 +745,38 @@ VDD    0.174% (1.10 mV)    0.174% (1.10 mV)
 VSS    0.212% (1.34 mV)    0.191% (1.20 mV)
 ====== =================== ===================
 
-The top's power and drop and the flat sums are not measured yet.
+Flat IR sums
+~~~~~~~~~~~~
+
+The drops of the two levels add. For each tile and rail, the project's check
+adds the top's drop at the tile's supply pins to the tile's own worst drop,
+once for all cells and once for clock-tree cells, and holds the sums to 2.4%
+and 1.6%.
+
+The top's IR map has one row for each tile. Its solver joins every supply pin
+shape of a macro to one node through 1 mOhm and draws the whole tile current
+there, in the middle of the pin straps. That row is therefore the top's drop
+at each of the tile's pins, and it also carries the straps' own drop from the
+M7 landings to that node. The reports give no voltage at the landings
+themselves, so the sums are on the safe side by that share. The check also
+places the tile's pin straps in the top and fails when one of them meets no M7
+strap in the map's segment report, because the row would not stand for that
+pin. A missing report, an unreadable row, or a voltage map with fewer rows
+than the layout has instances also fails it.
+
+On ``signoff_fsched_tile_3`` and ``signoff_fsched_3`` every one of the eight
+pin straps of each rail meets the top's M7 straps, at 152 to 160 landings a
+tile. The worst tiles give:
+
+====== =============== ============ ======== ================= ========
+rail   top at pins     tile, all    sum      tile, clock tree  sum
+====== =============== ============ ======== ================= ========
+VDD    0.361% (tile 5) 0.174%       0.535%   0.174%            0.535%
+VSS    0.356% (tile 6) 0.214%       0.570%   0.213%            0.569%
+====== =============== ============ ======== ================= ========
+
+The top's own worst cell is the SRAM, at 1.037% on VDD and 0.925% on VSS, and
+its own clock-tree cells reach 0.545% and 0.609%.
 
 Port timing budgets
 -------------------
@@ -950,9 +981,9 @@ These rest on estimates or on samples:
 * The DRC deck runs on a sample of windows (36 of 121 in the tile, 255 of
   1,275 in the top), and the markers in rules that a stock block also breaks
   are not judged (17,730 in the tile's sample).
-* The flat IR sums add the top's drop at each tile, as the sign-off IR map
-  gives it at one point of the tile, to the tile's own worst drop. The top's
-  drop across a tile's supply pins is not resolved further.
+* The top's IR map gives one figure for each tile and rail, at the node where
+  its solver draws the tile's current. The flat sums therefore carry the pin
+  straps' drop to that node, and the drop at each M7 landing is not resolved.
 
 Known weaknesses of the project's own checks:
 
