@@ -9,6 +9,7 @@ BENCH_RTL     := rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildc
 BENCH_SOURCES := tb/fsched_tb_pkg.sv tb/fsched_tm_model.sv tb/fsched_xb_model.sv \
     tb/fsched_axi_master.sv tb/fsched_ref_model.sv tb/fsched_tb.sv
 BENCH_CELLS   := $(BENCH_BUILD)/cells/kit_cells.sv
+BENCH_PROBES  := tb/fsched_gate_probe.sv
 BENCH_LIST    := $(BENCH_BUILD)/files.f
 BENCH_PROGRAM := $(BENCH_BUILD)/verilator/bench
 
@@ -33,8 +34,10 @@ $(BENCH_CELLS):
 	  'endmodule' > $@
 
 # FILE LIST
-$(BENCH_LIST): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) tb/bench.mk
-	printf '%s\n' $(BENCH_CELLS) $(BENCH_RTL) tb/models/fakeram7_128x64.sv $(BENCH_SOURCES) > $@
+# The project's bench adds the clock-gate probes, which the sign-off bench leaves out.
+$(BENCH_LIST): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) tb/bench.mk
+	printf '%s\n' +define+FSCHED_GATE_PROBE $(BENCH_CELLS) $(BENCH_RTL) tb/models/fakeram7_128x64.sv \
+	  $(BENCH_SOURCES) $(BENCH_PROBES) > $@
 
 bench-list: $(BENCH_LIST)
 

@@ -2324,6 +2324,37 @@ module fsched_tb;
     expect_errors(5'b00000, "deficit range");
   endtask
 
+  // IDLE CLOCK GATES
+  // Once the traffic has drained and no AXI access, clear or commit is under way, no gate's enable
+  // has a term that is high: no arrival, answer or credit return, no ready flow and so no round
+  // boundary or eligible flow, no hold, no weight load or swap, and no table or register access.
+  // With scan_en low, no gated clock may then rise. The count comes from probes bound into the
+  // kit's gate cell, which the project's bench builds in with FSCHED_GATE_PROBE. The sign-off
+  // bench is built without them, because it may not look inside the design.
+  localparam int IDLE_SETTLE_CYCLES = 8;
+  localparam int IDLE_WINDOW_CYCLES = 32;
+  localparam int PLANNED_GATES = 2 * NUM_PORTS * NUM_FLOWS + 2 * USED_WORDS;   // flow, queue and weight banks
+
+  task automatic check_idle_gates();
+`ifdef FSCHED_GATE_PROBE
+    settle(4000, "idle clock gates");
+    wait_cycles(IDLE_SETTLE_CYCLES);
+    gate_edges = 0;
+    gate_watch = 1'b1;
+    wait_cycles(IDLE_WINDOW_CYCLES);
+    gate_watch = 1'b0;
+    $display("idle clock gates: %0d gates probed, %0d gated clock edges in %0d idle cycles", gate_probes,
+             gate_edges, IDLE_WINDOW_CYCLES);
+    if (gate_probes < PLANNED_GATES)
+      fail($sformatf("idle clock gates: %0d gates probed, fewer than the %0d of the planned banks", gate_probes,
+                     PLANNED_GATES));
+    if (gate_edges != 0)
+      fail($sformatf("idle clock gates: %0d gated clock edges in %0d idle cycles", gate_edges, IDLE_WINDOW_CYCLES));
+`else
+    $display("idle clock gates: not checked, the bench is built without the gate probes");
+`endif
+  endtask
+
   // RUN
   initial begin
     int total;
@@ -2376,6 +2407,7 @@ module fsched_tb;
       "errors":       run_errors();
       default:        fail($sformatf("no test named %s", test));
     endcase
+    check_idle_gates();
 
     wait_cycles(4);
     total = errors + tm_errors + xb_errors + axi_errors + model_errors;

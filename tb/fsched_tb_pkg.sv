@@ -14,6 +14,12 @@ package fsched_tb_pkg;
   localparam int READY_PERIODIC = 3;   // low one cycle in READY_PERIOD, at a phase set by the port
   localparam int READY_PERIOD   = 8;
 
+  // CLOCK-GATE PROBES
+  // Filled by the probes that the project's own bench binds into every clock gate.
+  int   gate_probes = 0;      // probes built in
+  int   gate_edges  = 0;      // gated clock edges while watched
+  logic gate_watch  = 1'b0;
+
   function automatic int unsigned mix(int unsigned value);
     int unsigned x;
     x = value;
