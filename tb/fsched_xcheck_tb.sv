@@ -1,13 +1,76 @@
-// Four-state run of the top through each reset, failing on any unknown control output once reset has acted.
+// Four-state run of the top through each reset, checking the control outputs and every clock-gate enable.
 `timescale 1ns/1ps
 
+// CLOCK-GATE READINGS
+package fsched_xcheck_pkg;
+  logic reset_window   = 1'b0;   // both domains held in reset long enough to reach every gate
+  int   reset_windows  = 0;
+  logic running        = 1'b0;   // both resets have acted
+  int   gates_read     = 0;      // gates read in the current reset window
+  int   enables_low    = 0;      // readings in reset with the enable not a known 1
+  int   tests_high     = 0;      // readings with the test enable not a known 0
+  int   unknown_enables = 0;     // readings after reset with an unknown enable
+endpackage
+
+// Reads one gate's pins at each falling edge of its own clock, while its latch is open.
+module fsched_xcheck_gate_probe
+  import fsched_xcheck_pkg::*;
+(
+  input logic CLK,
+  input logic ENA,
+  input logic SE
+);
+
+  int window_read = 0;
+
+  always @(negedge CLK) begin
+    if (reset_window) begin
+      if (window_read != reset_windows) begin
+        window_read = reset_windows;
+        gates_read++;
+      end
+      if (ENA !== 1'b1) begin
+        enables_low++;
+        if (enables_low <= 10)
+          $display("XCHECK enable %b in reset at %t, %m", ENA, $realtime);
+      end
+    end
+    if (reset_window || running) begin
+      if (SE !== 1'b0) begin
+        tests_high++;
+        if (tests_high <= 10)
+          $display("XCHECK test enable %b at %t, %m", SE, $realtime);
+      end
+    end
+    if (running && $isunknown(ENA)) begin
+      unknown_enables++;
+      if (unknown_enables <= 10)
+        $display("XCHECK unknown enable at %t, %m", $realtime);
+    end
+  end
+
+endmodule
+
+bind ICGx2_ASAP7_75t_R fsched_xcheck_gate_probe u_xcheck_probe (.CLK(CLK), .ENA(ENA), .SE(SE));
+
 module fsched_xcheck_tb;
+  import fsched_xcheck_pkg::*;
   import fsched_pkg::*;
 
   localparam int P = NUM_PORTS;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int AXI_RESET_CYCLES = 8;
   localparam int SETTLE_CYCLES = 5;        // ports show reset within 3 cycles, and 2 more are allowed
+  localparam int GATE_REACH_CYCLES = 8;    // the core reset reaches the tiles' gates within 6 cycles
+  localparam int WINDOW_CYCLES = 4;
+
+  // Every clock gate of the RTL: the bank of each flow or queue, the shadow and active weight
+  // words and the round-robin pointer of each scheduler, the arrival and answer parts of the
+  // request and status registers and the weight bus register of each tile, and the top's six.
+  localparam int SCHEDULER_GATES = 2 * P * (NUM_FLOWS + 2 * NUM_CLASSES + 1);
+  localparam int TILE_GATES = NUM_TILES * (2 * 2 * 2 + 1);
+  localparam int TOP_GATES = 6;
+  localparam int EXPECTED_GATES = SCHEDULER_GATES + TILE_GATES + TOP_GATES;
 
   // CLOCKS
   // clk_axi toggles on every rising edge of clk, so it rises on every other one, in phase.
@@ -172,6 +235,7 @@ module fsched_xcheck_tb;
   int dequeues = 0;
   int responses = 0;
   string phase = "power-up";
+  int gate_count_short = 0;
 
   always @(posedge clk) begin
     grants += $countones(tm_gnt_valid & tm_gnt_ready);
@@ -226,6 +290,22 @@ module fsched_xcheck_tb;
     end
   endfunction
 
+  // CLOCK GATES IN RESET
+  // An enable that lacks its domain's reset is unknown at power-up only until the reset reaches
+  // the gate. The simulator then clocks the gate on the unknown enable, which resets its bank,
+  // so the enable turns known and the outputs stay clean. The gates are therefore read while
+  // both resets are held, where every enable must be a known 1.
+  task automatic read_gates_in_reset(input string what);
+    reset_windows++;
+    gates_read = 0;
+    reset_window = 1'b1;
+    repeat (WINDOW_CYCLES) @(posedge clk);
+    reset_window = 1'b0;
+    $display("XCHECK gates in reset (%s): %0d of %0d read", what, gates_read, EXPECTED_GATES);
+    if (gates_read == 0 || gates_read < EXPECTED_GATES)
+      gate_count_short++;
+  endtask
+
   // RESET SEQUENCE
   task automatic core_reset();
     @(posedge clk);
@@ -245,10 +325,14 @@ module fsched_xcheck_tb;
     $timeformat(-9, 3, " ns", 0);
     void'($urandom(1));
     phase = "both resets from power-up";
-    repeat (CORE_RESET_CYCLES + 2) @(posedge clk);
+    repeat (GATE_REACH_CYCLES) @(posedge clk);
+    read_gates_in_reset("power-up");
+    repeat (CORE_RESET_CYCLES + 2 - GATE_REACH_CYCLES - WINDOW_CYCLES) @(posedge clk);
     rst_n <= 1'b1;
     rst_axi_n <= 1'b1;
-    repeat (600) @(posedge clk);
+    repeat (SETTLE_CYCLES) @(posedge clk);
+    running = 1'b1;
+    repeat (600 - SETTLE_CYCLES) @(posedge clk);
 
     phase = "core reset alone";
     core_reset();
@@ -262,6 +346,10 @@ module fsched_xcheck_tb;
     fork
       core_reset();
       axi_reset();
+      begin
+        repeat (GATE_REACH_CYCLES + 1) @(posedge clk);
+        read_gates_in_reset("both resets");
+      end
     join
     repeat (400) @(posedge clk);
 
@@ -270,7 +358,13 @@ module fsched_xcheck_tb;
       $fatal(1, "XCHECK FAIL: a reset never took effect");
     if (unknown_outputs != 0)
       $fatal(1, "XCHECK FAIL: %0d unknown output samples", unknown_outputs);
-    $display("XCHECK PASS: no unknown control output after reset");
+    $display("XCHECK gates: %0d enables not high in reset, %0d test enables not low, %0d unknown enables after reset",
+             enables_low, tests_high, unknown_enables);
+    if (reset_windows != 2 || gate_count_short != 0)
+      $fatal(1, "XCHECK FAIL: fewer clock gates read in reset than the %0d of the RTL", EXPECTED_GATES);
+    if (enables_low != 0 || tests_high != 0 || unknown_enables != 0)
+      $fatal(1, "XCHECK FAIL: clock-gate enables not as required");
+    $display("XCHECK PASS: no unknown control output after reset, every clock-gate enable high in reset and known after it");
     $finish;
   end
 
