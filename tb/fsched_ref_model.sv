@@ -85,6 +85,11 @@ module fsched_ref_model
   int   ev_ans_fix   [RING][SCHEDULERS];
   int   ev_ans_len   [RING][SCHEDULERS];
   logic ev_credit    [RING][NUM_PORTS][NUM_FLOWS];
+  logic ev_any_credit [RING][NUM_PORTS];
+
+  // A scheduler with no packet and no deficit out of its range, which no transfer reaches in
+  // a cycle, keeps its state and picks nothing, so the model passes it by.
+  logic busy [SCHEDULERS];
 
   // PICKS ON THEIR WAY TO THE PORTS
   logic pred_valid [RING][SCHEDULERS];
@@ -116,6 +121,7 @@ module fsched_ref_model
         answered_at_eight[s][f] = 1'b0;
       end
       last[s] = NUM_FLOWS - 1;
+      busy[s] = 1'b0;
       for (int r = 0; r < RING; r++) begin
         ev_arr[r][s] = 1'b0;
         ev_ans[r][s] = 1'b0;
@@ -123,10 +129,17 @@ module fsched_ref_model
       end
     end
     for (int r = 0; r < RING; r++)
-      for (int p = 0; p < NUM_PORTS; p++)
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        ev_any_credit[r][p] = 1'b0;
         for (int f = 0; f < NUM_FLOWS; f++)
           ev_credit[r][p][f] = 1'b0;
+      end
   endtask
+
+  // Loops run to these variables rather than to constants, to keep the simulator from unrolling them.
+  int scheduler_count = SCHEDULERS;
+  int flow_count = NUM_FLOWS;
+  int port_count = NUM_PORTS;
 
   always @(posedge clk) begin
     int slot;
@@ -156,8 +169,8 @@ module fsched_ref_model
     logic arrival_taken;
 
     if (load_weights) begin
-      for (int s = 0; s < SCHEDULERS; s++) begin
-        for (int f = 0; f < NUM_FLOWS; f++) begin
+      for (int s = 0; s < scheduler_count; s++) begin
+        for (int f = 0; f < flow_count; f++) begin
           base = (s < NUM_PORTS) ? NUM_CLASSES * s : NUM_PORTS * NUM_CLASSES + NUM_CLASSES * (s - NUM_PORTS);
           word = base + f / 16;
           weight[s][f] = int'(table_words[word * WORD_W + (f % 16) * WEIGHT_W +: WEIGHT_W]);
@@ -173,7 +186,7 @@ module fsched_ref_model
       ahead = (cycle + TO_PORT) % RING;
 
       // RECORD TRANSFERS
-      for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int p = 0; p < port_count; p++) begin
         ev_arr[slot][p]       = tm_req_valid[p] && tm_req_ready[p] && tm_req_arr[p];
         ev_arr_flow[slot][p]  = int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]);
         ev_arr_count[slot][p] = int'(tm_req_arr_count[p*COUNT_W +: COUNT_W]);
@@ -190,19 +203,22 @@ module fsched_ref_model
         ev_ans_flow[slot][NUM_PORTS + p]  = int'(xb_st_ans_queue[p*FLOW_W +: FLOW_W]);
         ev_ans_fix[slot][NUM_PORTS + p]   = int'($signed(xb_st_ans_fix[p*FIX_W +: FIX_W]));
         ev_ans_len[slot][NUM_PORTS + p]   = int'(xb_st_ans_len[p*LEN_W +: LEN_W]);
-        for (int f = 0; f < NUM_FLOWS; f++)
+        for (int f = 0; f < flow_count; f++)
           ev_credit[slot][p][f] = 1'b0;
+        ev_any_credit[slot][p] = 1'b0;
       end
-      for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int o = 0; o < port_count; o++) begin
         if (xb_deq_valid[o] && xb_deq_ready[o]) begin
           flow = int'(xb_deq_queue[o*FLOW_W +: FLOW_W]);
-          if (flow < NUM_FLOWS)
+          if (flow < NUM_FLOWS) begin
             ev_credit[slot][flow / NUM_CLASSES][o * NUM_CLASSES + flow % NUM_CLASSES] = 1'b1;
+            ev_any_credit[slot][flow / NUM_CLASSES] = 1'b1;
+          end
         end
       end
 
       // COMPARE THE PORTS
-      for (int s = 0; s < SCHEDULERS; s++) begin
+      for (int s = 0; s < scheduler_count; s++) begin
         if (s < NUM_PORTS) begin
           dut_valid = tm_gnt_valid[s];
           dut_flow  = int'(tm_gnt_flow[s*FLOW_W +: FLOW_W]);
@@ -224,10 +240,17 @@ module fsched_ref_model
       end
 
       // PICK AND UPDATE
-      for (int s = 0; s < SCHEDULERS; s++) begin
+      for (int s = 0; s < scheduler_count; s++) begin
+        if (!busy[s] && !ev_arr[apply][s] && !ev_ans[apply][s] && !(s < NUM_PORTS && ev_any_credit[apply][s])) begin
+          pred_valid[ahead][s] = 1'b0;
+          pred_flow[ahead][s] = -1;
+          pred_len[ahead][s] = 0;
+          continue;
+        end
+        busy[s] = 1'b0;
         any_ready = 1'b0;
         any_eligible = 1'b0;
-        for (int f = 0; f < NUM_FLOWS; f++) begin
+        for (int f = 0; f < flow_count; f++) begin
           ready[f] = count[s][f] > 0 && (s >= NUM_PORTS || credit[s][f] > 0);
           eligible[f] = ready[f] && deficit[s][f] > 0;
           any_ready |= ready[f];
@@ -239,7 +262,7 @@ module fsched_ref_model
         boundary = !any_eligible && any_ready;
         if (boundary) begin
           boundaries[s] += 1;
-          for (int f = 0; f < NUM_FLOWS; f++) begin
+          for (int f = 0; f < flow_count; f++) begin
             level[f] = deficit[s][f] + quantum(weight[s][f]);
             if (level[f] > quantum(weight[s][f]))
               level[f] = quantum(weight[s][f]);
@@ -248,7 +271,7 @@ module fsched_ref_model
 
         any_eligible = 1'b0;
         any_preferred = 1'b0;
-        for (int f = 0; f < NUM_FLOWS; f++) begin
+        for (int f = 0; f < flow_count; f++) begin
           eligible[f] = ready[f] && level[f] > 0;
           preferred[f] = eligible[f] && level[f] > 64;
           any_eligible |= eligible[f];
@@ -257,17 +280,17 @@ module fsched_ref_model
 
         // round robin from the flow after the last grant
         granted = -1;
-        for (int k = 1; k <= NUM_FLOWS && granted < 0; k++) begin
+        for (int k = 1; k <= flow_count && granted < 0; k++) begin
           flow = (last[s] + k) % NUM_FLOWS;
           if (any_preferred ? preferred[flow] : eligible[flow])
             granted = flow;
         end
         if (boundary && granted >= 0 && preferred[granted]) begin
           other_preferred = 1'b0;
-          for (int f = 0; f < NUM_FLOWS; f++)
+          for (int f = 0; f < flow_count; f++)
             other_preferred |= preferred[f] && f != granted;
           rival = -1;
-          for (int k = 1; k <= NUM_FLOWS && rival < 0; k++) begin
+          for (int k = 1; k <= flow_count && rival < 0; k++) begin
             flow = (last[s] + k) % NUM_FLOWS;
             if (other_preferred ? preferred[flow] && flow != granted : eligible[flow])
               rival = flow;
@@ -292,7 +315,7 @@ module fsched_ref_model
         arrival_taken = ev_arr[apply][s] && ev_arr_flow[apply][s] < NUM_FLOWS;
         answer_taken = ev_ans[apply][s] && ev_ans_flow[apply][s] < NUM_FLOWS &&
                        unanswered[s][ev_ans_flow[apply][s]] > 0;
-        for (int f = 0; f < NUM_FLOWS; f++) begin
+        for (int f = 0; f < flow_count; f++) begin
           next_deficit = level[f];
           if (f == granted)
             next_deficit -= charge;
@@ -306,6 +329,8 @@ module fsched_ref_model
           if (next_deficit > 2047)
             next_deficit = 2047;
           deficit[s][f] = next_deficit;
+          if (next_deficit < MIN_DEFICIT || next_deficit > MAX_DEFICIT)
+            busy[s] = 1'b1;
 
           if (arrival_taken && f == ev_arr_flow[apply][s])
             count[s][f] += ev_arr_count[apply][s];
@@ -313,6 +338,8 @@ module fsched_ref_model
             count[s][f] -= 1;
           if (count[s][f] > (s < NUM_PORTS ? 15 : CREDITS))
             count[s][f] = (s < NUM_PORTS ? 15 : CREDITS);
+          if (count[s][f] > 0)
+            busy[s] = 1'b1;
 
           if (s < NUM_PORTS) begin
             if (f == granted)

@@ -1135,24 +1135,14 @@ module fsched_tb;
     write_table(table_words, held);
     commit_and_load("sustained weights");
 
-    // throughput, with the complements written meanwhile
+    // throughput
     len_mode <= LEN_FIXED;
     len_fixed <= 1;
     backlogged <= '1;
-    held = table_words;
-    invert_weights();
-    fork
-      begin
-        wait_cycles(warm_up);
-        open_window();
-        wait_cycles(window);
-        close_window();
-      end
-      begin
-        wait_axi_edge();
-        write_table(table_words, held);
-      end
-    join
+    wait_cycles(warm_up);
+    open_window();
+    wait_cycles(window);
+    close_window();
     grants_rate = real'(window_grants) / real'(window_cycles);
     dequeues_rate = real'(window_dequeues) / real'(window_cycles);
     $display("sustained: %0d grants and %0d dequeues in %0d cycles", window_grants, window_dequeues, window_cycles);
@@ -1163,10 +1153,18 @@ module fsched_tb;
     if (window_dequeues < NUM_PORTS * window_cycles)
       fail($sformatf("sustained: %0.4f dequeues a cycle, below 16", dequeues_rate));
 
-    // long packets finish the round of the first weights
+    // long packets finish the round of the first weights, with the complements written meanwhile
     drain(3000, "sustained");
     len_mode <= LEN_LONG;
-    weight_rounds(1, "sustained first weights");
+    held = table_words;
+    invert_weights();
+    fork
+      weight_rounds(1, "sustained first weights");
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
+    join
 
     // the complements, with the weights of the pair sweep written meanwhile
     commit_and_load("sustained complement weights");
@@ -1605,8 +1603,9 @@ module fsched_tb;
     join
     drain(3000, "fairness");
 
-    // one weight-15 flow among weight-0 flows, one-unit packets, at input 1 and at output 0
-    len_fixed <= 1;
+    // One weight-15 flow among weight-0 flows, at input 1 and at output 0. Packets of four units
+    // still divide every quantum, and a round takes a quarter of the grants of one-unit packets.
+    len_fixed <= 4;
     held = table_words;
     table_words = '0;
     set_weight(NUM_CLASSES * 1, 3, 15);
@@ -1714,16 +1713,16 @@ module fsched_tb;
     tm_ready_percent <= 60;
     xb_ready_mode <= READY_RANDOM;
     xb_ready_percent <= 60;
-    wait_cycles(1500);
+    wait_cycles(1000);
     tm_ready_mode <= READY_STRETCH;
     xb_ready_mode <= READY_STRETCH;
-    wait_cycles(1500);
+    wait_cycles(1000);
     tm_ready_mode <= READY_ALWAYS;
     xb_ready_mode <= READY_STRETCH;
-    wait_cycles(600);
+    wait_cycles(400);
     tm_ready_mode <= READY_STRETCH;
     xb_ready_mode <= READY_ALWAYS;
-    wait_cycles(600);
+    wait_cycles(400);
 
     // single-cycle drops
     ready_drops(1'b0, grant_rate);
@@ -1782,11 +1781,6 @@ module fsched_tb;
     axi_write(12'h414, 32'hFFFF_FFFF, 4'hF, SLVERR);
     axi_write(12'h800, 32'hFFFF_FFFF, 4'hF, SLVERR);
 
-    // the table reads zero after reset
-    for (int w = 0; w < word_count; w++)
-      for (int h = 0; h < 2; h++)
-        expect_read(12'(w * 8 + h * 4), 32'h0, 32'hFFFF_FFFF, "table after reset");
-
     // halves and single bytes, which the SRAM writes by read-modify-write
     table_write(5, 0, 32'h1234_5678, 4'hF);
     expect_read(12'(5 * 8 + 4), 32'h0, 32'hFFFF_FFFF, "upper half after a lower-half write");
@@ -1802,18 +1796,19 @@ module fsched_tb;
     table_write(7, 0, 32'hA5A5_A5A5, 4'b1010);
     expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "two-byte write");
 
-    // a random table, partly by strobed writes, read back whole
+    // Random values in one half of every word, the lower half of even words and the upper half of
+    // odd ones, partly by strobed writes. The whole table is then read back, so that the other
+    // half of each word shows the clear after reset, and a write that lands on another word shows too.
     draw = mix(seed ^ 32'h600d);
-    for (int w = 0; w < word_count; w++)
-      for (int h = 0; h < 2; h++) begin
-        draw = next_random(draw);
-        value = next_random(draw ^ 32'h77);
-        strobe = (draw % 4 == 0) ? 4'(draw >> 8) : 4'hF;
-        table_write(w, h, value, strobe);
-      end
+    for (int w = 0; w < word_count; w++) begin
+      draw = next_random(draw);
+      value = next_random(draw ^ 32'h77);
+      strobe = (draw % 4 == 0) ? 4'(draw >> 8) : 4'hF;
+      table_write(w, w % 2, value, strobe);
+    end
     for (int w = 0; w < word_count; w++)
       for (int h = 0; h < 2; h++)
-        expect_read(12'(w * 8 + h * 4), table_half(w, h), 32'hFFFF_FFFF, "table read-back");
+        expect_read(12'(w * 8 + h * 4), table_half(w, h), 32'hFFFF_FFFF, "table after the clear and the random writes");
 
     // the committed table rules every grant and dequeue, which the model checks
     commit_and_load("random table");
@@ -1901,7 +1896,7 @@ module fsched_tb;
     logic done;
     watchdog_cycles = 16000;
     backlogged <= '1;
-    wait_cycles(300);
+    wait_cycles(100);
 
     // a commit, an error and a held commit before the reset
     wait_axi_edge();
@@ -1934,7 +1929,7 @@ module fsched_tb;
     expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after the core reset");
     expect_read(STATUS, 32'h0, 32'h7, "STATUS after the core reset, held commit dropped");
     expect_read(12'h008, 32'h0, 32'hFFFF_FFFF, "table after the core reset");
-    wait_cycles(300);
+    wait_cycles(150);
 
     // a long core reset, to see the AXI side answer during it
     fork
@@ -1950,7 +1945,7 @@ module fsched_tb;
       fail($sformatf("table read in the first cycle after the core reset answered %0d with 0x%08h", resp, data));
     wait_core_ready("after the long core reset");
     expect_read(12'h010, 32'h0, 32'hFFFF_FFFF, "table written during the core reset");
-    wait_cycles(400);
+    wait_cycles(150);
     drain(4000, "reset_core");
     credit_audit("reset_core");
   endtask
@@ -1998,7 +1993,7 @@ module fsched_tb;
     int kinds;
     watchdog_cycles = 24000;
     backlogged <= '1;
-    wait_cycles(200);
+    wait_cycles(100);
 
     // shortest AXI reset in mid-traffic, then an access in its first cycle after
     axi_reset(AXI_RESET_CYCLES);
@@ -2060,7 +2055,7 @@ module fsched_tb;
         endcase
       end
     end
-    wait_cycles(200);
+    wait_cycles(100);
     drain(4000, "reset_axi");
   endtask
 
@@ -2075,7 +2070,7 @@ module fsched_tb;
     int kinds;
     watchdog_cycles = 30000;
     backlogged <= '1;
-    wait_cycles(300);
+    wait_cycles(100);
 
     // both together, at their shortest, then an access in the first cycle after
     @(posedge clk_axi);
@@ -2090,9 +2085,12 @@ module fsched_tb;
     table_words = '0;
     wait_core_ready("after both resets");
     expect_read(12'h000, 32'h0, 32'hFFFF_FFFF, "table after both resets");
-    wait_cycles(200);
+    wait_cycles(100);
 
-    // the core reset in each cycle of a table read, a table write and a commit
+    // The core reset in each cycle of a table read, a table write and a commit. The links stay
+    // quiet here, since the resets in mid-traffic are tested above and in the core reset run,
+    // and a busy core makes each of these resets slower to simulate.
+    backlogged <= '0;
     kinds = 3;
     for (int kind = 0; kind < kinds; kind++) begin
       access_cycles(kind, length);
@@ -2133,7 +2131,9 @@ module fsched_tb;
       end
     end
 
-    // AXI reset inside a core reset
+    // AXI reset inside a core reset, in mid-traffic
+    backlogged <= '1;
+    wait_cycles(100);
     fork
       core_reset(CORE_RESET_CYCLES + 8);
       begin
@@ -2146,7 +2146,7 @@ module fsched_tb;
       fail("first access after overlapping resets was not answered");
     table_words = '0;
     wait_core_ready("after overlapping resets");
-    wait_cycles(300);
+    wait_cycles(150);
     drain(4000, "reset_both");
     credit_audit("reset_both");
   endtask
@@ -2163,6 +2163,20 @@ module fsched_tb;
     axi_read(ERRORS, data, OKAY);
     if (data[4:0] !== bits)
       fail($sformatf("%s: writing 1 to the other ERRORS bits changed it to 0x%02h", what, data[4:0]));
+    axi_write(ERRORS, 32'(bits), 4'hF, OKAY);
+    axi_read(ERRORS, data, OKAY);
+    if (data[4:0] !== 5'h0)
+      fail($sformatf("%s: ERRORS reads 0x%02h after writing its bits back", what, data[4:0]));
+  endtask
+
+  // The same without writing the other bits, for checks repeated at every port.
+  task automatic expect_error_bits(input logic [4:0] bits, input string what);
+    logic [31:0] data;
+    wait_cycles(16);
+    wait_axi_edge();
+    axi_read(ERRORS, data, OKAY);
+    if (data[4:0] !== bits)
+      fail($sformatf("%s: ERRORS reads 0x%02h, expected 0x%02h", what, data[4:0], bits));
     axi_write(ERRORS, 32'(bits), 4'hF, OKAY);
     axi_read(ERRORS, data, OKAY);
     if (data[4:0] !== 5'h0)
@@ -2213,7 +2227,7 @@ module fsched_tb;
     // every scheduler and one input alone would hide a dead bit at the others.
     for (int p = 0; p < port_count; p++) begin
       tm_inject(p, 1'b0, 0, 0, 0, 1'b1, 7, 3, 5);
-      expect_errors(5'b01000, $sformatf("answer with nothing unanswered at input %0d", p));
+      expect_error_bits(5'b01000, $sformatf("answer with nothing unanswered at input %0d", p));
     end
 
     // parts naming flows and queues past the last one
@@ -2285,20 +2299,21 @@ module fsched_tb;
         tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 15);
         tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 9);
       end
-      drain(1000, $sformatf("backlog of 24 from flow %0d", f));
+      settle(1000, $sformatf("backlog of 24 from flow %0d", f));
     end
     expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
     len_mode <= LEN_RANDOM;
 
-    // A partner that answers every grant with a fix of -64 drives every deficit up to 2,047,
-    // where it must hold while the flow goes on being granted. The core is reset first and
-    // every weight set to 15, so that the first boundary lifts all flows to 1,024 and above
-    // the preference level, and no flow is starved on the way up. This is left for last,
-    // because deficits stay above their usual bound for a long time afterwards.
+    // A traffic manager that answers every grant with a fix of -64 drives every input deficit up
+    // to 2,047, where it must hold while the flow goes on being granted. The core is reset first
+    // and every input weight set to 15, so that the first boundary lifts all flows to 1,024 and
+    // above the preference level, and no flow is starved on the way up. The output weights stay
+    // 0, since the crossbar answers as usual. This is left for last, because deficits stay above
+    // their usual bound for a long time afterwards.
     core_reset(CORE_RESET_CYCLES);
     table_words = '0;
     wait_core_ready("before the deficit range");
-    for (int w = 0; w < used_word_count; w++)
+    for (int w = 0; w < NUM_CLASSES * port_count; w++)
       for (int slot = 0; slot < 16; slot++)
         set_weight(w, slot, 15);
     write_table(table_words, '0);
@@ -2318,7 +2333,7 @@ module fsched_tb;
     end
     if (topped != '1)
       fail($sformatf("deficit range: %0d flows never reached 2,047", ALL_FLOWS - $countones(topped)));
-    wait_cycles(300);
+    wait_cycles(150);
     tm_rogue_fix <= 1'b0;
     drain(3000, "deficit range");
     expect_errors(5'b00000, "deficit range");

@@ -124,6 +124,10 @@ module fsched_tm_model
       $display("ERROR tm cycle %0d: %s", cycle, text);
   endtask
 
+  // Loops run to these variables rather than to constants, to keep the simulator from unrolling them.
+  int port_count = NUM_PORTS;
+  int flow_count = NUM_FLOWS;
+
   always @(posedge clk) begin
     int flow;
     int charge;
@@ -140,8 +144,8 @@ module fsched_tm_model
 
     if (!rst_n) begin
       // PLANE RESET
-      for (int p = 0; p < NUM_PORTS; p++) begin
-        for (int f = 0; f < NUM_FLOWS; f++) begin
+      for (int p = 0; p < port_count; p++) begin
+        for (int f = 0; f < flow_count; f++) begin
           created[p][f]    = 0;
           announced[p][f]  = 0;
           granted[p][f]    = 0;
@@ -159,7 +163,7 @@ module fsched_tm_model
       pending_raw    = '0;
       inject_waiting = '0;
       pending_sweep  = '0;
-      for (int p = 0; p < NUM_PORTS; p++)
+      for (int p = 0; p < port_count; p++)
         sweep_next[p] = NUM_FLOWS;
       grant_waited   = '0;
       ready_level    = '1;
@@ -190,11 +194,11 @@ module fsched_tm_model
       end
       if (sweep_valid) begin
         sweep_amount = sweep_count;
-        for (int p = 0; p < NUM_PORTS; p++)
+        for (int p = 0; p < port_count; p++)
           sweep_next[p] = 0;
       end
 
-      for (int p = 0; p < NUM_PORTS; p++) begin
+      for (int p = 0; p < port_count; p++) begin
         logic req_done;
 
         // REQUEST TRANSFER
@@ -283,7 +287,7 @@ module fsched_tm_model
         end
 
         // PACKET SOURCES
-        for (int f = 0; f < NUM_FLOWS; f++) begin
+        for (int f = 0; f < flow_count; f++) begin
           if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < 15)
             created[p][f] = granted[p][f] + 15;
           if (add_all)
@@ -324,7 +328,7 @@ module fsched_tm_model
               tm_req_arr_count[p*COUNT_W +: COUNT_W] <= COUNT_W'(sweep_amount);
               tm_req_arr_len[p*LEN_W +: LEN_W]       <= LEN_W'(length_of(p, flow, granted[p][flow]));
             end
-            for (int k = 0; k < NUM_FLOWS && !arrival; k++) begin
+            for (int k = 0; k < flow_count && !arrival; k++) begin
               flow = (arrival_next[p] + k) % NUM_FLOWS;
               room = 15 - (announced[p][flow] - granted[p][flow]);
               count = created[p][flow] - announced[p][flow];
@@ -400,13 +404,13 @@ module fsched_tm_model
 
     // DRAINED
     idle = (tm_req_valid == '0) && (inject_waiting == '0);
-    for (int p = 0; p < NUM_PORTS; p++) begin
+    for (int p = 0; p < port_count; p++) begin
       if (answer_head[p] != answer_tail[p] || sweep_next[p] < NUM_FLOWS)
         idle = 1'b0;
       for (int r = 0; r < RING; r++)
         if (keep_valid[p][r])
           idle = 1'b0;
-      for (int f = 0; f < NUM_FLOWS; f++)
+      for (int f = 0; f < flow_count; f++)
         if (created[p][f] != granted[p][f] || announced[p][f] != created[p][f] || answered[p][f] != granted[p][f])
           idle = 1'b0;
     end

@@ -126,6 +126,10 @@ module fsched_xb_model
       $display("ERROR xb cycle %0d: %s", cycle, text);
   endtask
 
+  // Loops run to these variables rather than to constants, to keep the simulator from unrolling them.
+  int port_count = NUM_PORTS;
+  int flow_count = NUM_FLOWS;
+
   always @(posedge clk) begin
     int flow;
     int out;
@@ -143,8 +147,8 @@ module fsched_xb_model
 
     if (!rst_n) begin
       // PLANE RESET
-      for (int o = 0; o < NUM_PORTS; o++) begin
-        for (int q = 0; q < NUM_FLOWS; q++) begin
+      for (int o = 0; o < port_count; o++) begin
+        for (int q = 0; q < flow_count; q++) begin
           received[o][q]  = 0;
           announced[o][q] = 0;
           dequeued[o][q]  = 0;
@@ -159,11 +163,11 @@ module fsched_xb_model
       end
       pending_raw     = '0;
       pending_answer_phantom = '0;
-      for (int o = 0; o < NUM_PORTS; o++)
+      for (int o = 0; o < port_count; o++)
         pending_phantom[o] = 0;
       inject_waiting  = '0;
       pending_sweep   = '0;
-      for (int o = 0; o < NUM_PORTS; o++)
+      for (int o = 0; o < port_count; o++)
         sweep_next[o] = NUM_FLOWS;
       deq_waited      = '0;
       ready_level     = '1;
@@ -194,12 +198,12 @@ module fsched_xb_model
       end
       if (sweep_valid) begin
         sweep_amount = sweep_count;
-        for (int o = 0; o < NUM_PORTS; o++)
+        for (int o = 0; o < port_count; o++)
           sweep_next[o] = 0;
       end
 
       // PACKETS GRANTED AT THE INPUTS
-      for (int i = 0; i < NUM_PORTS; i++) begin
+      for (int i = 0; i < port_count; i++) begin
         if (tm_gnt_valid[i] && tm_gnt_ready[i]) begin
           flow = int'(tm_gnt_flow[i*FLOW_W +: FLOW_W]);
           if (flow < NUM_FLOWS) begin
@@ -214,7 +218,7 @@ module fsched_xb_model
         end
       end
 
-      for (int o = 0; o < NUM_PORTS; o++) begin
+      for (int o = 0; o < port_count; o++) begin
         logic st_done;
 
         // STATUS TRANSFER
@@ -331,7 +335,7 @@ module fsched_xb_model
               xb_st_arr_count[o*COUNT_W +: COUNT_W] <= COUNT_W'(sweep_amount);
               xb_st_arr_len[o*LEN_W +: LEN_W]       <= LEN_W'(1 + (queue + o) % MAX_LEN);
             end else if (!status_hold[o]) begin
-              for (int k = 0; k < NUM_FLOWS && !found; k++) begin
+              for (int k = 0; k < flow_count && !found; k++) begin
                 queue = (status_next[o] + k) % NUM_FLOWS;
                 count = announced[o][queue];
                 while (count < received[o][queue] && arrival[o][queue][count % RING] <= cycle)
@@ -414,10 +418,10 @@ module fsched_xb_model
 
     // DRAINED
     idle = (xb_st_valid == '0) && (inject_waiting == '0);
-    for (int o = 0; o < NUM_PORTS; o++) begin
+    for (int o = 0; o < port_count; o++) begin
       if (answer_head[o] != answer_tail[o] || sweep_next[o] < NUM_FLOWS)
         idle = 1'b0;
-      for (int q = 0; q < NUM_FLOWS; q++)
+      for (int q = 0; q < flow_count; q++)
         if (received[o][q] != dequeued[o][q] || announced[o][q] != received[o][q] ||
             answered[o][q] != dequeued[o][q] || phantom[o][q] != 0)
           idle = 1'b0;
