@@ -11,7 +11,8 @@ plan, and row I1 was found while the Interface specification was written.
 Rows L1 to L3 come from the review of the later changes (two classes, 16 um
 strips, the link buffers' threshold and depth, the tile's 800 ps port budgets,
 the preference and the 36-unit charge, the table clear), which found no fault
-in the strips, budgets, preference, charge or clear.
+in the strips, budgets, preference, charge or clear. Rows T1 and T2 record the
+mutants of the top's sign-off draw that no port can show, and why.
 
 .. list-table::
    :header-rows: 1
@@ -214,3 +215,30 @@ in the strips, budgets, preference, charge or clear.
      - The formula now adds one chain on purpose, to keep chains near 400
        flops.
      - Scan shift check, chain lengths.
+   * - T1
+     - Mutants 8, 92 and 99 of the top's draw hold one clock gate open, by a
+       test enable stuck at 1 or by an enable's event terms stuck at 1. The
+       bench passed with each. A bank clocked in every cycle loads the value
+       it holds when no arrival, answer, credit, boundary or grant reaches it,
+       so no port shows the open gate.
+     - low
+     - None in the RTL, which gates as planned. The project's bench counts the
+       gated clock edges at every gate in an idle window at the end of each
+       run and fails all three. The sign-off bench may not look inside the
+       design, so they stay survivors in its figure.
+     - ``make bench``, idle clock gates. The Verification notes give the
+       failing runs.
+   * - T2
+     - Mutant 17 of the top's draw inverts bit 5 of the SRAM address at the
+       macro's pin. The bench passed with it.
+     - none
+     - None needed, because the mutant is equivalent at every port. Every
+       access reaches the macro through that one pin (the clear, AXI reads,
+       writes and read-modify-writes, and the copy engine's reads), so word
+       ``w`` is stored at ``w`` XOR 32 for all of them alike, a permutation of
+       the 128 words. The index on the weight bus comes from the address
+       register, not from the pin. After each core reset the clear writes
+       all 128 words before any read, so the contents at power-up never
+       reach a port.
+     - The AXI run, which reads every word after the clear and after random
+       writes.

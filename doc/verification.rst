@@ -1,0 +1,75 @@
+Verification notes
+==================
+
+``fsched`` is verified at its ports by one self-checking testbench,
+``fsched_tb``, with models of the 16 traffic managers, the crossbar and the AXI
+master, and a cycle model of the 32 schedulers that predicts every grant and
+dequeue. Its eleven runs and what each checks are listed in the
+implementation plan (Verification).
+
+Two builds of the bench
+-----------------------
+
+The sign-off command builds the bench from the files in ``design.json``. Its
+bench may not look inside the design, because the same runs go on to the
+netlists and the flattened mutant designs. ``make bench`` builds the same
+bench with the clock-gate probes (``tb/fsched_gate_probe.sv`` and the define
+``FSCHED_GATE_PROBE``), which the sign-off build leaves out. A run of the
+sign-off build prints that the idle check was not built in.
+
+The probes are bound into the kit's gate cell, ``ICGx2_ASAP7_75t_R``, and not
+into the wrapper ``fsched_clock_gate``, because the cell is the only name that
+stays in a flattened design and in a netlist.
+
+Idle clock gates
+----------------
+
+At the end of every run the bench waits until all traffic is granted,
+dequeued and answered, then 8 more cycles, and counts the gated clock edges
+at every gate for 32 cycles. Any edge fails the run. No enable term can be
+high then:
+
+* no arrival, answer or credit return reaches a flow or queue
+* no flow or queue is ready, so no round boundary forms and none is eligible
+* the link buffers are empty, so no scheduler is held
+* no commit is under way, so no weight word loads and no swap comes
+* no table access, clear or register access is under way
+* ``scan_en`` is low
+
+So no gate is excluded. The run also fails if fewer than 1,152 gates are
+probed, the flow, queue and weight banks of the plan's clock-gating table. All
+1,262 gates are probed, and none opens at the end of any run.
+
+We saw the check fail on the flattened mutant design of the last sign-off of
+the top (``signoff_fsched_3``), built with the probes. With mutant 8, 92 or
+99 the latency run fails with edges at the mutated gate, and with no mutant
+on it passes.
+
+Mutants
+-------
+
+The top's draw leaves four survivors. None is a fault that a port can show,
+and the design review records why (rows T1 and T2):
+
+====== ============================================= =============================
+draw   change                                        covered by
+====== ============================================= =============================
+8      test enable stuck at 1 at one queue's gate    idle clock gates, ``make bench``
+92     one queue's enable terms stuck at 1           idle clock gates, ``make bench``
+99     one flow's enable terms stuck at 1            idle clock gates, ``make bench``
+17     SRAM address bit 5 inverted at the macro pin  equivalent at every port
+====== ============================================= =============================
+
+The sign-off figure counts 8, 92 and 99 as survivors still, since its bench
+is built without the probes. Run with the bench of ``6cb1421``
+(``signoff --only bench,coverage,mutants``), it gives 28 of 30 mutants and 18
+of 20 in control logic, 99.05% of lines and 98.86% of branches, as in
+``signoff_fsched_3``.
+
+Weaknesses
+----------
+
+* The idle check runs only in ``make bench``. Sign-off neither runs it on the
+  netlists nor counts it against the mutants.
+* The idle window shows a gate that stays open. A gate that opens too often
+  under traffic, for a flow that cannot be picked, is not checked.
