@@ -98,7 +98,8 @@ mutants of the top's sign-off draw that no port can show, and why.
        four-state simulation.
      - high
      - Each clock gate's enable includes its domain's synchronized reset.
-     - Four-state simulation, no control output unknown after reset. Gate
+     - Four-state simulation, no control output unknown after reset, and
+       every clock-gate enable a known 1 while both resets are held. Gate
        simulation from random starts.
    * - R8
      - IR shares of 1.8% top and 0.6% tile at the virus power let a clock gate

@@ -45,6 +45,37 @@ the top (``signoff_fsched_3``), built with the probes. With mutant 8, 92 or
 99 the latency run fails with edges at the mutated gate, and with no mutant
 on it passes.
 
+Four-state reset check
+----------------------
+
+``make check-xprop`` runs the top in four states through each reset alone and
+both together. Besides the control outputs, a probe in every gate cell reads
+the enable and the test enable at each falling edge of the gate's clock.
+
+* While both resets are held, at power-up and again later, every enable must
+  be a known 1, because each includes its domain's reset, and every test
+  enable a known 0.
+* Once the resets have acted, no enable may be unknown.
+* Each reset window must read all 1,262 gates. Each of the 32 schedulers has
+  37 (32 flow or queue banks, the shadow and active gates of its two weight
+  words, and the pointer). Each tile adds 9 (the arrival and answer parts of
+  the request and status registers of both ports, and the weight bus
+  register), and the top has 6.
+
+An enable that misses its reset term is unknown only until the reset reaches
+its gate. The simulator then clocks the gate on the unknown enable, which
+resets the bank, so the outputs stay known and the earlier check passed. The
+enable then reads 0 in reset, which the new check fails. It failed on three
+scratch copies of the RTL outside the repository, given as ``CHECK_RTL``:
+
+========================================= =========================================
+change in the copy                        result
+========================================= =========================================
+flow banks' enable without ``reset``      4,096 readings low in reset, FAIL
+active weight gates without ``reset``     512 readings low in reset, FAIL
+gate wrapper without the kit cell         0 of 1,262 gates read, FAIL
+========================================= =========================================
+
 Mutants
 -------
 
