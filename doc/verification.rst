@@ -97,6 +97,55 @@ is built without the probes. Run with the bench of ``6cb1421``
 of 20 in control logic, 99.05% of lines and 98.86% of branches, as in
 ``signoff_fsched_3``.
 
+Run time
+--------
+
+The sign-off allows the bench's runs 40 s together, and gate simulation and
+mutants repeat them. The design takes about 77% of each simulated cycle and
+the reference model about 10%. We cut cycles where a run waited with nothing
+to check, and kept every check, window and figure:
+
+* axi: one pass writes one half of every word, and one pass reads back all
+  256 halves, so that the unwritten halves show the clear
+* fairness: the 16:1 case uses packets of four units, which divide every
+  quantum, over the same whole rounds
+* sustained: the complement weights are written during the first weight
+  rounds rather than after the throughput window
+* reset runs: shorter traffic before and after the resets, and quiet links
+  during the per-cycle core resets of reset_both
+* backpressure: random and stretched ready for 1,000 and 400 cycles rather
+  than 1,500 and 600
+* errors: fewer waits and AXI accesses between the repeated error cases
+* models: loops that the simulator does not unroll, and the reference model
+  passes by a scheduler whose state cannot change in the cycle
+
+The virus run, whose activity gives the power for IR, is unchanged cycle for
+cycle. Times are the mean of four rounds in which the bench of ``88d2884``,
+last signed off in ``signoff_fsched_3``, and that of ``6cb1421`` ran
+alternately on one core:
+
+============== ======== ======== ========= =========
+run            cycles   cycles   time (s)  time (s)
+               before   after    before    after
+============== ======== ======== ========= =========
+sustained      17,259   16,959   6.90      6.05
+virus          3,959    3,959    1.59      1.50
+latency        1,526    1,526    0.54      0.48
+permutation    2,896    2,896    1.23      1.11
+fairness       12,409   5,853    4.55      1.84
+backpressure   6,859    5,450    2.82      2.02
+axi            15,778   10,196   5.67      3.31
+reset_core     3,217    2,606    1.25      0.91
+reset_axi      3,439    3,243    1.46      1.26
+reset_both     13,266   12,925   5.52      4.13
+errors         12,432   10,394   4.64      3.52
+total          93,040   76,007   36.17     26.13
+============== ======== ======== ========= =========
+
+The sign-off command's bench check on ``6cb1421`` took 25.9 s. The figures
+are unchanged but for the fairness ratios, 16.347 at the input and 16.747 at
+the output (16.277 and 16.988 with one-unit packets).
+
 Weaknesses
 ----------
 
@@ -104,3 +153,5 @@ Weaknesses
   netlists nor counts it against the mutants.
 * The idle window shows a gate that stays open. A gate that opens too often
   under traffic, for a flow that cannot be picked, is not checked.
+* The time figures come from a shared machine, and single rounds varied by
+  up to 2 s.
