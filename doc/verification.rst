@@ -153,5 +153,5 @@ Weaknesses
   netlists nor counts it against the mutants.
 * The idle window shows a gate that stays open. A gate that opens too often
   under traffic, for a flow that cannot be picked, is not checked.
-* The time figures come from a shared machine, and single rounds varied by
-  up to 2 s.
+* The time figures come from a machine that other jobs were using, and
+  single rounds varied by up to 2 s.
