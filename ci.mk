@@ -1,7 +1,8 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: locked limits, design and bench with coverage (from RTL freeze on) and mutants, the
-# reference model and the tile vectors, the tile flow through placement with its checks and equivalence,
-# and the early sign-off of both levels. The top is placed against views of the placed tile, so CI routes nothing.
+# project's own bench runs with their idle clock-gate check, the reference model and the tile vectors, the
+# tile flow through placement with its checks and equivalence, and the early sign-off of both levels.
+# The top is placed against views of the placed tile, so CI routes nothing.
 CI_BUILD := $(BUILD)/ci
 CI_TILE_VIEWS := $(CI_BUILD)/tile_views
 CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
@@ -15,7 +16,7 @@ ci-signoff:
 	signoff run signoff/fsched.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/signoff_fsched
 	signoff run signoff/fsched_tile.toml --only lock,design --out $(CI_BUILD)/signoff_fsched_tile
 
-ci-model: model-test tile-vectors
+ci-model: model-test tile-vectors bench
 
 ci-views: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(CI_TILE_VIEWS)
