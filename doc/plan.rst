@@ -124,11 +124,10 @@ Pipelines and latency
 Every port of the top is registered in its strip, and every tile input and
 output is registered in the tile. The wire between a strip register and a tile
 register has no register of its own, so it must close in one cycle. The
-farthest tile edge lies ``3 * 108.864 + 3 * 11.664 = 361.6`` um from its
-strip. In the top placement the strip-to-tile request reached the farthest
-tile pin about 770 ps after the mean clock arrival (``tile_place_2``). The
-routed top meets setup on every such path by at least 84 ps at SS, timed on
-the tile's views (``top_route_5``).
+farthest tile edge lies ``3 * 103.68 + 3 * 11.664 = 346.0`` um from its
+strip (361.6 um on the first outline, where the strip-to-tile request reached
+the farthest tile pin about 770 ps after the mean clock arrival in the top
+placement, ``tile_place_2``).
 
 Request at the west port to grant at the west port, against a bound of 6:
 
@@ -555,32 +554,37 @@ south strip        28 um, the SRAM, AXI slave, weight-table logic, clock roots, 
 Tile outline
 ~~~~~~~~~~~~
 
-We size the tile for 56% utilization, counting standard cells, taps, port
-buffers, the clock tree and repair over the core. The floorplan script
-derives the outline from the synthesized netlist. From the first synthesis at
-two classes (``synth_classes``):
+We size the tile for 56% final utilization, counting standard cells and taps
+over the core. The floorplan script derives the outline from the synthesized
+netlist and the growth that the routed tile showed on that netlist. The first
+outline, 108.864 x 103.68 um, came from estimates of the clock tree (2%) and
+repair (10%), and the routed tile filled it to 53.5%
+(``signoff_fsched_tile_3``). The frozen netlist gives:
 
-=========================================== ============
-term                                        area
-=========================================== ============
-synthesized cells                           4,951.8 um²
-scan flops in place of plain flops          374.3 um²
-with clock tree (2%) and repair (10%)       5,965.2 um²
-port buffers (BUFx2 at every port bit)      31.3 um²
-taps                                        54.8 um²
-total                                       6,051.3 um²
-core at 56%                                 10,806 um²
-=========================================== ============
+============================================ ============
+term                                         area
+============================================ ============
+synthesized cells                            4,938.5 um²
+scan flops in place of plain flops           374.3 um²
+routed cells, taps left out                  5,746.8 um²
+growth, routed over synthesized with scan    1.0817
+taps (planned)                               54.8 um²
+planned final area                           5,801.6 um²
+============================================ ============
 
-* The height is rounded to whole multiples of 8.64 um, which are whole rows and
-  whole M4 and M6 pitches. The width is rounded up to whole multiples of
-  1.728 um, which are whole sites and whole M1, M3, M5 and M7 pitches.
+* The height is the whole multiple of 8.64 um (whole rows and whole M4 and M6
+  pitches) nearest the side of a square core at 56%, plus the core margins.
+* The width is the multiple of 1.728 um (whole sites and whole M1, M3, M5 and
+  M7 pitches) whose planned final utilization comes nearest 56%.
 * The core stands 1.08 um inside the die on every side.
-* This gives a die of 108.864 x 103.68 um and a core of 106.70 x 101.52 um.
+* This gives a die of 103.68 x 103.68 um (10,750 um², within the 10,800 um²
+  that the specification allows) and a core of 101.52 x 101.52 um, planned at
+  56.3%.
 
-The later synthesis signed off in ``signoff_fsched_tile_1`` gives the same
-outline. The placed tile is at 50.8% (``tile_place_2``) and the signed-off
-tile at 53.5% (``signoff_fsched_tile_1``).
+The routed tile on this outline holds 5,751.6 um² of cells and 49.5 um² of
+taps, 56.3% of its core (``tile_route_2``). The CI floorplan check holds the
+planned final utilization within one point of 56% and fails on any other
+outline (0.536 on the old one).
 
 Tile pins
 ~~~~~~~~~
@@ -595,8 +599,8 @@ north   clock, reset, ``tile_id``, scan, credit bus, weight bus and    ``196 + 2
 ======= ============================================================== ==============
 
 Each port takes half of its edge. The clock pin sits at the centre of the
-north edge. A 103.68 um edge has 2,160 M4 tracks and the 108.864 um north edge
-2,268 M5 tracks, so the pins take about a tenth of them.
+north edge. A 103.68 um edge has 2,160 M4 tracks and 2,160 M5 tracks, so the
+pins take about a tenth of them.
 
 Top
 ~~~
@@ -605,12 +609,13 @@ The die follows from the tile. The floorplan script snaps each tile origin to
 the 0.432 um macro grid in x and the 0.192 um grid in y, so the channels come
 out slightly under 12 um:
 
-* across: 15.984 (west strip) + 4 x 108.864 (tiles) + 3 x 11.664 (column
-  channels) + 16.092 (east strip) = 502.524 um
+* across: 15.984 (west strip) + 4 x 103.68 (tiles) + 3 x 11.664 (column
+  channels) + 16.092 (east strip) = 481.788 um
 * up: 28.032 (south strip) + 2 x 103.68 (tiles) + 11.928 (middle channel) +
   2.16 (north edge) = 249.48 um, as placed in the routed DEF.
 
-The die is 2.01 times as wide as tall. The strips were planned at 10 um and
+The die (120,196 um², within the specification's 122,000 um²) is 1.93 times
+as wide as tall. The strips were planned at 10 um and
 widened to 16 um, because global routing overflowed at the edge of the east
 strip (``top_route_1``). The port buffers, inverters and repeaters of the
 links had been pushed out of the full-width link fences into the mouth of the
