@@ -160,9 +160,9 @@ $(TOP_BUILD)/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
 
-# The picture in runs/ is the routed top drawn smaller, to stay under 200 KB.
+# The picture in runs/ is the routed top drawn smaller, to stay near 200 KB.
 runs/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 PICTURE_LAYERS="M6 M7" \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_LAYERS="M6 M7" \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
 
