@@ -12,7 +12,9 @@ Rows L1 to L3 come from the review of the later changes (two classes, 16 um
 strips, the link buffers' threshold and depth, the tile's 800 ps port budgets,
 the preference and the 36-unit charge, the table clear), which found no fault
 in the strips, budgets, preference, charge or clear. Rows T1 and T2 record the
-mutants of the top's sign-off draw that no port can show, and why.
+mutants of the top's sign-off draw that no port can show, and why. Rows C1 to
+C5 record what the closure on the 56% tile changed in the design and in the
+project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +245,56 @@ mutants of the top's sign-off draw that no port can show, and why.
        reach a port.
      - The AXI run, which reads every word after the clear and after random
        writes.
+   * - C1
+     - The tile's outline came from estimated growth (2% clock tree, 10%
+       repair). On the frozen netlist the routed tile filled 53.5% of a
+       108.864 x 103.68 um outline, against the 56% and 10,800 um² that the
+       specification asks.
+     - medium
+     - The outline is derived from the growth that the routed tile showed on
+       the frozen netlist (1.0817), nearest 56% on the row and site grids:
+       103.68 x 103.68 um, 56.3% routed. The top follows from the tile's LEF
+       (481.788 x 249.48 um).
+     - CI floorplan check, planned final utilization within one point of 56%
+       (seen to fail at 0.536 on the old outline). Sign-off outline goals of
+       both levels, ``tile_route_2`` and ``top_route_9``.
+   * - C2
+     - Flat timing judged register-to-register paths only, because the flat
+       session counted port delays from its own clock reference, and port
+       paths read up to 11 ps short of hold there while each level passed.
+     - medium
+     - The flat session takes the top's own reference (the register nearest
+       the mean clock arrival of the top's registers, as the top's sign-off
+       does), sets every port delay from it, and judges inputs and outputs
+       too. A register whose clock arrival cannot be read stops the check.
+     - ``make check-flat-timing`` in both modes at SS and FF, seen to fail
+       on a raised output delay and on an unreadable arrival line.
+   * - C3
+     - The flat IR sum read the top's drop at one point of each tile, so a
+       tile pin far from that point could add more than was counted.
+     - medium
+     - The check takes, for each tile and rail, the top's node that joins all
+       of the tile's supply pins, checks that every one of the tile's M6
+       straps meets a top M7 strap, and adds the tile's own worst drop, for
+       all cells and for clock-tree cells.
+     - ``make check-ir-clock``, seen to fail on truncated and missing
+       reports.
+   * - C4
+     - The four-state reset check passed with a clock-gate enable that lacked
+       its reset term, because the gate then clocked the bank on the unknown
+       enable and reset it anyway.
+     - low
+     - The check reads every clock gate's enable and test enable while both
+       resets are held and after them, and fails unless every enable is a
+       known 1 in reset and known afterwards.
+     - ``make check-xprop``, seen to fail on three scratch copies of the RTL
+       (row R7).
+   * - C5
+     - The bench took 37.2 s of the 40 s that its runs may take, and gate
+       simulation and mutants repeat it.
+     - low
+     - Shorter windows and tails where the figures allow, the 16:1 fairness
+       case on 4-unit packets, and quieter links in the per-cycle reset case.
+       No check or figure was dropped.
+     - Sign-off bench, 25.6 s in ``signoff_fsched_4``, with coverage and
+       mutant figures no lower (Verification notes).

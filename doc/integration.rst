@@ -1,11 +1,11 @@
 Integration notes
 =================
 
-``fsched`` is delivered as one hard block of 502.524 x 249.48 um, one for each
+``fsched`` is delivered as one hard block of 481.788 x 249.48 um, one for each
 fabric plane. Its signals route up to M7, its supply grid uses M8 and M9 under
 its own bump array, and all of its pins lie on the west, east and south edges.
 The north edge has no pins. Inside are eight copies of the hardened tile
-``fsched_tile`` (108.864 x 103.68 um) and the top's own logic and SRAM. The
+``fsched_tile`` (103.68 x 103.68 um) and the top's own logic and SRAM. The
 ports and registers are specified in the Interface specification, and the
 floorplan, clocking and budgets are derived in the implementation plan.
 
@@ -56,19 +56,19 @@ chip must clock the partners' registers that much later than the block's
 clock pins, or take the difference out of the partners' own budgets.
 
 Mean arrival at the port registers after the clock pin, from sign-off's clocks
-check on its own extraction (``signoff_fsched_3``):
+check on its own extraction (``signoff_fsched_4``):
 
 ============ ========= ========= =========
 clock        SS        TT        FF
 ============ ========= ========= =========
-``clk_core`` 455 ps    344 ps    281 ps
-``clk_axi``  447 ps    327 ps    258 ps
+``clk_core`` 443 ps    333 ps    271 ps
+``clk_axi``  447 ps    327 ps    257 ps
 ============ ========= ========= =========
 
-The worst core port register is 18.1 ps from that mean in functional mode
-(at most 62.5 ps) and the worst AXI port register 5.0 ps (at most 125 ps).
-In shift mode all port registers share one mean (553 ps at SS), and the worst
-is 102 ps from it (at most 500 ps).
+The worst core port register is 13.3 ps from that mean in functional mode
+(at most 62.5 ps) and the worst AXI port register 5.2 ps (at most 125 ps).
+In shift mode all port registers share one mean (467 ps at SS), and the worst
+is at most 18.4 ps from it at any corner (at most 500 ps).
 
 The AXI tree is lengthened on purpose to the strips' arrival, so both clocks
 reach their port registers at about the same delay.
@@ -148,10 +148,13 @@ and 1.6% on clock-tree cells at the power-virus power, shared between the top
 and the tiles (see the implementation plan, Power). The drop in the package and
 above the bumps is not part of them.
 
-Each tile draws 3.0 mW in the virus run at SS, with a drop of 0.21% (1.34 mV)
-on its worst cell (``signoff_fsched_tile_1``). The eight tiles and the SRAM's
-4 mW give an estimate of 28 mW for the block without the top's own logic. The
-top's power and drop are not measured yet.
+In the virus run at SS each tile draws 2.97 mW, with a drop of 0.18%
+(1.14 mV) on its worst cell (``signoff_fsched_tile_4``), and the block draws
+42.1 mW (``signoff_fsched_4``): 23.7 mW in the tiles, 6.3 mW counted for the
+SRAM (its Liberty power and the specification's 4 mW) and 12.1 mW in the
+top's own cells, from a simulation without cell delays. The top's worst drop
+is at the SRAM, 1.05% on VDD and 0.90% on VSS, and the flat sums at the tiles
+reach 0.57% on VDD and 0.51% on VSS.
 
 Link rules
 ----------
@@ -229,8 +232,8 @@ in ``build/handoff/logs/``.
   the least and worst drop in mV and percent of the supply.
 * The timing reports are those of the last sign-off run of each level, in
   both modes at SS, TT and FF.
-* The views are those of the signed-off layouts (``signoff_fsched_tile_3``
-  and ``signoff_fsched_3``). The sources can be pointed at other copies with
+* The views are those of the signed-off layouts (``signoff_fsched_tile_4``
+  and ``signoff_fsched_4``). The sources can be pointed at other copies with
   ``HANDOFF_TILE_RESULTS``, ``HANDOFF_TILE_VIEWS``, ``HANDOFF_TOP_RESULTS``,
   ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``. The target does not
   check that a sign-off run was made on the layout that it gathers.

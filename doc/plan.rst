@@ -376,28 +376,31 @@ trees carry ``scan_clk`` and the port budgets count from one mean over all
 port registers, and without the chain the AXI registers were 600 ps early.
 
 Arrival at the clock pins of the routed top, with extracted wires and derates
-(``top_route_5``):
+(the flow's final report of ``top_route_9``):
 
 ================== ====== ========= ========= ========= ==========
 pins               corner min (ps)  mean (ps) max (ps)  off mean
 ================== ====== ========= ========= ========= ==========
-west link regs     SS     473.9     485.1     500.0     15.0
-east link regs     SS     472.7     479.2     486.4     7.3
-credit bus regs    SS     474.1     477.7     480.1     3.6
-AXI port regs      SS     468.5     497.9     503.6     29.4
-tile clock pins    SS     278.2     282.7     294.7     12.0
-west link regs     FF     250.1     257.1     265.8     8.7
-east link regs     FF     249.3     253.8     258.3     4.5
-AXI port regs      FF     238.5     253.1     255.9     14.6
-tile clock pins    FF     148.2     151.5     159.6     8.2
+west link regs     SS     448.8     457.7     462.1     8.9
+east link regs     SS     460.8     467.8     473.7     7.1
+credit bus regs    SS     465.0     468.2     471.1     3.2
+AXI port regs      SS     445.9     474.5     478.1     28.6
+tile clock pins    SS     247.8     260.8     267.3     13.0
+west link regs     FF     239.9     246.0     250.4     6.1
+east link regs     FF     241.9     247.2     251.4     5.3
+AXI port regs      FF     226.5     240.7     243.0     14.1
+tile clock pins    FF     128.0     138.9     143.7     10.9
 ================== ====== ========= ========= ========= ==========
 
 Sign-off's clocks check reads the port registers from its own extraction
-(``signoff_fsched_3``). Their mean arrival for ``clk_core`` is 455 ps at SS,
-344 ps at TT and 281 ps at FF, with the worst register 18.1 ps from the mean,
-against 62.5 ps. In shift mode the worst is 102 ps against 500 ps. The clock
-slew at TT is at most 46.4 ps. After the tree, a register more than 40 um from
-its leaf buffer gets a buffer of its own (``top_route_7``).
+(``signoff_fsched_4``). Their mean arrival for ``clk_core`` is 443 ps at SS,
+333 ps at TT and 271 ps at FF, with the worst register 13.3 ps from the mean,
+against 62.5 ps. In shift mode the worst is 18.4 ps against 500 ps. The clock
+slew at TT is at most 54.8 ps, at the tiles' reset register, against 60 ps.
+After the tree, a register more than 40 um from its leaf buffer gets a buffer
+of its own (``top_route_7``). On the first outline (``signoff_fsched_3``) the
+mean was 455 ps at SS, the worst register 18.1 ps from it and the slew
+46.4 ps.
 
 Resets
 ------
@@ -738,16 +741,17 @@ run, and the SRAM counts as 4 mW. The sign-off command adds those 4 mW to the
 SRAM's Liberty power, 2.28 mW in the virus run with its clock free-running,
 so the top's IR figures take the SRAM at 6.28 mW.
 
-The tile draws 3.0 mW in the virus run at SS (``signoff_fsched_tile_1``), from
-a simulation without cell delays, so glitch power is left out. Its drops on
-the sign-off IR maps (the same layout in ``signoff_fsched_tile_1`` and
-``signoff_fsched_tile_2``), as read by the project's clock-tree IR check:
+The tile draws 2.97 mW in the virus run at SS and the top 42.1 mW with its
+eight tiles and the SRAM (``signoff_fsched_tile_4``, ``signoff_fsched_4``),
+from a simulation without cell delays, so glitch power is left out. The
+tile's drops on its sign-off IR maps, as read by the project's clock-tree IR
+check:
 
 ====== =================== ===================
 rail   all cells           clock-tree cells
 ====== =================== ===================
-VDD    0.174% (1.10 mV)    0.174% (1.10 mV)
-VSS    0.212% (1.34 mV)    0.191% (1.20 mV)
+VDD    0.174% (1.09 mV)    0.174% (1.09 mV)
+VSS    0.181% (1.14 mV)    0.181% (1.14 mV)
 ====== =================== ===================
 
 Flat IR sums
@@ -769,19 +773,19 @@ strap in the map's segment report, because the row would not stand for that
 pin. A missing report, an unreadable row, or a voltage map with fewer rows
 than the layout has instances also fails it.
 
-On ``signoff_fsched_tile_3`` and ``signoff_fsched_3`` every one of the eight
-pin straps of each rail meets the top's M7 straps, at 152 to 160 landings a
-tile. The worst tiles give:
+On ``signoff_fsched_tile_4`` and ``signoff_fsched_4`` every one of the eight
+pin straps of each rail meets the top's M7 straps, at 152 landings a tile.
+The worst tiles give:
 
 ====== =============== ============ ======== ================= ========
 rail   top at pins     tile, all    sum      tile, clock tree  sum
 ====== =============== ============ ======== ================= ========
-VDD    0.361% (tile 5) 0.174%       0.535%   0.174%            0.535%
-VSS    0.356% (tile 6) 0.214%       0.570%   0.213%            0.569%
+VDD    0.392% (tile 2) 0.174%       0.565%   0.174%            0.565%
+VSS    0.331% (tile 1) 0.181%       0.512%   0.181%            0.512%
 ====== =============== ============ ======== ================= ========
 
-The top's own worst cell is the SRAM, at 1.037% on VDD and 0.925% on VSS, and
-its own clock-tree cells reach 0.545% and 0.609%.
+The top's own worst cell is the SRAM, at 1.048% on VDD and 0.899% on VSS, and
+its own clock-tree cells reach 0.552% and 0.534%.
 
 Port timing budgets
 -------------------
@@ -846,26 +850,28 @@ delay from the ideal clock edge, and adds the reference's late arrival for
 setup and its early arrival for hold to an input delay, or takes them from an
 output delay. A register whose clock arrival cannot be read stops the session.
 
-``make check-flat-timing`` on ``signoff_fsched_tile_3`` and
-``signoff_fsched_3`` (worst slack in ps):
+``make check-flat-timing`` on ``signoff_fsched_tile_4`` and
+``signoff_fsched_4`` (worst slack in ps):
 
 ====== ====== ====== ==================== =========== ==========
 mode   corner check  register to register from inputs to outputs
 ====== ====== ====== ==================== =========== ==========
-func   SS     setup  33.3                 59.4        102.5
-func   SS     hold   25.9                 39.1        126.9
-func   FF     setup  558.9                247.4       301.4
-func   FF     hold   8.6                  9.1         52.4
-shift  SS     setup  8,783.3              1,154.3     6,474.4
-shift  SS     hold   25.9                 27.5        45.4
-shift  FF     setup  9,308.9              1,204.7     6,675.1
-shift  FF     hold   8.6                  6.7         6.8
+func   SS     setup  42.8                 64.0        113.9
+func   SS     hold   26.1                 35.0        121.5
+func   FF     setup  551.5                281.7       330.5
+func   FF     hold   8.6                  8.9         55.1
+shift  SS     setup  8,792.8              1,157.4     6,489.1
+shift  SS     hold   26.1                 32.7        122.4
+shift  FF     setup  9,301.5              1,207.3     6,705.2
+shift  FF     hold   8.6                  8.4         55.4
 ====== ====== ====== ==================== =========== ==========
 
-The references of that run lie within 0.5 ps of those that the top's sign-off
-applied (455.3 against 455.4 ps for ``clk_core`` at SS, 318.5 against
-318.6 ps for ``scan_clk`` at FF), and its port figures within 1 ps of the
-top's own. The four sessions took 68 s on three cores, at most 2.4 GB each.
+The references of that run lie within 0.5 ps of the mean arrivals that the
+top's sign-off reports (442.7 against 442.8 ps for ``clk_core`` at SS, 278.4
+against 278.5 ps for ``scan_clk`` at FF), and its port figures within 1 ps of
+the top's own (output hold 121.5 against 121.5 ps in func at SS). On the
+first outline (``signoff_fsched_3``) the same check gave setup +33.3 ps and
+hold +6.7 ps.
 
 Verification
 ------------
@@ -950,17 +956,20 @@ threshold 4 and depth 6 (design review, row L1) and the 11 top scan chains
 that their flops need. A later change to the RTL needs a reason from a
 sign-off report, a review row or a failing test, and names it in its commit.
 
-The outlines that the utilization gives are fixed with it:
+The outlines were fixed with it at 108.864 x 103.68 um and 502.524 x
+249.48 um. The routed tile filled only 53.5% of that outline, so both were
+derived again from the routed growth of the frozen netlist (Tile outline
+above, design review row C1). The netlists did not change:
 
 ================ ============ ============ =============== ==========================
 level            width        height       area            utilization
 ================ ============ ============ =============== ==========================
-``fsched_tile``  108.864 um   103.68 um    11,287 um2      53.5% (56% planned)
-``fsched``       502.524 um   249.48 um    125,370 um2     77.7%, the tiles counted
+``fsched_tile``  103.68 um    103.68 um    10,750 um2      56.3% final
+``fsched``       481.788 um   249.48 um    120,196 um2     77.2%, the tiles counted
                                                            as macros
 ================ ============ ============ =============== ==========================
 
-The top is 2.01 times as wide as tall. At freeze the bench covered 99.1% of
+The top is 1.93 times as wide as tall. At freeze the bench covered 99.1% of
 the RTL's lines and 98.9% of its branches (``signoff_fsched_2``), and 100% of
 the tile's (``signoff_fsched_tile_3``). CI checks coverage on every landing
 from the freeze on.
@@ -969,7 +978,7 @@ Open items
 ----------
 
 Both levels have a whole sign-off on their current layouts
-(``signoff_fsched_tile_3`` and ``signoff_fsched_3``). One row stands in
+(``signoff_fsched_tile_4`` and ``signoff_fsched_4``). One row stands in
 ``signoff/pending``, under a key of the project's own:
 
 * One flow alone reaches at most ``8 / (10 + d)`` grants a cycle within the
@@ -983,21 +992,25 @@ These rest on estimates or on samples:
   command counts the SRAM at its Liberty power plus the specification's 4 mW
   (6.28 mW in the virus run), more than the 4 mW that the specification asks
   for, so the top's IR figures at the SRAM are on the safe side.
-* The DRC deck runs on a sample of windows (36 of 121 in the tile, 255 of
-  1,275 in the top), and the markers in rules that a stock block also breaks
-  are not judged (17,730 in the tile's sample).
+* The DRC deck runs on a sample of windows (36 of 121 in the tile, 245 of
+  1,225 in the top), and the markers in rules that a stock block also breaks
+  are not judged (16,774 in the tile's sample, 382,620 in the top's).
 * The top's IR map gives one figure for each tile and rail, at the node where
   its solver draws the tile's current. The flat sums therefore carry the pin
   straps' drop to that node, and the drop at each M7 landing is not resolved.
 
 Known weaknesses of the project's own checks:
 
-* The four-state check does not catch a clock-gate enable that misses its
-  reset term, because four-state simulation clocks a gate whose enable is
-  unknown.
+* The idle clock-gate check of the project's bench cannot join the sign-off
+  bench, which may not look inside the design, so mutants that hold a gate
+  open still count as survivors in the sign-off figure (design review, T1).
+  It also catches only a gate that stays open, not one that opens too often
+  under traffic.
+* The bench's shorter runs load the per-cycle core resets with quiet links
+  and stress backpressure for fewer cycles than before (design review, C5).
 * ``make handoff`` does not check that the sign-off runs it gathers were made
   on the layout it gathers.
 * The top's LEF has not been used by a chip-level router.
 * Flat timing measures the top's reference in its own session. It agreed with
-  the reference of the top's sign-off within 0.5 ps on ``signoff_fsched_3``,
+  the reference of the top's sign-off within 0.5 ps on ``signoff_fsched_4``,
   but the two are not compared on every run.

@@ -29,3 +29,8 @@ mutants_tile_3,2026-12-24,88d2884,fsched_tile,mutants,,,,,,,,tile draw 29 of 30 
 top_route_8,2026-12-24,10ded6e,fsched,GDS,55,0,7,0,0,5128,77.6,SRAM's own grid at twice the strip density and the SRAM midway between a VDD and a VSS bump; tile abstract lists its edge cuts; 45635 cells with 13.3% SLVT
 signoff_fsched_3,2026-12-24,88d2884,fsched,sign-off,58,0,7,0,0,5128,77.6,SIGNOFF PASS; IR 1.037% VDD and 0.925% VSS at the SRAM; no DRC marker in 255 of 1275 windows; mutants 28 of 30 and 18 of 20; coverage 99.1% lines and 98.9% branches; power 43.01 mW
 make_signoff_1,2026-12-24,ec9ad5c,both,make signoff,58,0,7,0,0,,,clean clone in 1 h 46 min on 8 cores: SIGNOFF PASS at both levels (lock not compared in the clone) and every project check; tile and top DEF identical to the signed-off ones
+tile_route_2,2026-12-24,0c6769c,fsched_tile,GDS,40,0,15,0,0,5752,56.3,outline 103.68 x 103.68 um from the routed growth of the frozen netlist (1.0817); placed 53.4%; 44787 cells with 2.8% SLVT
+signoff_fsched_tile_4,2026-12-24,0c6769c,fsched_tile,sign-off,50,0,15,0,0,5752,56.3,SIGNOFF PASS with the outline goal (10750 of 10800 um2); IR 0.174% VDD and 0.181% VSS; power 2.97 mW; bench read from a checkout whose bench was being changed; figures recorded
+top_route_9,2026-12-24,719dd79,fsched,GDS,28,0,9,0,0,4970,77.2,top on the 56% tile: 481.788 x 249.48 um; bumps written again; 43431 cells with 8.5% SLVT
+signoff_fsched_4,2026-12-24,719dd79,fsched,sign-off,57,0,9,0,0,4970,77.2,SIGNOFF PASS with the outline goal (120196 of 122000 um2); IR 1.048% VDD and 0.899% VSS at the SRAM; power 42.1 mW; clock slew 54.8 ps; first attempt stopped by an out-of-memory kill beside other simulation builds; figures recorded
+make_signoff_2,2026-12-24,15de39b,both,make signoff,57,0,9,0,0,,,clean clone beside the locked limits: every check passed at both levels and every project check, but record failed at both (runs/signoff.csv still held the first outline's figures) and levels with it
