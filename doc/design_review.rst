@@ -219,15 +219,16 @@ project's own checks.
        flops.
      - Scan shift check, chain lengths.
    * - T1
-     - Mutants 8, 92 and 99 of the top's draw hold one clock gate open, by a
-       test enable stuck at 1 or by an enable's event terms stuck at 1. The
+     - Mutants 8, 92 and 99 of the top's draw, and 4, 108 and 109 of the
+       tile's, hold one clock gate open, by a test enable stuck at 1 or
+       inverted, or by an enable's event terms stuck at 1. The
        bench passed with each. A bank clocked in every cycle loads the value
        it holds when no arrival, answer, credit, boundary or grant reaches it,
        so no port shows the open gate.
      - low
      - None in the RTL, which gates as planned. The project's bench counts the
        gated clock edges at every gate in an idle window at the end of each
-       run and fails all three. The sign-off bench may not look inside the
+       run and fails all six. The sign-off bench may not look inside the
        design, so they stay survivors in its figure.
      - ``make bench``, idle clock gates. The Verification notes give the
        failing runs.

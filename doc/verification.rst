@@ -45,6 +45,12 @@ the top (``signoff_fsched_3``), built with the probes. With mutant 8, 92 or
 99 the latency run fails with edges at the mutated gate, and with no mutant
 on it passes.
 
+The same was done with the tile's draw in ``make_signoff_3``, whose survivors
+are mutants 4 (a test enable inverted), 108 and 109 (a queue gate's enable
+terms stuck at 1). With any of them the latency run counts 256 gated clock
+edges in the idle window, one gate in each of the eight tiles for 32 cycles,
+and fails. With no mutant on it passes.
+
 Four-state reset check
 ----------------------
 
