@@ -11,6 +11,10 @@ SUPPLY_V = 0.63
 TILE_CLOCK_PCT = 0.4
 FLAT_ALL_PCT = 2.4
 FLAT_CLOCK_PCT = 1.6
+LEVEL_PCT = 1.2
+# A static drop scales with the current, so the limits at 1.25 times the virus power (3% and 2%) are met
+# exactly when the drops at the virus power stay under 2.4% and 1.6%.
+MARGIN_POWER = 1.25
 RAILS = {"VDD": "power", "VSS": "ground"}
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
 CLOCK_GATE = re.compile(r"^ICG")
@@ -225,6 +229,7 @@ def main():
     parser.add_argument("--top-signoff", required=True)
     parser.add_argument("--tile-netlist", help="in place of the tile's sign-off netlist")
     parser.add_argument("--top-netlist", help="in place of the top's sign-off netlist")
+    parser.add_argument("--cells-out", help="folder for the lists of clock-tree cells of both levels")
     args = parser.parse_args()
     tile = Path(args.tile_signoff)
     top = Path(args.top_signoff)
@@ -241,13 +246,17 @@ def main():
     try:
         clock_cells = clock_tree_cells(args.tile_netlist or tile / "layout" / "final.v", "fsched_tile", ["clk"])
         print(f"fsched_tile: {len(clock_cells)} clock-tree cells")
+        if args.cells_out:
+            Path(args.cells_out).mkdir(parents=True, exist_ok=True)
+            (Path(args.cells_out) / "fsched_tile_clock.txt").write_text("".join(f"{name}\n" for name in sorted(clock_cells)))
         for rail in RAILS:
             drops = voltages(tile / "ir" / f"{rail}.voltage.csv", components(tile / "layout" / "final.def"))
             all_drop, all_name = worst_of(drops)
             clock_drop, clock_name = worst_of(drops, clock_cells)
             tile_worst[rail] = (all_drop, clock_drop)
             verdict(f"tile {rail}, clock-tree cells", percent(clock_drop), TILE_CLOCK_PCT, clock_name)
-            print(f"{'tile ' + rail + ', all cells':44} {percent(all_drop):6.3f}% ({all_drop * 1000:5.2f} mV), {all_name}")
+            print(f"{'tile ' + rail + ', all cells':44} {percent(all_drop):6.3f}% ({all_drop * 1000:5.2f} mV), "
+                  f"{percent(all_drop) / LEVEL_PCT * 100:.0f}% of the tile's {LEVEL_PCT}%, {all_name}")
     except (CheckError, NetlistError, OSError) as error:
         print(f"FAIL: tile: {error}")
         failed = True
@@ -262,6 +271,10 @@ def main():
         if not tiles:
             raise CheckError(f"no fsched_tile instance in {top_netlist}")
         top_clock_cells = clock_tree_cells(top_netlist, "fsched", ["clk", "clk_axi", "scan_clk"])
+        print(f"fsched: {len(top_clock_cells)} clock-tree cells")
+        if args.cells_out:
+            Path(args.cells_out).mkdir(parents=True, exist_ok=True)
+            (Path(args.cells_out) / "fsched_clock.txt").write_text("".join(f"{name}\n" for name in sorted(top_clock_cells)))
         placements = tile_placements(top / "layout" / "final.def")
         if set(placements) != tiles:
             raise CheckError("the top's DEF and netlist disagree on the tile instances")
@@ -308,12 +321,20 @@ def main():
             verdict(f"flat {rail}, all cells (tile pins + tile)", percent(pin_drop + all_drop), FLAT_ALL_PCT, worst)
             verdict(f"flat {rail}, clock-tree cells (tile pins + tile)", percent(pin_drop + clock_drop),
                     FLAT_CLOCK_PCT, worst)
+            verdict(f"flat {rail}, all cells at {MARGIN_POWER} x power", MARGIN_POWER * percent(pin_drop + all_drop),
+                    FLAT_ALL_PCT * MARGIN_POWER, worst)
+            verdict(f"flat {rail}, clock-tree cells at {MARGIN_POWER} x power",
+                    MARGIN_POWER * percent(pin_drop + clock_drop), FLAT_CLOCK_PCT * MARGIN_POWER, worst)
 
             drops = voltages(top / "ir" / f"{rail}.voltage.csv", components(top / "layout" / "final.def"))
             own_drop, own_name = worst_of({n: d for n, d in drops.items() if n not in tiles})
             own_clock, own_clock_name = worst_of(drops, top_clock_cells)
             verdict(f"top {rail}, own cells", percent(own_drop), FLAT_ALL_PCT, own_name)
             verdict(f"top {rail}, own clock-tree cells", percent(own_clock), FLAT_CLOCK_PCT, own_clock_name)
+            verdict(f"top {rail}, own cells at {MARGIN_POWER} x power", MARGIN_POWER * percent(own_drop),
+                    FLAT_ALL_PCT * MARGIN_POWER, own_name)
+            verdict(f"top {rail}, own clock-tree cells at {MARGIN_POWER} x power", MARGIN_POWER * percent(own_clock),
+                    FLAT_CLOCK_PCT * MARGIN_POWER, own_clock_name)
     except (CheckError, NetlistError, OSError, KeyError) as error:
         print(f"FAIL: flat sums: {error}")
         failed = True

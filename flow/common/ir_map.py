@@ -13,12 +13,20 @@ NO_CELL = (200, 200, 200)
 STOPS = np.array([(0, 0, 160), (0, 160, 255), (0, 200, 80), (255, 220, 0), (220, 0, 0)], dtype=float)
 
 
-def read_drops(path, rail, supply):
+def read_drops(path, rail, supply, instances=None):
     with open(path) as table:
         header = table.readline().strip()
         if header != COLUMNS:
             sys.exit(f"{path}: expected the columns {COLUMNS}, found {header}")
         rows = [line.rstrip("\n").rsplit(",", 5) for line in table if line.strip()]
+    # Brackets in instance names are escaped in the table.
+    for row in rows:
+        row[0] = row[0].replace("\\", "")
+    if instances is not None:
+        missing = instances - {row[0] for row in rows}
+        if missing:
+            sys.exit(f"{path}: {len(missing)} of the listed instances have no terminal, such as {sorted(missing)[0]}")
+        rows = [row for row in rows if row[0] in instances]
     if not rows:
         sys.exit(f"{path}: no terminals")
 
@@ -27,7 +35,7 @@ def read_drops(path, rail, supply):
     y = np.array([float(row[4]) for row in rows])
     voltage = np.array([float(row[5]) for row in rows])
     drop = voltage if rail in GROUND_RAILS else supply - voltage
-    return x, y, drop
+    return [row[0] for row in rows], x, y, drop
 
 
 def colours(fraction):
@@ -60,9 +68,17 @@ def main():
     parser.add_argument("--width", type=int, default=640, help="rough width of the picture in pixels")
     parser.add_argument("--png", required=True)
     parser.add_argument("--legend", required=True)
+    parser.add_argument("--instances", help="file naming the only instances to draw, one a line")
+    parser.add_argument("--limit", type=float, help="the level's share of the drop in percent of the supply")
     arguments = parser.parse_args()
 
-    x, y, drop = read_drops(arguments.voltages, arguments.rail, arguments.supply)
+    instances = None
+    if arguments.instances:
+        with open(arguments.instances) as listing:
+            instances = {line.strip() for line in listing if line.strip()}
+        if not instances:
+            sys.exit(f"{arguments.instances}: no instances")
+    names, x, y, drop = read_drops(arguments.voltages, arguments.rail, arguments.supply, instances)
 
     # WORST DROP PER GRID CELL
     columns = int(np.floor(x.max() / arguments.grid)) + 1
@@ -85,13 +101,21 @@ def main():
 
     # LEGEND
     supply_mv = arguments.supply * 1000
+    kind = "listed cell terminals" if instances is not None else "cell terminals"
+    worst_row = int(np.argmax(drop))
+    worst_pct = most * 1000 / supply_mv * 100
     with open(arguments.legend, "w") as legend:
         legend.write(
             f"{arguments.rail}: worst drop in each {arguments.grid:g} x {arguments.grid:g} um cell of a "
-            f"{columns} x {rows} grid, north up, {len(drop)} cell terminals. The bar runs from blue at "
+            f"{columns} x {rows} grid, north up, {len(drop)} {kind}. The bar runs from blue at "
             f"{least * 1000:.3f} mV ({least * 1000 / supply_mv * 100:.3f}%) to red at {most * 1000:.3f} mV "
-            f"({most * 1000 / supply_mv * 100:.3f}%) of {arguments.supply:g} V. Grey cells hold no terminal.\n"
+            f"({worst_pct:.3f}%) of {arguments.supply:g} V. Grey cells hold no terminal.\n"
         )
+        legend.write(f"worst: {names[worst_row]} at ({x[worst_row]:.3f}, {y[worst_row]:.3f}) um, {most * 1000:.3f} mV, "
+                     f"{worst_pct:.3f}%")
+        if arguments.limit:
+            legend.write(f", {worst_pct / arguments.limit * 100:.0f}% of the {arguments.limit:g}% share")
+        legend.write("\n")
 
 
 if __name__ == "__main__":
