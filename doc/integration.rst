@@ -180,10 +180,11 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both levels into ``build/handoff/``, one
-folder for each level, after the layouts and sign-off runs have finished. It
-rebuilds no layout. A file that it needs and does not find stops it with the
-name of that file. It writes the top's own LEF and Liberty views and the
-resolved constraints, which have no other target, and draws the IR maps.
+folder for each level, from one passed sign-off run of each level and the
+layouts that those runs checked. It rebuilds no layout. A file that it needs
+and does not find stops it with the name of that file. It writes the top's
+own LEF and Liberty views, the resolved constraints and both levels'
+netlists, and draws the IR maps.
 
 =============== ========================================= ========================================
 view            ``fsched_tile/``                          ``fsched/``
@@ -194,20 +195,58 @@ LEF             ``fsched_tile.lef``, the tile's abstract  ``fsched.lef``, every 
                                                           over the die
 Liberty         ``fsched_tile_slow.lib``, ``_typical``,   ``fsched_slow.lib``, ``_typical``,
                 ``_fast`` (SS, TT, FF)                    ``_fast`` (SS, TT, FF)
-netlist         ``fsched_tile.v``, routed                 ``fsched.v``, routed, with the tiles as
-                                                          instances
-SPEF            ``fsched_tile.spef``                      ``fsched.spef``, the top's own nets
+netlist         ``fsched_tile.v``, and ``.pg.v`` with     ``fsched.v``, and ``.pg.v`` with supply
+                supply pins                               pins, the tiles as instances
+SPEF            ``fsched_tile_SS.spef``, ``_TT`` and      ``fsched_SS.spef``, ``_TT`` and ``_FF``,
+                ``_FF``                                   the top's own nets
 SDC             ``fsched_tile_func.sdc``,                 ``fsched_func.sdc``, ``fsched_shift.sdc``
                 ``fsched_tile_shift.sdc``
 IR maps         ``ir/VDD.png``, ``ir/VSS.png``, legends   ``ir/VDD.png``, ``ir/VSS.png``, legends
                 and voltage tables                        and voltage tables
-timing reports  ``timing/MODE/CORNER/*.rpt``              ``timing/MODE/CORNER/*.rpt``
+timing reports  ``timing/MODE/CORNER/*.rpt`` of sign-off, ``timing/MODE/CORNER/*.rpt`` of sign-off,
+                ``timing_reports/`` by path group         ``timing_reports/`` by path group
+read-back                                                 ``readback.txt``
 =============== ========================================= ========================================
 
-``build/handoff/MANIFEST.txt`` lists every file with its SHA-256 and its size
-in bytes. Session logs and the read-back results of the constraints are kept
-in ``build/handoff/logs/``.
+The reports of flat timing across both levels are in ``flat_timing/``.
+``build/handoff/MANIFEST.txt`` gives the commit of the checkout, each sign-off
+run with its verdict and the sign-off command's version, the sources checked
+against the runs, and every file with its SHA-256, size in bytes, path and
+origin. A file without a recorded origin stops the manifest. Session logs and
+the read-back results of the constraints are kept in ``build/handoff/logs/``.
 
+Sign-off runs
+~~~~~~~~~~~~~
+
+The runs are the folders ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``
+(by default ``build/signoff/fsched_tile`` and ``build/signoff/fsched``), and
+their names for the manifest are ``HANDOFF_TILE_RUN`` and ``HANDOFF_TOP_RUN``,
+by default the folder names. The hand-off stops unless:
+
+* each run's ``report.json`` gives the verdict PASS;
+* each source equals, by SHA-256, the input of the same path in that
+  ``report.json``: the GDS and DEF of each level, its synthesis netlist and
+  both modes' constraints, and for the top the tile's GDS, LEF and three
+  Liberty views;
+* every file that a level's sign-off configuration names under ``[files]`` and
+  for its modes is among those sources.
+
+The message names the file that differs. The sources can be pointed at copies
+with ``HANDOFF_TILE_RESULTS``, ``HANDOFF_TILE_VIEWS``, ``HANDOFF_TILE_SYNTH``,
+``HANDOFF_TOP_RESULTS`` and ``HANDOFF_TOP_SYNTH``, and are still compared with
+the paths that the runs read. The other inputs of a run (RTL, bench and design
+files) are compared with the checkout and listed in the manifest, not judged.
+
+* Every view of a layout is made in a router session that loads the checked
+  ``6_final.def`` on the kit's technology and cell LEFs, with the tile's LEF
+  and the SRAM's at the top. The flow's database is not read, because it keeps
+  routing obstructions that the flow drops before it writes the DEF. The
+  netlist without supply pins leaves out taps, fill and decaps. On
+  ``signoff_fsched_tile_4`` it held the same lines as the flow's
+  ``6_final.v``, with the wire declarations in another order.
+* The SPEF of each corner is the one that its sign-off run extracted. The kit
+  has one set of extraction rules, so the three corners' files are equal, and
+  the manifest lists them as such.
 * The project's constraints take the mean clock arrival at the port registers
   from a procedure of the sign-off command (``signoff``), so they load only
   where that command is installed. The hand-off constraints are resolved from
@@ -221,21 +260,62 @@ in ``build/handoff/logs/``.
   path leaves the worst slack as it was.
 * The top's Liberty views are written one corner to a session, from the
   functional constraints without the driving cells and derates, as for the
-  tile. Each view reads the tile's view of its corner and the SRAM's typical
-  view, so the top's arcs rest on those models.
+  tile. Each view reads the tile's view of its corner, the SRAM's typical
+  view and the sign-off parasitics of its corner.
 * The top's LEF has its signal pins at the west, east and south edges on M4
   to M7, and its M8 and M9 supply straps as the ``VDD`` and ``VSS`` pins. The
   chip supplies the block through its bump array alone.
 * The IR maps show the worst static drop in each grid cell (1 um in the tile,
-  2 um in the top) under the power-virus load at SS, 0.63 V, from the last
+  2 um in the top) under the power-virus load at SS, 0.63 V, from the
   sign-off run of each level. Each picture has a legend line beside it with
   the least and worst drop in mV and percent of the supply.
-* The timing reports are those of the last sign-off run of each level, in
-  both modes at SS, TT and FF.
-* The views are those of the signed-off layouts (``signoff_fsched_tile_4``
-  and ``signoff_fsched_4``). The sources can be pointed at other copies with
-  ``HANDOFF_TILE_RESULTS``, ``HANDOFF_TILE_VIEWS``, ``HANDOFF_TOP_RESULTS``,
-  ``HANDOFF_TILE_SIGNOFF`` and ``HANDOFF_TOP_SIGNOFF``. The target does not
-  check that a sign-off run was made on the layout that it gathers.
 * The SRAM's timing rests on the kit's typical view with a 10% derate, so the
   top's timing around it is an estimate.
+
+Timing reports
+~~~~~~~~~~~~~~
+
+The sign-off run's own reports cover both modes at SS, TT and FF. The reports
+by path group come from ``make timing-reports`` (``build/timing/fsched_tile``,
+``build/timing/fsched`` and ``build/timing/flat``). The hand-off stops when a
+folder is missing, and takes one only when every line of its ``sources.txt``
+names, by SHA-256, one of these:
+
+* a source checked against a sign-off run;
+* a file that a run or the hand-off made from the checked ones (the run's own
+  layout exports and parasitics, the hand-off's netlists and resolved
+  constraints);
+* a library in the kit's folder, which is taken as it is.
+
+Each level's folder must list a layout, parasitics and constraints of that
+level, and the flat folder those of both levels, with the top's constraints.
+Because ``make timing-reports`` reads the hand-off's resolved constraints, a
+first ``make handoff`` on new layouts stops at this step. ``make
+timing-reports`` and a second ``make handoff`` then complete it.
+
+Read-back of the top's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh router session for each Liberty view reads only the technology and
+cell LEFs, ``fsched.lef`` and that one view (the three define the same cell),
+places the master in a block of its own, and reports every pin shape with its
+direction, use, layer and nearest die edge, the obstructions per layer and the
+supply pins. ``flow/common/readback_check.py`` compares that with the checked
+DEF, the Liberty views and the GDS, and fails on any difference:
+
+* the pin names and counts of the LEF, the DEF's pins, the GDS labels and each
+  Liberty view;
+* each signal pin's layer, rectangle and edge in the LEF, the DEF and the GDS
+  pin shapes, and its GDS label inside that shape;
+* direction against the DEF and each Liberty view, and use against the DEF
+  (the DEF marks ``clk`` and ``clk_axi`` CLOCK on their nets and SIGNAL on
+  their pins, and the LEF follows the nets);
+* the ``VDD`` and ``VSS`` shapes against the DEF's M8 and M9 straps, each
+  drawn in the GDS, and the LEF's size against the DEF's die.
+
+The obstructions are reported and not judged. ``runs/handoff_readback.txt``
+keeps the summary of the last recorded hand-off. The check was seen to fail
+on two copies of the LEF, one without ``tm_gnt_valid[3]`` and one with that
+pin moved from M6 to M4, and the run checks on a ``report.json`` with the
+verdict FAIL and on a DEF with one line added.
+

@@ -1008,8 +1008,14 @@ Known weaknesses of the project's own checks:
   under traffic.
 * The bench's shorter runs load the per-cycle core resets with quiet links
   and stress backpressure for fewer cycles than before (design review, C5).
-* ``make handoff`` does not check that the sign-off runs it gathers were made
-  on the layout it gathers.
+* ``make handoff`` checks the tile's LEF and Liberty views only as the inputs
+  that the top's sign-off read. ``make abstract-tile`` makes them from the
+  flow's database, not from the checked DEF.
+* The hand-off's read-back reports the obstructions of the top's LEF without
+  judging them, and ``scan_clk`` is a SIGNAL pin there, because its net at the
+  pin feeds an input buffer and not a clock tree.
+* Libraries of the kit that a timing report lists are taken by their path,
+  not checked against a sign-off run.
 * The top's LEF has not been used by a chip-level router.
 * Flat timing measures the top's reference in its own session. It agreed with
   the reference of the top's sign-off within 0.5 ps on ``signoff_fsched_4``,
