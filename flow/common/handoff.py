@@ -179,7 +179,8 @@ def manifest(args):
     files.sort()
     untraced = [path for path in files if path not in origins and not path.startswith("logs/")]
     if untraced:
-        fail([f"{path} has no recorded origin" for path in untraced])
+        fail([f"{path} has no recorded origin: it was left by an earlier hand-off, so remove it and run make "
+              f"handoff again" for path in untraced])
 
     lines = [f"commit {args.commit}"]
     for fields in runs:
