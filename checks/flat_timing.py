@@ -10,6 +10,7 @@ from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
+GROUP_SCRIPT = Path(__file__).resolve().parent.parent / "flow" / "common" / "timing_report.tcl"
 MODES = {"func": "constraints/fsched/func.sdc", "shift": "constraints/fsched/shift.sdc"}
 PORT_PATTERNS = "tm_* xb_* axi_*"
 GROUPS = {"register": "register to register", "input": "from inputs", "output": "to outputs"}
@@ -113,7 +114,9 @@ def run_session(args, mode, corner, cpu):
     stamp = folder / "result.json"
     sdc = [MODES[mode]] + args.add_sdc
     sources = [str(path) for path in files.values() if path.is_file()] + [str(SCRIPT)] + sdc
-    if args.reuse and stamp.is_file():
+    if args.groups:
+        sources.append(str(GROUP_SCRIPT))
+    if args.reuse and stamp.is_file() and (not args.groups or (folder / "summary.tsv").is_file()):
         kept = json.loads(stamp.read_text())
         if kept.get("sources") == sources and all(stamp.stat().st_mtime > Path(path).stat().st_mtime
                                                   for path in sources):
@@ -133,7 +136,9 @@ def run_session(args, mode, corner, cpu):
                        FLAT_SPEFS=" ".join(spefs), FLAT_SDC=" ".join(sdc))
     if mode == "func":
         environment.update(FLAT_ARRIVALS="1", FLAT_PORT_INPUTS=PORT_PATTERNS, FLAT_PORT_OUTPUTS=PORT_PATTERNS)
-    for name in ("summary.tcl", "references.tsv"):
+    if args.groups:
+        environment.update(FLAT_GROUPS="1")
+    for name in ("summary.tcl", "references.tsv", "summary.tsv", "loaded.tsv"):
         (folder / name).unlink(missing_ok=True)
     start = time.time()
     with open(folder / "session.log", "w") as log:
@@ -204,6 +209,8 @@ def main():
     parser.add_argument("--memory-gb", type=float, default=16.0, help="address space of each session")
     parser.add_argument("--reuse", action="store_true", help="keep a session whose inputs have not changed")
     parser.add_argument("--no-verdict", action="store_true", help="run the sessions without judging slack")
+    parser.add_argument("--groups", action="store_true",
+                        help="also write the timing reports by path group, clock pair and clock tree")
     args = parser.parse_args()
 
     cpus = []

@@ -282,3 +282,25 @@ if {[info exists ::env(FLAT_ARRIVALS)]} {
   puts $arrivals [join $lines \n]
   close $arrivals
 }
+
+# GROUP REPORTS
+# The timing reports' summary by path group, clock pair and clock tree, written beside the check's own files,
+# with the files that the session read.
+if {[info exists ::env(FLAT_GROUPS)]} {
+  set loaded [open $out/loaded.tsv w]
+  foreach library $::env(FLAT_LIBERTY) {
+    puts $loaded "library\t[file normalize $library]"
+  }
+  foreach netlist $::env(FLAT_NETLISTS) {
+    puts $loaded "netlist\t[file normalize $netlist]"
+  }
+  foreach {pattern spef} $::env(FLAT_SPEFS) {
+    puts $loaded "parasitics\t[file normalize $spef]"
+  }
+  foreach sdc $::env(FLAT_SDC) {
+    puts $loaded "constraints\t[file normalize $sdc]"
+  }
+  close $loaded
+  set timing_out $out
+  source [file dirname [file normalize [info script]]]/../flow/common/timing_report.tcl
+}
