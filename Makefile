@@ -198,6 +198,7 @@ signoff:
 	echo "make signoff passed: $(SIGNOFF_STEPS)"
 
 -include flow/handoff.mk
+-include flow/timing.mk
 -include flow/ir.mk
 
 # The CI targets use the tile's paths, so they are read last.
