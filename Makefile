@@ -185,7 +185,7 @@ clean-tile:
 # Every level from the RTL to GDS, the tile first since the top reads its views, then the hand-off views
 # and the project's own checks. Every step runs even when an earlier one fails, and the target fails if
 # any did. It runs outside CI and takes about an hour and a half on this machine.
-SIGNOFF_STEPS := signoff-tile abstract-tile signoff-top handoff checks
+SIGNOFF_STEPS := signoff-tile abstract-tile signoff-top timing-reports handoff checks
 
 .PHONY: signoff
 signoff:
@@ -199,7 +199,6 @@ signoff:
 
 -include flow/handoff.mk
 -include flow/timing.mk
--include flow/ir.mk
 
 # The CI targets use the tile's paths, so they are read last.
 -include ci.mk

@@ -122,7 +122,7 @@ HANDOFF_TOP_LEFS := $(HANDOFF_TILE_LEFS) $(HANDOFF_TILE)/fsched_tile.lef $(SRAM_
 HANDOFF_VIEWS := $(HANDOFF_TILE)/fsched_tile.v $(HANDOFF_TOP)/fsched.v \
     $(HANDOFF_TOP)/fsched.lef $(foreach role,slow typical fast,$(HANDOFF_TOP)/fsched_$(role).lib) \
     $(HANDOFF_MODES:%=$(HANDOFF_TILE)/fsched_tile_%.sdc) $(HANDOFF_MODES:%=$(HANDOFF_TOP)/fsched_%.sdc) \
-    $(foreach level,$(HANDOFF_TILE) $(HANDOFF_TOP),$(HANDOFF_RAILS:%=$(level)/ir/%.png)) \
+    $(foreach level,$(HANDOFF_TILE) $(HANDOFF_TOP),$(HANDOFF_RAILS:%=$(level)/ir/%.png) $(HANDOFF_RAILS:%=$(level)/ir/%_clock.png)) \
     $(HANDOFF_TOP)/readback.txt
 
 handoff-views: $(HANDOFF_VIEWS)
@@ -212,16 +212,38 @@ $(HANDOFF_TOP)/fsched_%.sdc: constraints/fsched/%.sdc $(HANDOFF_TOP_DEF) $(HANDO
 	$(call handoff_sdc,$(HANDOFF_TOP_DEF),$(HANDOFF_TOP_LEFS),$(HANDOFF_TOP)/fsched_SS.spef,$(HANDOFF_TILE)/fsched_tile_slow.lib $(SRAM_LIB),$<,$@)
 
 # IR MAPS
-# The drop on each rail of the power-virus run at SS, 0.63 V, from the sign-off maps.
+# The drop on each rail of the power-virus run at SS, 0.63 V, from the sign-off maps, for all cells and for the
+# clock-tree cells alone. Each legend names the worst terminal and its share of the level's limit. The summary
+# holds the flat sums over both levels and the figures at 1.25 times the virus power.
 HANDOFF_SUPPLY := 0.63
+HANDOFF_IR_SUMMARY := $(HANDOFF)/ir_summary.txt
+
+$(HANDOFF_IR_SUMMARY): $(HANDOFF_RAILS:%=$(HANDOFF_TILE)/ir/%.voltage.csv) $(HANDOFF_RAILS:%=$(HANDOFF_TOP)/ir/%.voltage.csv) \
+    checks/ir_clock.py
+	python3 checks/ir_clock.py --tile-signoff $(HANDOFF_TILE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	    --cells-out $(HANDOFF_LOGS) > $@.unchecked || { cat $@.unchecked; exit 1; }
+	mv $@.unchecked $@
+	$(call handoff_origin,$@,flat IR sums from ir/ of $(HANDOFF_TILE_RUN) and $(HANDOFF_TOP_RUN))
+
+$(HANDOFF_TILE)/ir/%_clock.png: $(HANDOFF_TILE)/ir/%.voltage.csv $(HANDOFF_IR_SUMMARY) flow/common/ir_map.py
+	python3 flow/common/ir_map.py $< --rail $* --supply $(HANDOFF_SUPPLY) --grid 2 --limit 0.4 \
+	    --instances $(HANDOFF_LOGS)/fsched_tile_clock.txt --png $@ --legend $(@:.png=.txt)
+	$(call handoff_origin,$@,drawn from ir/$*.voltage.csv of $(HANDOFF_TILE_RUN))
+	$(call handoff_origin,$(@:.png=.txt),legend of ir/$*_clock.png)
+
+$(HANDOFF_TOP)/ir/%_clock.png: $(HANDOFF_TOP)/ir/%.voltage.csv $(HANDOFF_IR_SUMMARY) flow/common/ir_map.py
+	python3 flow/common/ir_map.py $< --rail $* --supply $(HANDOFF_SUPPLY) --grid 4 --limit 1.2 \
+	    --instances $(HANDOFF_LOGS)/fsched_clock.txt --png $@ --legend $(@:.png=.txt)
+	$(call handoff_origin,$@,drawn from ir/$*.voltage.csv of $(HANDOFF_TOP_RUN))
+	$(call handoff_origin,$(@:.png=.txt),legend of ir/$*_clock.png)
 
 $(HANDOFF_TILE)/ir/%.png: $(HANDOFF_TILE)/ir/%.voltage.csv flow/common/ir_map.py
-	python3 flow/common/ir_map.py $< --rail $* --supply $(HANDOFF_SUPPLY) --grid 1 --png $@ --legend $(@:.png=.txt)
+	python3 flow/common/ir_map.py $< --rail $* --supply $(HANDOFF_SUPPLY) --grid 1 --limit 1.2 --png $@ --legend $(@:.png=.txt)
 	$(call handoff_origin,$@,drawn from ir/$*.voltage.csv of $(HANDOFF_TILE_RUN))
 	$(call handoff_origin,$(@:.png=.txt),legend of ir/$*.png)
 
 $(HANDOFF_TOP)/ir/%.png: $(HANDOFF_TOP)/ir/%.voltage.csv flow/common/ir_map.py
-	python3 flow/common/ir_map.py $< --rail $* --supply $(HANDOFF_SUPPLY) --grid 2 --png $@ --legend $(@:.png=.txt)
+	python3 flow/common/ir_map.py $< --rail $* --supply $(HANDOFF_SUPPLY) --grid 2 --limit 1.2 --png $@ --legend $(@:.png=.txt)
 	$(call handoff_origin,$@,drawn from ir/$*.voltage.csv of $(HANDOFF_TOP_RUN))
 	$(call handoff_origin,$(@:.png=.txt),legend of ir/$*.png)
 
