@@ -2,6 +2,7 @@
 # Each check reads what the layout and sign-off runs left in build/ and fails when that is missing.
 -include tools/checks_sim.mk
 checks_simulate ?= echo "no simulator is configured for the checks"; exit 1
+checks_activity ?= echo "no simulator is configured for the checks"; exit 1
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_CPUS ?= 0-3
@@ -18,7 +19,8 @@ CHECK_LAYOUT_STAGES := 6_final.def 5_route.def 4_cts.def 3_place.def
 CHECK_TILE_DEF ?= $(call latest,$(CHECK_TILE_RESULTS),$(CHECK_LAYOUT_STAGES))
 CHECK_TOP_DEF ?= $(call latest,$(CHECK_TOP_RESULTS),$(CHECK_LAYOUT_STAGES))
 
-CHECK_TARGETS := check-scan-tile check-scan-top check-slvt check-xprop check-flat-timing check-ir-clock check-skew
+CHECK_TARGETS := check-scan-tile check-scan-top check-slvt check-xprop check-flat-timing check-ir-clock check-skew \
+    check-power-runs
 .PHONY: checks $(CHECK_TARGETS)
 
 # SCAN SHIFT
@@ -80,6 +82,62 @@ check-skew:
 # IR DROP AT CLOCK-TREE CELLS AND FLAT SUMS
 check-ir-clock:
 	python3 checks/ir_clock.py --tile-signoff $(CHECK_TILE_SIGNOFF) --top-signoff $(CHECK_TOP_SIGNOFF)
+
+# POWER OF EVERY BENCH RUN
+# Each bench run on both final netlists at zero delay, with its activity from the release of the first reset to the
+# end, and its power on both final layouts at SS. Every tile instance is taken on the tile's layout, and the top's
+# total adds its own cells, the SRAM at its Liberty power plus the specification's 4 mW, and the eight tiles. The
+# reference run (the virus) must draw the most at both levels. The first reset ends at 25.625 ns in every run
+# (CORE_RESET_CYCLES + 4 core cycles, then an AXI edge), and the check fails when the bench says otherwise.
+# A run's activity is kept until its netlists or bench change.
+POWER_RUNS_BUILD := $(CHECKS_BUILD)/power_runs
+POWER_REFERENCE ?= virus
+POWER_RELEASE_PS := 25625
+POWER_TILE_RESULTS := $(CHECK_TILE_RESULTS)
+POWER_TOP_RESULTS := $(CHECK_TOP_RESULTS)
+POWER_TILE_LIB ?= $(TILE_LIB_SLOW)
+POWER_TILE_SDC ?= $(BUILD)/handoff/fsched_tile/fsched_tile_func.sdc
+POWER_TOP_SDC ?= $(BUILD)/handoff/fsched/fsched_func.sdc
+POWER_SRAM := fakeram7_128x64
+POWER_SRAM_INSTANCE := u_weight_table.u_sram.u_macro
+POWER_NETLISTS := $(POWER_TILE_RESULTS)/6_final.v $(POWER_TOP_RESULTS)/6_final.v
+POWER_BENCH := rtl/fsched_pkg.sv $(BENCH_SOURCES) tb/fsched_power_window.sv
+POWER_LIST := $(POWER_RUNS_BUILD)/files.f
+power_runs = python3 checks/power_runs.py $(1) --design design.json --bench tb/fsched_tb.sv
+
+.PHONY: power-runs-report
+
+check-power-runs:
+	@runs="$$($(call power_runs,runs))" || exit 1; \
+	echo "runs: $$runs"; \
+	$(MAKE) --no-print-directory power-runs-report POWER_RUN_NAMES="$$runs"
+
+$(POWER_LIST): $(POWER_NETLISTS) $(POWER_BENCH) tb/models/$(POWER_SRAM).sv checks/cell_models.py
+	mkdir -p $(POWER_RUNS_BUILD)/activity
+	python3 checks/cell_models.py --platform $(PLATFORM_DIR) --out $(POWER_RUNS_BUILD)/cells.v $(POWER_NETLISTS)
+	printf '%s\n' $(POWER_RUNS_BUILD)/cells.v $(POWER_NETLISTS) tb/models/$(POWER_SRAM).sv $(POWER_BENCH) > $@
+
+$(POWER_RUNS_BUILD)/activity/%.saif: $(POWER_LIST)
+	$(call checks_activity,$(POWER_LIST),fsched_tb,+test=$*,$(POWER_RUNS_BUILD)/activity/$*.log,$@,fsched_tb.dut,$(POWER_RELEASE_PS))
+
+# $(call power_session,LEVEL,ODB,SPEF,SDC,LIBRARIES,SCOPES,SRAM) reads every run's activity on one layout.
+define power_session
+rm -rf $(POWER_RUNS_BUILD)/$(1) && mkdir -p $(POWER_RUNS_BUILD)/$(1)
+POWER_VT_LIST="$(VT_LIST)" POWER_LIBS="$(5)" POWER_ODB=$(2) POWER_SPEF=$(3) POWER_SDC=$(4) POWER_SCOPES="$(6)" \
+    POWER_SRAM_MASTER="$(7)" POWER_RUNS="$(POWER_RUN_NAMES)" POWER_ACTIVITY=$(POWER_RUNS_BUILD)/activity \
+    POWER_OUT=$(POWER_RUNS_BUILD)/$(1) taskset -c $(CHECKS_CPUS) $(call route_script,checks/power_runs.tcl) \
+    > $(POWER_RUNS_BUILD)/$(1).log 2>&1 || { tail -20 $(POWER_RUNS_BUILD)/$(1).log; exit 1; }
+endef
+
+power-runs-report: TOOL_THREADS = 4
+power-runs-report: $(POWER_RUN_NAMES:%=$(POWER_RUNS_BUILD)/activity/%.saif)
+	@[ -n "$(POWER_RUN_NAMES)" ] || { echo "power of the bench runs: FAIL, no run named"; exit 1; }
+	$(call power_session,tile,$(POWER_TILE_RESULTS)/6_final.odb,$(CHECK_TILE_SIGNOFF)/parasitics/SS.spef,$(POWER_TILE_SDC),,$(foreach tile,0 1 2 3 4 5 6 7,fsched_tb/dut/g_tile[$(tile)].u_tile),)
+	$(call power_session,top,$(POWER_TOP_RESULTS)/6_final.odb,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(POWER_TOP_SDC),$(POWER_TILE_LIB) $(SRAM_LIB),fsched_tb/dut,$(POWER_SRAM))
+	$(call power_runs,report) --activity $(POWER_RUNS_BUILD)/activity --tile $(POWER_RUNS_BUILD)/tile \
+	    --top $(POWER_RUNS_BUILD)/top --sram $(POWER_SRAM_INSTANCE) --release-ps $(POWER_RELEASE_PS) \
+	    --period-ns 1.25 --reference $(POWER_REFERENCE) --tile-signoff $(CHECK_TILE_SIGNOFF)/report.json \
+	    --top-signoff $(CHECK_TOP_SIGNOFF)/report.json --out $(POWER_RUNS_BUILD)
 
 # ALL CHECKS
 # Every check runs, and the target fails if any of them failed.
