@@ -137,7 +137,8 @@ power-runs-report: $(POWER_RUN_NAMES:%=$(POWER_RUNS_BUILD)/activity/%.saif)
 	$(call power_runs,report) --activity $(POWER_RUNS_BUILD)/activity --tile $(POWER_RUNS_BUILD)/tile \
 	    --top $(POWER_RUNS_BUILD)/top --sram $(POWER_SRAM_INSTANCE) --release-ps $(POWER_RELEASE_PS) \
 	    --period-ns 1.25 --reference $(POWER_REFERENCE) --tile-signoff $(CHECK_TILE_SIGNOFF)/report.json \
-	    --top-signoff $(CHECK_TOP_SIGNOFF)/report.json --out $(POWER_RUNS_BUILD)
+	    --top-signoff $(CHECK_TOP_SIGNOFF)/report.json --out $(POWER_RUNS_BUILD) \
+	    --inputs $(POWER_NETLISTS) $(CHECK_TILE_SIGNOFF)/parasitics/SS.spef $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef
 
 # ALL CHECKS
 # Every check runs, and the target fails if any of them failed.

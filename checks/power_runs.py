@@ -1,6 +1,8 @@
 import argparse
 import csv
+import hashlib
 import json
+import os
 import re
 import sys
 from pathlib import Path
@@ -166,6 +168,7 @@ def main():
     report.add_argument("--tile-signoff", required=True)
     report.add_argument("--top-signoff", required=True)
     report.add_argument("--out", required=True, type=Path)
+    report.add_argument("--inputs", nargs="*", default=[], help="files whose checksums the table names")
     args = parser.parse_args()
 
     try:
@@ -241,6 +244,9 @@ def main():
              f"activity from the release of the first reset ({args.release_ps} ps) to the end. Power in mW. The top's "
              f"total is its own cells, the SRAM at its Liberty power plus {args.sram_extra_mw:g} mW, and the "
              f"{args.tiles} tiles of the same run.", ""]
+    for path in args.inputs:
+        lines.append(f"input {os.path.relpath(path)} sha256 {hashlib.sha256(Path(path).read_bytes()).hexdigest()[:16]}")
+    lines += [""] if args.inputs else []
     rows = []
     for run, result in results.items():
         rows.append([run, f"{result['cycles']:.0f}", f"{result['tile_mean']:.3f}", f"{result['tile_max']:.3f}",
@@ -250,9 +256,9 @@ def main():
     tile_signoff = signoff_power(args.tile_signoff)
     top_signoff = signoff_power(args.top_signoff)
     lines += ["", f"Sign-off power of {args.reference}, for comparison only:",
-              f"  tile: {tile_signoff if tile_signoff is not None else 'no figure'} mW in sign-off, "
+              f"  tile: {'no figure' if tile_signoff is None else f'{tile_signoff:.3f}'} mW in sign-off, "
               f"{reference['tile_mean']:.3f} mW mean and {reference['tile_max']:.3f} mW max here",
-              f"  top:  {top_signoff if top_signoff is not None else 'no figure'} mW in sign-off, "
+              f"  top:  {'no figure' if top_signoff is None else f'{top_signoff:.3f}'} mW in sign-off, "
               f"{reference['top_total']:.3f} mW here"]
 
     lines += ["", "The top's own cells by region:"]
