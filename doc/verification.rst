@@ -152,6 +152,85 @@ The sign-off command's bench check on ``6cb1421`` took 25.9 s. The figures
 are unchanged but for the fairness ratios, 16.347 at the input and 16.747 at
 the output (16.277 and 16.988 with one-unit packets).
 
+Power of every bench run
+------------------------
+
+The virus run is the IR load on the grounds that it draws the most power.
+``make check-power-runs`` tests that claim on the final layouts. Every run
+named in ``design.json`` or in the bench's case list runs on the final tile
+and top netlists at zero delay, and its activity (SAIF) covers the whole run
+from the release of the first reset at 25.625 ns, as sign-off does for the
+virus. A module bound into the bench, ``tb/fsched_power_window.sv``, prints
+both ends of that window, and the check compares them with the activity.
+The router then reads the activity on each final layout at SS, with the
+sign-off parasitics and the resolved func constraints of the hand-off:
+
+* tile: each of the eight tile instances on the tile's layout, for the mean
+  and the highest
+* top: its own cells on the top's layout, and a total of its own cells, the
+  SRAM at its Liberty power plus the specification's 4 mW, and the eight
+  tiles of the same run
+
+The check fails when a run or report is missing, a simulation fails, the
+activity misses part of the run or holds unknown values, a report cannot be
+read or leaves a pin without activity, or any run's tile maximum or top total
+exceeds the virus's. It writes ``build/checks/power_runs/power_runs.csv`` and a
+table, whose copy is ``runs/power_runs.txt``. We saw it fail on a window that
+started at 26 ns, on a tile report cut short, on a missing activity file, on
+a run that the bench does not know, and with ``POWER_REFERENCE=latency``. With
+``POWER_REFERENCE=reset_axi`` it passes.
+
+On the layouts of ``tile_route_2`` and ``top_route_9`` with the parasitics of
+``signoff_fsched_tile_4`` and ``signoff_fsched_4``, the check fails. Figures
+are in mW:
+
+============== ========= ========= ========= =========
+run            tile max  top own   top total result
+============== ========= ========= ========= =========
+virus          2.957     12.188    41.962    reference
+reset_axi      5.058     14.155    58.363    FAIL
+reset_core     4.281     12.823    51.639    FAIL
+backpressure   3.640     14.149    49.137    FAIL
+sustained      3.114     13.493    44.613    FAIL
+latency        1.209     15.603    31.455
+============== ========= ========= ========= =========
+
+For the virus, sign-off gives 2.965 mW for the tile and 42.10 mW for the top,
+against 2.957 mW (2.927 mW mean) and 41.96 mW here.
+
+In the tile the difference lies in the flow and queue banks. Their clock gate
+opens for every flow that could be picked, so the tile's power follows the
+number of eligible flows. In the virus the crossbar model reports each
+granted packet in its queue 236 cycles after the grant
+(``CREDITS * NUM_FLOWS - 20``), so credits return late and 79.7% of the flows
+sit at zero credit. Tile 7 then clocks 18 of its 64 flow banks and 9 of its
+64 queue banks in a mean cycle. In ``reset_axi`` every flow is backlogged and
+the crossbar reports a packet one cycle after its grant, so the same tile
+clocks 58 flow banks and 41 queue banks a cycle. Its registers draw 2.60 mW
+and its clock tree 1.36 mW, against 1.11 mW and 0.86 mW in the virus's
+hottest tile. A virus that keeps every flow eligible, with credits returned
+at once while the lengths alternate and commits land, would load every bank
+in every cycle.
+
+At the top the difference lies in the link registers of both strips and the
+channels. They load the payload in every cycle, and the bench drives noise on
+it while valid is low. The top's own flops toggle 591 times a cycle in the
+latency run against 361 in the virus, and its own cells draw 15.6 mW against
+12.2 mW. The top's total stays below the virus in the lightly loaded runs,
+since their tiles draw less, but the top's grid alone sees more in 9 of the
+10 other runs.
+
+Not covered:
+
+* Zero-delay activity has no glitches, in the pick logic and the adders
+  least of all, in any run.
+* Registers start at 0, where the sign-off simulation starts them at random
+  values.
+* The SRAM has no characterized power. Its Liberty figure plus 4 mW is taken,
+  as the specification counts it.
+* Each tile is taken on its own layout and parasitics, with the port loads of
+  its own constraints rather than the top's wires.
+
 Weaknesses
 ----------
 
@@ -161,3 +240,6 @@ Weaknesses
   under traffic, for a flow that cannot be picked, is not checked.
 * The time figures come from a machine that other jobs were using, and
   single rounds varied by up to 2 s.
+* The virus is not the run that draws the most power (Power of every bench
+  run). Four runs draw more at both levels, and the top's own cells draw
+  more in nine runs.
