@@ -243,3 +243,9 @@ Weaknesses
 * The virus is not the run that draws the most power (Power of every bench
   run). Four runs draw more at both levels, and the top's own cells draw
   more in nine runs.
+* The power check judges only the tile maximum and the top total. Its notes
+  show where the top's own cells draw more than in the virus, but such a run
+  does not fail it, although the top's strips see that power on their own
+  grid.
+* The power check keeps each run's activity until the netlists or the bench
+  change. A changed reset time is caught by the window check, not rerun.
