@@ -35,3 +35,5 @@ top_route_9,2026-12-24,719dd79,fsched,GDS,28,0,9,0,0,4970,77.2,top on the 56% ti
 signoff_fsched_4,2026-12-24,719dd79,fsched,sign-off,57,0,9,0,0,4970,77.2,SIGNOFF PASS with the outline goal (120196 of 122000 um2); IR 1.048% VDD and 0.899% VSS at the SRAM; power 42.1 mW; clock slew 54.8 ps; first attempt stopped by an out-of-memory kill beside other simulation builds; figures recorded
 make_signoff_2,2026-12-24,15de39b,both,make signoff,57,0,9,0,0,,,clean clone beside the locked limits: every check passed at both levels and every project check, but record failed at both (runs/signoff.csv still held the first outline's figures) and levels with it
 make_signoff_3,2026-12-24,d742eb8,both,make signoff,57,0,9,0,0,,,clean clone beside the locked limits in 78 min: SIGNOFF PASS at both levels (28 and 30 checks with lock and record) and every project check; tile and top DEF identical to tile_route_2 and top_route_9; bench 21.4 s
+release_fsched_tile_1,2026-12-24,7fc4ac0,fsched_tile,sign-off --release,50,0,15,0,0,5752,56.3,release bars on the layouts of make_signoff_3: SIGNOFF PASS with 28 checks; power 2.965 mW with the first virus
+release_fsched_1,2026-12-24,7fc4ac0,fsched,sign-off --release,57,0,9,0,0,4970,77.2,release bars on the layouts of make_signoff_3: SIGNOFF PASS with 30 checks; a first attempt without the tile's GDS variable stopped at power and ir and was killed; power 42.1 mW with the first virus
