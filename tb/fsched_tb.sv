@@ -96,6 +96,7 @@ module fsched_tb;
   logic                     xb_answer_at_limit;
   int                       xb_ready_mode;
   int                       xb_ready_percent;
+  int                       xb_ready_fill;
   logic [NUM_PORTS-1:0]     xb_ready_off;
   logic [NUM_PORTS-1:0]     xb_status_hold;
   int                       axi_stall_percent;
@@ -306,6 +307,7 @@ module fsched_tb;
     .answer_at_limit  (xb_answer_at_limit),
     .ready_mode       (xb_ready_mode),
     .ready_percent    (xb_ready_percent),
+    .ready_fill       (xb_ready_fill),
     .ready_off        (xb_ready_off),
     .status_hold      (xb_status_hold),
     .inject_valid     (xb_inject_valid),
@@ -601,6 +603,7 @@ module fsched_tb;
     xb_answer_at_limit <= 1'b0;
     xb_ready_mode     <= READY_ALWAYS;
     xb_ready_percent  <= 100;
+    xb_ready_fill     <= 0;
     xb_ready_off      <= '0;
     xb_status_hold    <= '0;
     axi_stall_percent <= 20;
@@ -1221,22 +1224,33 @@ module fsched_tb;
   endtask
 
   // POWER VIRUS
-  // Each packet stays in transit about as long as an input takes to spend all its credits at
-  // one grant a cycle, so most flows sit at zero credit and each credit that returns is granted
-  // at once, while the ports still grant in nearly every cycle.
+  // Every flow and queue is kept ready, so that nearly every flow and queue bank is clocked in every
+  // cycle. The crossbar takes dequeues only while an output holds more than six packets a queue, so a
+  // flow runs on its last one or two credits, and a grant often takes its last one until a dequeue
+  // returns it. Eligibility thus toggles at the credit limit while every scheduler picks in every cycle.
   task automatic run_virus();
     int unsigned draw;
-    int word;
+    int scheduler;
     int zero_credit;
+    int last_credit;
     watchdog_cycles = 9000;
     compare <= 1'b0;
     len_mode <= LEN_ALTERNATE;
-    xb_transit <= CREDITS * NUM_FLOWS - 20;
-    tm_answer_min <= 1;
-    tm_answer_max <= 2;
     backlogged <= '1;
+    xb_transit <= 1;
+    xb_ready_mode <= READY_FILL;
+    xb_ready_fill <= (CREDITS - 2) * NUM_FLOWS;
+
+    // Answers come after the flow's next grant, which is charged the longest length meanwhile,
+    // so most answers carry a correction.
+    tm_answer_min <= 30;
+    tm_answer_max <= 40;
+    xb_answer_min <= 30;
+    xb_answer_max <= 40;
+
     draw = mix(seed);
     zero_credit = 0;
+    last_credit = 0;
     fork
       begin
         wait_cycles(800);
@@ -1244,23 +1258,29 @@ module fsched_tb;
         for (int k = 0; k < 16; k++) begin
           wait_cycles(100);
           for (int p = 0; p < port_count; p++)
-            for (int f = 0; f < flow_count; f++)
+            for (int f = 0; f < flow_count; f++) begin
               zero_credit += (u_ref.credit[p][f] == 0);
+              last_credit += (u_ref.credit[p][f] == 1);
+            end
         end
         close_window();
-        $display("virus: %0.3f grants and %0.3f dequeues a cycle, %0.1f%% of the flows at zero credit",
+        $display("virus: %0.3f grants and %0.3f dequeues a cycle, %0.1f%% of the flows at zero credit and %0.1f%% at one",
                  real'(window_grants) / real'(window_cycles), real'(window_dequeues) / real'(window_cycles),
-                 100.0 * real'(zero_credit) / real'(16 * ALL_FLOWS));
+                 100.0 * real'(zero_credit) / real'(16 * ALL_FLOWS), 100.0 * real'(last_credit) / real'(16 * ALL_FLOWS));
       end
       begin
         wait_axi_edge();
-        for (int k = 0; k < 7; k++) begin
+        for (int k = 0; k < 10; k++) begin
           repeat (140) wait_axi_edge();
-          for (int w = 0; w < 4; w++) begin
+
+          // One weight over all flows of a scheduler, since a heavier flow would wait at zero credit
+          for (int pick = 0; pick < 2; pick++) begin
             draw = next_random(draw);
-            word = int'(draw % USED_WORDS);
-            table_write(word, 0, next_random(draw + 1), 4'hF);
-            table_write(word, 1, next_random(draw + 2), 4'hF);
+            scheduler = int'(draw % (2 * NUM_PORTS));
+            for (int w = 0; w < NUM_CLASSES; w++) begin
+              table_write(NUM_CLASSES * scheduler + w, 0, {8{draw[15:12]}}, 4'hF);
+              table_write(NUM_CLASSES * scheduler + w, 1, {8{draw[15:12]}}, 4'hF);
+            end
           end
           axi_write(CTRL, 32'h1, 4'hF, OKAY);
         end
@@ -1268,6 +1288,9 @@ module fsched_tb;
     join
     wait_axi_edge();
     wait_not_busy("virus");
+
+    // The fill rule would hold the last packets, so the crossbar takes every dequeue for the drain
+    xb_ready_mode <= READY_ALWAYS;
     drain(6000, "virus");
   endtask
 

@@ -13,6 +13,7 @@ package fsched_tb_pkg;
   localparam int READY_STRETCH  = 2;
   localparam int READY_PERIODIC = 3;   // low one cycle in READY_PERIOD, at a phase set by the port
   localparam int READY_PERIOD   = 8;
+  localparam int READY_FILL     = 4;   // high while the output holds more than a set number of packets
 
   // CLOCK-GATE PROBES
   // Filled by the probes that the project's own bench binds into every clock gate.

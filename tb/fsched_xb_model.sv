@@ -16,6 +16,7 @@ module fsched_xb_model
   input  logic                          answer_at_limit, // also answer once the queue has eight dequeues unanswered
   input  int                            ready_mode,
   input  int                            ready_percent,
+  input  int                            ready_fill,     // packets announced and not dequeued, by output
   input  logic [NUM_PORTS-1:0]          ready_off,
   input  logic [NUM_PORTS-1:0]          status_hold,    // announce nothing at these outputs
 
@@ -410,6 +411,11 @@ module fsched_xb_model
           xb_deq_ready[o] <= ready_level[o];
         end else if (ready_mode == READY_PERIODIC) begin
           xb_deq_ready[o] <= (cycle + 3 * o) % READY_PERIOD != 0;
+        end else if (ready_mode == READY_FILL) begin
+          count = 0;
+          for (int q = 0; q < flow_count; q++)
+            count += announced[o][q] - dequeued[o][q];
+          xb_deq_ready[o] <= count > ready_fill;
         end else begin
           xb_deq_ready[o] <= 1'b1;
         end
