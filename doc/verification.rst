@@ -152,6 +152,54 @@ The sign-off command's bench check on ``6cb1421`` took 25.9 s. The figures
 are unchanged but for the fairness ratios, 16.347 at the input and 16.747 at
 the output (16.277 and 16.988 with one-unit packets).
 
+Power virus
+-----------
+
+The virus run (``+test=virus``) is the IR load, so it must clock as many
+flow and queue banks as it can in every cycle. A bank's gate opens for every
+flow or queue that could be picked, so the run keeps every flow backlogged
+with credit left and every crosspoint queue occupied:
+
+================================ ==============================================
+setting                          value
+================================ ==============================================
+backlog                          every flow of every input, in both classes
+packet lengths                   alternating 1 and 36 units
+crossbar transit                 1 cycle from the grant to the status link
+crossbar dequeue ready           high while the output holds more than
+                                 ``(CREDITS - 2) * NUM_FLOWS`` packets (192)
+answer delay, both partners      30 to 40 cycles
+commits                          10, one every 140 AXI cycles, each giving two
+                                 schedulers one new weight over all their flows
+================================ ==============================================
+
+The crossbar model's ready rule (``READY_FILL``) keeps about six packets in
+each queue, so a flow runs on its last one or two credits. In the measurement
+window about 2% of the flows are at zero credit and 63% at one, so a grant often
+takes a flow's last credit and the next dequeue gives it back. Eligibility
+thus toggles at the credit limit while all 32 schedulers grant or dequeue in
+every cycle (16.000 of each a cycle). The answers come after the flow's next
+grant, which is then charged the longest length, so most answers carry a
+correction. A commit writes one weight to every flow of a scheduler, because
+unequal weights within a scheduler let its heavier flows take more grants than
+their credits cover, and those flows then wait at zero credit (24% of the
+flows with weights 0 and 1 mixed in a scheduler).
+
+The fill rule never lets an output's last packets go, so the run switches the
+crossbar back to taking every dequeue before it drains. Without that switch the
+run stopped at the watchdog. The reference model's comparison stays off, as it
+was, because the commits change weights while flows are ready.
+
+We counted gated clock edges at every gate cell in a scratch build of the RTL
+bench. A tile clocks 63 of its 64 flow banks and all 64 queue banks in each
+cycle from about cycle 750 until the drain. Over whole runs and all tiles the
+means are 55.9 and 57.9, against 17.8 and 8.5 in the earlier virus and 57.1
+and 26.9 in ``reset_axi``.
+The first 500 cycles fill the queues and draw less, so the run has ten commits
+rather than seven to give the full load a larger share. It now lasts 5,074
+cycles instead of 3,942. In ``make bench`` on one core it took 2.04 s, and all
+eleven runs 26.5 s.
+
 Power of every bench run
 ------------------------
 
@@ -181,44 +229,36 @@ a run that the bench does not know, and with ``POWER_REFERENCE=latency``. With
 ``POWER_REFERENCE=reset_axi`` it passes.
 
 On the layouts of ``tile_route_2`` and ``top_route_9`` with the parasitics of
-``signoff_fsched_tile_4`` and ``signoff_fsched_4``, the check fails. Figures
-are in mW:
+``signoff_fsched_tile_4`` and ``signoff_fsched_4``, the check passes. The
+other runs are unchanged. Figures are in mW:
 
-============== ========= ========= ========= =========
-run            tile max  top own   top total result
-============== ========= ========= ========= =========
-virus          2.957     12.188    41.962    reference
-reset_axi      5.058     14.155    58.363    FAIL
-reset_core     4.281     12.823    51.639    FAIL
-backpressure   3.640     14.149    49.137    FAIL
-sustained      3.114     13.493    44.613    FAIL
-latency        1.209     15.603    31.455
-============== ========= ========= ========= =========
+============== ========= ========= ========= ========= =========
+run            tile max  top own   top total tile max  top total
+               before    before    before    now       now
+============== ========= ========= ========= ========= =========
+virus          2.957     12.188    41.962    5.308     58.641
+reset_axi      5.058     14.155    58.363    5.058     58.363
+reset_core     4.281     12.823    51.639    4.281     51.639
+backpressure   3.640     14.149    49.137    3.640     49.137
+sustained      3.114     13.493    44.613    3.114     44.613
+latency        1.209     15.603    31.455    1.209     31.455
+============== ========= ========= ========= ========= =========
 
-For the virus, sign-off gives 2.965 mW for the tile and 42.10 mW for the top,
-against 2.957 mW (2.927 mW mean) and 41.96 mW here.
+The virus now leads ``reset_axi`` by 4.9% in the hottest tile and by 0.5% in
+the top's total. Its hottest tile draws 2.92 mW in registers and 1.46 mW in
+its clock tree, against 2.60 mW and 1.36 mW in ``reset_axi``.
 
-In the tile the difference lies in the flow and queue banks. Their clock gate
-opens for every flow that could be picked, so the tile's power follows the
-number of eligible flows. In the virus the crossbar model reports each
-granted packet in its queue 236 cycles after the grant
-(``CREDITS * NUM_FLOWS - 20``), so credits return late and 79.7% of the flows
-sit at zero credit. Tile 7 then clocks 18 of its 64 flow banks and 9 of its
-64 queue banks in a mean cycle. In ``reset_axi`` every flow is backlogged and
-the crossbar reports a packet one cycle after its grant, so the same tile
-clocks 58 flow banks and 41 queue banks a cycle. Its registers draw 2.60 mW
-and its clock tree 1.36 mW, against 1.11 mW and 0.86 mW in the virus's
-hottest tile. A virus that keeps every flow eligible, with credits returned
-at once while the lengths alternate and commits land, would load every bank
-in every cycle.
+The top's own cells draw 10.27 mW in the virus, less than in every other run
+(12.07 to 15.60 mW). Their power lies in the link registers of both strips and
+the repeaters in the channels, which load the payload in every cycle. The bench
+drives noise on a link while its valid is low, and in the virus the links are
+valid in nearly every cycle, so their payloads carry traffic whose flow numbers
+step in order and whose lengths alternate. The top's own flops toggled 591
+times a cycle in the latency run against 361 in the earlier virus.
 
-At the top the difference lies in the link registers of both strips and the
-channels. They load the payload in every cycle, and the bench drives noise on
-it while valid is low. The top's own flops toggle 591 times a cycle in the
-latency run against 361 in the virus, and its own cells draw 15.6 mW against
-12.2 mW. The top's total stays below the virus in the lightly loaded runs,
-since their tiles draw less, but the top's grid alone sees more in 9 of the
-10 other runs.
+Sign-off's IR maps were made with the earlier virus, which drew 2.965 mW in
+the tile and 42.10 mW at the top in sign-off. They must be made again with this
+one.
 
 Not covered:
 
@@ -240,9 +280,11 @@ Weaknesses
   under traffic, for a flow that cannot be picked, is not checked.
 * The time figures come from a machine that other jobs were using, and
   single rounds varied by up to 2 s.
-* The virus is not the run that draws the most power (Power of every bench
-  run). Four runs draw more at both levels, and the top's own cells draw
-  more in nine runs.
+* The virus leads the top's total by 0.5% only, and its top's own cells
+  draw the least of all runs. The load on the top's grid from its own cells
+  is higher in every other run.
+* The virus reaches its full load only after the queues fill, in about 750
+  cycles. A longer run would draw more on average, and a shorter one less.
 * The power check judges only the tile maximum and the top total. Its notes
   show where the top's own cells draw more than in the virus, but such a run
   does not fail it, although the top's strips see that power on their own
