@@ -14,7 +14,8 @@ the preference and the 36-unit charge, the table clear), which found no fault
 in the strips, budgets, preference, charge or clear. Rows T1 and T2 record the
 mutants of the top's sign-off draw that no port can show, and why. Rows C1 to
 C5 record what the closure on the 56% tile changed in the design and in the
-project's own checks.
+project's own checks, and row P1 what the power table of every bench run
+found in the virus.
 
 .. list-table::
    :header-rows: 1
@@ -299,3 +300,17 @@ project's own checks.
        No check or figure was dropped.
      - Sign-off bench, 25.6 s in ``signoff_fsched_4``, with coverage and
        mutant figures no lower (Verification notes).
+   * - P1
+     - The virus run drew less power than four other bench runs on the final
+       layouts (``reset_axi``: 5.06 mW in the hottest tile and 58.4 mW at the
+       top, against 2.96 and 42.0 mW), because it left 80% of the flows at
+       zero credit and a tile clocked only 18 of its 64 flow banks a cycle.
+       The IR figures then rested on a load that was not the highest.
+     - high
+     - The virus keeps every flow on its last credits and every queue
+       occupied (one-cycle transit, a crossbar ready rule that holds six
+       packets a queue, late answers, ten commits). The RTL is unchanged. The
+       top's own cells still draw least in the virus, and its lead at the top
+       is 0.5%.
+     - ``make check-power-runs`` (``runs/power_virus_2.rst``), and both
+       sign-off runs of ``make_signoff_4``

@@ -9,35 +9,59 @@ The north edge has no pins. Inside are eight copies of the hardened tile
 ports and registers are specified in the Interface specification, and the
 floorplan, clocking and budgets are derived in the implementation plan.
 
-Figures name the run that measured them (see ``runs/``). The design is not
-signed off yet, and what is still open is listed at the end of these notes.
+Both levels are signed off. Figures name the run that measured them (see
+``runs/``), and the limits that still stand are listed under Known limits.
 
-Pins and budgets
-----------------
+Pins
+----
 
-Port delays count from the mean clock arrival at the block's own port
-registers, not from its clock pin (see Clock arrival). Inputs are driven by a
-BUFx2 and outputs loaded with 10 fF in the constraints, and each port has a
-buffer at its pin.
+Every signal pin is a rectangle on the block's edge, on the preferred
+direction's track grid of its layer. The supply pins are the M8 and M9 straps
+(see Supply).
 
-================================== ===== ==== ====== ==================== =============
-ports                              edge  pins layers clock                outside delay
-================================== ===== ==== ====== ==================== =============
-``tm_*``, 16 ports                 west  848  M4, M6 ``clk_core``         680 ps
-``xb_*``, 16 ports                 east  848  M4, M6 ``clk_core``         500 ps
-``axi_*``                          south 106  M5, M7 ``clk_axi``          1.1 of 2.5 ns
-``scan_in``, ``scan_out``          south 226  M5, M7 ``scan_clk`` (shift) 3.0 of 10 ns
-``test_mode``, ``scan_en``         south 2    M5, M7 ``scan_clk`` (shift) 3.0 of 10 ns
-``clk``, ``clk_axi``, ``scan_clk`` south 3    M5, M7 clock inputs
-``rst_n``, ``rst_axi_n``           south 2    M5, M7 asynchronous
-================================== ===== ==== ====== ==================== =============
+===== ====== ==== ============ =============================================
+edge  layer  pins pitch        span along the edge
+===== ====== ==== ============ =============================================
+west  M4     486  0.096 um     y = 38.124 to 247.212 um
+west  M6     362  0.128 um     y = 38.160 to 247.184 um
+east  M4     488  0.096 um     y = 28.044 to 237.132 um
+east  M6     360  0.128 um     y = 28.048 to 237.200 um
+south M5     199  0.096 um     x = 21.228 to 464.364 um
+south M7     144  0.128 um     x = 21.264 to 464.400 um
+===== ====== ==== ============ =============================================
+
+The pitch is the closest spacing of two pins on one layer. The counts were
+read back from the hand-off LEF in a fresh router session and agree with the
+DEF, the GDS labels and the three Liberty views (``runs/handoff_readback.txt``).
 
 * The west and east pins of port ``p`` lie in an eighth of the height of the
   tile row that serves it (12.96 um a port, 53 pins). Ports 0 to 7 are beside
   the south row and ports 8 to 15 beside the north row, in port order from
   the south. Port ``p`` of a bus occupies bits ``[p*W +: W]``.
-* The AXI pins lie west of the centre of the south edge, and the clock, reset
-  and test pins at the centre.
+* The AXI pins lie west of the centre of the south edge, the clock, reset and
+  test pins at the centre, and the pins of each tile's scan chains under that
+  tile's column.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's own port
+registers, not from its clock pin (see Clocks). Inputs are driven by a BUFx2
+and outputs loaded with 10 fF in the constraints, and each port has a buffer
+at its pin.
+
+================================== ===== ==== ====================== =============
+ports                              edge  pins clock                  outside delay
+================================== ===== ==== ====================== =============
+``tm_*``, 16 ports                 west  848  ``clk_core``           680 ps
+``xb_*``, 16 ports                 east  848  ``clk_core``           500 ps
+``axi_*``                          south 106  ``clk_axi``            1.1 of 2.5 ns
+``scan_in``, ``scan_out``          south 226  ``scan_clk`` (shift)   3.0 of 10 ns
+``test_mode``, ``scan_en``         south 2    ``scan_clk`` (shift)   3.0 of 10 ns
+``clk``, ``clk_axi``, ``scan_clk`` south 3    clock inputs
+``rst_n``, ``rst_axi_n``           south 2    asynchronous
+================================== ===== ==== ====================== =============
+
 * The minimum delay is 0 at every port. An input may change at the mean clock
   arrival itself, and an output does not change before it, so the wire on the
   chip must cover the partner register's own hold time.
@@ -46,9 +70,26 @@ ports                              edge  pins layers clock                outsid
   the AXI flops.
 * The reset pins are asynchronous. Inside, each is bounded to one core period
   from the pin to its synchronizer.
+* In sign-off the worst port paths keep 64 ps (inputs to registers) and
+  108 ps (registers to outputs) of setup slack at SS, and 8.9 ps of hold slack
+  at FF (``runs/timing_fsched.txt``).
 
-Clock arrival
--------------
+Clocks
+------
+
+===================== ========== ========= ==================================
+pin                   clock      period    mode
+===================== ========== ========= ==================================
+``clk``               clk_core   1.25 ns   functional
+``clk_axi``           clk_axi    2.5 ns    functional, divided from ``clk``
+``scan_clk``          scan_clk   10 ns     shift, selected by ``test_mode``
+===================== ========== ========= ==================================
+
+``clk_axi`` must come from the divider that also clocks the AXI master, and
+rise on every other rising edge of ``clk``. Its rising edge must reach the
+``clk_axi`` pin within 30 ps of the coincident ``clk`` edge, early or late, at
+every corner. The constraints charge this window to every path between the
+two clocks, and a wider window is not covered by sign-off.
 
 The strip and AXI port registers are clocked well after the ``clk`` and
 ``clk_axi`` pins, and the budgets above count from their mean arrival. The
@@ -63,44 +104,21 @@ clock        SS        TT        FF
 ============ ========= ========= =========
 ``clk_core`` 443 ps    333 ps    271 ps
 ``clk_axi``  447 ps    327 ps    257 ps
+``scan_clk`` 467 ps    347 ps    278 ps
 ============ ========= ========= =========
 
 The worst core port register is 13.3 ps from that mean in functional mode
 (at most 62.5 ps) and the worst AXI port register 5.2 ps (at most 125 ps).
-In shift mode all port registers share one mean (467 ps at SS), and the worst
-is at most 18.4 ps from it at any corner (at most 500 ps).
+In shift mode all port registers share one mean, and the worst is at most
+18.4 ps from it at any corner (at most 500 ps). The AXI tree is lengthened on
+purpose to the strips' arrival, so both clocks reach their port registers at
+about the same delay.
 
-The AXI tree is lengthened on purpose to the strips' arrival, so both clocks
-reach their port registers at about the same delay.
-
-``clk_axi`` must come from the divider that also clocks the AXI master, and
-rise on every other rising edge of ``clk``. Its rising edge must reach the
-``clk_axi`` pin within 30 ps of the coincident ``clk`` edge, early or late, at
-every corner. The constraints charge this window to every path between the
-two clocks, and a wider window is not covered by sign-off.
-
-Test
-----
-
-``test_mode`` selects ``scan_clk`` at both clock roots, and ``scan_en`` turns
-every scan flop and clock gate to its test input. Both must be low in
-functional mode. In shift mode ``clk`` and ``clk_axi`` reach only the
-unselected inputs of the root muxes. ``scan_clk`` runs at 100 MHz.
-
-============== ======= ===================== ===================== ==============
-chains         count   flops                 end to end            block bits
-============== ======= ===================== ===================== ==============
-tile ``t``     13 each 394 (first) or 395    even keeps, odd       ``13t`` to
-                                             inverts               ``13t + 12``
-top, core      10      418 or 419            even keeps, odd       104 to 113
-                                             inverts
-top, AXI       1       93                    inverts               114
-============== ======= ===================== ===================== ==============
-
-ASAP7's scan flop has only an inverted output, so a chain of an odd length
-inverts its data from ``scan_in`` to ``scan_out``. The chains were traced and
-shifted in simulation on the routed netlists of ``tile_route_1`` and
-``top_route_8``.
+Across all 4,184 of the top's own registers and the SRAM, ``clk_core``
+arrives between 419 and 519 ps at SS (260 and 324 ps at FF), and in the flat
+design between 399 and 519 ps at SS over 45,256 registers, the tiles' included
+(``runs/timing_fsched.txt``, ``runs/timing_flat.txt``). The highest clock slew
+in sign-off is 54.8 ps at TT.
 
 Resets
 ------
@@ -126,6 +144,29 @@ synchronized inside. The rules below are those of the Interface specification
   the weight table is cleared for 128 cycles, and table accesses wait for the
   clear.
 
+Test
+----
+
+``test_mode`` selects ``scan_clk`` at both clock roots, and ``scan_en`` turns
+every scan flop and clock gate to its test input. Both must be low in
+functional mode. In shift mode ``clk`` and ``clk_axi`` reach only the
+unselected inputs of the root muxes. ``scan_clk`` runs at 100 MHz.
+
+============== ======= ===================== ===================== ==============
+chains         count   flops                 end to end            block bits
+============== ======= ===================== ===================== ==============
+tile ``t``     13 each 394 (first) or 395    even keeps, odd       ``13t`` to
+                                             inverts               ``13t + 12``
+top, core      10      418 or 419            even keeps, odd       104 to 113
+                                             inverts
+top, AXI       1       93                    inverts               114
+============== ======= ===================== ===================== ==============
+
+ASAP7's scan flop has only an inverted output, so a chain of an odd length
+inverts its data from ``scan_in`` to ``scan_out``. The project's scan check
+traced every chain in the routed netlists of both levels and shifted a
+stimulus through all 115 at once (``make_signoff_3``).
+
 Supply
 ------
 
@@ -140,21 +181,93 @@ first bump (VDD)            x = 26.262 um, y = 24.74 um from the die origin
 pad                         20 um square on M9
 rails                       VDD and VSS alternating in both directions,
                             25 bumps each
+grid                        M9 vertical and M8 horizontal straps, 1.6 um
+                            wide, VDD and VSS alternating every 2.8 um
 supply at the IR corner     0.63 V at SS
 =========================== ===============================================
 
-The static drop limits count from the bump pads. They are 2.4% on all cells
-and 1.6% on clock-tree cells at the power-virus power, shared between the top
-and the tiles (see the implementation plan, Power). The drop in the package and
-above the bumps is not part of them.
+In the virus run at SS the block draws 57.8 mW (``record_fsched_5``): 41.3 mW
+in the eight tiles (5.16 mW each, ``record_fsched_tile_5``), 6.3 mW counted
+for the SRAM (its Liberty power and the specification's 4 mW) and 10.2 mW in
+the top's own cells, from a simulation without cell delays. That is 92 mA on
+each rail at 0.63 V, or 3.7 mA a bump on average, and 115 mA at 1.25 times the
+virus power. The project's power table shows that no other bench run draws
+more, though ``reset_axi`` comes within 0.5% at the top and the top's own
+cells draw more in every other run (``runs/power_runs.txt``).
 
-In the virus run at SS each tile draws 2.97 mW, with a drop of 0.18%
-(1.14 mV) on its worst cell (``signoff_fsched_tile_4``), and the block draws
-42.1 mW (``signoff_fsched_4``): 23.7 mW in the tiles, 6.3 mW counted for the
-SRAM (its Liberty power and the specification's 4 mW) and 12.1 mW in the
-top's own cells, from a simulation without cell delays. The top's worst drop
-is at the SRAM, 1.05% on VDD and 0.90% on VSS, and the flat sums at the tiles
-reach 0.57% on VDD and 0.51% on VSS.
+The static drop limits count from the bump pads. They are 2.4% on all cells
+and 1.6% on clock-tree cells at the power-virus power (3% and 2% at 1.25
+times), shared between the top and the tiles as the implementation plan
+derives (Power). The drop in the package and above the bumps is not part of
+them. What the block uses of them (``runs/ir_virus.txt``):
+
+============================== ========= ========= ======== =================
+figure                         VDD       VSS       limit    worst at
+============================== ========= ========= ======== =================
+tile, all cells                0.174%    0.181%    1.2%     a leaf clock
+                                                            buffer
+tile, clock-tree cells         0.174%    0.181%    0.4%     ``clkbuf_leaf_1_clk``
+top, own cells                 1.048%    0.899%    1.2%     the SRAM
+top, own clock-tree cells      0.552%    0.534%    1.2%     ``clkbuf_leaf_3__04804_``,
+                                                            ``clkbuf_0_clk``
+flat, all cells                0.565%    0.512%    2.4%     tile 2 (VDD), tile 1
+                                                            (VSS)
+flat, clock-tree cells         0.565%    0.512%    1.6%     same
+flat at 1.25 times the power   0.707%    0.640%    3.0%     same
+============================== ========= ========= ======== =================
+
+The flat figures add the top's drop at each tile's supply pins to the tile's
+own worst, so they include the short pin straps once more than the solver
+does.
+
+M6 bands over the tiles
+-----------------------
+
+Each tile keeps one third of its M6 tracks free for the top's east-west port
+buses, in four full-width bands, 135 tracks (8.64 um) each:
+
+====== ================ =======
+band   y in the tile    tracks
+====== ================ =======
+0      8.608 to 17.248  135
+1      34.592 to 43.232 135
+2      60.512 to 69.152 135
+3      86.432 to 95.072 135
+====== ================ =======
+
+The bands are symmetric about mid-height, so the mirrored north row shows them
+at the same height. The top's buses use 312 of the 540 kept tracks in every
+column. A chip-level router must not route over the block, whose LEF closes
+every layer over the die.
+
+Estimates and samples
+---------------------
+
+* The SRAM (``fakeram7_128x64``) has only a typical-corner view in the kit.
+  Its timing at SS and FF rests on that view with a 10% derate, and its power
+  on the specification's 4 mW, so the top's timing around the SRAM and its
+  IR drop there are estimates.
+* Sign-off's DRC deck ran on sampled windows, 245 of the top's 1,225 and 36 of
+  the tile's 121, with no violation. The rest of the die was not run through
+  the deck. The router reported no violation anywhere.
+* Power comes from simulations without cell delays, so glitch power is left
+  out.
+
+Known limits
+------------
+
+* One flow alone reaches 8 grants in 11 cycles, 0.7275 grants a cycle in the
+  permutation run, not one a cycle. Eight credits cover a credit loop of 10
+  cycles plus the partner's answer delay, and one flow at line rate would
+  need a crosspoint queue of at least 11 packets (design review, I1). The
+  aggregate rate of 16 grants a cycle is met.
+* The resolved constraints of the hand-off name the port budgets' reference
+  registers chosen at SS. At FF sign-off chooses its own, and port slacks
+  there move by up to 3 ps.
+* ``scan_clk`` is a SIGNAL pin in the top's LEF, because its net at the pin
+  feeds an input buffer, not a clock tree.
+* The top's LEF and Liberty were read back in a router session, but no
+  chip-level design has been routed to them.
 
 Link rules
 ----------
@@ -289,9 +402,18 @@ names, by SHA-256, one of these:
 
 Each level's folder must list a layout, parasitics and constraints of that
 level, and the flat folder those of both levels, with the top's constraints.
-Because ``make timing-reports`` reads the hand-off's resolved constraints, a
-first ``make handoff`` on new layouts stops at this step. ``make
-timing-reports`` and a second ``make handoff`` then complete it.
+``make timing-reports`` reads the checked DEF of each level, the sign-off
+parasitics and the project's constraints, so it runs before the hand-off, and
+``make signoff`` runs it so.
+
+Each level's summary gives, in func and shift at SS and FF, the worst setup and
+hold slack of register-to-register, input, output, input-to-output and
+clock-gating paths, and of every pair of clocks, with the worst path's start
+and end. For each clock it gives the insertion delay at the register clock
+pins (least, mean and most), their spread and the highest slew on any pin of
+the tree. The overall worst setup and hold of each session must agree with
+sign-off's within 2 ps, or the target fails. TT is left out, and the reports
+judge no slack, which sign-off and the flat timing check do.
 
 Read-back of the top's views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -37,3 +37,7 @@ make_signoff_2,2026-12-24,15de39b,both,make signoff,57,0,9,0,0,,,clean clone bes
 make_signoff_3,2026-12-24,d742eb8,both,make signoff,57,0,9,0,0,,,clean clone beside the locked limits in 78 min: SIGNOFF PASS at both levels (28 and 30 checks with lock and record) and every project check; tile and top DEF identical to tile_route_2 and top_route_9; bench 21.4 s
 release_fsched_tile_1,2026-12-24,7fc4ac0,fsched_tile,sign-off --release,50,0,15,0,0,5752,56.3,release bars on the layouts of make_signoff_3: SIGNOFF PASS with 28 checks; power 2.965 mW with the first virus
 release_fsched_1,2026-12-24,7fc4ac0,fsched,sign-off --release,57,0,9,0,0,4970,77.2,release bars on the layouts of make_signoff_3: SIGNOFF PASS with 30 checks; a first attempt without the tile's GDS variable stopped at power and ir and was killed; power 42.1 mW with the first virus
+virus_tile_2,2026-12-24,5d563a1,fsched_tile,sign-off power and ir only,,,,,,,,new virus: 5.16 mW; IR 0.204% VDD and 0.221% VSS at clkbuf_leaf_8_clk
+virus_top_2,2026-12-24,5d563a1,fsched,sign-off power and ir only,,,,,,,,new virus with the tiles counted at no power (a partial tile run gives no figure): 16.5 mW; IR 1.018% VDD and 0.885% VSS at the SRAM
+record_fsched_tile_5,2026-12-24,5d563a1,fsched_tile,sign-off --record,50,0,15,0,0,5752,56.3,clean clone on the new virus: SIGNOFF PASS (27 checks; record written); power 5.16 mW; IR 0.204% VDD and 0.221% VSS; bench 29.6 s
+record_fsched_5,2026-12-24,5d563a1,fsched,sign-off power only --record,,,,,,,,the top's power on the new virus with each tile at 5.16 mW of its own run: 57.8 mW; figure recorded

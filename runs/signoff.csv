@@ -17,15 +17,15 @@ fsched,exceptions,8
 fsched,hold_slack_ns,0.008586
 fsched,max_delays_ns,1.25
 fsched,period_ns,1.25
-fsched,power_mw,42.0969
+fsched,power_mw,57.7827
 fsched,setup_slack_ns,0.057486
 fsched,synth_cells,14334
 fsched,timed_endpoints,24114
 fsched,wire_length_um,788682
 fsched_tile,bench_credit_return_cycles,3
 fsched_tile,bench_dequeues_per_cycle,16
-fsched_tile,bench_fairness_ratio_input,16.277
-fsched_tile,bench_fairness_ratio_output,16.988
+fsched_tile,bench_fairness_ratio_input,16.347
+fsched_tile,bench_fairness_ratio_output,16.747
 fsched_tile,bench_grants_per_cycle,16
 fsched_tile,bench_permutation_dequeues_per_cycle,0.7275
 fsched_tile,bench_permutation_grants_per_cycle,0.7275
@@ -39,7 +39,7 @@ fsched_tile,excepted_endpoints,0
 fsched_tile,exceptions,2
 fsched_tile,hold_slack_ns,0.015064
 fsched_tile,period_ns,1.25
-fsched_tile,power_mw,2.96524
+fsched_tile,power_mw,5.15965
 fsched_tile,setup_slack_ns,0.050242
 fsched_tile,synth_cells,40725
 fsched_tile,timed_endpoints,20982
