@@ -97,7 +97,7 @@ chip must clock the partners' registers that much later than the block's
 clock pins, or take the difference out of the partners' own budgets.
 
 Mean arrival at the port registers after the clock pin, from sign-off's clocks
-check on its own extraction (``signoff_fsched_4``):
+check on its own extraction (``make_signoff_4``):
 
 ============ ========= ========= =========
 clock        SS        TT        FF
@@ -165,7 +165,7 @@ top, AXI       1       93                    inverts               114
 ASAP7's scan flop has only an inverted output, so a chain of an odd length
 inverts its data from ``scan_in`` to ``scan_out``. The project's scan check
 traced every chain in the routed netlists of both levels and shifted a
-stimulus through all 115 at once (``make_signoff_3``).
+stimulus through all 115 at once (``make_signoff_4``).
 
 Supply
 ------
@@ -186,8 +186,8 @@ grid                        M9 vertical and M8 horizontal straps, 1.6 um
 supply at the IR corner     0.63 V at SS
 =========================== ===============================================
 
-In the virus run at SS the block draws 57.8 mW (``record_fsched_5``): 41.3 mW
-in the eight tiles (5.16 mW each, ``record_fsched_tile_5``), 6.3 mW counted
+In the virus run at SS the block draws 57.8 mW (``make_signoff_4``): 41.3 mW
+in the eight tiles (5.16 mW each), 6.3 mW counted
 for the SRAM (its Liberty power and the specification's 4 mW) and 10.2 mW in
 the top's own cells, from a simulation without cell delays. That is 92 mA on
 each rail at 0.63 V, or 3.7 mA a bump on average, and 115 mA at 1.25 times the
@@ -204,16 +204,16 @@ them. What the block uses of them (``runs/ir_virus.txt``):
 ============================== ========= ========= ======== =================
 figure                         VDD       VSS       limit    worst at
 ============================== ========= ========= ======== =================
-tile, all cells                0.174%    0.181%    1.2%     a leaf clock
+tile, all cells                0.204%    0.221%    1.2%     a leaf clock
                                                             buffer
-tile, clock-tree cells         0.174%    0.181%    0.4%     ``clkbuf_leaf_1_clk``
-top, own cells                 1.048%    0.899%    1.2%     the SRAM
-top, own clock-tree cells      0.552%    0.534%    1.2%     ``clkbuf_leaf_3__04804_``,
+tile, clock-tree cells         0.204%    0.221%    0.4%     ``clkbuf_leaf_8_clk``
+top, own cells                 1.066%    0.907%    1.2%     the SRAM
+top, own clock-tree cells      0.575%    0.546%    1.2%     ``clkbuf_leaf_3__04804_``,
                                                             ``clkbuf_0_clk``
-flat, all cells                0.565%    0.512%    2.4%     tile 2 (VDD), tile 1
+flat, all cells                0.845%    0.777%    2.4%     tile 2 (VDD), tile 7
                                                             (VSS)
-flat, clock-tree cells         0.565%    0.512%    1.6%     same
-flat at 1.25 times the power   0.707%    0.640%    3.0%     same
+flat, clock-tree cells         0.845%    0.777%    1.6%     same
+flat at 1.25 times the power   1.057%    0.972%    3.0%     same
 ============================== ========= ========= ======== =================
 
 The flat figures add the top's drop at each tile's supply pins to the tile's

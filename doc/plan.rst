@@ -741,8 +741,8 @@ run, and the SRAM counts as 4 mW. The sign-off command adds those 4 mW to the
 SRAM's Liberty power, 2.28 mW in the virus run with its clock free-running,
 so the top's IR figures take the SRAM at 6.28 mW.
 
-The tile draws 2.97 mW in the virus run at SS and the top 42.1 mW with its
-eight tiles and the SRAM (``signoff_fsched_tile_4``, ``signoff_fsched_4``),
+The tile draws 5.16 mW in the virus run at SS and the top 57.8 mW with its
+eight tiles and the SRAM (``make_signoff_4``),
 from a simulation without cell delays, so glitch power is left out. The
 tile's drops on its sign-off IR maps, as read by the project's clock-tree IR
 check:
@@ -750,8 +750,8 @@ check:
 ====== =================== ===================
 rail   all cells           clock-tree cells
 ====== =================== ===================
-VDD    0.174% (1.09 mV)    0.174% (1.09 mV)
-VSS    0.181% (1.14 mV)    0.181% (1.14 mV)
+VDD    0.204% (1.29 mV)    0.204% (1.29 mV)
+VSS    0.221% (1.39 mV)    0.221% (1.39 mV)
 ====== =================== ===================
 
 Flat IR sums
@@ -773,19 +773,20 @@ strap in the map's segment report, because the row would not stand for that
 pin. A missing report, an unreadable row, or a voltage map with fewer rows
 than the layout has instances also fails it.
 
-On ``signoff_fsched_tile_4`` and ``signoff_fsched_4`` every one of the eight
+On the sign-off runs of ``make_signoff_4`` every one of the eight
 pin straps of each rail meets the top's M7 straps, at 152 landings a tile.
 The worst tiles give:
 
 ====== =============== ============ ======== ================= ========
 rail   top at pins     tile, all    sum      tile, clock tree  sum
 ====== =============== ============ ======== ================= ========
-VDD    0.392% (tile 2) 0.174%       0.565%   0.174%            0.565%
-VSS    0.331% (tile 1) 0.181%       0.512%   0.181%            0.512%
+VDD    0.641% (tile 2) 0.204%       0.845%   0.204%            0.845%
+VSS    0.556% (tile 7) 0.221%       0.777%   0.221%            0.777%
 ====== =============== ============ ======== ================= ========
 
-The top's own worst cell is the SRAM, at 1.048% on VDD and 0.899% on VSS, and
-its own clock-tree cells reach 0.552% and 0.534%.
+The top's own worst cell is the SRAM, at 1.066% on VDD and 0.907% on VSS, and
+its own clock-tree cells reach 0.575% and 0.546%. At 1.25 times the virus
+power the flat sums are 1.057% and 0.972%, against 3% and 2%.
 
 Port timing budgets
 -------------------

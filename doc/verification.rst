@@ -256,9 +256,10 @@ valid in nearly every cycle, so their payloads carry traffic whose flow numbers
 step in order and whose lengths alternate. The top's own flops toggled 591
 times a cycle in the latency run against 361 in the earlier virus.
 
-Sign-off's IR maps were made with the earlier virus, which drew 2.965 mW in
-the tile and 42.10 mW at the top in sign-off. They must be made again with this
-one.
+Sign-off ran again on this virus in ``make_signoff_4``: 5.16 mW in the tile
+and 57.8 mW at the top (2.965 and 42.10 mW with the earlier one). The tile's
+worst drop rose from 0.181% to 0.221%, the top's at the SRAM from 1.048% to
+1.066%, and the flat sum from 0.565% to 0.845% (``runs/ir_virus.txt``).
 
 Not covered:
 

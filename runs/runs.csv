@@ -41,3 +41,4 @@ virus_tile_2,2026-12-24,5d563a1,fsched_tile,sign-off power and ir only,,,,,,,,ne
 virus_top_2,2026-12-24,5d563a1,fsched,sign-off power and ir only,,,,,,,,new virus with the tiles counted at no power (a partial tile run gives no figure): 16.5 mW; IR 1.018% VDD and 0.885% VSS at the SRAM
 record_fsched_tile_5,2026-12-24,5d563a1,fsched_tile,sign-off --record,50,0,15,0,0,5752,56.3,clean clone on the new virus: SIGNOFF PASS (27 checks; record written); power 5.16 mW; IR 0.204% VDD and 0.221% VSS; bench 29.6 s
 record_fsched_5,2026-12-24,5d563a1,fsched,sign-off power only --record,,,,,,,,the top's power on the new virus with each tile at 5.16 mW of its own run: 57.8 mW; figure recorded
+make_signoff_4,2026-12-24,63ae95c,both,make signoff --release,57,0,9,0,0,,,clean clone beside the locked limits in 127 min with the release bars: SIGNOFF PASS at both levels (28 and 30 checks) with nothing open and every project check including the power of every bench run; stronger virus: tile 5.16 mW and top 57.8 mW; IR tile 0.221%; top 1.066% at the SRAM; flat 0.845%; DEFs identical to tile_route_2 and top_route_9
