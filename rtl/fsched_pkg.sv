@@ -4,7 +4,11 @@ package fsched_pkg;
   // FABRIC
   localparam int NUM_PORTS   = 16;
   localparam int NUM_TILES   = NUM_PORTS / 2;
+`ifdef FSCHED_NUM_CLASSES
+  localparam int NUM_CLASSES = `FSCHED_NUM_CLASSES;  // the three-class derivative
+`else
   localparam int NUM_CLASSES = 2;
+`endif
   localparam int NUM_FLOWS   = NUM_PORTS * NUM_CLASSES;
 
   // FIELDS
@@ -42,7 +46,8 @@ package fsched_pkg;
   localparam logic [1:0] OP_CLEAR_ERRORS = 2'd3;
 
   // SCAN
-  localparam int TILE_CHAINS = 13;  // 5,130 tile flops at two classes, at most 395 a chain
+  // A class adds about 2,370 tile flops, six chains of about 395.
+  localparam int TILE_CHAINS = 6 * NUM_CLASSES + 1;
   localparam int TOP_CHAINS  = 11;  // the top's own flops, 10 core-domain chains and one AXI chain
   localparam int SCAN_CHAINS = NUM_TILES * TILE_CHAINS + TOP_CHAINS;
 
