@@ -22,7 +22,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # DESIGN
-read_rtl -top $top {*}$sources
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS

@@ -5,8 +5,8 @@ EQUIVALENCE := eqcheck
 TOOL_THREADS := 8
 
 # SYNTHESIS
-# $(call synthesize,TOP,OUT_DIR,SDC,VT_LIST,SOURCES), barring the cells in DONT_USE
-synthesize = $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(DONT_USE)" $(5) > $(2)/synth.log 2>&1
+# $(call synthesize,TOP,OUT_DIR,SDC,VT_LIST,SOURCES), barring the cells in DONT_USE and with the RTL_DEFINES
+synthesize = SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTHESIS) tools/synth.tcl $(1) $(2) $(3) "$(4)" "$(DONT_USE)" $(5) > $(2)/synth.log 2>&1
 
 # ROUTER
 # $(call route_script,SCRIPT) runs one Tcl script of OpenROAD commands.
@@ -20,7 +20,7 @@ ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER) NUM_CORES=$(TOOL_THREADS)
 define check_equivalence
 rm -rf $(2) && mkdir -p $(2)/in
 python3 flow/common/remove_port.py $(4) scan_out $(2)/in/net.v
-$(SYNTHESIS) ref --top $(1) --remove-port scan_out $(6:%=--lib %) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1
+$(SYNTHESIS) ref --top $(1) $(RTL_DEFINES:%=-D %) --remove-port scan_out $(6:%=--lib %) -o $(2)/in/ref.v --findings $(2)/in/findings.txt $(3) > $(2)/ref.log 2>&1
 cp -r $(5) $(2)/in/stages
 printf '%s\n' "input_paths:" \
     "  - ['in/ref.v', 'in/ref.v.boxes']" \

@@ -28,7 +28,11 @@ set_design_rules -same_polarity
 # DESIGN
 # The tiles are hardened blocks: their RTL gives the ports, and their
 # timing comes from the tile's own view.
-read_rtl -top fsched -blackbox fsched_tile {*}$sources
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+  lappend defines -define $define
+}
+read_rtl -top fsched -blackbox fsched_tile {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
