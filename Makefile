@@ -2,7 +2,24 @@ PROJECT_ROOT := $(CURDIR)
 comma := ,
 empty :=
 space := $(empty) $(empty)
-BUILD := $(PROJECT_ROOT)/build
+
+# DESIGN VARIANT
+# VARIANT=c3 builds the three-class derivative beside the two-class design: the same RTL with
+# FSCHED_NUM_CLASSES defined, its own design descriptions, sign-off levels and build root. Every target
+# has a twin with the suffix -c3 that runs it so.
+VARIANT ?=
+ifeq ($(VARIANT),)
+RTL_DEFINES :=
+else ifeq ($(VARIANT),c3)
+RTL_DEFINES := FSCHED_NUM_CLASSES=3
+else
+$(error VARIANT is empty or c3, not $(VARIANT))
+endif
+TILE_LEVEL := fsched$(VARIANT:%=_%)_tile
+TOP_LEVEL := fsched$(VARIANT:%=_%)
+TILE_DESIGN := designs/$(TILE_LEVEL).json
+TOP_DESIGN := $(if $(VARIANT),designs/$(TOP_LEVEL).json,design.json)
+BUILD := $(PROJECT_ROOT)/build$(VARIANT:%=/%)
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 VT_LIST := LVT RVT SLVT
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -157,10 +174,10 @@ TILE_EQUIVALENCE := $(realpath $(BUILD))/tile/equivalence
 
 check-floorplan-tile: $(TILE_RESULTS)/3_place.def $(TILE_PLAN)/plan.json
 	python3 flow/check_floorplan.py --def $< $(CELL_LEFS:%=--lef %) --config flow/tile/config.mk \
-	    --package rtl/fsched_pkg.sv --utilization $(TILE_UTILIZATION) --plan $(TILE_PLAN)/plan.json
+	    --package rtl/fsched_pkg.sv $(RTL_DEFINES:%=--define %) --utilization $(TILE_UTILIZATION) --plan $(TILE_PLAN)/plan.json
 
 early-tile: $(TILE_RESULTS)/3_place.def
-	signoff run signoff/fsched_tile.toml --early $< --out $(TILE_EARLY)
+	signoff run signoff/$(TILE_LEVEL).toml --early $< --out $(TILE_EARLY)
 
 equivalence-tile: $(TILE_RESULTS)/3_place.v
 	$(call check_equivalence,fsched_tile,$(TILE_EQUIVALENCE),$(TILE_SOURCES),$<,$(TILE_SYNTH)/stages,$(TILE_LIBRARIES))
@@ -168,7 +185,7 @@ equivalence-tile: $(TILE_RESULTS)/3_place.v
 # TILE SIGN-OFF
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the figures.
 signoff-tile: $(TILE_RESULTS)/6_final.gds $(TILE_RESULTS)/6_final.def
-	signoff run signoff/fsched_tile.toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/fsched_tile $(SIGNOFF_ARGS)
+	signoff run signoff/$(TILE_LEVEL).toml -j $(TOOL_THREADS) --out $(BUILD)/signoff/$(TILE_LEVEL) $(SIGNOFF_ARGS)
 
 ci-tile:
 	$(MAKE) synth-tile
@@ -196,6 +213,10 @@ signoff:
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
 	echo "make signoff passed: $(SIGNOFF_STEPS)"
+
+# DERIVATIVE TARGETS
+%-c3:
+	$(MAKE) --no-print-directory $* VARIANT=c3
 
 -include flow/handoff.mk
 -include flow/timing.mk

@@ -13,8 +13,8 @@ CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_R
 ci: ci-signoff ci-model ci-tile ci-top
 
 ci-signoff:
-	signoff run signoff/fsched.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/signoff_fsched
-	signoff run signoff/fsched_tile.toml --only lock,design --out $(CI_BUILD)/signoff_fsched_tile
+	signoff run signoff/$(TOP_LEVEL).toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_BUILD)/signoff_$(TOP_LEVEL)
+	signoff run signoff/$(TILE_LEVEL).toml --only lock,design --out $(CI_BUILD)/signoff_$(TILE_LEVEL)
 
 ci-model: model-test tile-vectors bench
 

@@ -13,8 +13,8 @@ CHECK_TOP_RESULTS := $(BUILD)/top/orfs/results/asap7/fsched/base
 latest = $(firstword $(wildcard $(addprefix $(1)/,$(2))) $(1)/$(firstword $(2)))
 CHECK_TILE_NETLIST ?= $(call latest,$(CHECK_TILE_RESULTS),6_final.v 3_place.v)
 CHECK_TOP_NETLIST ?= $(call latest,$(CHECK_TOP_RESULTS),6_final.v 3_place.v)
-CHECK_TILE_SIGNOFF ?= $(BUILD)/signoff/fsched_tile
-CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/fsched
+CHECK_TILE_SIGNOFF ?= $(BUILD)/signoff/$(TILE_LEVEL)
+CHECK_TOP_SIGNOFF ?= $(BUILD)/signoff/$(TOP_LEVEL)
 CHECK_LAYOUT_STAGES := 6_final.def 5_route.def 4_cts.def 3_place.def
 CHECK_TILE_DEF ?= $(call latest,$(CHECK_TILE_RESULTS),$(CHECK_LAYOUT_STAGES))
 CHECK_TOP_DEF ?= $(call latest,$(CHECK_TOP_RESULTS),$(CHECK_LAYOUT_STAGES))
@@ -44,7 +44,7 @@ check-scan-top:
 
 # SLVT SHARE
 check-slvt:
-	python3 checks/slvt_share.py --level fsched_tile $(CHECK_TILE_DEF) --level fsched $(CHECK_TOP_DEF)
+	python3 checks/slvt_share.py --level $(TILE_LEVEL) $(CHECK_TILE_DEF) --level $(TOP_LEVEL) $(CHECK_TOP_DEF)
 
 # UNKNOWN OUTPUTS AFTER RESET
 CHECK_RTL ?= rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -52,7 +52,7 @@ CHECK_RTL ?= rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard 
 check-xprop:
 	rm -rf $(CHECKS_BUILD)/xprop && mkdir -p $(CHECKS_BUILD)/xprop
 	python3 checks/cell_models.py --platform $(PLATFORM_DIR) --out $(CHECKS_BUILD)/xprop/cells.v $(CHECK_RTL)
-	printf '%s\n' $(CHECKS_BUILD)/xprop/cells.v $(CHECK_RTL) tb/models/fakeram7_128x64.sv tb/fsched_xcheck_tb.sv \
+	printf '%s\n' $(RTL_DEFINES:%=+define+%) $(CHECKS_BUILD)/xprop/cells.v $(CHECK_RTL) tb/models/fakeram7_128x64.sv tb/fsched_xcheck_tb.sv \
 	    > $(CHECKS_BUILD)/xprop/files.f
 	$(call checks_simulate,$(CHECKS_BUILD)/xprop/files.f,fsched_xcheck_tb,,$(CHECKS_BUILD)/xprop/simulation.log)
 	grep '^XCHECK' $(CHECKS_BUILD)/xprop/simulation.log
@@ -103,7 +103,7 @@ POWER_SRAM_INSTANCE := u_weight_table.u_sram.u_macro
 POWER_NETLISTS := $(POWER_TILE_RESULTS)/6_final.v $(POWER_TOP_RESULTS)/6_final.v
 POWER_BENCH := rtl/fsched_pkg.sv $(BENCH_SOURCES) tb/fsched_power_window.sv
 POWER_LIST := $(POWER_RUNS_BUILD)/files.f
-power_runs = python3 checks/power_runs.py $(1) --design design.json --bench tb/fsched_tb.sv
+power_runs = python3 checks/power_runs.py $(1) --design $(TOP_DESIGN) --bench tb/fsched_tb.sv
 
 .PHONY: power-runs-report
 
@@ -115,7 +115,7 @@ check-power-runs:
 $(POWER_LIST): $(POWER_NETLISTS) $(POWER_BENCH) tb/models/$(POWER_SRAM).sv checks/cell_models.py
 	mkdir -p $(POWER_RUNS_BUILD)/activity
 	python3 checks/cell_models.py --platform $(PLATFORM_DIR) --out $(POWER_RUNS_BUILD)/cells.v $(POWER_NETLISTS)
-	printf '%s\n' $(POWER_RUNS_BUILD)/cells.v $(POWER_NETLISTS) tb/models/$(POWER_SRAM).sv $(POWER_BENCH) > $@
+	printf '%s\n' $(RTL_DEFINES:%=+define+%) $(POWER_RUNS_BUILD)/cells.v $(POWER_NETLISTS) tb/models/$(POWER_SRAM).sv $(POWER_BENCH) > $@
 
 $(POWER_RUNS_BUILD)/activity/%.saif: $(POWER_LIST)
 	$(call checks_activity,$(POWER_LIST),fsched_tb,+test=$*,$(POWER_RUNS_BUILD)/activity/$*.log,$@,fsched_tb.dut,$(POWER_RELEASE_PS))

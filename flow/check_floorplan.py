@@ -19,7 +19,7 @@ SIDES = {
     "north": ["credit_", "weight_", "clk", "core_reset", "tile_id", "scan_", "link_error"],
 }
 BUFFERS = re.compile(r"^(BUF|HB)")
-INVERTERS = re.compile(r"^INV")
+INVERTERS = re.compile(r"^(INV|CKINVDC)")
 SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 
@@ -260,11 +260,33 @@ def check_enable_tree(design, checker):
     checker.check(widest <= ENABLE_FANOUT_LIMIT, f"widest net of the scan_en tree drives {widest} pins, limit {ENABLE_FANOUT_LIMIT}")
 
 
-def package_chains(path):
-    match = re.search(r"TILE_CHAINS\s*=\s*(\d+)", Path(path).read_text())
-    if not match:
+def package_chains(path, defines):
+    """TILE_CHAINS of the package, with its `ifdef branches taken as the defines give."""
+    values = {}
+    taking = []
+    for line in Path(path).read_text().splitlines():
+        directive = re.match(r"\s*`(ifdef|ifndef|else|endif)\b\s*(\w*)", line)
+        if directive:
+            word, name = directive.groups()
+            if word in ("ifdef", "ifndef"):
+                taking.append((name in defines) == (word == "ifdef"))
+            elif word == "else":
+                taking[-1] = not taking[-1]
+            else:
+                taking.pop()
+            continue
+        if not all(taking):
+            continue
+        match = re.match(r"\s*localparam\s+int\s+(\w+)\s*=\s*([^;]+);", line)
+        if match:
+            expression = re.sub(r"`(\w+)", lambda macro: defines[macro.group(1)], match.group(2))
+            expression = re.sub(r"\b[A-Z_][A-Z0-9_]*\b", lambda name: str(values[name.group(0)]), expression)
+            if not re.fullmatch(r"[0-9 +*/()-]+", expression):
+                raise SystemExit(f"cannot evaluate {match.group(1)} = {match.group(2)} in {path}")
+            values[match.group(1)] = eval(expression.replace("/", "//"))
+    if "TILE_CHAINS" not in values:
         raise SystemExit(f"no TILE_CHAINS in {path}")
-    return int(match.group(1))
+    return values["TILE_CHAINS"]
 
 
 def main():
@@ -273,6 +295,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--package", required=True)
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE")
     parser.add_argument("--utilization", type=float, required=True)
     parser.add_argument("--plan", required=True, help="the floorplan plan, with the final cell area")
     parser.add_argument("--margin", type=float, default=0.08)
@@ -293,7 +316,8 @@ def main():
     check_pins(design, checker)
     check_layers(design, checker, args.config, args.top_layer)
     check_taps(design, sizes, checker)
-    check_chains(design, checker, package_chains(args.package), args.first_stage)
+    check_chains(design, checker, package_chains(args.package, dict(item.split("=", 1) for item in args.define)),
+                 args.first_stage)
     check_enable_tree(design, checker)
 
     if checker.failures:

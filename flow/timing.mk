@@ -36,8 +36,8 @@ $(TIMING)/%/summary.tsv: TOOL_THREADS = $(TIMING_THREADS)
 timing_mode = $(firstword $(subst _, ,$*))
 timing_corner = $(lastword $(subst _, ,$*))
 timing_role = $(if $(filter FF,$(timing_corner)),fast,slow)
-timing_sdc = $(strip $(if $(TIMING_RESOLVED),$(TIMING_RESOLVED)/$(TIMING_LEVEL)/$(TIMING_LEVEL)_$(timing_mode).sdc,\
-    $(PROJECT_ROOT)/constraints/$(TIMING_LEVEL)/$(timing_mode).sdc))
+timing_sdc = $(strip $(if $(TIMING_RESOLVED),$(TIMING_RESOLVED)/$(TIMING_MODULE)/$(TIMING_MODULE)_$(timing_mode).sdc,\
+    $(PROJECT_ROOT)/constraints/$(TIMING_MODULE)/$(timing_mode).sdc))
 
 # A session that stops leaves no summary.
 define timing_session
@@ -62,12 +62,13 @@ tail -n 1 $(2)/summary.log
 endef
 
 # TILE
-TIMING_TILE := $(TIMING)/fsched_tile
-TIMING_TILE_INPUTS := $(TIMING_TILE_DEF) $(foreach corner,SS FF,$(TIMING_SIGNOFF)/fsched_tile/parasitics/$(corner).spef) \
+TIMING_TILE := $(TIMING)/$(TILE_LEVEL)
+TIMING_TILE_INPUTS := $(TIMING_TILE_DEF) $(foreach corner,SS FF,$(TIMING_SIGNOFF)/$(TILE_LEVEL)/parasitics/$(corner).spef) \
     $(foreach mode,func shift,$(if $(TIMING_RESOLVED),$(TIMING_RESOLVED)/fsched_tile/fsched_tile_$(mode).sdc,\
     constraints/fsched_tile/$(mode).sdc))
 
-$(TIMING_TILE)/%/summary.tsv: TIMING_LEVEL = fsched_tile
+$(TIMING_TILE)/%/summary.tsv: TIMING_LEVEL = $(TILE_LEVEL)
+$(TIMING_TILE)/%/summary.tsv: TIMING_MODULE = fsched_tile
 $(TIMING_TILE)/%/summary.tsv: TIMING_LEVEL_DEF = $(TIMING_TILE_DEF)
 $(TIMING_TILE)/%/summary.tsv: TIMING_LEVEL_LEFS = $(TIMING_TILE_LEFS)
 $(TIMING_TILE)/%/summary.tsv: TIMING_LEVEL_LIBS =
@@ -76,18 +77,19 @@ $(TIMING_TILE)/%/summary.tsv: $(TIMING_SCRIPTS) $(TIMING_TILE_INPUTS)
 	$(timing_session)
 
 timing-reports-tile: $(TIMING_SESSIONS:%=$(TIMING_TILE)/%/summary.tsv)
-	$(call timing_summary,fsched_tile,$(TIMING_TILE),--signoff fsched_tile=$(TIMING_SIGNOFF)/fsched_tile/report.json \
-	    --compare fsched_tile)
+	$(call timing_summary,$(TILE_LEVEL),$(TIMING_TILE),--signoff $(TILE_LEVEL)=$(TIMING_SIGNOFF)/$(TILE_LEVEL)/report.json \
+	    --compare $(TILE_LEVEL))
 
 # TOP
 # The top reads the tile's LEF and timing view and the SRAM's LEF and Liberty, each view of the session's corner.
-TIMING_TOP := $(TIMING)/fsched
-TIMING_TOP_INPUTS := $(TIMING_TOP_DEF) $(TILE_LEF) $(foreach corner,SS FF,$(TIMING_SIGNOFF)/fsched/parasitics/$(corner).spef) \
+TIMING_TOP := $(TIMING)/$(TOP_LEVEL)
+TIMING_TOP_INPUTS := $(TIMING_TOP_DEF) $(TILE_LEF) $(foreach corner,SS FF,$(TIMING_SIGNOFF)/$(TOP_LEVEL)/parasitics/$(corner).spef) \
     $(foreach mode,func shift,$(if $(TIMING_RESOLVED),$(TIMING_RESOLVED)/fsched/fsched_$(mode).sdc,\
     constraints/fsched/$(mode).sdc)) \
     $(TILE_ABSTRACT)/fsched_tile_slow.lib $(TILE_ABSTRACT)/fsched_tile_fast.lib
 
-$(TIMING_TOP)/%/summary.tsv: TIMING_LEVEL = fsched
+$(TIMING_TOP)/%/summary.tsv: TIMING_LEVEL = $(TOP_LEVEL)
+$(TIMING_TOP)/%/summary.tsv: TIMING_MODULE = fsched
 $(TIMING_TOP)/%/summary.tsv: TIMING_LEVEL_DEF = $(TIMING_TOP_DEF)
 $(TIMING_TOP)/%/summary.tsv: TIMING_LEVEL_LEFS = $(TIMING_TOP_LEFS)
 $(TIMING_TOP)/%/summary.tsv: TIMING_LEVEL_LIBS = $(TILE_ABSTRACT)/fsched_tile_$(timing_role).lib $(SRAM_LIB)
@@ -96,7 +98,8 @@ $(TIMING_TOP)/%/summary.tsv: $(TIMING_SCRIPTS) $(TIMING_TOP_INPUTS)
 	$(timing_session)
 
 timing-reports-top: $(TIMING_SESSIONS:%=$(TIMING_TOP)/%/summary.tsv)
-	$(call timing_summary,fsched,$(TIMING_TOP),--signoff fsched=$(TIMING_SIGNOFF)/fsched/report.json --compare fsched)
+	$(call timing_summary,$(TOP_LEVEL),$(TIMING_TOP),--signoff $(TOP_LEVEL)=$(TIMING_SIGNOFF)/$(TOP_LEVEL)/report.json \
+	    --compare $(TOP_LEVEL))
 
 # FLAT
 # The flat timing check's own sessions, which link both levels' sign-off netlists and parasitics, write the same
@@ -105,8 +108,8 @@ timing-reports-top: $(TIMING_SESSIONS:%=$(TIMING_TOP)/%/summary.tsv)
 TIMING_FLAT := $(TIMING)/flat
 
 timing-reports-flat:
-	python3 checks/flat_timing.py --tile-signoff $(TIMING_SIGNOFF)/fsched_tile --top-signoff $(TIMING_SIGNOFF)/fsched \
+	python3 checks/flat_timing.py --tile-signoff $(TIMING_SIGNOFF)/$(TILE_LEVEL) --top-signoff $(TIMING_SIGNOFF)/$(TOP_LEVEL) \
 	    --platform $(PLATFORM_DIR) --sta $(ROUTER) --out $(TIMING_FLAT) --cpus $(TIMING_CPUS) \
 	    --memory-gb $(TIMING_MEMORY_GB) --reuse --groups --sessions $(subst _,:,$(TIMING_SESSIONS))
-	$(call timing_summary,flat fsched,$(TIMING_FLAT),--signoff fsched=$(TIMING_SIGNOFF)/fsched/report.json \
-	    --signoff fsched_tile=$(TIMING_SIGNOFF)/fsched_tile/report.json)
+	$(call timing_summary,flat $(TOP_LEVEL),$(TIMING_FLAT),--signoff $(TOP_LEVEL)=$(TIMING_SIGNOFF)/$(TOP_LEVEL)/report.json \
+	    --signoff $(TILE_LEVEL)=$(TIMING_SIGNOFF)/$(TILE_LEVEL)/report.json)

@@ -7,6 +7,7 @@ tile_lib_slow = "build/tile/abstract/fsched_tile_slow.lib"
 tile_lib_typical = "build/tile/abstract/fsched_tile_typical.lib"
 tile_lib_fast = "build/tile/abstract/fsched_tile_fast.lib"
 tile_gds = "build/tile/final/fsched_tile.gds"
+tile_report = "build/signoff/fsched_tile/report.json"
 
 [files]
 synth = "build/top/synth/fsched.v"
@@ -33,6 +34,7 @@ load_ff = 10
 name = "fsched_tile"
 lef = "$tile_lef"
 gds = "$tile_gds"
+report = "$tile_report"
 lib = { slow = "$tile_lib_slow", typical = "$tile_lib_typical", fast = "$tile_lib_fast" }
 
 [[macro]]

@@ -1,5 +1,5 @@
 # TOP BENCH
-BENCH_BUILD ?= build/bench
+BENCH_BUILD ?= $(BUILD)/bench
 BENCH_CPUS  ?= 0-3
 BENCH_SEED  ?= 1
 BENCH_PERIOD_NS ?= 1.25
@@ -36,7 +36,7 @@ $(BENCH_CELLS):
 # FILE LIST
 # The project's bench adds the clock-gate probes, which the sign-off bench leaves out.
 $(BENCH_LIST): $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_SOURCES) $(BENCH_PROBES) tb/bench.mk
-	printf '%s\n' +define+FSCHED_GATE_PROBE $(BENCH_CELLS) $(BENCH_RTL) tb/models/fakeram7_128x64.sv \
+	printf '%s\n' +define+FSCHED_GATE_PROBE $(RTL_DEFINES:%=+define+%) $(BENCH_CELLS) $(BENCH_RTL) tb/models/fakeram7_128x64.sv \
 	  $(BENCH_SOURCES) $(BENCH_PROBES) > $@
 
 bench-list: $(BENCH_LIST)

@@ -31,7 +31,7 @@ TOP_NETLIST := $(TOP_SYNTH)/fsched.v
 
 $(TOP_NETLIST): $(TOP_RTL) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TILE_LEF) $(TILE_LIB_SLOW)
 	mkdir -p $(TOP_SYNTH)
-	$(SYNTHESIS) tools/top_synth.tcl $(TOP_SYNTH) $(TOP_FUNC_SDC) "$(VT_LIST)" \
+	SYNTH_DEFINES="$(RTL_DEFINES)" $(SYNTHESIS) tools/top_synth.tcl $(TOP_SYNTH) $(TOP_FUNC_SDC) "$(VT_LIST)" \
 	    "$(TILE_LEF) $(SRAM_LEF)" "$(TILE_LIB_SLOW) $(SRAM_LIB)" $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1
 	grep -A3 "^cells" $(TOP_SYNTH)/synth.log
 
@@ -126,26 +126,28 @@ gds-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def $(TOP_BUILD)/top_
 
 # SIGN-OFF
 signoff-top: $(TOP_RESULTS)/6_final.gds $(TOP_RESULTS)/6_final.def
-	signoff run signoff/fsched.toml -j $(TOP_THREADS) --out $(BUILD)/signoff/fsched -D tile_gds=$(TILE_GDS) \
+	signoff run signoff/$(TOP_LEVEL).toml -j $(TOP_THREADS) --out $(BUILD)/signoff/$(TOP_LEVEL) -D tile_gds=$(TILE_GDS) \
 	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW) \
-	    -D tile_lib_typical=$(TILE_LIB_TYPICAL) -D tile_lib_fast=$(TILE_LIB_FAST) $(SIGNOFF_ARGS)
+	    -D tile_lib_typical=$(TILE_LIB_TYPICAL) -D tile_lib_fast=$(TILE_LIB_FAST) \
+	    -D tile_report=$(BUILD)/signoff/$(TILE_LEVEL)/report.json $(SIGNOFF_ARGS)
 
 # BUMPS
-# signoff/fsched_bumps.toml is generated from the floorplan and committed;
+# signoff/LEVEL_bumps.toml is generated from the floorplan and committed;
 # place-top fails while it differs from the layout.
 TOP_BUMPS := $(TOP_BUILD)/bumps
+TOP_BUMPS_TOML := signoff/$(TOP_LEVEL)_bumps.toml
 
-$(TOP_BUMPS)/fsched_bumps.toml: $(TOP_RESULTS)/2_floorplan.def flow/top/bumps.py
+$(TOP_BUMPS)/bumps.toml: $(TOP_RESULTS)/2_floorplan.def flow/top/bumps.py
 	mkdir -p $(TOP_BUMPS)
 	python3 flow/top/bumps.py $< --toml $@ --vsrc-dir $(TOP_BUMPS)
 
-bumps-top: $(TOP_BUMPS)/fsched_bumps.toml
-	cp $< signoff/fsched_bumps.toml
+bumps-top: $(TOP_BUMPS)/bumps.toml
+	cp $< $(TOP_BUMPS_TOML)
 
 .PHONY: bumps-check-top
-bumps-check-top: $(TOP_BUMPS)/fsched_bumps.toml
-	@cmp -s $< signoff/fsched_bumps.toml || \
-	  { echo "signoff/fsched_bumps.toml differs from the floorplan: run make bumps-top and commit it"; exit 1; }
+bumps-check-top: $(TOP_BUMPS)/bumps.toml
+	@cmp -s $< $(TOP_BUMPS_TOML) || \
+	  { echo "$(TOP_BUMPS_TOML) differs from the floorplan: run make bumps-top and commit it"; exit 1; }
 
 # PICTURE
 picture-top: $(TOP_BUILD)/top_placed.png
@@ -169,7 +171,7 @@ runs/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
 # EARLY SIGN-OFF
 # The placed layout, with the tile's views named on the command line.
 early-top: $(TOP_RESULTS)/3_place.def
-	signoff run signoff/fsched.toml --early $< --out $(TOP_BUILD)/early \
+	signoff run signoff/$(TOP_LEVEL).toml --early $< --out $(TOP_BUILD)/early \
 	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW) \
 	    -D tile_lib_typical=$(TILE_LIB_TYPICAL) -D tile_lib_fast=$(TILE_LIB_FAST) -j $(TOP_THREADS)
 
