@@ -12,6 +12,9 @@ ifeq ($(VARIANT),)
 RTL_DEFINES :=
 else ifeq ($(VARIANT),c3)
 RTL_DEFINES := FSCHED_NUM_CLASSES=3
+# Routed cell area over the synthesized area with scan twins, 9,541.2 over 8,349.9 + 546.9 um2 in run
+# c3_tile_route_1; the two-class tile keeps the floorplan script's own figure.
+TILE_GROWTH := 1.0724
 else
 $(error VARIANT is empty or c3, not $(VARIANT))
 endif
@@ -60,7 +63,8 @@ synth-tile: $(TILE_NETLIST)
 TILE_PLAN := $(TILE_BUILD)/floorplan
 
 $(TILE_PLAN)/plan.json: $(TILE_NETLIST) flow/tile/floorplan.py
-	python3 flow/tile/floorplan.py --netlist $(TILE_NETLIST) $(CELL_LEFS:%=--lef %) --out $(TILE_PLAN)
+	python3 flow/tile/floorplan.py --netlist $(TILE_NETLIST) $(CELL_LEFS:%=--lef %) $(TILE_GROWTH:%=--growth %) \
+	    --out $(TILE_PLAN)
 
 $(TILE_PLAN)/floorplan.tcl $(TILE_PLAN)/floorplan.mk $(TILE_PLAN)/pins.tcl: $(TILE_PLAN)/plan.json ;
 

@@ -15,8 +15,9 @@ M6_PITCH = 0.064
 
 # GROWTH AFTER SYNTHESIS
 # The routed cell area (taps left out) of the frozen netlist over its synthesized area with the scan flops
-# swapped in: 5,746.8 um2 over 4,938.5 + 374.3 um2 in run signoff_fsched_tile_3. It holds the port buffers,
-# the clock tree and every repair.
+# swapped in, which holds the port buffers, the clock tree and every repair. The build gives its own
+# figure (--growth); this one is the two-class tile's, 5,746.8 um2 over 4,938.5 + 374.3 um2 in run
+# signoff_fsched_tile_3.
 SCAN_TWINS = {"DFFHQNx1": "SDFHx1", "DFFHQNx2": "SDFHx2", "DFFHQNx3": "SDFHx3"}
 FINAL_GROWTH = 1.0817
 TAP_DISTANCE = 20.0   # taps alternate between rows, so each row has one every 40 um, and endcaps
@@ -86,12 +87,12 @@ def tap_count(width, height):
     return rows * (math.ceil((width - 2 * CORE_MARGIN) / (2 * TAP_DISTANCE)) + 2)
 
 
-def size_tile(cells, sizes, utilization):
+def size_tile(cells, sizes, utilization, growth):
     synthesized = sum(sizes[cell] for cell in cells)
     flops = [cell for cell in cells if cell.split("_")[0] in SCAN_TWINS]
     scan = sum(sizes[cell.replace(cell.split("_")[0], SCAN_TWINS[cell.split("_")[0]])] - sizes[cell]
                for cell in flops)
-    grown = (synthesized + scan) * FINAL_GROWTH
+    grown = (synthesized + scan) * growth
     tap_area = sizes["TAPCELL_ASAP7_75t_L"]
 
     # Near-square: the height is the whole number of row groups nearest the side of a square core, and the
@@ -113,7 +114,7 @@ def size_tile(cells, sizes, utilization):
         "cells": len(cells),
         "flops": len(flops),
         "scan_growth_um2": round(scan, 1),
-        "final_growth": FINAL_GROWTH,
+        "final_growth": growth,
         "tap_um2": round(taps * tap_area, 1),
         "final_um2": round(grown + taps * tap_area, 1),
         "utilization": utilization,
@@ -179,6 +180,7 @@ def main():
     parser.add_argument("--top", default="fsched_tile")
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--utilization", type=float, default=0.56)
+    parser.add_argument("--growth", type=float, default=FINAL_GROWTH)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -188,7 +190,7 @@ def main():
     if missing or unsided:
         raise SystemExit(f"ports not in the netlist: {missing}; ports with no side: {unsided}")
 
-    plan = size_tile(cells, lef_sizes(args.lef), args.utilization)
+    plan = size_tile(cells, lef_sizes(args.lef), args.utilization, args.growth)
     plan["m6"] = plan_bands(*plan["die_um"])
     plan["sides"] = {"west": WEST, "east": EAST, "north": NORTH}
 

@@ -1,10 +1,10 @@
-.PHONY: synth-top floorplan-top place-top cts-top route-top gds-top signoff-top bumps-top picture-top early-top clean-top
+.PHONY: links-top synth-top floorplan-top place-top cts-top route-top gds-top signoff-top bumps-top picture-top early-top clean-top
 
 TOP_BUILD := $(BUILD)/top
 TOP_THREADS := 4
 
 # Top runs share the machine, so they take four threads.
-synth-top floorplan-top place-top cts-top route-top gds-top signoff-top bumps-top picture-top early-top: TOOL_THREADS = $(TOP_THREADS)
+links-top synth-top floorplan-top place-top cts-top route-top gds-top signoff-top bumps-top picture-top early-top: TOOL_THREADS = $(TOP_THREADS)
 
 # TOP SOURCES
 # Every RTL file is read, and the tile stays a black box with its own views.
@@ -167,6 +167,21 @@ runs/top_routed.png: $(TOP_RESULTS)/6_final.def flow/top/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=600 PICTURE_LAYERS="M6 M7" \
 	    PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(TILE_LEF) $(SRAM_LEF)" \
 	    openroad -no_init -no_splash -exit flow/top/picture.tcl
+
+# STRIP-TO-TILE LINKS
+# The worst path into and out of each tile's pin groups at SS, with the placement's wire estimates, on a
+# saved stage of the top (make links-top LINKS_STAGE=4_cts).
+LINKS_STAGE ?= 3_place
+TOP_LINKS := $(TOP_BUILD)/links
+
+links-top: $(TOP_LINKS)/$(LINKS_STAGE).txt
+	cat $<
+
+$(TOP_LINKS)/%.txt: $(TOP_RESULTS)/%.odb flow/top/report_links.tcl flow/top/wire_rc.tcl
+	mkdir -p $(@D)
+	LINKS_LIBS="$(TILE_LIB_SLOW) $(SRAM_LIB)" LINKS_ODB=$< LINKS_SDC=$(TOP_RESULTS)/$*.sdc \
+	    LINKS_WIRE_RC=flow/top/wire_rc.tcl LINKS_REPORT=$@ $(call route_script,flow/top/report_links.tcl) \
+	    > $(@D)/$*.log 2>&1 || { tail -5 $(@D)/$*.log; exit 1; }
 
 # EARLY SIGN-OFF
 # The placed layout, with the tile's views named on the command line.
