@@ -42,3 +42,8 @@ virus_top_2,2026-12-24,5d563a1,fsched,sign-off power and ir only,,,,,,,,new viru
 record_fsched_tile_5,2026-12-24,5d563a1,fsched_tile,sign-off --record,50,0,15,0,0,5752,56.3,clean clone on the new virus: SIGNOFF PASS (27 checks; record written); power 5.16 mW; IR 0.204% VDD and 0.221% VSS; bench 29.6 s
 record_fsched_5,2026-12-24,5d563a1,fsched,sign-off power only --record,,,,,,,,the top's power on the new virus with each tile at 5.16 mW of its own run: 57.8 mW; figure recorded
 make_signoff_4,2026-12-24,63ae95c,both,make signoff --release,57,0,9,0,0,,,clean clone beside the locked limits in 127 min with the release bars: SIGNOFF PASS at both levels (28 and 30 checks) with nothing open and every project check including the power of every bench run; stronger virus: tile 5.16 mW and top 57.8 mW; IR tile 0.221%; top 1.066% at the SRAM; flat 0.845%; DEFs identical to tile_route_2 and top_route_9
+c3_tile_place_1,2026-12-24,1ce50f0,fsched_c3_tile,detailed placement,66,0,-2,,,,,three classes on the first outline (138.24 x 129.6 um at the two-class growth); SS with ideal clocks and 800 ps port budgets
+c3_top_place_1,2026-12-24,1ce50f0,fsched_c3,clock tree (failed),-115,-1442,-6,,,,,on views of the placed tile: its view has no clock tree and about 1 ns of insertion; the tree builder matched it (skew 855 ps) and the SRAM clock step stopped
+c3_tile_route_1,2026-12-24,1ce50f0,fsched_c3_tile,route,25,0,16,,0,9541,55.4,first outline; growth after synthesis measured at 1.0724
+c3_tile_route_2,2026-12-24,02d073f,fsched_c3_tile,route,26,0,15,,0,,,outline from the measured growth: 136.512 x 129.6 um; sign-off slack +36 ps setup and +16 ps hold (so_tile_slack_2)
+c3_top_route_1,2026-12-24,02d073f,fsched_c3,route,69,0,10,,0,,,on the views of c3_tile_route_2: 613.1 x 301.3 um; +34 ps after the clock-tree repair
