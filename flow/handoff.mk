@@ -20,6 +20,7 @@ HANDOFF_LOGS := $(HANDOFF)/logs
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_RAILS := VDD VSS
+HANDOFF_CLOCK_PINS := clk clk_axi scan_clk
 
 # SIGN-OFF RUNS
 # Every source must equal, by SHA-256, the input of the same name in the report of a passed sign-off run.
@@ -155,7 +156,8 @@ HANDOFF_ABSTRACT_INPUTS := $(HANDOFF_TOP_DEF) $(HANDOFF_TILE)/fsched_tile.lef fl
     flow/common/load_layout.tcl $(TOP_FUNC_SDC)
 handoff_abstract = LAYOUT_CORNER=$(1) LAYOUT_VT_LIST="$(VT_LIST)" LAYOUT_LIBS="$(HANDOFF_TILE)/fsched_tile_$(2).lib $(SRAM_LIB)" \
     LAYOUT_LEFS="$(HANDOFF_TOP_LEFS)" LAYOUT_DEF=$(HANDOFF_TOP_DEF) LAYOUT_SPEF=$(HANDOFF_TOP)/fsched_$(1).spef \
-    ABSTRACT_SDC=$(PROJECT_ROOT)/$(TOP_FUNC_SDC) ABSTRACT_ROLE=$(2) ABSTRACT_LIB=$(HANDOFF_TOP)/fsched_$(2).lib
+    ABSTRACT_SDC=$(PROJECT_ROOT)/$(TOP_FUNC_SDC) ABSTRACT_ROLE=$(2) ABSTRACT_LIB=$(HANDOFF_TOP)/fsched_$(2).lib \
+    ABSTRACT_CLOCK_PINS="$(HANDOFF_CLOCK_PINS)"
 handoff_abstract_origin = $(call handoff_origin,$(HANDOFF_TOP)/fsched_$(2).lib,timing model at $(1) of $(call handoff_key,$(HANDOFF_TOP_DEF)) with fsched_$(1).spef and $(TOP_FUNC_SDC))
 
 $(HANDOFF_TOP)/fsched.lef: $(HANDOFF_ABSTRACT_INPUTS) $(HANDOFF_TOP)/fsched_SS.spef $(HANDOFF_TILE)/fsched_tile_slow.lib
@@ -263,7 +265,8 @@ $(HANDOFF_TOP)/readback.txt: $(HANDOFF_TOP)/fsched.lef $(foreach role,slow typic
 	      || { tail -20 $(HANDOFF_LOGS)/readback_$$role.log; exit 1; }; \
 	done
 	$(PYTHON_EXE) flow/common/readback_check.py $(foreach role,slow typical fast,--readback $(HANDOFF_LOGS)/readback_$(role).txt) \
-	    --def $(HANDOFF_TOP_DEF) --gds $(HANDOFF_TOP)/fsched.gds --layer-map $(HANDOFF_LAYER_MAP) --summary $@.unchecked
+	    --def $(HANDOFF_TOP_DEF) --gds $(HANDOFF_TOP)/fsched.gds --layer-map $(HANDOFF_LAYER_MAP) \
+	    $(HANDOFF_CLOCK_PINS:%=--clock %) --summary $@.unchecked
 	mv $@.unchecked $@
 	$(call handoff_origin,$@,read-back of fsched.lef and fsched_*.lib against $(call handoff_key,$(HANDOFF_TOP_DEF)) and fsched.gds)
 

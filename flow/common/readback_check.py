@@ -177,6 +177,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--gds", required=True)
     parser.add_argument("--layer-map", required=True, help="the kit's KLayout technology file")
+    parser.add_argument("--clock", action="append", default=[], help="a clock port, which the LEF must mark CLOCK")
     parser.add_argument("--summary", required=True)
     args = parser.parse_args()
 
@@ -218,6 +219,10 @@ def main():
         if names != signals:
             faults.append(f"{len(signals)} signal pins in the LEF, {len(names)} in the {source}")
 
+    for pin in args.clock:
+        if pin not in signals:
+            faults.append(f"clock pin {pin} is not a signal pin of the LEF")
+
     gds_boxes = {(metal, box) for metal, items in gds["boxes"].items() for box in items}
     by_edge = collections.Counter()
     by_direction = collections.Counter()
@@ -235,9 +240,12 @@ def main():
         if distance != 0:
             faults.append(f"pin {pin} lies {distance} units inside the {nearest} edge")
         if pin in layout["pins"]:
-            # The LEF takes a pin's use from its net, which the DEF marks CLOCK where a clock tree starts.
+            # The LEF takes a pin's use from its net, which the DEF marks CLOCK where a clock tree starts. A
+            # clock port feeds an input buffer, so its use is set for the LEF alone.
             def_direction, pin_use, def_shapes, net = layout["pins"][pin]
             def_use = layout["net_uses"].get(net, pin_use) if pin_use == "SIGNAL" else pin_use
+            if pin in args.clock:
+                def_use = "CLOCK"
             if def_shapes != [(layer, box)]:
                 faults.append(f"pin {pin}: LEF {layer} {box} ({nearest}), DEF "
                               + ", ".join(f"{shape[0]} {shape[1]} ({edge_of(shape[1], width, height)[1]})" for shape in def_shapes))

@@ -30,4 +30,13 @@ foreach net {VDD VSS} {
     }
   }
 }
+
+# CLOCK PINS
+# Each clock port feeds an input buffer ahead of its root mux, so the layout takes its net for a signal. The
+# chip must route and time it as a clock.
+foreach name $::env(ABSTRACT_CLOCK_PINS) {
+  set bterm [$block findBTerm $name]
+  $bterm setSigType CLOCK
+  [$bterm getNet] setSigType CLOCK
+}
 write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
