@@ -87,9 +87,11 @@ check-ir-clock:
 # Each bench run on both final netlists at zero delay, with its activity from the release of the first reset to the
 # end, and its power on both final layouts at SS. Every tile instance is taken on the tile's layout, and the top's
 # total adds its own cells, the SRAM at its Liberty power plus the specification's 4 mW, and the eight tiles. The
-# reference run (the virus) must draw the most at both levels. The first reset ends at 25.625 ns in every run
-# (CORE_RESET_CYCLES + 4 core cycles, then an AXI edge), and the check fails when the bench says otherwise.
-# A run's activity is kept until its netlists or bench change.
+# reference run (the virus) must draw at least as much as every other run in each half of every tile instance, in
+# each tile's total and the hottest tile, in each region of the top's own cells, their sum and the top's total. It
+# must also load the tile instance that the tile's design description names for sign-off at least as hard as any
+# other tile. The first reset ends at 25.625 ns in every run (CORE_RESET_CYCLES + 4 core cycles, then an AXI edge),
+# and the check fails when the bench says otherwise. A run's activity is kept until its netlists or bench change.
 POWER_RUNS_BUILD := $(CHECKS_BUILD)/power_runs
 POWER_REFERENCE ?= virus
 POWER_RELEASE_PS := 25625
@@ -100,6 +102,8 @@ POWER_TILE_SDC ?= $(BUILD)/handoff/fsched_tile/fsched_tile_func.sdc
 POWER_TOP_SDC ?= $(BUILD)/handoff/fsched/fsched_func.sdc
 POWER_SRAM := fakeram7_128x64
 POWER_SRAM_INSTANCE := u_weight_table.u_sram.u_macro
+POWER_TILE_DESIGN ?= designs/fsched_tile.json
+POWER_TILE_SCOPES := $(foreach tile,0 1 2 3 4 5 6 7,fsched_tb/dut/g_tile[$(tile)].u_tile)
 POWER_NETLISTS := $(POWER_TILE_RESULTS)/6_final.v $(POWER_TOP_RESULTS)/6_final.v
 POWER_BENCH := rtl/fsched_pkg.sv $(BENCH_SOURCES) tb/fsched_power_window.sv
 POWER_LIST := $(POWER_RUNS_BUILD)/files.f
@@ -132,10 +136,11 @@ endef
 power-runs-report: TOOL_THREADS = 4
 power-runs-report: $(POWER_RUN_NAMES:%=$(POWER_RUNS_BUILD)/activity/%.saif)
 	@[ -n "$(POWER_RUN_NAMES)" ] || { echo "power of the bench runs: FAIL, no run named"; exit 1; }
-	$(call power_session,tile,$(POWER_TILE_RESULTS)/6_final.odb,$(CHECK_TILE_SIGNOFF)/parasitics/SS.spef,$(POWER_TILE_SDC),,$(foreach tile,0 1 2 3 4 5 6 7,fsched_tb/dut/g_tile[$(tile)].u_tile),)
+	$(call power_session,tile,$(POWER_TILE_RESULTS)/6_final.odb,$(CHECK_TILE_SIGNOFF)/parasitics/SS.spef,$(POWER_TILE_SDC),,$(POWER_TILE_SCOPES),)
 	$(call power_session,top,$(POWER_TOP_RESULTS)/6_final.odb,$(CHECK_TOP_SIGNOFF)/parasitics/SS.spef,$(POWER_TOP_SDC),$(POWER_TILE_LIB) $(SRAM_LIB),fsched_tb/dut,$(POWER_SRAM))
-	$(call power_runs,report) --activity $(POWER_RUNS_BUILD)/activity --tile $(POWER_RUNS_BUILD)/tile \
-	    --top $(POWER_RUNS_BUILD)/top --sram $(POWER_SRAM_INSTANCE) --release-ps $(POWER_RELEASE_PS) \
+	$(call power_runs,report) --tile-design $(POWER_TILE_DESIGN) --activity $(POWER_RUNS_BUILD)/activity \
+	    --tile $(POWER_RUNS_BUILD)/tile --tile-scopes $(POWER_TILE_SCOPES:%='%') --top $(POWER_RUNS_BUILD)/top \
+	    --sram $(POWER_SRAM_INSTANCE) --release-ps $(POWER_RELEASE_PS) \
 	    --period-ns 1.25 --reference $(POWER_REFERENCE) --tile-signoff $(CHECK_TILE_SIGNOFF)/report.json \
 	    --top-signoff $(CHECK_TOP_SIGNOFF)/report.json --out $(POWER_RUNS_BUILD) \
 	    --inputs $(POWER_NETLISTS) $(CHECK_TILE_SIGNOFF)/parasitics/SS.spef $(CHECK_TOP_SIGNOFF)/parasitics/SS.spef

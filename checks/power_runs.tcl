@@ -36,7 +36,54 @@ if {[llength $macro_boxes] > 0} {
   set middle [expr {([$die xMin] + [$die xMax]) / 2}]
 }
 
+# SOURCES
+# A buffer or inverter is charged to the cell or port at the head of its chain, so that the repeaters of
+# a bus count with the register or input whose value they carry. Bit indices are dropped from the names,
+# and cells that synthesis or the router numbered are taken together.
+proc chain_head {inst} {
+  global chain_heads
+  set name [$inst getName]
+  if {[info exists chain_heads($name)]} {
+    return $chain_heads($name)
+  }
+  set chain_heads($name) $name
+  set head $name
+  if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      set driven 0
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} {
+          set head [chain_head [$driver getInst]]
+          set driven 1
+        }
+      }
+      if {!$driven} {
+        foreach port [$net getBTerms] {
+          set head "port:[$port getName]"
+        }
+      }
+    }
+  }
+  set chain_heads($name) $head
+  return $head
+}
+
+proc source_name {name} {
+  regsub -all {\\} $name {} name
+  regsub -all {\[[0-9]+\]} $name {[]} name
+  regsub {\$_.*$} $name {} name
+  if {![regexp {[.:]} $name] && [regexp {[0-9]} $name]} {
+    return numbered
+  }
+  return $name
+}
+
 set groups [dict create]
+set sources [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -67,6 +114,7 @@ foreach inst [$block getInsts] {
     set region channels
   }
   dict lappend groups $region/$kind [sta::db_inst_to_sta $inst]
+  dict lappend sources "$region $kind [source_name [chain_head $inst]]" [sta::db_inst_to_sta $inst]
 }
 
 # POWER OF EACH RUN
@@ -90,15 +138,23 @@ foreach run $::env(POWER_RUNS) {
     }
     sta::redirect_file_end
 
-    set table [open $stem.groups w]
-    foreach key [lsort [dict keys $groups]] {
-      set total 0.0
+    set power [dict create]
+    foreach key [dict keys $groups] {
       foreach cell [dict get $groups $key] {
-        set total [expr {$total + [lindex [sta::instance_power $cell [sta::cmd_corner]] 3]}]
+        dict set power $cell [lindex [sta::instance_power $cell [sta::cmd_corner]] 3]
       }
-      puts $table "$key $total"
     }
-    close $table
+    foreach {file table} [list $stem.groups $groups $stem.sources $sources] {
+      set handle [open $file w]
+      foreach key [lsort [dict keys $table]] {
+        set total 0.0
+        foreach cell [dict get $table $key] {
+          set total [expr {$total + [dict get $power $cell]}]
+        }
+        puts $handle "$key $total"
+      }
+      close $handle
+    }
     incr index
   }
 }
