@@ -6,6 +6,7 @@ module fsched_axi_master
   input  logic        rst_axi_n,
   input  int unsigned seed,
   input  int          stall_percent,   // chance of holding bready or rready low in a cycle
+  input  logic        idle_toggle,     // address, data and strobes flip in every cycle between accesses
 
   output logic        axi_awvalid,
   input  logic        axi_awready,
@@ -204,6 +205,16 @@ module fsched_axi_master
     logic done;
     write_served = 0;
     forever begin
+      if (idle_toggle) begin
+        while (write_number == write_served) begin
+          @(posedge clk_axi);
+          if (write_number == write_served) begin
+            axi_awaddr <= ~axi_awaddr;
+            axi_wdata  <= ~axi_wdata;
+            axi_wstrb  <= ~axi_wstrb;
+          end
+        end
+      end
       wait (write_number != write_served);
       write(write_addr, write_data, write_strb, resp, done);
       write_resp = resp;
@@ -218,6 +229,13 @@ module fsched_axi_master
     logic done;
     read_served = 0;
     forever begin
+      if (idle_toggle) begin
+        while (read_number == read_served) begin
+          @(posedge clk_axi);
+          if (read_number == read_served)
+            axi_araddr <= ~axi_araddr;
+        end
+      end
       wait (read_number != read_served);
       read(read_addr, data, resp, done);
       read_data = data;

@@ -87,6 +87,8 @@ module fsched_tb;
   int                       tm_answer_min;
   int                       tm_answer_max;
   logic                     tm_answer_at_limit;
+  logic                     tm_answer_spread;
+  int                       tm_arrival_batch [NUM_PORTS];
   int                       tm_ready_mode;
   int                       tm_ready_percent;
   logic [NUM_PORTS-1:0]     tm_ready_off;
@@ -94,12 +96,16 @@ module fsched_tb;
   int                       xb_answer_min;
   int                       xb_answer_max;
   logic                     xb_answer_at_limit;
+  logic                     xb_answer_spread;
+  int                       xb_arrival_batch;
+  logic                     link_idle_toggle;
   int                       xb_ready_mode;
   int                       xb_ready_percent;
   int                       xb_ready_fill;
   logic [NUM_PORTS-1:0]     xb_ready_off;
   logic [NUM_PORTS-1:0]     xb_status_hold;
   int                       axi_stall_percent;
+  logic                     axi_idle_toggle;
 
   // MODEL COMMANDS
   logic add_valid;
@@ -255,6 +261,9 @@ module fsched_tb;
     .answer_min       (tm_answer_min),
     .answer_max       (tm_answer_max),
     .answer_at_limit  (tm_answer_at_limit),
+    .answer_spread    (tm_answer_spread),
+    .arrival_batch    (tm_arrival_batch),
+    .idle_toggle      (link_idle_toggle),
     .ready_mode       (tm_ready_mode),
     .ready_percent    (tm_ready_percent),
     .ready_off        (tm_ready_off),
@@ -305,6 +314,9 @@ module fsched_tb;
     .answer_min       (xb_answer_min),
     .answer_max       (xb_answer_max),
     .answer_at_limit  (xb_answer_at_limit),
+    .answer_spread    (xb_answer_spread),
+    .arrival_batch    (xb_arrival_batch),
+    .idle_toggle      (link_idle_toggle),
     .ready_mode       (xb_ready_mode),
     .ready_percent    (xb_ready_percent),
     .ready_fill       (xb_ready_fill),
@@ -349,6 +361,7 @@ module fsched_tb;
     .rst_axi_n     (rst_axi_n),
     .seed          (seed),
     .stall_percent (axi_stall_percent),
+    .idle_toggle   (axi_idle_toggle),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
     .axi_awaddr    (axi_awaddr),
@@ -594,6 +607,9 @@ module fsched_tb;
     tm_answer_min     <= 1;
     tm_answer_max     <= 3;
     tm_answer_at_limit <= 1'b0;
+    tm_answer_spread  <= 1'b0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      tm_arrival_batch[p] <= 0;
     tm_ready_mode     <= READY_ALWAYS;
     tm_ready_percent  <= 100;
     tm_ready_off      <= '0;
@@ -601,12 +617,16 @@ module fsched_tb;
     xb_answer_min     <= 1;
     xb_answer_max     <= 3;
     xb_answer_at_limit <= 1'b0;
+    xb_answer_spread  <= 1'b0;
+    xb_arrival_batch  <= 0;
+    link_idle_toggle  <= 1'b0;
     xb_ready_mode     <= READY_ALWAYS;
     xb_ready_percent  <= 100;
     xb_ready_fill     <= 0;
     xb_ready_off      <= '0;
     xb_status_hold    <= '0;
     axi_stall_percent <= 20;
+    axi_idle_toggle   <= 1'b0;
     add_valid         <= 1'b0;
     add_all           <= 1'b0;
     add_port          <= 0;
@@ -1225,61 +1245,141 @@ module fsched_tb;
 
   // POWER VIRUS
   // Every flow and queue is kept ready, so that nearly every flow and queue bank is clocked in every
-  // cycle. The crossbar takes dequeues only while an output holds more than six packets a queue, so a
-  // flow runs on its last one or two credits, and a grant often takes its last one until a dequeue
-  // returns it. Eligibility thus toggles at the credit limit while every scheduler picks in every cycle.
+  // cycle while every scheduler picks in every cycle. A flow without credit is not ready and its bank's
+  // clock gate stays shut, so the crossbar takes dequeues once an output holds more than three packets
+  // a queue: every queue stays occupied and a flow seldom runs out of credit. Eligibility still changes
+  // about once a cycle at each input, through the deficits, because weight 0 gives the smallest quantum
+  // and a round boundary about every hundred cycles.
+  //
+  // The links carry as many toggles as their rules allow. A field that no valid covers flips in every
+  // cycle. The traffic managers announce a flow only once its backlog is down to VIRUS_BACKLOG, and the
+  // crossbar announces the packets of a queue VIRUS_LANDED at a time, so that the arrival fields are
+  // free in most cycles. Both partners answer the due grant or dequeue whose fields differ most from the
+  // last answer. Between commits the AXI master writes the unused table words with data that flips
+  // every bit from one write to the next, and reads each word back.
+  //
+  // The tile's sign-off takes its power from one instance, which must draw the most. Its traffic
+  // managers announce every packet as it comes, which loads its arrival registers in nearly every cycle
+  // and draws more in that tile than the free arrival fields draw at the top.
+  localparam int VIRUS_BACKLOG = 3;
+  localparam int VIRUS_LANDED = 2;
+  localparam int VIRUS_COMMITS = 10;
+  localparam int VIRUS_COMMIT_CYCLES = 280;
+  localparam int SIGNOFF_TILE = 0;   // the tile instance whose power the tile's sign-off takes
+  localparam int TILE_PORTS = NUM_PORTS / NUM_TILES;
+
+  task automatic virus_table_traffic(inout int count, inout logic [31:0] data, input int end_cycle);
+    int span;
+    int word;
+    int half;
+    logic [31:0] read_data;
+    span = TABLE_WORDS - USED_WORDS;
+    while (cycle < end_cycle) begin
+      word = USED_WORDS + ((count % 2 == 0) ? (count / 2) % span : span - 1 - (count / 2) % span);
+      half = count % 2;
+      data = ~data;
+      table_write(word, half, data, 4'((count % 15) + 1));
+      axi_read(12'(word * 8 + half * 4), read_data, OKAY);
+      if (read_data !== table_half(word, half))
+        fail($sformatf("virus: table word %0d half %0d reads 0x%08h, expected 0x%08h", word, half, read_data,
+                       table_half(word, half)));
+      count++;
+    end
+  endtask
+
   task automatic run_virus();
     int unsigned draw;
-    int scheduler;
+    int tile;
     int zero_credit;
     int last_credit;
+    int toggles;
+    int boundaries;
+    logic eligible;
+    logic was_eligible [NUM_PORTS][NUM_FLOWS];
+    int accesses;
+    logic [31:0] data;
     watchdog_cycles = 9000;
-    compare <= 1'b0;
     len_mode <= LEN_ALTERNATE;
     backlogged <= '1;
     xb_transit <= 1;
     xb_ready_mode <= READY_FILL;
-    xb_ready_fill <= (CREDITS - 2) * NUM_FLOWS;
+    xb_ready_fill <= (CREDITS - 5) * NUM_FLOWS;
+    link_idle_toggle <= 1'b1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      tm_arrival_batch[p] <= p / TILE_PORTS == SIGNOFF_TILE ? 0 : VIRUS_BACKLOG;
+    tm_answer_spread <= 1'b1;
+    xb_answer_spread <= 1'b1;
+    xb_arrival_batch <= VIRUS_LANDED;
+    axi_idle_toggle <= 1'b1;
+    axi_stall_percent <= 0;
 
-    // Answers come after the flow's next grant, which is charged the longest length meanwhile,
-    // so most answers carry a correction.
-    tm_answer_min <= 30;
+    // The model predicts every input grant. The output schedulers' weights change at commits that
+    // the model cannot load while flows are ready, so the outputs are not compared.
+    out_sync <= '0;
+
+    // Answers come 1 to 40 cycles after their grant, so a grant is charged either the head length or,
+    // while an answer is due, the longest length, which the answer then corrects.
+    tm_answer_min <= 1;
     tm_answer_max <= 40;
-    xb_answer_min <= 30;
+    xb_answer_min <= 1;
     xb_answer_max <= 40;
 
     draw = mix(seed);
     zero_credit = 0;
     last_credit = 0;
+    toggles = 0;
+    boundaries = 0;
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int f = 0; f < NUM_FLOWS; f++)
+        was_eligible[p][f] = 1'b0;
+    accesses = 0;
+    data = mix(seed ^ 32'h0bad_cafe);
     fork
       begin
         wait_cycles(800);
         open_window();
+        for (int s = 0; s < port_count; s++)
+          boundaries += u_ref.boundaries[s];
         for (int k = 0; k < 16; k++) begin
-          wait_cycles(100);
+          for (int c = 0; c < 100; c++) begin
+            @(posedge clk);
+            for (int p = 0; p < port_count; p++)
+              for (int f = 0; f < flow_count; f++) begin
+                eligible = u_ref.count[p][f] > 0 && u_ref.credit[p][f] > 0 && u_ref.deficit[p][f] > 0;
+                toggles += (eligible != was_eligible[p][f]);
+                was_eligible[p][f] = eligible;
+              end
+          end
           for (int p = 0; p < port_count; p++)
             for (int f = 0; f < flow_count; f++) begin
               zero_credit += (u_ref.credit[p][f] == 0);
               last_credit += (u_ref.credit[p][f] == 1);
             end
         end
+        for (int s = 0; s < port_count; s++)
+          boundaries -= u_ref.boundaries[s];
         close_window();
         $display("virus: %0.3f grants and %0.3f dequeues a cycle, %0.1f%% of the flows at zero credit and %0.1f%% at one",
                  real'(window_grants) / real'(window_cycles), real'(window_dequeues) / real'(window_cycles),
                  100.0 * real'(zero_credit) / real'(16 * ALL_FLOWS), 100.0 * real'(last_credit) / real'(16 * ALL_FLOWS));
+        $display("virus: %0.1f input flows change eligibility a cycle, a round boundary every %0.1f cycles an input",
+                 real'(toggles) / 1600.0, 1600.0 * real'(NUM_PORTS) / real'(-boundaries));
       end
       begin
         wait_axi_edge();
-        for (int k = 0; k < 10; k++) begin
-          repeat (140) wait_axi_edge();
+        for (int k = 0; k < VIRUS_COMMITS; k++) begin
+          virus_table_traffic(accesses, data, cycle + VIRUS_COMMIT_CYCLES);
 
-          // One weight over all flows of a scheduler, since a heavier flow would wait at zero credit
-          for (int pick = 0; pick < 2; pick++) begin
+          // Each commit gives one weight, 1 to 15, to all flows of both output schedulers of another
+          // tile in turn, since a heavier flow would wait at zero credit. Every input scheduler and the
+          // sign-off tile keep weight 0, whose quantum is the smallest and whose round boundaries come
+          // most often, so that the sign-off tile draws the most.
+          tile = (SIGNOFF_TILE + 1 + k % (NUM_TILES - 1)) % NUM_TILES;
+          for (int port = TILE_PORTS * tile; port < TILE_PORTS * (tile + 1); port++) begin
             draw = next_random(draw);
-            scheduler = int'(draw % (2 * NUM_PORTS));
             for (int w = 0; w < NUM_CLASSES; w++) begin
-              table_write(NUM_CLASSES * scheduler + w, 0, {8{draw[15:12]}}, 4'hF);
-              table_write(NUM_CLASSES * scheduler + w, 1, {8{draw[15:12]}}, 4'hF);
+              table_write(NUM_CLASSES * (NUM_PORTS + port) + w, 0, {8{WEIGHT_W'(1 + draw % 15)}}, 4'hF);
+              table_write(NUM_CLASSES * (NUM_PORTS + port) + w, 1, {8{WEIGHT_W'(1 + draw % 15)}}, 4'hF);
             end
           end
           axi_write(CTRL, 32'h1, 4'hF, OKAY);
@@ -1288,9 +1388,13 @@ module fsched_tb;
     join
     wait_axi_edge();
     wait_not_busy("virus");
+    $display("virus: %0d table writes and read-backs between the commits", accesses);
 
     // The fill rule would hold the last packets, so the crossbar takes every dequeue for the drain
     xb_ready_mode <= READY_ALWAYS;
+    for (int p = 0; p < NUM_PORTS; p++)
+      tm_arrival_batch[p] <= 0;
+    xb_arrival_batch <= 0;
     drain(6000, "virus");
   endtask
 

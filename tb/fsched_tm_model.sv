@@ -14,6 +14,10 @@ module fsched_tm_model
   input  int                             answer_min,
   input  int                             answer_max,
   input  logic                           answer_at_limit, // also answer once the flow has eight grants unanswered
+  input  logic                           answer_spread,  // answer the due grant whose part differs most from the last
+  input  int                             arrival_batch [NUM_PORTS], // announce a flow only once its backlog is this
+                                                                    // or less, 0 for any backlog
+  input  logic                           idle_toggle,    // fields that no valid covers flip in every cycle
   input  int                             ready_mode,
   input  int                             ready_percent,
   input  logic [NUM_PORTS-1:0]           ready_off,
@@ -117,6 +121,66 @@ module fsched_tm_model
   function automatic int length_of(int port, int flow, int seq);
     return packet_len(len_mode, len_fixed, seed, port, flow, seq);
   endfunction
+
+  // ANSWER CHOICE
+  // Grants of different flows may be answered in any order, those of one flow in the order of the
+  // grants. A spread answer is the due one, among the first SPREAD_WINDOW in the queue that are the
+  // oldest of their flow, whose fields differ in the most bits from the answer part on the port.
+  // The oldest one goes first once it is SPREAD_LATE cycles past due, so that none waits for long.
+  // The spread choice takes no rogue fix and no answer at the limit, which only other runs use.
+  localparam int SPREAD_WINDOW = 16;
+  localparam int SPREAD_LATE   = 8;
+
+  function automatic logic [FLOW_W+FIX_W+LEN_W-1:0] answer_fields(int port, int position);
+    int slot;
+    int flow;
+    int seq;
+    slot = position % DEPTH;
+    flow = answer_flow[port][slot];
+    seq = answer_seq[port][slot];
+    return {FLOW_W'(flow), FIX_W'(length_of(port, flow, seq) - answer_charge[port][slot]),
+            (seq + 1 < created[port][flow]) ? LEN_W'(length_of(port, flow, seq + 1)) : LEN_W'(0)};
+  endfunction
+
+  function automatic int spread_choice(int port, logic [FLOW_W+FIX_W+LEN_W-1:0] last);
+    logic [NUM_FLOWS-1:0] older;
+    int slot;
+    int best;
+    int best_bits;
+    int bits;
+    older = '0;
+    best = -1;
+    best_bits = -1;
+    for (int k = 0; k < SPREAD_WINDOW && answer_head[port] + k < answer_tail[port]; k++) begin
+      slot = (answer_head[port] + k) % DEPTH;
+      if (answer_time[port][slot] <= cycle && !older[answer_flow[port][slot]]) begin
+        bits = $countones(answer_fields(port, answer_head[port] + k) ^ last);
+        if (bits > best_bits) begin
+          best = k;
+          best_bits = bits;
+        end
+      end
+      older[answer_flow[port][slot]] = 1'b1;
+    end
+    if (answer_time[port][answer_head[port] % DEPTH] + SPREAD_LATE <= cycle)
+      best = 0;
+    return best;
+  endfunction
+
+  // Takes entry k of a port's answer queue out, closing the gap.
+  task automatic take_answer(int port, int k);
+    int from;
+    int to;
+    for (int position = answer_head[port] + k; position > answer_head[port]; position--) begin
+      to = position % DEPTH;
+      from = (position - 1) % DEPTH;
+      answer_flow[port][to]   = answer_flow[port][from];
+      answer_seq[port][to]    = answer_seq[port][from];
+      answer_charge[port][to] = answer_charge[port][from];
+      answer_time[port][to]   = answer_time[port][from];
+    end
+    answer_head[port] += 1;
+  endtask
 
   task automatic fail(input string text);
     errors++;
@@ -268,7 +332,8 @@ module fsched_tm_model
             answer_flow[p][slot]   = flow;
             answer_seq[p][slot]    = seq;
             answer_charge[p][slot] = charge;
-            answer_time[p][slot]   = answer_latest[p];
+            // A spread answer keeps only the order within its flow, so its time is its own.
+            answer_time[p][slot]   = answer_spread ? cycle - 1 + delay : answer_latest[p];
             answer_tail[p] += 1;
           end
         end
@@ -332,7 +397,7 @@ module fsched_tm_model
               flow = (arrival_next[p] + k) % NUM_FLOWS;
               room = 15 - (announced[p][flow] - granted[p][flow]);
               count = created[p][flow] - announced[p][flow];
-              if (count > 0 && room > 0) begin
+              if (count > 0 && room > 0 && (arrival_batch[p] == 0 || 15 - room <= arrival_batch[p])) begin
                 if (count > room)
                   count = room;
                 arrival = 1'b1;
@@ -343,10 +408,24 @@ module fsched_tm_model
               end
             end
             tm_req_arr[p] <= arrival;
+            if (!arrival && idle_toggle) begin
+              tm_req_arr_flow[p*FLOW_W +: FLOW_W]    <= ~tm_req_arr_flow[p*FLOW_W +: FLOW_W];
+              tm_req_arr_count[p*COUNT_W +: COUNT_W] <= ~tm_req_arr_count[p*COUNT_W +: COUNT_W];
+              tm_req_arr_len[p*LEN_W +: LEN_W]       <= ~tm_req_arr_len[p*LEN_W +: LEN_W];
+            end
 
-            // answer part, oldest grant first
+            // answer part, oldest grant first unless spread
             answer = 1'b0;
-            if (answer_head[p] != answer_tail[p]) begin
+            if (answer_spread && answer_head[p] != answer_tail[p]) begin
+              slot = spread_choice(p, {tm_req_ans_flow[p*FLOW_W +: FLOW_W], tm_req_ans_fix[p*FIX_W +: FIX_W],
+                                       tm_req_ans_len[p*LEN_W +: LEN_W]});
+              if (slot >= 0) begin
+                answer = 1'b1;
+                {tm_req_ans_flow[p*FLOW_W +: FLOW_W], tm_req_ans_fix[p*FIX_W +: FIX_W],
+                 tm_req_ans_len[p*LEN_W +: LEN_W]} <= answer_fields(p, answer_head[p] + slot);
+                take_answer(p, slot);
+              end
+            end else if (answer_head[p] != answer_tail[p]) begin
               slot = answer_head[p] % DEPTH;
               flow = answer_flow[p][slot];
               if (answer_time[p][slot] <= cycle ||
@@ -362,9 +441,17 @@ module fsched_tm_model
               end
             end
             tm_req_ans[p] <= answer;
+            if (!answer && idle_toggle) begin
+              tm_req_ans_flow[p*FLOW_W +: FLOW_W] <= ~tm_req_ans_flow[p*FLOW_W +: FLOW_W];
+              tm_req_ans_fix[p*FIX_W +: FIX_W]    <= ~tm_req_ans_fix[p*FIX_W +: FIX_W];
+              tm_req_ans_len[p*LEN_W +: LEN_W]    <= ~tm_req_ans_len[p*LEN_W +: LEN_W];
+            end
             tm_req_valid[p] <= arrival || answer;
             // The payload is undefined while valid is low, so it carries noise, part valids too.
-            if (!(arrival || answer)) begin
+            if (!(arrival || answer) && idle_toggle) begin
+              tm_req_arr[p] <= ~tm_req_arr[p];
+              tm_req_ans[p] <= ~tm_req_ans[p];
+            end else if (!(arrival || answer)) begin
               tm_req_arr[p] <= 1'(noise());
               tm_req_arr_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(noise());
               tm_req_arr_count[p*COUNT_W +: COUNT_W] <= COUNT_W'(noise());

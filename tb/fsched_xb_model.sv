@@ -14,6 +14,10 @@ module fsched_xb_model
   input  int                            answer_min,
   input  int                            answer_max,
   input  logic                          answer_at_limit, // also answer once the queue has eight dequeues unanswered
+  input  logic                          answer_spread,  // answer the due dequeue whose part differs most from the last
+  input  int                            arrival_batch,  // announce a queue's packets this many at a time (0 or 1 for
+                                                        // each), or any once its occupancy is down to one
+  input  logic                          idle_toggle,    // fields that no valid covers flip in every cycle
   input  int                            ready_mode,
   input  int                            ready_percent,
   input  int                            ready_fill,     // packets announced and not dequeued, by output
@@ -120,6 +124,66 @@ module fsched_xb_model
     return packet_len(len_mode, len_fixed, seed, queue / NUM_CLASSES,
                       out * NUM_CLASSES + queue % NUM_CLASSES, seq);
   endfunction
+
+  // ANSWER CHOICE
+  // As in the traffic-manager model, dequeues of different queues may be answered in any order, and
+  // the spread choice takes no answer at the limit.
+  localparam int SPREAD_WINDOW = 16;
+  localparam int SPREAD_LATE   = 8;
+
+  function automatic logic [FLOW_W+FIX_W+LEN_W-1:0] answer_fields(int out, int position);
+    int slot;
+    int queue;
+    int seq;
+    slot = position % DEPTH;
+    queue = answer_queue[out][slot];
+    seq = answer_seq[out][slot];
+    if (seq < 0)
+      return {FLOW_W'(queue), FIX_W'(1 - answer_charge[out][slot]), LEN_W'(0)};
+    return {FLOW_W'(queue), FIX_W'(length_of(out, queue, seq) - answer_charge[out][slot]),
+            (seq + 1 < received[out][queue] && arrival[out][queue][(seq + 1) % RING] <= cycle) ?
+            LEN_W'(length_of(out, queue, seq + 1)) : LEN_W'(0)};
+  endfunction
+
+  function automatic int spread_choice(int out, logic [FLOW_W+FIX_W+LEN_W-1:0] last);
+    logic [NUM_FLOWS-1:0] older;
+    int slot;
+    int best;
+    int best_bits;
+    int bits;
+    older = '0;
+    best = -1;
+    best_bits = -1;
+    for (int k = 0; k < SPREAD_WINDOW && answer_head[out] + k < answer_tail[out]; k++) begin
+      slot = (answer_head[out] + k) % DEPTH;
+      if (answer_time[out][slot] <= cycle && !older[answer_queue[out][slot]]) begin
+        bits = $countones(answer_fields(out, answer_head[out] + k) ^ last);
+        if (bits > best_bits) begin
+          best = k;
+          best_bits = bits;
+        end
+      end
+      older[answer_queue[out][slot]] = 1'b1;
+    end
+    if (answer_time[out][answer_head[out] % DEPTH] + SPREAD_LATE <= cycle)
+      best = 0;
+    return best;
+  endfunction
+
+  // Takes entry k of an output's answer queue out, closing the gap.
+  task automatic take_answer(int out, int k);
+    int from;
+    int to;
+    for (int position = answer_head[out] + k; position > answer_head[out]; position--) begin
+      to = position % DEPTH;
+      from = (position - 1) % DEPTH;
+      answer_queue[out][to]  = answer_queue[out][from];
+      answer_seq[out][to]    = answer_seq[out][from];
+      answer_charge[out][to] = answer_charge[out][from];
+      answer_time[out][to]   = answer_time[out][from];
+    end
+    answer_head[out] += 1;
+  endtask
 
   task automatic fail(input string text);
     errors++;
@@ -300,7 +364,8 @@ module fsched_xb_model
             answer_queue[o][slot]  = queue;
             answer_seq[o][slot]    = seq;
             answer_charge[o][slot] = charge;
-            answer_time[o][slot]   = answer_latest[o];
+            // A spread answer keeps only the order within its flow, so its time is its own.
+            answer_time[o][slot]   = answer_spread ? cycle - 1 + delay : answer_latest[o];
             answer_tail[o] += 1;
           end
         end
@@ -342,7 +407,7 @@ module fsched_xb_model
                 while (count < received[o][queue] && arrival[o][queue][count % RING] <= cycle)
                   count++;
                 count -= announced[o][queue];
-                if (count > 0) begin
+                if (count > 0 && (count >= arrival_batch || announced[o][queue] - dequeued[o][queue] <= 1)) begin
                   found = 1'b1;
                   status_next[o] = (queue + 1) % NUM_FLOWS;
                   xb_st_arr_queue[o*FLOW_W +: FLOW_W]    <= FLOW_W'(queue);
@@ -352,10 +417,25 @@ module fsched_xb_model
               end
             end
             xb_st_arr[o] <= found;
+            if (!found && idle_toggle) begin
+              xb_st_arr_queue[o*FLOW_W +: FLOW_W]    <= ~xb_st_arr_queue[o*FLOW_W +: FLOW_W];
+              xb_st_arr_count[o*COUNT_W +: COUNT_W] <= ~xb_st_arr_count[o*COUNT_W +: COUNT_W];
+              xb_st_arr_len[o*LEN_W +: LEN_W]       <= ~xb_st_arr_len[o*LEN_W +: LEN_W];
+            end
 
-            // answer part, oldest dequeue first
+            // answer part, oldest dequeue first unless spread
             answer = 1'b0;
-            if (answer_head[o] != answer_tail[o]) begin
+            if (answer_spread && answer_head[o] != answer_tail[o]) begin
+              slot = spread_choice(o, {xb_st_ans_queue[o*FLOW_W +: FLOW_W], xb_st_ans_fix[o*FIX_W +: FIX_W],
+                                       xb_st_ans_len[o*LEN_W +: LEN_W]});
+              if (slot >= 0) begin
+                answer = 1'b1;
+                pending_answer_phantom[o] = answer_seq[o][(answer_head[o] + slot) % DEPTH] < 0;
+                {xb_st_ans_queue[o*FLOW_W +: FLOW_W], xb_st_ans_fix[o*FIX_W +: FIX_W],
+                 xb_st_ans_len[o*LEN_W +: LEN_W]} <= answer_fields(o, answer_head[o] + slot);
+                take_answer(o, slot);
+              end
+            end else if (answer_head[o] != answer_tail[o]) begin
               slot = answer_head[o] % DEPTH;
               queue = answer_queue[o][slot];
               if (answer_time[o][slot] <= cycle ||
@@ -377,9 +457,17 @@ module fsched_xb_model
               end
             end
             xb_st_ans[o] <= answer;
+            if (!answer && idle_toggle) begin
+              xb_st_ans_queue[o*FLOW_W +: FLOW_W] <= ~xb_st_ans_queue[o*FLOW_W +: FLOW_W];
+              xb_st_ans_fix[o*FIX_W +: FIX_W]     <= ~xb_st_ans_fix[o*FIX_W +: FIX_W];
+              xb_st_ans_len[o*LEN_W +: LEN_W]     <= ~xb_st_ans_len[o*LEN_W +: LEN_W];
+            end
             xb_st_valid[o] <= found || answer;
             // The payload is undefined while valid is low, so it carries noise, part valids too.
-            if (!(found || answer)) begin
+            if (!(found || answer) && idle_toggle) begin
+              xb_st_arr[o] <= ~xb_st_arr[o];
+              xb_st_ans[o] <= ~xb_st_ans[o];
+            end else if (!(found || answer)) begin
               xb_st_arr[o] <= 1'(noise());
               xb_st_arr_queue[o*FLOW_W +: FLOW_W] <= FLOW_W'(noise());
               xb_st_arr_count[o*COUNT_W +: COUNT_W] <= COUNT_W'(noise());
