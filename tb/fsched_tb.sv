@@ -102,6 +102,7 @@ module fsched_tb;
   int                       xb_ready_mode;
   int                       xb_ready_percent;
   int                       xb_ready_fill;
+  logic [NUM_FLOWS-1:0]     xb_limit_flows;
   logic [NUM_PORTS-1:0]     xb_ready_off;
   logic [NUM_PORTS-1:0]     xb_status_hold;
   int                       axi_stall_percent;
@@ -320,6 +321,7 @@ module fsched_tb;
     .ready_mode       (xb_ready_mode),
     .ready_percent    (xb_ready_percent),
     .ready_fill       (xb_ready_fill),
+    .limit_flows      (xb_limit_flows),
     .ready_off        (xb_ready_off),
     .status_hold      (xb_status_hold),
     .inject_valid     (xb_inject_valid),
@@ -623,6 +625,7 @@ module fsched_tb;
     xb_ready_mode     <= READY_ALWAYS;
     xb_ready_percent  <= 100;
     xb_ready_fill     <= 0;
+    xb_limit_flows    <= '0;
     xb_ready_off      <= '0;
     xb_status_hold    <= '0;
     axi_stall_percent <= 20;
@@ -1251,6 +1254,11 @@ module fsched_tb;
   // about once a cycle at each input, through the deficits, because weight 0 gives the smallest quantum
   // and a round boundary about every hundred cycles.
   //
+  // One flow of every input (VIRUS_LIMIT_FLOWS, the last class to the last output) runs at its credit
+  // limit. The crossbar announces a packet of its queue only once the queue holds eight and nothing
+  // announced, so the flow moves between zero and one credit. More such flows would cost the input
+  // schedulers more clock power than the virus leads them by.
+  //
   // The links carry as many toggles as their rules allow. A field that no valid covers flips in every
   // cycle. The traffic managers announce a flow only once its backlog is down to VIRUS_BACKLOG, and the
   // crossbar announces the packets of a queue VIRUS_LANDED at a time, so that the arrival fields are
@@ -1265,6 +1273,7 @@ module fsched_tb;
   localparam int VIRUS_LANDED = 2;
   localparam int VIRUS_COMMITS = 10;
   localparam int VIRUS_COMMIT_CYCLES = 280;
+  localparam logic [NUM_FLOWS-1:0] VIRUS_LIMIT_FLOWS = NUM_FLOWS'(1) << (NUM_FLOWS - 1);
   localparam int SIGNOFF_TILE = 0;   // the tile instance whose power the tile's sign-off takes
   localparam int TILE_PORTS = NUM_PORTS / NUM_TILES;
 
@@ -1293,6 +1302,9 @@ module fsched_tb;
     int zero_credit;
     int last_credit;
     int toggles;
+    int limit_toggles;
+    int limit_zero;
+    int limit_one;
     int boundaries;
     logic eligible;
     logic was_eligible [NUM_PORTS][NUM_FLOWS];
@@ -1310,6 +1322,7 @@ module fsched_tb;
     tm_answer_spread <= 1'b1;
     xb_answer_spread <= 1'b1;
     xb_arrival_batch <= VIRUS_LANDED;
+    xb_limit_flows <= VIRUS_LIMIT_FLOWS;
     axi_idle_toggle <= 1'b1;
     axi_stall_percent <= 0;
 
@@ -1328,6 +1341,9 @@ module fsched_tb;
     zero_credit = 0;
     last_credit = 0;
     toggles = 0;
+    limit_toggles = 0;
+    limit_zero = 0;
+    limit_one = 0;
     boundaries = 0;
     for (int p = 0; p < NUM_PORTS; p++)
       for (int f = 0; f < NUM_FLOWS; f++)
@@ -1347,6 +1363,11 @@ module fsched_tb;
               for (int f = 0; f < flow_count; f++) begin
                 eligible = u_ref.count[p][f] > 0 && u_ref.credit[p][f] > 0 && u_ref.deficit[p][f] > 0;
                 toggles += (eligible != was_eligible[p][f]);
+                if (VIRUS_LIMIT_FLOWS[f]) begin
+                  limit_toggles += (eligible != was_eligible[p][f]);
+                  limit_zero += (u_ref.credit[p][f] == 0);
+                  limit_one += (u_ref.credit[p][f] == 1);
+                end
                 was_eligible[p][f] = eligible;
               end
           end
@@ -1364,6 +1385,11 @@ module fsched_tb;
                  100.0 * real'(zero_credit) / real'(16 * ALL_FLOWS), 100.0 * real'(last_credit) / real'(16 * ALL_FLOWS));
         $display("virus: %0.1f input flows change eligibility a cycle, a round boundary every %0.1f cycles an input",
                  real'(toggles) / 1600.0, 1600.0 * real'(NUM_PORTS) / real'(-boundaries));
+        $display("virus: %0d limited flows, %0.1f%% of their cycles at zero credit and %0.1f%% at one, %0.3f eligibility changes a cycle each",
+                 NUM_PORTS * $countones(VIRUS_LIMIT_FLOWS),
+                 100.0 * real'(limit_zero) / real'(1600 * NUM_PORTS * $countones(VIRUS_LIMIT_FLOWS)),
+                 100.0 * real'(limit_one) / real'(1600 * NUM_PORTS * $countones(VIRUS_LIMIT_FLOWS)),
+                 real'(limit_toggles) / real'(1600 * NUM_PORTS * $countones(VIRUS_LIMIT_FLOWS)));
       end
       begin
         wait_axi_edge();
@@ -1395,6 +1421,7 @@ module fsched_tb;
     for (int p = 0; p < NUM_PORTS; p++)
       tm_arrival_batch[p] <= 0;
     xb_arrival_batch <= 0;
+    xb_limit_flows <= '0;
     drain(6000, "virus");
   endtask
 

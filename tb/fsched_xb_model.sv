@@ -21,6 +21,7 @@ module fsched_xb_model
   input  int                            ready_mode,
   input  int                            ready_percent,
   input  int                            ready_fill,     // packets announced and not dequeued, by output
+  input  logic [NUM_FLOWS-1:0]          limit_flows,    // by flow number at an input, queues held at eight
   input  logic [NUM_PORTS-1:0]          ready_off,
   input  logic [NUM_PORTS-1:0]          status_hold,    // announce nothing at these outputs
 
@@ -407,7 +408,16 @@ module fsched_xb_model
                 while (count < received[o][queue] && arrival[o][queue][count % RING] <= cycle)
                   count++;
                 count -= announced[o][queue];
-                if (count > 0 && (count >= arrival_batch || announced[o][queue] - dequeued[o][queue] <= 1)) begin
+                // A limited queue announces one packet once it holds eight and nothing announced, so that
+                // its flow cycles between zero and one credit.
+                if (limit_flows[o * NUM_CLASSES + queue % NUM_CLASSES]) begin
+                  if (announced[o][queue] != dequeued[o][queue] || received[o][queue] - dequeued[o][queue] < CREDITS)
+                    count = 0;
+                  else if (count > 1)
+                    count = 1;
+                end
+                if (count > 0 && (count >= arrival_batch || announced[o][queue] - dequeued[o][queue] <= 1 ||
+                                  limit_flows[o * NUM_CLASSES + queue % NUM_CLASSES])) begin
                   found = 1'b1;
                   status_next[o] = (queue + 1) % NUM_FLOWS;
                   xb_st_arr_queue[o*FLOW_W +: FLOW_W]    <= FLOW_W'(queue);
