@@ -1,11 +1,15 @@
+import os
 import random
 from collections import deque
 from dataclasses import dataclass, field
 
 # SIZES
+# The class count follows the RTL's define of the same name, which the build passes in the environment.
 NUM_PORTS = 16
 NUM_TILES = NUM_PORTS // 2
-NUM_CLASSES = 2
+NUM_CLASSES = int(os.environ.get("FSCHED_NUM_CLASSES", "2"))
+if not 2 <= NUM_CLASSES <= 4:
+    raise ValueError(f"FSCHED_NUM_CLASSES is {NUM_CLASSES}, the design takes 2 to 4")
 NUM_FLOWS = NUM_PORTS * NUM_CLASSES
 MAX_LEN = 36
 CREDITS = 8

@@ -428,13 +428,15 @@ def test_tile_credit_filter():
 
 def test_tile_weight_load_and_swap():
     tile = reset_tile(5)
-    word = NUM_CLASSES * 11 + 1  # input port 11, flows 16 to 31
+    last = NUM_CLASSES - 1
+    word = NUM_CLASSES * 11 + last  # input port 11, its last word
+    flow = 16 * last + 2
     pins = TilePins(tile_id=5, weight_valid=1, weight_index=word, weight_data=0xF << 8)
     tile_cycle(tile, pins)
     tile_cycle(tile, TilePins(tile_id=5, weight_swap=1))
-    assert tile.inputs[1].shadow[18] == 15 and tile.inputs[1].weight[18] == 0
+    assert tile.inputs[1].shadow[flow] == 15 and tile.inputs[1].weight[flow] == 0
     tile_cycle(tile)
-    assert tile.inputs[1].weight[18] == 15 and tile.inputs[0].weight[18] == 0
+    assert tile.inputs[1].weight[flow] == 15 and tile.inputs[0].weight[flow] == 0
     word = 16 * NUM_CLASSES + NUM_CLASSES * 10 + 1  # output port 10, queues 16 to 31
     tile_cycle(tile, TilePins(tile_id=5, weight_valid=1, weight_index=word, weight_data=0x3))
     tile_cycle(tile)
