@@ -954,10 +954,11 @@ module fsched_tb;
         set_weight(w, slot, (((w % NUM_CLASSES) * 16 + slot) % NUM_CLASSES == preferred_class) ? 1 : 0);
   endtask
 
-  task automatic class_weights(input int first_class, input int second_class);
+  // Weight 2 on the class after first_class and 1 on the others, for the adjacent pairs from first_class.
+  task automatic pair_weights(input int first_class);
     for (int w = 0; w < used_word_count; w++)
       for (int slot = 0; slot < 16; slot++)
-        set_weight(w, slot, (((w % NUM_CLASSES) * 16 + slot) % NUM_CLASSES == 0) ? first_class : second_class);
+        set_weight(w, slot, (((w % NUM_CLASSES) * 16 + slot) % NUM_CLASSES == (first_class + 1) % NUM_CLASSES) ? 2 : 1);
   endtask
 
   // Schedulers 0 to 15 are the inputs and 16 to 31 the outputs, as in the model.
@@ -1066,26 +1067,29 @@ module fsched_tb;
   // Every scheduler serves two flows that are next to each other in the round robin, the second
   // with the larger quantum, so that it is served last in each round and the boundary after it
   // wraps to the first. Both are preferred after the boundary, and the search must stop at the
-  // first. Weights 1 and 2 by class pair each even flow or queue with the one after it (in the
-  // sustained run), and weights 2 and 1 each odd one (in the fairness run). Each input feeds one
-  // or two outputs and each output one or two inputs, moving on at each step until every pair has
-  // been served at every scheduler. The first step comes again at the end, because its flows start
-  // with the deficits of the weights before.
-  task automatic adjacent_pairs(input logic odd_first);
+  // first. A pass takes the pairs whose first flow or queue is of one class, under weight 1 on that
+  // class and 2 on the next: class 0 in the sustained run, and each later class in the fairness run,
+  // where the pair of the last class ends at class 0 of the next output. The second flow must end
+  // its round with a credit left, or it is not ready at the boundary, and at weight 3 it takes all
+  // eight. No third weight can then order a third class, so each pass has weights of its own. Each input
+  // feeds one or two outputs and each output one or two inputs, moving on at each step until every
+  // pair has been served at every scheduler. The first step comes again at the end, because its
+  // flows start with the deficits of the weights before.
+  task automatic adjacent_pairs(input int first_class);
     localparam int FILL = 8;
     logic [ALL_FLOWS-1:0] mask;
     int out;
     for (int step = 0; step <= port_count; step++) begin
       mask = '0;
       for (int p = 0; p < port_count; p++) begin
-        if (odd_first) begin
+        if (first_class == NUM_CLASSES - 1) begin
           out = (step + NUM_PORTS - p) % NUM_PORTS;
-          mask[p * NUM_FLOWS + out * NUM_CLASSES + 1] = 1'b1;
+          mask[p * NUM_FLOWS + out * NUM_CLASSES + first_class] = 1'b1;
           mask[p * NUM_FLOWS + ((out + 1) % NUM_PORTS) * NUM_CLASSES] = 1'b1;
         end else begin
           out = (p + step) % NUM_PORTS;
-          mask[p * NUM_FLOWS + out * NUM_CLASSES] = 1'b1;
-          mask[p * NUM_FLOWS + out * NUM_CLASSES + 1] = 1'b1;
+          mask[p * NUM_FLOWS + out * NUM_CLASSES + first_class] = 1'b1;
+          mask[p * NUM_FLOWS + out * NUM_CLASSES + first_class + 1] = 1'b1;
         end
       end
       xb_status_hold <= '1;
@@ -1098,13 +1102,13 @@ module fsched_tb;
     end
   endtask
 
-  task automatic check_adjacent_pairs(input logic odd_first);
+  task automatic check_adjacent_pairs(input int first_class);
     int missed;
     int pairs;
     missed = 0;
     pairs = 0;
     for (int s = 0; s < 2 * port_count; s++)
-      for (int f = int'(odd_first); f + 1 < flow_count; f += 2) begin
+      for (int f = first_class; f + 1 < flow_count; f += NUM_CLASSES) begin
         pairs++;
         if (u_ref.wrapped_before_next[s][f] == 0) begin
           missed++;
@@ -1194,7 +1198,7 @@ module fsched_tb;
     join
     commit_and_load("sustained class 1 weights");
     held = table_words;
-    class_weights(1, 2);
+    pair_weights(0);
     fork
       pair_sweep(1);
       begin
@@ -1203,11 +1207,11 @@ module fsched_tb;
       end
     join
 
-    commit_and_load("adjacent pairs from even flows");
+    commit_and_load("adjacent pairs from class 0");
     len_mode <= LEN_FIXED;
     len_fixed <= MAX_LEN;
-    adjacent_pairs(1'b0);
-    check_adjacent_pairs(1'b0);
+    adjacent_pairs(0);
+    check_adjacent_pairs(0);
 
     decided_flows = 0;
     decided_queues = 0;
@@ -1650,7 +1654,7 @@ module fsched_tb;
     light_out[0] = 1'b0;
     light_out[NUM_CLASSES +: NUM_CLASSES] = '0;
     held = table_words;
-    class_weights(2, 1);
+    pair_weights(1);
     fork
       check_ratio("input", 1, 2, 3, light_in);
       check_ratio("output", NUM_PORTS, 2, 0, light_out);
@@ -1661,17 +1665,30 @@ module fsched_tb;
     join
     drain(3000, "fairness 16:1");
 
-    // adjacent pairs from odd flows, whose weights were written meanwhile, with the partners
-    // answering at once again
-    commit_and_load("adjacent pairs from odd flows");
+    // adjacent pairs from each class after class 0, with the partners answering at once again, and
+    // the weights of each pass written during the one before
+    commit_and_load("adjacent pairs from class 1");
     len_fixed <= MAX_LEN;
     tm_answer_min <= 1;
     tm_answer_max <= 3;
     xb_answer_min <= 1;
     xb_answer_max <= 3;
     xb_transit <= 1;
-    adjacent_pairs(1'b1);
-    check_adjacent_pairs(1'b1);
+    for (int first_class = 1; first_class < NUM_CLASSES; first_class++) begin
+      held = table_words;
+      if (first_class + 1 < NUM_CLASSES)
+        pair_weights(first_class + 1);
+      fork
+        adjacent_pairs(first_class);
+        begin
+          wait_axi_edge();
+          write_table(table_words, held);
+        end
+      join
+      check_adjacent_pairs(first_class);
+      if (first_class + 1 < NUM_CLASSES)
+        commit_and_load($sformatf("adjacent pairs from class %0d", first_class + 1));
+    end
   endtask
 
   // BACKPRESSURE
