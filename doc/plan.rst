@@ -874,6 +874,65 @@ the top's own (output hold 121.5 against 121.5 ps in func at SS). On the
 first outline (``signoff_fsched_3``) the same check gave setup +33.3 ps and
 hold +6.7 ps.
 
+Three-class derivative
+----------------------
+
+The derivative restores the three fabric classes of the specification for the
+service-provider part: class 0 network control, class 1 low latency and class
+2 best effort, 48 flows a scheduler. It is built from the same RTL, bench and
+scripts with ``FSCHED_NUM_CLASSES`` defined as 3, which the package reads in
+place of its default of 2. ``make X-c3`` runs any target with the derivative's
+design descriptions (``designs/fsched_c3_tile.json`` and
+``designs/fsched_c3.json``, which carry the define), its sign-off levels
+``fsched_c3_tile`` and ``fsched_c3`` and its build root ``build/c3``. Every
+project check, the timing reports and the hand-off take their level and build
+root from the target, and the derivative top's tile macro names the derivative
+tile's LEF, Liberty, GDS and sign-off report. The two-class design is unchanged
+by this: its synthesized netlists are byte for byte those of release 1.0.
+
+======================== ========================= ==========================
+item                     two classes               three classes
+======================== ========================= ==========================
+tile at synthesis        40,725 cells, 5,134       69,879 cells, 7,502
+                         registers, 4,938.5 um²    registers, 8,349.9 um²
+top's own logic          14,343 cells              14,838 cells
+tile scan chains         13, at most 395 flops     19, at most 395 flops
+growth after synthesis   1.0817                    1.0724
+tile outline             103.68 x 103.68 um        136.512 x 129.6 um
+weight words a commit    64                        96
+die                      481.788 x 249.48 um       613.116 x 301.32 um
+bumps                    10 x 5                    12 x 6
+======================== ========================= ==========================
+
+* The chain count is six a class plus one, because a class adds about 2,370
+  tile flops, six chains of about 395.
+* The tile's outline comes from the same script and the growth measured on the
+  derivative's own first route (``c3_tile_route_1``), one width step narrower
+  than the two-class growth gave.
+* The top follows from the tile's LEF as before: strips of 16 um, column
+  channels of 11.664 um and a middle channel of 11.928 um, aspect 2.03. The
+  bump map and the SRAM's place are generated again from the new die.
+
+Strip-to-tile timing
+~~~~~~~~~~~~~~~~~~~~
+
+The farthest tile edge now lies 450 um from its strip (346 um at two classes).
+On the placed top at SS (``c3_trial_1``), the wire from tile 4's dequeue pins
+to the east strip takes 491 ps with four repeaters, between 215 ps inside the
+tile and 486 ps of the strip's dequeue-buffer write logic. The worst arrival at
+a tile input is 811 ps on ideal clocks (805 ps at two classes), with 390 ps or
+more in hand inside the tile. We keep the tile's port budgets at 800 ps in and
+out and add no register on any strip-to-tile path:
+
+* request to grant stays at 5 cycles against the bound of 6;
+* the grant and dequeue paths and the credit bus close in one cycle through
+  the repeaters in the channels (after the clock-tree repair, +167 ps on the
+  worst tile output and +126 ps on the worst tile input);
+* the credit loop stays at 3 cycles from dequeue to a usable credit.
+
+Flat timing of both levels then checks that the budgets hold on the routed
+layouts.
+
 Verification
 ------------
 

@@ -155,111 +155,100 @@ the output (16.277 and 16.988 with one-unit packets).
 Power virus
 -----------
 
-The virus run (``+test=virus``) is the IR load, so it must clock as many
-flow and queue banks as it can in every cycle. A bank's gate opens for every
-flow or queue that could be picked, so the run keeps every flow backlogged
-with credit left and every crosspoint queue occupied:
+The virus run (``+test=virus``) is the IR load, so it must draw the most
+power wherever an IR figure is taken: in each half of every tile, in each
+region of the top and in each level's total. A bank's gate opens for every
+flow or queue that could be picked, so the run keeps the flows backlogged
+with credit left and the crosspoint queues occupied, and it fills every link
+field that no valid covers with a new value in every cycle:
 
 ================================ ==============================================
 setting                          value
 ================================ ==============================================
-backlog                          every flow of every input, in both classes
+backlog                          every flow of every input, in every class
 packet lengths                   alternating 1 and 36 units
 crossbar transit                 1 cycle from the grant to the status link
-crossbar dequeue ready           high while the output holds more than
-                                 ``(CREDITS - 2) * NUM_FLOWS`` packets (192)
-answer delay, both partners      30 to 40 cycles
-commits                          10, one every 140 AXI cycles, each giving two
-                                 schedulers one new weight over all their flows
+crossbar dequeue ready           high while the output holds more than three
+                                 packets a queue
+flows at the credit limit        the last class to the last output, at every
+                                 input (one flow in 32 at two classes)
+idle link fields                 every bit flips in every cycle
+arrival parts                    a flow is announced once its backlog is down
+                                 to three, the crossbar's in pairs
+answers                          1 to 40 cycles after their grant, the due one
+                                 that differs most from the last answer
+commits                          10, each giving weights 1 to 15 to both output
+                                 schedulers of another tile; inputs and the
+                                 sign-off tile keep weight 0
+AXI between commits              writes of the unused table words with every
+                                 bit flipping, each read back
 ================================ ==============================================
 
-The crossbar model's ready rule (``READY_FILL``) keeps about six packets in
-each queue, so a flow runs on its last one or two credits. In the measurement
-window about 2% of the flows are at zero credit and 63% at one, so a grant often
-takes a flow's last credit and the next dequeue gives it back. Eligibility
-thus toggles at the credit limit while all 32 schedulers grant or dequeue in
-every cycle (16.000 of each a cycle). The answers come after the flow's next
-grant, which is then charged the longest length, so most answers carry a
-correction. A commit writes one weight to every flow of a scheduler, because
-unequal weights within a scheduler let its heavier flows take more grants than
-their credits cover, and those flows then wait at zero credit (24% of the
-flows with weights 0 and 1 mixed in a scheduler).
+A flow at the credit limit waits at zero credit with its bank's gate shut
+until its credit returns, so the share of such flows is what the run gives
+up for the eligibility toggles that the specification asks of a virus. The
+limited flows sit at zero credit in 62% of their cycles and change
+eligibility 0.052 times a cycle, and the input flows change eligibility 15.8
+times a cycle in all (``runs/power_virus_4.rst``). The weights of 0 on the
+inputs make round boundaries frequent. The sign-off tile (``g_tile[0]``,
+named in the tile's design description) announces every packet as it comes,
+which draws more in that tile than free arrival fields would.
 
 The fill rule never lets an output's last packets go, so the run switches the
-crossbar back to taking every dequeue before it drains. Without that switch the
-run stopped at the watchdog. The reference model's comparison stays off, as it
-was, because the commits change weights while flows are ready.
-
-We counted gated clock edges at every gate cell in a scratch build of the RTL
-bench. A tile clocks 63 of its 64 flow banks and all 64 queue banks in each
-cycle from about cycle 750 until the drain. Over whole runs and all tiles the
-means are 55.9 and 57.9, against 17.8 and 8.5 in the earlier virus and 57.1
-and 26.9 in ``reset_axi``.
-The first 500 cycles fill the queues and draw less, so the run has ten commits
-rather than seven to give the full load a larger share. It now lasts 5,074
-cycles instead of 3,942. In ``make bench`` on one core it took 2.04 s, and all
-eleven runs 26.5 s.
+crossbar back to taking every dequeue before it drains. The reference model
+predicts every input grant of the run. It does not follow the outputs,
+whose weights change at commits while their queues are ready.
 
 Power of every bench run
 ------------------------
 
-The virus run is the IR load on the grounds that it draws the most power.
-``make check-power-runs`` tests that claim on the final layouts. Every run
-named in ``design.json`` or in the bench's case list runs on the final tile
-and top netlists at zero delay, and its activity (SAIF) covers the whole run
-from the release of the first reset at 25.625 ns, as sign-off does for the
-virus. A module bound into the bench, ``tb/fsched_power_window.sv``, prints
-both ends of that window, and the check compares them with the activity.
-The router then reads the activity on each final layout at SS, with the
-sign-off parasitics and the resolved func constraints of the hand-off:
+``make check-power-runs`` tests the virus's claim on the final layouts. Every
+run named in the design description or in the bench's case list runs on the
+final tile and top netlists at zero delay, and its activity (SAIF) covers the
+whole run from the release of the first reset at 25.625 ns, as sign-off does
+for the virus. A module bound into the bench, ``tb/fsched_power_window.sv``,
+prints both ends of that window, and the check compares them with the
+activity. The router then reads the activity on each final layout at SS, with
+the sign-off parasitics and the resolved func constraints of the hand-off. It
+judges, against the virus and with no tolerance, 31 regions:
 
-* tile: each of the eight tile instances on the tile's layout, for the mean
-  and the highest
-* top: its own cells on the top's layout, and a total of its own cells, the
-  SRAM at its Liberty power plus the specification's 4 mW, and the eight
-  tiles of the same run
+* each half (west and east, in the tile's own coordinates) of each of the
+  eight tile instances, and each instance's total
+* the hottest tile
+* the top's own cells in its west, east and south strips and its channels,
+  their sum, and the top's total of its own cells, the SRAM at its Liberty
+  power plus the specification's 4 mW, and the eight tiles
 
-The check fails when a run or report is missing, a simulation fails, the
-activity misses part of the run or holds unknown values, a report cannot be
-read or leaves a pin without activity, or any run's tile maximum or top total
-exceeds the virus's. It writes ``build/checks/power_runs/power_runs.csv`` and a
-table, whose copy is ``runs/power_runs.txt``. We saw it fail on a window that
-started at 26 ns, on a tile report cut short, on a missing activity file, on
-a run that the bench does not know, and with ``POWER_REFERENCE=latency``. With
-``POWER_REFERENCE=reset_axi`` it passes.
+It also fails unless the virus loads the tile instance that the tile's design
+description names for sign-off power at least as hard as any other tile, and
+then names the hottest. It fails when a run or report is missing, a simulation
+fails, the activity misses part of the run or holds unknown values, or a
+report cannot be read or leaves a pin without activity. We saw it fail on a
+window that started at 26 ns, a tile report cut short, a missing activity
+file, a run that the bench does not know, a design description with no
+instance or with ``g_tile[9]``, and on the release-1.0 virus, in 13 regions
+and at the sign-off instance (``runs/power_regions_1.txt``).
 
-On the layouts of ``tile_route_2`` and ``top_route_9`` with the parasitics of
-``signoff_fsched_tile_4`` and ``signoff_fsched_4``, the check passes. The
-other runs are unchanged. Figures are in mW:
+On the release-1.0 layouts and parasitics the current virus passes in every
+region (``runs/power_regions_2.txt``, figures in mW):
 
-============== ========= ========= ========= ========= =========
-run            tile max  top own   top total tile max  top total
-               before    before    before    now       now
-============== ========= ========= ========= ========= =========
-virus          2.957     12.188    41.962    5.308     58.641
-reset_axi      5.058     14.155    58.363    5.058     58.363
-reset_core     4.281     12.823    51.639    4.281     51.639
-backpressure   3.640     14.149    49.137    3.640     49.137
-sustained      3.114     13.493    44.613    3.114     44.613
-latency        1.209     15.603    31.455    1.209     31.455
-============== ========= ========= ========= ========= =========
+=================== ============= ============ ================ ======
+region              release-1.0   virus now    highest other    margin
+                    virus                      run
+=================== ============= ============ ================ ======
+g_tile[4] west half 2.920         3.040        3.007 reset_axi  +1.1%
+g_tile[7] west half 2.851         3.044        3.010 reset_axi  +1.1%
+g_tile[7] east half 2.375         2.295        2.048 reset_axi  +12.0%
+hottest tile        5.308         5.636        5.058 reset_axi  +11.4%
+                    (``g_tile[3]``) (``g_tile[0]``)
+top west strip      3.010         5.382        4.441 latency    +21.2%
+top channels        3.351         8.045        5.412 axi        +48.7%
+top own cells       10.273        20.125       15.603 latency   +29.0%
+top total           58.641        70.847       58.363 reset_axi +21.4%
+=================== ============= ============ ================ ======
 
-The virus now leads ``reset_axi`` by 4.9% in the hottest tile and by 0.5% in
-the top's total. Its hottest tile draws 2.92 mW in registers and 1.46 mW in
-its clock tree, against 2.60 mW and 1.36 mW in ``reset_axi``.
-
-The top's own cells draw 10.27 mW in the virus, less than in every other run
-(12.07 to 15.60 mW). Their power lies in the link registers of both strips and
-the repeaters in the channels, which load the payload in every cycle. The bench
-drives noise on a link while its valid is low, and in the virus the links are
-valid in nearly every cycle, so their payloads carry traffic whose flow numbers
-step in order and whose lengths alternate. The top's own flops toggled 591
-times a cycle in the latency run against 361 in the earlier virus.
-
-Sign-off ran again on this virus in ``make_signoff_4``: 5.16 mW in the tile
-and 57.8 mW at the top (2.965 and 42.10 mW with the earlier one). The tile's
-worst drop rose from 0.181% to 0.221%, the top's at the SRAM from 1.048% to
-1.066%, and the flat sum from 0.565% to 0.845% (``runs/ir_virus.txt``).
+The other ten runs give the same figures as before. The check takes about 14
+minutes on four cores.
 
 Not covered:
 
@@ -281,14 +270,11 @@ Weaknesses
   under traffic, for a flow that cannot be picked, is not checked.
 * The time figures come from a machine that other jobs were using, and
   single rounds varied by up to 2 s.
-* The virus leads the top's total by 0.5% only, and its top's own cells
-  draw the least of all runs. The load on the top's grid from its own cells
-  is higher in every other run.
-* The virus reaches its full load only after the queues fill, in about 750
-  cycles. A longer run would draw more on average, and a shorter one less.
-* The power check judges only the tile maximum and the top total. Its notes
-  show where the top's own cells draw more than in the virus, but such a run
-  does not fail it, although the top's strips see that power on their own
-  grid.
+* The virus leads the tile west halves by 1.1% only, in zero-delay activity.
+  One flow in 32 runs at its credit limit, not every flow, because a flow at
+  zero credit shuts its bank's gate and the west halves then fall below
+  ``reset_axi`` (by up to 8.1% with about a tenth of the flows there).
+* The virus reaches its full load only after the queues fill. A longer run
+  would draw more on average, and a shorter one less.
 * The power check keeps each run's activity until the netlists or the bench
   change. A changed reset time is caught by the window check, not rerun.
