@@ -15,7 +15,9 @@ in the strips, budgets, preference, charge or clear. Rows T1 and T2 record the
 mutants of the top's sign-off draw that no port can show, and why. Rows C1 to
 C5 record what the closure on the 56% tile changed in the design and in the
 project's own checks, and row P1 what the power table of every bench run
-found in the virus.
+found in the virus. Rows D1 to D5 come from the review of the three-class
+derivative and the virus plan, by a reviewer who read the requirements, the
+plan's sections on both and the released design's records.
 
 .. list-table::
    :header-rows: 1
@@ -314,3 +316,65 @@ found in the virus.
        is 0.5%.
      - ``make check-power-runs`` (``runs/power_virus_2.rst``), and both
        sign-off runs of ``make_signoff_4``
+   * - D1
+     - The derivative's top instantiates ``fsched_tile``, so a tile macro or a
+       project check that finds the tile by module name or by the two-class
+       build paths would read the two-class tile's report, GDS, netlist or
+       parasitics, and judge the wrong layout.
+     - high
+     - The derivative has its own design descriptions, configurations, build
+       root (``build/c3``) and targets (``-c3``). Its top's tile macro names
+       the derivative tile's LEF, Liberty, GDS and sign-off report, and every
+       project check takes its level and build root from the make target.
+     - The sign-off runs of ``fsched_c3_tile`` and ``fsched_c3`` read the
+       files under ``build/c3`` (``runs/c3_signoff_1.rst``). The ``levels``
+       check of ``fsched_c3`` and the project checks on the derivative have
+       not yet run to the end.
+   * - D2
+     - The derivative and the virus change edit shared RTL and bench. A
+       change that is equivalent at two classes can still give another
+       two-class netlist, and the stronger virus moves the two-class power
+       outside the record band.
+     - high
+     - The class count and the chain count follow ``FSCHED_NUM_CLASSES``, and
+       both two-class synthesized netlists stay byte for byte those of
+       release 1.0. The two-class design is signed off again whole, with the
+       release bars, from a clean clone, and its DEFs are compared with the
+       released ones by SHA-256.
+     - Netlist checksums in the RTL commit; ``make_signoff_5``
+       (``runs/make_signoff_5.rst``).
+   * - D3
+     - At about 132 um tiles the farthest tile edge lies about 432 um from its
+       strip, and a wire scaled from the two-class path would take about
+       920 ps, too much for one cycle with the tile's input side.
+     - high
+     - The wire was measured on the placed three-class top before the
+       outline and budgets were fixed: 491 ps over 450 um, the rest of the
+       path being the strip's buffer logic. The budgets stay at 800 ps, no
+       register is added, request to grant stays at 5 cycles and the credit
+       loop at 3.
+     - ``make links-top`` (``runs/c3_trial_1.rst``), the derivative top's
+       sign-off slack, and ``req_to_grant_cycles`` of 5 in its bench. Flat
+       timing of the derivative has not yet run.
+   * - D4
+     - The virus goal counted tile totals only. In the hottest tile
+       ``reset_axi`` drew more in the west half than the virus, the top's own
+       cells drew least in the virus, and the sign-off tile ``g_tile[0]`` was
+       the coolest in the virus.
+     - high
+     - The power check judges each half of every tile, each region of the
+       top and each total, and the sign-off instance. The virus flips idle
+       link fields, keeps flows clocked, holds one flow an input at its credit
+       limit and adds AXI table traffic between commits.
+     - ``make check-power-runs``, failing on the release-1.0 virus
+       (``runs/power_regions_1.txt``) and passing on the new one at two
+       classes (``runs/power_regions_2.txt``). The three-class check has not
+       yet run.
+   * - D5
+     - Spare gates with tied inputs and spare flops outside the chains would
+       break full scan and the rule that every cell serves the function.
+     - medium
+     - Neither design carries spare cells. A later functional change goes
+       through the ECO scripts.
+     - Sign-off ``structure`` at both derivative levels, and the floorplan
+       check's chain trace (7,502 of 7,502 tile flops on 19 chains).

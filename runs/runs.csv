@@ -47,3 +47,5 @@ c3_top_place_1,2026-12-24,1ce50f0,fsched_c3,clock tree (failed),-115,-1442,-6,,,
 c3_tile_route_1,2026-12-24,1ce50f0,fsched_c3_tile,route,25,0,16,,0,9541,55.4,first outline; growth after synthesis measured at 1.0724
 c3_tile_route_2,2026-12-24,02d073f,fsched_c3_tile,route,26,0,15,,0,,,outline from the measured growth: 136.512 x 129.6 um; sign-off slack +36 ps setup and +16 ps hold (so_tile_slack_2)
 c3_top_route_1,2026-12-24,02d073f,fsched_c3,route,69,0,10,,0,,,on the views of c3_tile_route_2: 613.1 x 301.3 um; +34 ps after the clock-tree repair
+c3_signoff_tile_1,2026-12-24,645b8fe,fsched_c3_tile,sign-off,36,0,16,0,0,9537,56.1,SIGNOFF FAIL on the bench's adjacent-pair check (a bench fault at three classes) and on the missing record row; every layout and timing check passed; 7.65 mW on the release-1.0 virus; IR 0.355%
+c3_signoff_top_1,2026-12-24,645b8fe,fsched_c3,sign-off (stopped in DRC),,,,,,,,layout and timing checks passed up to DRC; bench failed as in the tile; IR 0.97% VDD and 1.12% VSS at the SRAM
