@@ -49,3 +49,5 @@ c3_tile_route_2,2026-12-24,02d073f,fsched_c3_tile,route,26,0,15,,0,,,outline fro
 c3_top_route_1,2026-12-24,02d073f,fsched_c3,route,69,0,10,,0,,,on the views of c3_tile_route_2: 613.1 x 301.3 um; +34 ps after the clock-tree repair
 c3_signoff_tile_1,2026-12-24,645b8fe,fsched_c3_tile,sign-off,36,0,16,0,0,9537,56.1,SIGNOFF FAIL on the bench's adjacent-pair check (a bench fault at three classes) and on the missing record row; every layout and timing check passed; 7.65 mW on the release-1.0 virus; IR 0.355%
 c3_signoff_top_1,2026-12-24,645b8fe,fsched_c3,sign-off (stopped in DRC),,,,,,,,layout and timing checks passed up to DRC; bench failed as in the tile; IR 0.97% VDD and 1.12% VSS at the SRAM
+record_fsched_tile_6,2026-12-25,2a3f4b5,fsched_tile,sign-off --record,50,0,15,0,0,5752,56.3,two-class layouts of release 1.0 on the per-region virus: SIGNOFF PASS (27 checks; record written); power 5.62 mW; IR 0.248%
+record_fsched_6,2026-12-25,2a3f4b5,fsched,sign-off power and ir --record,,,,,,,,the top's power on the per-region virus with each tile at 5.62 mW: 71.3 mW (57.8 before); IR 1.08% VDD and 0.92% VSS at the SRAM

@@ -17,7 +17,7 @@ fsched,exceptions,8
 fsched,hold_slack_ns,0.008586
 fsched,max_delays_ns,1.25
 fsched,period_ns,1.25
-fsched,power_mw,57.7827
+fsched,power_mw,71.257
 fsched,setup_slack_ns,0.057486
 fsched,synth_cells,14334
 fsched,timed_endpoints,24114
@@ -39,7 +39,7 @@ fsched_tile,excepted_endpoints,0
 fsched_tile,exceptions,2
 fsched_tile,hold_slack_ns,0.015064
 fsched_tile,period_ns,1.25
-fsched_tile,power_mw,5.15965
+fsched_tile,power_mw,5.62103
 fsched_tile,setup_slack_ns,0.050242
 fsched_tile,synth_cells,40725
 fsched_tile,timed_endpoints,20982
