@@ -264,8 +264,6 @@ Known limits
 * The resolved constraints of the hand-off name the port budgets' reference
   registers chosen at SS. At FF sign-off chooses its own, and port slacks
   there move by up to 3 ps.
-* ``scan_clk`` is a SIGNAL pin in the top's LEF, because its net at the pin
-  feeds an input buffer, not a clock tree.
 * The top's LEF and Liberty were read back in a router session, but no
   chip-level design has been routed to them.
 
@@ -429,9 +427,10 @@ DEF, the Liberty views and the GDS, and fails on any difference:
   Liberty view;
 * each signal pin's layer, rectangle and edge in the LEF, the DEF and the GDS
   pin shapes, and its GDS label inside that shape;
-* direction against the DEF and each Liberty view, and use against the DEF
-  (the DEF marks ``clk`` and ``clk_axi`` CLOCK on their nets and SIGNAL on
-  their pins, and the LEF follows the nets);
+* direction against the DEF and each Liberty view, and use against the DEF,
+  except that ``clk``, ``clk_axi`` and ``scan_clk`` must be CLOCK (each feeds
+  an input buffer ahead of its root mux, so the layout takes its net for a
+  signal, and the LEF declares it a clock);
 * the ``VDD`` and ``VSS`` shapes against the DEF's M8 and M9 straps, each
   drawn in the GDS, and the LEF's size against the DEF's die.
 
@@ -441,3 +440,36 @@ on two copies of the LEF, one without ``tm_gnt_valid[3]`` and one with that
 pin moved from M6 to M4, and the run checks on a ``report.json`` with the
 verdict FAIL and on a DEF with one line added.
 
+Three-class derivative
+----------------------
+
+The derivative (sign-off levels ``fsched_c3_tile`` and ``fsched_c3``) carries
+the three fabric classes of the Interface specification, 48 flows a scheduler,
+with ports, clocks, resets, budgets and link rules as above. It is not yet
+signed off. The figures below come from its first layouts (``c3_tile_route_2``
+and ``c3_top_route_1``) and its first sign-off runs (``runs/c3_signoff_1.rst``).
+
+=========================== ============================ ============================
+item                        two classes                  three classes
+=========================== ============================ ============================
+flow and queue fields       ``flow = output * 2 +``      ``flow = output * 3 +``
+                            ``class``, classes 0 and 1   ``class``, classes 0 to 2
+weight words                64 copied a commit           96 copied a commit
+``CONFIG`` register         classes field 2              classes field 3
+die                         481.788 x 249.48 um          613.116 x 301.32 um
+tile                        103.68 x 103.68 um           136.512 x 129.6 um
+bumps                       10 x 5                       12 x 6
+scan chains                 115 (13 a tile, 11 top)      163 (19 a tile, 11 top)
+=========================== ============================ ============================
+
+* The pin names, widths and edges are those of the two-class design, but for
+  ``scan_in`` and ``scan_out``, which are 163 bits wide. Each tile's 19 chains
+  hold 394 or 395 flops.
+* The strip-to-tile wire to the farthest tile takes 491 ps at SS over 450 um.
+  The tile's budgets stay at 800 ps, no register is added, and the latencies
+  are unchanged: 5 cycles from request to grant and 3 from dequeue to a usable
+  credit.
+* Its first top run gave a static drop of 0.97% on VDD and 1.12% on VSS at the
+  SRAM, within the top's 1.2% but on the release-1.0 virus. The SRAM's place
+  is to be taken again from the new bump map before its sign-off. Supply
+  current and the IR shares are given once it is signed off.

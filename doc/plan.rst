@@ -1072,8 +1072,7 @@ Known weaknesses of the project's own checks:
   that the top's sign-off read. ``make abstract-tile`` makes them from the
   flow's database, not from the checked DEF.
 * The hand-off's read-back reports the obstructions of the top's LEF without
-  judging them, and ``scan_clk`` is a SIGNAL pin there, because its net at the
-  pin feeds an input buffer and not a clock tree.
+  judging them.
 * Libraries of the kit that a timing report lists are taken by their path,
   not checked against a sign-off run.
 * The top's LEF has not been used by a chip-level router.
