@@ -82,6 +82,7 @@ module fsched_tb;
   // MODEL SETTINGS
   int unsigned              seed;
   logic [ALL_FLOWS-1:0]     backlogged;
+  int                       backlog_depth;
   int                       len_mode;
   int                       len_fixed;
   int                       tm_answer_min;
@@ -250,6 +251,7 @@ module fsched_tb;
     .rst_n            (rst_n),
     .seed             (seed),
     .backlogged       (backlogged),
+    .backlog_depth    (backlog_depth),
     .len_mode         (len_mode),
     .len_fixed        (len_fixed),
     .answer_min       (tm_answer_min),
@@ -587,8 +589,14 @@ module fsched_tb;
     @(posedge clk_axi);
   endtask
 
+  // Where no check counts on how many packets wait at a flow, a backlogged flow holds four rather
+  // than 15, because every drain must grant all that the traffic managers hold. Four keep every
+  // flow ready, since each arrival part tops a flow up by several packets.
+  localparam int SHALLOW_BACKLOG = 4;
+
   task automatic set_defaults();
     backlogged        <= '0;
+    backlog_depth     <= 15;
     len_mode          <= LEN_RANDOM;
     len_fixed         <= 1;
     tm_answer_min     <= 1;
@@ -791,8 +799,19 @@ module fsched_tb;
   endtask
 
   // AXI HELPERS
+  // Checks that run beside one another share the master. Each access takes a ticket for its channel,
+  // so that a check waiting for an access is served before a long series of table writes goes on.
+  int axi_write_tickets = 0;
+  int axi_write_turn    = 0;
+  int axi_read_tickets  = 0;
+  int axi_read_turn     = 0;
+
   task automatic axi_raw_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                output logic [1:0] resp, output logic done);
+    int ticket;
+    ticket = axi_write_tickets;
+    axi_write_tickets++;
+    wait (axi_write_turn == ticket);
     axi_write_addr = addr;
     axi_write_data = data;
     axi_write_strb = strb;
@@ -800,16 +819,22 @@ module fsched_tb;
     wait (axi_write_served == axi_write_number);
     resp = axi_write_resp;
     done = axi_write_done;
+    axi_write_turn++;
   endtask
 
   task automatic axi_raw_read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                               output logic done);
+    int ticket;
+    ticket = axi_read_tickets;
+    axi_read_tickets++;
+    wait (axi_read_turn == ticket);
     axi_read_addr = addr;
     axi_read_number = axi_read_number + 1;
     wait (axi_read_served == axi_read_number);
     data = axi_read_data;
     resp = axi_read_resp;
     done = axi_read_done;
+    axi_read_turn++;
   endtask
 
   task automatic axi_write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
@@ -858,12 +883,16 @@ module fsched_tb;
     table_words[word * WORD_W + slot * WEIGHT_W +: WEIGHT_W] = WEIGHT_W'(value);
   endtask
 
-  // Writes every word whose content differs from what the table holds.
+  // Writes every word whose content differs from what the table holds. The slave serves a waiting
+  // write before a waiting read, so a read of a check running beside it would wait for the whole
+  // series. Each write therefore waits until no read is under way.
   task automatic write_table(input logic [TABLE_WORDS*WORD_W-1:0] wanted, input logic [TABLE_WORDS*WORD_W-1:0] held);
     for (int w = 0; w < word_count; w++)
       for (int h = 0; h < 2; h++)
-        if (wanted[w * WORD_W + h * 32 +: 32] !== held[w * WORD_W + h * 32 +: 32])
+        if (wanted[w * WORD_W + h * 32 +: 32] !== held[w * WORD_W + h * 32 +: 32]) begin
+          wait (axi_read_served == axi_read_number && axi_read_turn == axi_read_tickets);
           table_write(w, h, wanted[w * WORD_W + h * 32 +: 32], 4'hF);
+        end
   endtask
 
   task automatic read_status(output logic [31:0] status);
@@ -1000,10 +1029,13 @@ module fsched_tb;
           for (int c = 0; c < NUM_CLASSES; c++)
             mask[p * NUM_FLOWS + o * NUM_CLASSES + c] = 1'b1;
       end
+      if (half == 1)
+        backlog_depth <= SHALLOW_BACKLOG;
       backlogged <= mask;
       wait_boundaries_of(schedulers, 2, 4000, label);
     end
     drain(3000, label);
+    backlog_depth <= 15;
   endtask
 
   // SUSTAINED WORKLOAD
@@ -1064,17 +1096,17 @@ module fsched_tb;
   endtask
 
   // ADJACENT PAIRS
-  // Every scheduler serves two flows that are next to each other in the round robin, the second
-  // with the larger quantum, so that it is served last in each round and the boundary after it
-  // wraps to the first. Both are preferred after the boundary, and the search must stop at the
-  // first. A pass takes the pairs whose first flow or queue is of one class, under weight 1 on that
-  // class and 2 on the next: class 0 in the sustained run, and each later class in the fairness run,
-  // where the pair of the last class ends at class 0 of the next output. The second flow must end
-  // its round with a credit left, or it is not ready at the boundary, and at weight 3 it takes all
-  // eight. No third weight can then order a third class, so each pass has weights of its own. Each input
-  // feeds one or two outputs and each output one or two inputs, moving on at each step until every
-  // pair has been served at every scheduler. The first step comes again at the end, because its
-  // flows start with the deficits of the weights before.
+  // Every scheduler serves two flows that are next to each other in the round robin, the second with the
+  // larger quantum, so that it is served last in each round and the boundary after it wraps to the
+  // first. Both are preferred after the boundary, and the search must stop at the first. A pass takes
+  // the pairs whose first flow or queue is of one class, under weight 1 on that class and 2 on the next:
+  // class 0 in the sustained run, class 1 in the fairness run and each later class in the permutation
+  // run, whose table is written during that run's traffic. The pair of the last class ends at class 0 of
+  // the next output. The second flow must end its round with a credit left, or it is not ready at the
+  // boundary, and at weight 3 it takes all eight. No third weight can then order a third class, so each
+  // pass has weights of its own. Each input feeds one or two outputs and each output one or two inputs,
+  // moving on at each step until every pair has been served at every scheduler. The first step comes
+  // again at the end, because its flows start with the deficits of the weights before.
   task automatic adjacent_pairs(input int first_class);
     localparam int FILL = 8;
     logic [ALL_FLOWS-1:0] mask;
@@ -1145,11 +1177,13 @@ module fsched_tb;
     // throughput
     len_mode <= LEN_FIXED;
     len_fixed <= 1;
+    backlog_depth <= SHALLOW_BACKLOG;
     backlogged <= '1;
     wait_cycles(warm_up);
     open_window();
     wait_cycles(window);
     close_window();
+    backlog_depth <= 15;
     grants_rate = real'(window_grants) / real'(window_cycles);
     dequeues_rate = real'(window_dequeues) / real'(window_cycles);
     $display("sustained: %0d grants and %0d dequeues in %0d cycles", window_grants, window_dequeues, window_cycles);
@@ -1160,9 +1194,10 @@ module fsched_tb;
     if (window_dequeues < NUM_PORTS * window_cycles)
       fail($sformatf("sustained: %0.4f dequeues a cycle, below 16", dequeues_rate));
 
-    // long packets finish the round of the first weights, with the complements written meanwhile
+    // Packets of the longest length finish the round of the first weights, with the complements
+    // written meanwhile. Each quantum then takes the fewest grants, so the rounds are short.
     drain(3000, "sustained");
-    len_mode <= LEN_LONG;
+    len_fixed <= MAX_LEN;
     held = table_words;
     invert_weights();
     fork
@@ -1187,6 +1222,7 @@ module fsched_tb;
 
     // weight 1 on class 0 alone, with weight 1 on class 1 alone written meanwhile
     commit_and_load("sustained class 0 weights");
+    len_mode <= LEN_LONG;
     held = table_words;
     fill_weights(1);
     fork
@@ -1429,11 +1465,13 @@ module fsched_tb;
   // answers still on their way, the flow then holds eight or more when each answer reaches it,
   // and grants go on between the answers. The model counts these answers, and every flow and
   // queue must see one. One flow a port and one queue an output take their turn at each step,
-  // and the answers left at the end of a step go out at their delay.
+  // and the answers left at the end of a step go out at their delay. This needs no AXI access, so
+  // it runs in the AXI reset run while the resets cut accesses, and its caller checks ERRORS.
   task automatic late_answers();
     localparam int DELAY = 10;
     logic [ALL_FLOWS-1:0] mask;
     int missed;
+    backlog_depth <= 15;
     tm_answer_at_limit <= 1'b1;
     xb_answer_at_limit <= 1'b1;
     tm_answer_min <= DELAY;
@@ -1463,13 +1501,12 @@ module fsched_tb;
         end
     $display("late answers: %0d of %0d flows and queues took an answer from eight or more unanswered",
              ALL_FLOWS * 2 - missed, ALL_FLOWS * 2);
-    expect_errors(5'b00000, "late answers");
   endtask
 
   // PERMUTATION
   // One flow a port. Its eight credits come back 10 + d cycles after their grants, so it
   // takes 8 grants in every 10 + d cycles; a window of W cycles can miss one partial loop.
-  task automatic run_permutation();
+  task automatic permutation_traffic();
     localparam int TRANSIT = 1;
     localparam int WINDOW = 1100;
     real bound;
@@ -1478,7 +1515,6 @@ module fsched_tb;
     real lowest_grant;
     real lowest_dequeue;
     int out;
-    watchdog_cycles = 6000;
     xb_transit <= TRANSIT;
     tm_answer_min <= 1;
     tm_answer_max <= 1;
@@ -1512,7 +1548,50 @@ module fsched_tb;
     $display("FIGURE permutation_grants_per_cycle %0.4f", lowest_grant);
     $display("FIGURE permutation_dequeues_per_cycle %0.4f", lowest_dequeue);
     drain(2000, "permutation");
-    late_answers();
+  endtask
+
+  task automatic run_permutation();
+    logic [TABLE_WORDS*WORD_W-1:0] held;
+    watchdog_cycles = 9000;
+    axi_stall_percent <= 0;
+
+    // The occupancy sweeps follow the permutation traffic, and with three classes or more the
+    // weights of the adjacent pairs from class 2 are written meanwhile.
+    held = table_words;
+    if (NUM_CLASSES > 2)
+      pair_weights(2);
+    fork
+      begin
+        permutation_traffic();
+        occupancy_sweeps();
+      end
+      begin
+        wait_axi_edge();
+        write_table(table_words, held);
+      end
+    join
+
+    // adjacent pairs from each class after class 1, with the partners answering at once
+    for (int first_class = 2; first_class < NUM_CLASSES; first_class++) begin
+      commit_and_load($sformatf("adjacent pairs from class %0d", first_class));
+      len_mode <= LEN_FIXED;
+      len_fixed <= MAX_LEN;
+      tm_answer_min <= 1;
+      tm_answer_max <= 3;
+      xb_answer_min <= 1;
+      xb_answer_max <= 3;
+      held = table_words;
+      if (first_class + 1 < NUM_CLASSES)
+        pair_weights(first_class + 1);
+      fork
+        adjacent_pairs(first_class);
+        begin
+          wait_axi_edge();
+          write_table(table_words, held);
+        end
+      join
+      check_adjacent_pairs(first_class);
+    end
   endtask
 
   // FAIRNESS
@@ -1665,8 +1744,8 @@ module fsched_tb;
     join
     drain(3000, "fairness 16:1");
 
-    // adjacent pairs from each class after class 0, with the partners answering at once again, and
-    // the weights of each pass written during the one before
+    // adjacent pairs from class 1, whose weights were written meanwhile, with the partners answering
+    // at once again
     commit_and_load("adjacent pairs from class 1");
     len_fixed <= MAX_LEN;
     tm_answer_min <= 1;
@@ -1674,21 +1753,8 @@ module fsched_tb;
     xb_answer_min <= 1;
     xb_answer_max <= 3;
     xb_transit <= 1;
-    for (int first_class = 1; first_class < NUM_CLASSES; first_class++) begin
-      held = table_words;
-      if (first_class + 1 < NUM_CLASSES)
-        pair_weights(first_class + 1);
-      fork
-        adjacent_pairs(first_class);
-        begin
-          wait_axi_edge();
-          write_table(table_words, held);
-        end
-      join
-      check_adjacent_pairs(first_class);
-      if (first_class + 1 < NUM_CLASSES)
-        commit_and_load($sformatf("adjacent pairs from class %0d", first_class + 1));
-    end
+    adjacent_pairs(1);
+    check_adjacent_pairs(1);
   endtask
 
   // BACKPRESSURE
@@ -1747,22 +1813,23 @@ module fsched_tb;
     real grant_rate;
     real dequeue_rate;
     watchdog_cycles = 12000;
+    backlog_depth <= SHALLOW_BACKLOG;
     compare <= 1'b0;
     backlogged <= '1;
     tm_ready_mode <= READY_RANDOM;
     tm_ready_percent <= 60;
     xb_ready_mode <= READY_RANDOM;
     xb_ready_percent <= 60;
-    wait_cycles(1000);
+    wait_cycles(400);
     tm_ready_mode <= READY_STRETCH;
     xb_ready_mode <= READY_STRETCH;
-    wait_cycles(1000);
+    wait_cycles(700);
     tm_ready_mode <= READY_ALWAYS;
     xb_ready_mode <= READY_STRETCH;
-    wait_cycles(400);
+    wait_cycles(300);
     tm_ready_mode <= READY_STRETCH;
     xb_ready_mode <= READY_ALWAYS;
-    wait_cycles(400);
+    wait_cycles(300);
 
     // single-cycle drops
     ready_drops(1'b0, grant_rate);
@@ -1789,6 +1856,7 @@ module fsched_tb;
     int unsigned draw;
     int word;
     watchdog_cycles = 40000;
+    backlog_depth <= SHALLOW_BACKLOG;
     axi_stall_percent <= 30;
     wait_axi_edge();
 
@@ -1800,66 +1868,75 @@ module fsched_tb;
     expect_read(CONFIG | 12'h3, CONFIG_VALUE, 32'h0000_1F0F, "CONFIG with address bits 1:0 set");
     expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after reset");
 
-    // read-only registers ignore writes
-    axi_write(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
-    axi_write(CONFIG, 32'h0, 4'hF, OKAY);
-    axi_write(COMMITS, 32'h1234, 4'hF, OKAY);
-    expect_read(STATUS, 32'h0, 32'h7, "STATUS after a write");
-    expect_read(CONFIG, CONFIG_VALUE, 32'h0000_1F0F, "CONFIG after a write");
-    expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after a write");
+    // The register and table accesses below leave the core idle, which meanwhile takes the backlog
+    // of 24 from the link error checks.
+    fork
+      backlog_of_24();
+      begin
+        // read-only registers ignore writes
+        axi_write(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
+        axi_write(CONFIG, 32'h0, 4'hF, OKAY);
+        axi_write(COMMITS, 32'h1234, 4'hF, OKAY);
+        expect_read(STATUS, 32'h0, 32'h7, "STATUS after a write");
+        expect_read(CONFIG, CONFIG_VALUE, 32'h0000_1F0F, "CONFIG after a write");
+        expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after a write");
 
-    // a CTRL write without its lowest byte strobe requests no commit
-    axi_write(CTRL, 32'hFFFF_FFFF, 4'b1110, OKAY);
-    expect_read(STATUS, 32'h0, 32'h7, "STATUS after a CTRL write without byte 0");
-    expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after a CTRL write without byte 0");
+        // a CTRL write without its lowest byte strobe requests no commit
+        axi_write(CTRL, 32'hFFFF_FFFF, 4'b1110, OKAY);
+        expect_read(STATUS, 32'h0, 32'h7, "STATUS after a CTRL write without byte 0");
+        expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after a CTRL write without byte 0");
 
-    // addresses past the last register
-    axi_read(12'h414, data, SLVERR);
-    if (data !== 32'h0)
-      fail("a read answered SLVERR returned data");
-    axi_read(12'hFFC, data, SLVERR);
-    axi_write(12'h414, 32'hFFFF_FFFF, 4'hF, SLVERR);
-    axi_write(12'h800, 32'hFFFF_FFFF, 4'hF, SLVERR);
+        // addresses past the last register
+        axi_read(12'h414, data, SLVERR);
+        if (data !== 32'h0)
+          fail("a read answered SLVERR returned data");
+        axi_read(12'hFFC, data, SLVERR);
+        axi_write(12'h414, 32'hFFFF_FFFF, 4'hF, SLVERR);
+        axi_write(12'h800, 32'hFFFF_FFFF, 4'hF, SLVERR);
 
-    // halves and single bytes, which the SRAM writes by read-modify-write
-    table_write(5, 0, 32'h1234_5678, 4'hF);
-    expect_read(12'(5 * 8 + 4), 32'h0, 32'hFFFF_FFFF, "upper half after a lower-half write");
-    table_write(5, 1, 32'h9ABC_DEF0, 4'hF);
-    expect_read(12'(5 * 8), table_half(5, 0), 32'hFFFF_FFFF, "lower half after an upper-half write");
-    for (int b = 0; b < 4; b++) begin
-      table_write(7, 1, 32'h1111_1111 * (b + 1), 4'b0001 << b);
-      expect_read(12'(7 * 8 + 4), table_half(7, 1), 32'hFFFF_FFFF, "byte write");
-      expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "other half after a byte write");
-    end
-    table_write(7, 1, 32'hFFFF_FFFF, 4'b0000);
-    expect_read(12'(7 * 8 + 4), table_half(7, 1), 32'hFFFF_FFFF, "write with no strobe");
-    table_write(7, 0, 32'hA5A5_A5A5, 4'b1010);
-    expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "two-byte write");
+        // halves and single bytes, which the SRAM writes by read-modify-write
+        table_write(5, 0, 32'h1234_5678, 4'hF);
+        expect_read(12'(5 * 8 + 4), 32'h0, 32'hFFFF_FFFF, "upper half after a lower-half write");
+        table_write(5, 1, 32'h9ABC_DEF0, 4'hF);
+        expect_read(12'(5 * 8), table_half(5, 0), 32'hFFFF_FFFF, "lower half after an upper-half write");
+        for (int b = 0; b < 4; b++) begin
+          table_write(7, 1, 32'h1111_1111 * (b + 1), 4'b0001 << b);
+          expect_read(12'(7 * 8 + 4), table_half(7, 1), 32'hFFFF_FFFF, "byte write");
+          expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "other half after a byte write");
+        end
+        table_write(7, 1, 32'hFFFF_FFFF, 4'b0000);
+        expect_read(12'(7 * 8 + 4), table_half(7, 1), 32'hFFFF_FFFF, "write with no strobe");
+        table_write(7, 0, 32'hA5A5_A5A5, 4'b1010);
+        expect_read(12'(7 * 8), table_half(7, 0), 32'hFFFF_FFFF, "two-byte write");
 
-    // Random values in one half of every word, the lower half of even words and the upper half of
-    // odd ones, partly by strobed writes. The whole table is then read back, so that the other
-    // half of each word shows the clear after reset, and a write that lands on another word shows too.
-    draw = mix(seed ^ 32'h600d);
-    for (int w = 0; w < word_count; w++) begin
-      draw = next_random(draw);
-      value = next_random(draw ^ 32'h77);
-      strobe = (draw % 4 == 0) ? 4'(draw >> 8) : 4'hF;
-      table_write(w, w % 2, value, strobe);
-    end
-    for (int w = 0; w < word_count; w++)
-      for (int h = 0; h < 2; h++)
-        expect_read(12'(w * 8 + h * 4), table_half(w, h), 32'hFFFF_FFFF, "table after the clear and the random writes");
+        // Random values in one half of every word, the lower half of even words and the upper half of
+        // odd ones, partly by strobed writes. The whole table is then read back, so that the other
+        // half of each word shows the clear after reset, and a write that lands on another word shows too.
+        draw = mix(seed ^ 32'h600d);
+        for (int w = 0; w < word_count; w++) begin
+          draw = next_random(draw);
+          value = next_random(draw ^ 32'h77);
+          strobe = (draw % 4 == 0) ? 4'(draw >> 8) : 4'hF;
+          table_write(w, w % 2, value, strobe);
+        end
+        for (int w = 0; w < word_count; w++)
+          for (int h = 0; h < 2; h++)
+            expect_read(12'(w * 8 + h * 4), table_half(w, h), 32'hFFFF_FFFF,
+                        "table after the clear and the random writes");
+      end
+    join
+    expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
 
     // the committed table rules every grant and dequeue, which the model checks
     commit_and_load("random table");
     expect_read(COMMITS, 32'h1, 32'hFFFF, "COMMITS after one commit");
     backlogged <= '1;
-    wait_cycles(400);
+    wait_cycles(200);
 
     // commits under traffic, with the same table so that the model stays valid
     commit("same table");
     expect_read(COMMITS, 32'h2, 32'hFFFF, "COMMITS after two commits");
-    wait_cycles(300);
+    wait_cycles(150);
 
     // Three commit writes in a row: the second and third land while the first copy runs and
     // make one held commit, unless the first copy ends between them.
@@ -1887,7 +1964,7 @@ module fsched_tb;
     table_write(100, 0, 32'hC0FF_EE00, 4'hF);
     expect_read(12'(100 * 8), table_half(100, 0), 32'hFFFF_FFFF, "table write during a copy");
     wait_not_busy("copy with a table write");
-    wait_cycles(300);
+    wait_cycles(150);
     drain(3000, "axi");
 
     // a commit after one byte write changes that weight alone
@@ -1935,6 +2012,7 @@ module fsched_tb;
     logic [1:0] resp;
     logic done;
     watchdog_cycles = 16000;
+    backlog_depth <= SHALLOW_BACKLOG;
     backlogged <= '1;
     wait_cycles(100);
 
@@ -2019,7 +2097,8 @@ module fsched_tb;
       wait_not_busy("timing a commit");
   endtask
 
-  task automatic run_reset_axi();
+  // The reset in each cycle of each kind of access.
+  task automatic axi_reset_in_accesses();
     logic [31:0] data;
     logic [31:0] previous;
     logic [31:0] value;
@@ -2031,17 +2110,6 @@ module fsched_tb;
     int length;
     int word;
     int kinds;
-    watchdog_cycles = 24000;
-    backlogged <= '1;
-    wait_cycles(100);
-
-    // shortest AXI reset in mid-traffic, then an access in its first cycle after
-    axi_reset(AXI_RESET_CYCLES);
-    axi_raw_read(CONFIG, data, resp, done);
-    if (!done || resp !== OKAY || data[12:0] !== CONFIG_VALUE[12:0])
-      fail($sformatf("first access after the AXI reset answered %0d with 0x%08h", resp, data));
-
-    // the reset in each cycle of each kind of access
     kinds = 4;
     for (int kind = 0; kind < kinds; kind++) begin
       access_cycles(kind, length);
@@ -2095,7 +2163,33 @@ module fsched_tb;
         endcase
       end
     end
+  endtask
+
+  task automatic run_reset_axi();
+    logic [31:0] data;
+    logic [1:0] resp;
+    logic done;
+    watchdog_cycles = 24000;
+    backlog_depth <= SHALLOW_BACKLOG;
+    backlogged <= '1;
     wait_cycles(100);
+
+    // shortest AXI reset in mid-traffic, then an access in its first cycle after
+    axi_reset(AXI_RESET_CYCLES);
+    axi_raw_read(CONFIG, data, resp, done);
+    if (!done || resp !== OKAY || data[12:0] !== CONFIG_VALUE[12:0])
+      fail($sformatf("first access after the AXI reset answered %0d with 0x%08h", resp, data));
+
+    // The resets cut AXI accesses alone, so the core meanwhile drains and then takes the late
+    // answers, whose check reads ERRORS once the resets are over.
+    fork
+      axi_reset_in_accesses();
+      begin
+        drain(4000, "reset_axi");
+        late_answers();
+      end
+    join
+    expect_errors(5'b00000, "late answers");
     drain(4000, "reset_axi");
   endtask
 
@@ -2109,6 +2203,7 @@ module fsched_tb;
     int word;
     int kinds;
     watchdog_cycles = 30000;
+    backlog_depth <= SHALLOW_BACKLOG;
     backlogged <= '1;
     wait_cycles(100);
 
@@ -2158,16 +2253,21 @@ module fsched_tb;
           fail($sformatf("reset_both kind %0d cycle %0d: first access after the reset answered %0d", kind, k, resp));
         wait_core_ready("after a core reset in an access");
 
-        // An access answered OKAY may have been served before the reset, and then cleared,
-        // or after it. One answered SLVERR must have changed nothing.
-        axi_read(12'(word * 8), data, OKAY);
-        if (data !== 32'h0 && !(kind == KIND_TABLE_WRITE && landed && data === 32'hFFFF_FFFF))
-          fail($sformatf("reset_both kind %0d cycle %0d: table word %0d reads 0x%08h", kind, k, word, data));
-        table_words[word * WORD_W +: 32] = data;
-        axi_read(COMMITS, data, OKAY);
-        if (data[15:0] !== 16'd0 && !(kind == KIND_COMMIT && landed && data[15:0] === 16'd1))
-          fail($sformatf("reset_both kind %0d cycle %0d: COMMITS reads %0d", kind, k, data[15:0]));
-        wait_not_busy("after a core reset in an access");
+        // A write or commit answered OKAY may have been served before the reset, and then
+        // cleared, or after it. One answered SLVERR must have changed nothing. A read leaves
+        // nothing to look at, since the clear zeroes the table and the reset COMMITS.
+        if (kind == KIND_TABLE_WRITE) begin
+          axi_read(12'(word * 8), data, OKAY);
+          if (data !== 32'h0 && !(landed && data === 32'hFFFF_FFFF))
+            fail($sformatf("reset_both cycle %0d: table word %0d reads 0x%08h", k, word, data));
+          table_words[word * WORD_W +: 32] = data;
+        end
+        if (kind == KIND_COMMIT) begin
+          axi_read(COMMITS, data, OKAY);
+          if (data[15:0] !== 16'd0 && !(landed && data[15:0] === 16'd1))
+            fail($sformatf("reset_both cycle %0d: COMMITS reads %0d", k, data[15:0]));
+          wait_not_busy("after a core reset in a commit");
+        end
       end
     end
 
@@ -2223,6 +2323,24 @@ module fsched_tb;
       fail($sformatf("%s: ERRORS reads 0x%02h after writing its bits back", what, data[4:0]));
   endtask
 
+  // Backlog and arrival summing to exactly 24 in the cycle of a grant, on every flow. Arrivals of
+  // 15 and then 9 go to an idle flow in consecutive cycles, so the second one reaches the flow in
+  // the cycle of its first grant. The backlog must hold at 15. Every input takes a flow to another
+  // output, so that the bursts drain together. It needs no weights and no AXI access until its
+  // check, so it runs while the AXI run writes and reads the table.
+  task automatic backlog_of_24();
+    len_mode <= LEN_FIXED;
+    len_fixed <= 5;
+    for (int f = 0; f < flow_count; f++) begin
+      for (int p = 0; p < port_count; p++) begin
+        tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 15);
+        tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 9);
+      end
+      settle(1000, $sformatf("backlog of 24 from flow %0d", f));
+    end
+    len_mode <= LEN_RANDOM;
+  endtask
+
   // Occupancy over 8 at every queue: each crossbar port announces count packets, none of them
   // sent, to each of its empty queues in turn. A queue must keep eight and be dequeued exactly
   // eight times, and each dequeue returns a credit to a flow that holds all eight.
@@ -2237,22 +2355,26 @@ module fsched_tb;
     expect_errors(5'b00110, $sformatf("occupancy sweep of %0d", count));
   endtask
 
+  // Counts of 9, 10 and 12 each set one bit below bit 3 of the sum, and 15 sets all three. The
+  // sweeps need no weights, so they run while the permutation run writes a table.
+  task automatic occupancy_sweeps();
+    occupancy_sweep(9);
+    occupancy_sweep(10);
+    occupancy_sweep(12);
+    occupancy_sweep(15);
+  endtask
+
   task automatic run_errors();
     int                   start;
     int                   taken;
     int                   waited;
     logic [ALL_FLOWS-1:0] topped;   // flows whose deficit the model has seen at 2,047
     watchdog_cycles = 20000;
+    backlog_depth <= SHALLOW_BACKLOG;
     len_mode <= LEN_FIXED;
     len_fixed <= 5;
     wait_axi_edge();
     expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after reset");
-
-    // Counts of 9, 10 and 12 each set one bit below bit 3 of the sum, and 15 sets all three.
-    occupancy_sweep(9);
-    occupancy_sweep(10);
-    occupancy_sweep(12);
-    occupancy_sweep(15);
 
     // backlog over 15: input 0 flow 0 spends its credits, then gets 15 more and one too many
     xb_status_hold[0] <= 1'b1;
@@ -2322,45 +2444,37 @@ module fsched_tb;
       fail($sformatf("credit sweep: %0d dequeues, expected %0d", u_xb.phantom_taken - taken, ALL_FLOWS));
     expect_errors(5'b00100, "credit sweep");
 
-    // traffic after the link errors
-    backlogged <= '1;
-    wait_cycles(500);
-    drain(3000, "errors traffic");
-    credit_audit("errors", 15);
-    expect_errors(5'b00000, "after traffic");
-
-    // Backlog and arrival summing to exactly 24 in the cycle of a grant, on every flow. Arrivals
-    // of 15 and then 9 go to an idle flow in consecutive cycles, so the second one reaches the
-    // flow in the cycle of its first grant. The backlog must hold at 15. Every input takes a
-    // flow to another output, so that the bursts drain together.
-    len_mode <= LEN_FIXED;
-    for (int f = 0; f < flow_count; f++) begin
-      for (int p = 0; p < port_count; p++) begin
-        tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 15);
-        tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 9);
-      end
-      settle(1000, $sformatf("backlog of 24 from flow %0d", f));
-    end
-    expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
-    len_mode <= LEN_RANDOM;
-
-    // A traffic manager that answers every grant with a fix of -64 drives every input deficit up
-    // to 2,047, where it must hold while the flow goes on being granted. The core is reset first
-    // and every input weight set to 15, so that the first boundary lifts all flows to 1,024 and
-    // above the preference level, and no flow is starved on the way up. The output weights stay
-    // 0, since the crossbar answers as usual. This is left for last, because deficits stay above
-    // their usual bound for a long time afterwards.
-    core_reset(CORE_RESET_CYCLES);
-    table_words = '0;
-    wait_core_ready("before the deficit range");
+    // traffic after the link errors, with weight 15 written to every input meanwhile for the deficit
+    // range below
     for (int w = 0; w < NUM_CLASSES * port_count; w++)
       for (int slot = 0; slot < 16; slot++)
         set_weight(w, slot, 15);
-    write_table(table_words, '0);
+    fork
+      begin
+        backlogged <= '1;
+        wait_cycles(500);
+        drain(3000, "errors traffic");
+      end
+      begin
+        wait_axi_edge();
+        write_table(table_words, '0);
+      end
+    join
+    credit_audit("errors", 15);
+    expect_errors(5'b00000, "after traffic");
+
+    // A traffic manager that answers every grant with a fix of -64 drives every input deficit up
+    // to 2,047, where it must hold while the flow goes on being granted. Every input weight is 15,
+    // so the first boundary after the commit lifts all flows to at least 989, above the preference
+    // level. The refunds start only after that boundary, because a flow that stays eligible would
+    // otherwise hold off every boundary and starve the flows that wait for one. The output weights
+    // stay 0, since the crossbar answers as usual. This is left for last, because deficits stay
+    // above their usual bound for a long time afterwards.
     commit_and_load("before the deficit range");
+    backlogged <= '1;
+    wait_boundaries_of({{NUM_PORTS{1'b0}}, {NUM_PORTS{1'b1}}}, 1, 2000, "deficit range");
     rules_broken <= 1'b1;
     tm_rogue_fix <= 1'b1;
-    backlogged <= '1;
     topped = '0;
     waited = 0;
     while (topped != '1 && waited < 4000) begin

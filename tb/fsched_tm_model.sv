@@ -8,7 +8,8 @@ module fsched_tm_model
   input  int unsigned                    seed,
 
   // TRAFFIC SETTINGS
-  input  logic [NUM_PORTS*NUM_FLOWS-1:0] backlogged,     // flows kept at a backlog of 15
+  input  logic [NUM_PORTS*NUM_FLOWS-1:0] backlogged,     // flows kept at a backlog of backlog_depth
+  input  int                             backlog_depth,  // 1 to 15
   input  int                             len_mode,
   input  int                             len_fixed,
   input  int                             answer_min,
@@ -288,8 +289,8 @@ module fsched_tm_model
 
         // PACKET SOURCES
         for (int f = 0; f < flow_count; f++) begin
-          if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < 15)
-            created[p][f] = granted[p][f] + 15;
+          if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < backlog_depth)
+            created[p][f] = granted[p][f] + backlog_depth;
           if (add_all)
             created[p][f] += add_count;
           if (created[p][f] - answered[p][f] >= DEPTH - 2)
