@@ -70,6 +70,10 @@ module fsched_ref_model
   // so that the search had to stop at f.
   int wrapped_before_next [SCHEDULERS][NUM_FLOWS];
 
+  // Boundaries that found the flow ready with its refilled deficit still at or below zero, so that it
+  // had to stay out of the pick.
+  int low_at_boundary [SCHEDULERS][NUM_FLOWS];
+
   // Answers that took a flow's unanswered count down from above eight in a cycle without a grant
   // of the flow, or from eight when a grant then came before the flow's next answer.
   logic answered_at_eight [SCHEDULERS][NUM_FLOWS];
@@ -272,6 +276,8 @@ module fsched_ref_model
         any_eligible = 1'b0;
         any_preferred = 1'b0;
         for (int f = 0; f < flow_count; f++) begin
+          if (boundary && ready[f] && level[f] <= 0)
+            low_at_boundary[s][f] += 1;
           eligible[f] = ready[f] && level[f] > 0;
           preferred[f] = eligible[f] && level[f] > 64;
           any_eligible |= eligible[f];
@@ -386,6 +392,7 @@ module fsched_ref_model
       for (int f = 0; f < NUM_FLOWS; f++) begin
         preference_decided[s][f] = 0;
         wrapped_before_next[s][f] = 0;
+        low_at_boundary[s][f] = 0;
         answered_from_eight[s][f] = 0;
       end
     end

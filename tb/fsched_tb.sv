@@ -132,7 +132,7 @@ module fsched_tb;
   int   xb_inject_ans_len;
   logic tm_sweep_valid;
   int   tm_sweep_count;
-  logic tm_rogue_fix;
+  int   tm_rogue_fix;
   logic xb_sweep_valid;
   int   xb_sweep_count;
 
@@ -622,7 +622,7 @@ module fsched_tb;
     add_count         <= 0;
     tm_inject_valid   <= 1'b0;
     tm_inject_counted <= 1'b0;
-    tm_rogue_fix      <= 1'b0;
+    tm_rogue_fix      <= 0;
     rules_broken      <= 1'b0;
     xb_inject_valid   <= 1'b0;
     tm_sweep_valid    <= 1'b0;
@@ -2368,6 +2368,7 @@ module fsched_tb;
     int                   start;
     int                   taken;
     int                   waited;
+    int                   missed;
     logic [ALL_FLOWS-1:0] topped;   // flows whose deficit the model has seen at 2,047
     watchdog_cycles = 20000;
     backlog_depth <= SHALLOW_BACKLOG;
@@ -2463,9 +2464,32 @@ module fsched_tb;
     credit_audit("errors", 15);
     expect_errors(5'b00000, "after traffic");
 
+    // A traffic manager that answers every grant with a fix of +63, beyond any real length, drives
+    // input deficits below -64. A boundary then finds ready flows that the quantum of weight 0 leaves
+    // at or below zero, and which must stay out of the pick. Every input flow must meet one.
+    rules_broken <= 1'b1;
+    backlogged <= '1;
+    tm_rogue_fix <= 63;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+      missed = 0;
+      for (int p = 0; p < port_count; p++)
+        for (int f = 0; f < flow_count; f++)
+          missed += (u_ref.low_at_boundary[p][f] == 0);
+    end while (missed > 0 && waited < 1500);
+    tm_rogue_fix <= 0;
+    $display("errors: every input flow but %0d met a boundary that left it at or below zero, after %0d cycles",
+             missed, waited);
+    if (missed > 0)
+      fail($sformatf("deficit below the quantum: %0d input flows never met a boundary that left them at or below zero",
+                     missed));
+    drain(3000, "deficit below the quantum");
+
     // A traffic manager that answers every grant with a fix of -64 drives every input deficit up
     // to 2,047, where it must hold while the flow goes on being granted. Every input weight is 15,
-    // so the first boundary after the commit lifts all flows to at least 989, above the preference
+    // so the first boundary after the commit lifts all flows to 800 or more, above the preference
     // level. The refunds start only after that boundary, because a flow that stays eligible would
     // otherwise hold off every boundary and starve the flows that wait for one. The output weights
     // stay 0, since the crossbar answers as usual. This is left for last, because deficits stay
@@ -2474,7 +2498,7 @@ module fsched_tb;
     backlogged <= '1;
     wait_boundaries_of({{NUM_PORTS{1'b0}}, {NUM_PORTS{1'b1}}}, 1, 2000, "deficit range");
     rules_broken <= 1'b1;
-    tm_rogue_fix <= 1'b1;
+    tm_rogue_fix <= -64;
     topped = '0;
     waited = 0;
     while (topped != '1 && waited < 4000) begin
@@ -2488,7 +2512,7 @@ module fsched_tb;
     if (topped != '1)
       fail($sformatf("deficit range: %0d flows never reached 2,047", ALL_FLOWS - $countones(topped)));
     wait_cycles(150);
-    tm_rogue_fix <= 1'b0;
+    tm_rogue_fix <= 0;
     drain(3000, "deficit range");
     expect_errors(5'b00000, "deficit range");
   endtask

@@ -38,7 +38,7 @@ module fsched_tm_model
   input  int                             inject_ans_len,
   input  logic                           sweep_valid,    // announce sweep_count packets to every flow
   input  int                             sweep_count,
-  input  logic                           rogue_fix,      // every answer carries a fix of -64
+  input  int                             rogue_fix,      // when not zero, the fix of every answer
 
   // LINKS
   output logic [NUM_PORTS-1:0]           tm_req_valid,
@@ -356,7 +356,7 @@ module fsched_tm_model
                 seq = answer_seq[p][slot];
                 answer_head[p] += 1;
                 tm_req_ans_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(flow);
-                tm_req_ans_fix[p*FIX_W +: FIX_W]    <= rogue_fix ? FIX_W'(-64) :
+                tm_req_ans_fix[p*FIX_W +: FIX_W]    <= (rogue_fix != 0) ? FIX_W'(rogue_fix) :
                                                        FIX_W'(length_of(p, flow, seq) - answer_charge[p][slot]);
                 tm_req_ans_len[p*LEN_W +: LEN_W]    <= (seq + 1 < created[p][flow]) ?
                                                        LEN_W'(length_of(p, flow, seq + 1)) : '0;
