@@ -1555,16 +1555,12 @@ module fsched_tb;
     watchdog_cycles = 9000;
     axi_stall_percent <= 0;
 
-    // The occupancy sweeps follow the permutation traffic, and with three classes or more the
-    // weights of the adjacent pairs from class 2 are written meanwhile.
+    // With three classes or more, the weights of the adjacent pairs from class 2 are written meanwhile.
     held = table_words;
     if (NUM_CLASSES > 2)
       pair_weights(2);
     fork
-      begin
-        permutation_traffic();
-        occupancy_sweeps();
-      end
+      permutation_traffic();
       begin
         wait_axi_edge();
         write_table(table_words, held);
@@ -1869,9 +1865,13 @@ module fsched_tb;
     expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after reset");
 
     // The register and table accesses below leave the core idle, which meanwhile takes the backlog
-    // of 24 from the link error checks.
+    // of 24 and the occupancy sweeps from the link error checks.
     fork
-      backlog_of_24();
+      begin
+        backlog_of_24();
+        expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
+        occupancy_sweeps();
+      end
       begin
         // read-only registers ignore writes
         axi_write(STATUS, 32'hFFFF_FFFF, 4'hF, OKAY);
@@ -1917,6 +1917,7 @@ module fsched_tb;
           draw = next_random(draw);
           value = next_random(draw ^ 32'h77);
           strobe = (draw % 4 == 0) ? 4'(draw >> 8) : 4'hF;
+          wait (axi_read_served == axi_read_number && axi_read_turn == axi_read_tickets);
           table_write(w, w % 2, value, strobe);
         end
         for (int w = 0; w < word_count; w++)
@@ -1925,7 +1926,6 @@ module fsched_tb;
                         "table after the clear and the random writes");
       end
     join
-    expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
 
     // the committed table rules every grant and dequeue, which the model checks
     commit_and_load("random table");
@@ -2224,12 +2224,13 @@ module fsched_tb;
 
     // The core reset in each cycle of a table read, a table write and a commit. The links stay
     // quiet here, since the resets in mid-traffic are tested above and in the core reset run,
-    // and a busy core makes each of these resets slower to simulate.
+    // and a busy core makes each of these resets slower to simulate. The measured length counts
+    // one AXI cycle past the response, so the last two resets come after the access has ended.
     backlogged <= '0;
     kinds = 3;
     for (int kind = 0; kind < kinds; kind++) begin
       access_cycles(kind, length);
-      for (int k = 0; k <= 2 * length + 2; k++) begin
+      for (int k = 0; k <= 2 * length; k++) begin
         word = USED_WORDS + k % (TABLE_WORDS - USED_WORDS);
         fork
           raw_access(kind, word, 32'hFFFF_FFFF, 4'hF, resp, data, done);
@@ -2356,7 +2357,7 @@ module fsched_tb;
   endtask
 
   // Counts of 9, 10 and 12 each set one bit below bit 3 of the sum, and 15 sets all three. The
-  // sweeps need no weights, so they run while the permutation run writes a table.
+  // sweeps need no weights, so they run while the AXI run writes and reads the table.
   task automatic occupancy_sweeps();
     occupancy_sweep(9);
     occupancy_sweep(10);
