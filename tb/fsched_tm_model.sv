@@ -8,7 +8,8 @@ module fsched_tm_model
   input  int unsigned                    seed,
 
   // TRAFFIC SETTINGS
-  input  logic [NUM_PORTS*NUM_FLOWS-1:0] backlogged,     // flows kept at a backlog of 15
+  input  logic [NUM_PORTS*NUM_FLOWS-1:0] backlogged,     // flows kept at a backlog of backlog_depth
+  input  int                             backlog_depth,  // 1 to 15
   input  int                             len_mode,
   input  int                             len_fixed,
   input  int                             answer_min,
@@ -41,7 +42,7 @@ module fsched_tm_model
   input  int                             inject_ans_len,
   input  logic                           sweep_valid,    // announce sweep_count packets to every flow
   input  int                             sweep_count,
-  input  logic                           rogue_fix,      // every answer carries a fix of -64
+  input  int                             rogue_fix,      // when not zero, the fix of every answer
 
   // LINKS
   output logic [NUM_PORTS-1:0]           tm_req_valid,
@@ -353,8 +354,8 @@ module fsched_tm_model
 
         // PACKET SOURCES
         for (int f = 0; f < flow_count; f++) begin
-          if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < 15)
-            created[p][f] = granted[p][f] + 15;
+          if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < backlog_depth)
+            created[p][f] = granted[p][f] + backlog_depth;
           if (add_all)
             created[p][f] += add_count;
           if (created[p][f] - answered[p][f] >= DEPTH - 2)
@@ -434,7 +435,7 @@ module fsched_tm_model
                 seq = answer_seq[p][slot];
                 answer_head[p] += 1;
                 tm_req_ans_flow[p*FLOW_W +: FLOW_W] <= FLOW_W'(flow);
-                tm_req_ans_fix[p*FIX_W +: FIX_W]    <= rogue_fix ? FIX_W'(-64) :
+                tm_req_ans_fix[p*FIX_W +: FIX_W]    <= (rogue_fix != 0) ? FIX_W'(rogue_fix) :
                                                        FIX_W'(length_of(p, flow, seq) - answer_charge[p][slot]);
                 tm_req_ans_len[p*LEN_W +: LEN_W]    <= (seq + 1 < created[p][flow]) ?
                                                        LEN_W'(length_of(p, flow, seq + 1)) : '0;
