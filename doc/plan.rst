@@ -902,17 +902,21 @@ backpressure     grant and dequeue ready held low, in order and with no grant lo
                  (``ready_drop_grants_per_cycle``, ``ready_drop_dequeues_per_cycle``)
 fairness         mixed weights with a partner round trip of at least 8 cycles, each
                  flow's byte share against its quantum share
-permutation      one flow per port in one class, the rate against ``8 / (10 + d)``
+permutation      one flow per port in one class, the rate against ``8 / (10 + d)``;
+                 at three classes, the adjacent pairs from class 2
 axi              half-word and byte writes, read-back, commits while busy, the
-                 clear after a core reset, SLVERR cases
+                 clear after a core reset, SLVERR cases; while the table is
+                 written and read, a backlog of exactly 24 in the cycle of a grant
+                 at every flow and occupancy over 8 at every queue
 reset            each reset alone in mid-traffic at its minimum length, both
                  together, from a random start, an access in the first cycle after
-                 each, partner models reset with ``rst_n``
+                 each, partner models reset with ``rst_n``; during the AXI resets,
+                 answers that reach flows with eight or more grants unanswered
 errors           partners that break the link rules, the ERRORS bits and the
-                 dropped parts, occupancy over 8 at every queue, credit over 8 and
-                 backlog over 15 at every flow, a backlog of exactly 24 in the cycle
-                 of a grant, the unanswered-answer bit at each input in turn, and
-                 every input deficit driven to its 2,047 limit by refunds
+                 dropped parts, credit over 8 and backlog over 15 at every flow,
+                 the unanswered-answer bit at each input in turn, deficits driven
+                 below the quantum and every input deficit driven to its 2,047
+                 limit by refunds
 ================ ====================================================================
 
 Sign-off (``signoff``) runs on both levels, ``fsched_tile`` and ``fsched``,

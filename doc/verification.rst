@@ -38,7 +38,8 @@ high then:
 
 So no gate is excluded. The run also fails if fewer than 1,152 gates are
 probed, the flow, queue and weight banks of the plan's clock-gating table. All
-1,262 gates are probed, and none opens at the end of any run.
+1,262 gates are probed, and none opens at the end of any run. At three classes
+the bar is 1,728 and all 1,838 gates are probed, with the same result.
 
 We saw the check fail on the flattened mutant design of the last sign-off of
 the top (``signoff_fsched_3``), built with the probes. With mutant 8, 92 or
@@ -107,50 +108,63 @@ Run time
 --------
 
 The sign-off allows the bench's runs 40 s together, and gate simulation and
-mutants repeat them. The design takes about 77% of each simulated cycle and
-the reference model about 10%. We cut cycles where a run waited with nothing
-to check, and kept every check, window and figure:
+mutants repeat them. The design takes about 80% of each simulated cycle, and a
+cycle costs about 1.5 times as much at three classes as at two, so the bench
+that took 29 s at two classes took about 48 s at three. We cut cycles where a
+run waited with nothing to check, and kept every check, window and figure:
 
-* axi: one pass writes one half of every word, and one pass reads back all
-  256 halves, so that the unwritten halves show the clear
-* fairness: the 16:1 case uses packets of four units, which divide every
-  quantum, over the same whole rounds
-* sustained: the complement weights are written during the first weight
-  rounds rather than after the throughput window
-* reset runs: shorter traffic before and after the resets, and quiet links
-  during the per-cycle core resets of reset_both
-* backpressure: random and stretched ready for 1,000 and 400 cycles rather
-  than 1,500 and 600
-* errors: fewer waits and AXI accesses between the repeated error cases
-* models: loops that the simulator does not unroll, and the reference model
-  passes by a scheduler whose state cannot change in the cycle
+* Checks that need no weights run while AXI work leaves the core idle: the
+  backlog of 24 and the occupancy sweeps during the AXI run's table writes and
+  read-back, and the late answers during the AXI reset run's per-cycle resets.
+  Each AXI access takes a ticket for its channel, and a series of table writes
+  waits while a read is under way, because the slave serves a waiting write
+  first.
+* At three classes the adjacent pairs from class 2 run in the permutation run,
+  whose traffic covers the writes of their table.
+* Traffic managers keep four packets a backlogged flow rather than 15 where no
+  check counts on the depth (the throughput window, the last half of the weight
+  rounds, and the background traffic of the AXI, error, reset and backpressure
+  runs), so that the drains are shorter.
+* sustained: the weight rounds use packets of 36 units, so each quantum takes
+  the fewest grants, and they still end on the same boundaries
+* backpressure: random and stretched ready for 400 and 700 cycles, and the
+  one-sided stretches for 300 each
+* axi: 200 and 150 cycles of traffic between the commits under traffic
+* errors: the deficit range starts its refunds after the first boundary under
+  weight 15 instead of after a core reset, and weight 15 is written during the
+  traffic after the link errors
+* reset_both: after a core reset in an access, only a write's word and a
+  commit's count are read back, and the resets of each kind end two core cycles
+  after the access
 
-The virus run, whose activity gives the power for IR, is unchanged cycle for
-cycle. Times are the mean of four rounds in which the bench of ``88d2884``,
-last signed off in ``signoff_fsched_3``, and that of ``6cb1421`` ran
-alternately on one core:
+The virus run is unchanged cycle for cycle. One check was added, at two and
+three classes: a traffic manager answers with a fix of +63, so that a round
+boundary finds ready flows at or below zero after their quantum, which must stay
+out of the pick. Every input flow must meet such a boundary.
 
-============== ======== ======== ========= =========
-run            cycles   cycles   time (s)  time (s)
-               before   after    before    after
-============== ======== ======== ========= =========
-sustained      17,259   16,959   6.90      6.05
-virus          3,959    3,959    1.59      1.50
-latency        1,526    1,526    0.54      0.48
-permutation    2,896    2,896    1.23      1.11
-fairness       12,409   5,853    4.55      1.84
-backpressure   6,859    5,450    2.82      2.02
-axi            15,778   10,196   5.67      3.31
-reset_core     3,217    2,606    1.25      0.91
-reset_axi      3,439    3,243    1.46      1.26
-reset_both     13,266   12,925   5.52      4.13
-errors         12,432   10,394   4.64      3.52
-total          93,040   76,007   36.17     26.13
-============== ======== ======== ========= =========
+Simulated cycles (the bench of ``e7d4206`` before, the sign-off build):
 
-The sign-off command's bench check on ``6cb1421`` took 25.9 s. The figures
-are unchanged but for the fairness ratios, 16.347 at the input and 16.747 at
-the output (16.277 and 16.988 with one-unit packets).
+============== ======== ======== ======== ========
+run            two      two      three    three
+               before   after    before   after
+============== ======== ======== ======== ========
+sustained      16,959   12,713   23,787   19,139
+virus          5,075    5,075    6,039    6,039
+latency        1,526    1,526    1,526    1,526
+permutation    2,896    1,511    3,552    3,799
+fairness       5,853    5,853    9,953    7,033
+backpressure   5,450    3,993    6,015    4,400
+axi            10,196   9,248    10,658   9,372
+reset_core     2,606    2,256    3,162    2,634
+reset_axi      3,243    2,634    3,710    2,866
+reset_both     12,925   10,381   13,472   10,730
+errors         10,394   5,854    13,964   7,660
+total          76,123   61,044   95,838   75,198
+============== ======== ======== ======== ========
+
+The seconds are in the run record ``bench_c3_1``. The machine was shared, and
+single runs varied by up to a factor of two between rounds, so only the means
+of alternating rounds are compared there.
 
 Power virus
 -----------
@@ -280,7 +294,18 @@ Weaknesses
 * The idle window shows a gate that stays open. A gate that opens too often
   under traffic, for a flow that cannot be picked, is not checked.
 * The time figures come from a machine that other jobs were using, and
-  single rounds varied by up to 2 s.
+  single rounds varied by up to 2 s. At three classes the bench is near the
+  sign-off's 40 s: about 38 s on a quiet machine, and 41 to 42 s in the
+  sign-off's own count while the machine carried a load of about 7.
+* ERRORS is the OR of every scheduler, so a dead credit-over or backlog-over bit
+  at one flow is hidden while the sweeps raise the same bit at every other flow.
+  Two mutants of the three-class tile draw survive for this reason. Checking
+  each flow alone would take an AXI read and clear per flow, about 50 cycles
+  each, or 38,000 cycles for the whole top.
+* The throughput window starts from the state after reset. When the backlog of
+  24 ran before it, the same window gave 15.956 dequeues a cycle at two classes,
+  with the reference model in agreement, so the figure depends on the state that
+  the window starts from.
 * The virus leads the top's total by 0.5% only, and its top's own cells
   draw the least of all runs. The load on the top's grid from its own cells
   is higher in every other run.
