@@ -9,8 +9,9 @@ The north edge has no pins. Inside are eight copies of the hardened tile
 ports and registers are specified in the Interface specification, and the
 floorplan, clocking and budgets are derived in the implementation plan.
 
-Both levels are signed off. Figures name the run that measured them (see
-``runs/``), and the limits that still stand are listed under Known limits.
+Both levels of the two-class design are signed off. Figures name the run
+that measured them (see ``runs/``), and the limits that still stand are
+listed under Known limits.
 
 Pins
 ----
@@ -186,14 +187,13 @@ grid                        M9 vertical and M8 horizontal straps, 1.6 um
 supply at the IR corner     0.63 V at SS
 =========================== ===============================================
 
-In the virus run at SS the block draws 57.8 mW (``make_signoff_4``): 41.3 mW
-in the eight tiles (5.16 mW each), 6.3 mW counted
-for the SRAM (its Liberty power and the specification's 4 mW) and 10.2 mW in
-the top's own cells, from a simulation without cell delays. That is 92 mA on
-each rail at 0.63 V, or 3.7 mA a bump on average, and 115 mA at 1.25 times the
-virus power. The project's power table shows that no other bench run draws
-more, though ``reset_axi`` comes within 0.5% at the top and the top's own
-cells draw more in every other run (``runs/power_runs.txt``).
+In the virus run at SS the block draws 71.3 mW (``make_signoff_5``): 45.0 mW
+in the eight tiles (5.62 mW each), the SRAM counted at its Liberty power and
+the specification's 4 mW, and the top's own cells, from a simulation without
+cell delays. That is 113 mA on each rail at 0.63 V, or 4.5 mA a bump on
+average, and 141 mA at 1.25 times the virus power. The project's power check
+shows that no other bench run draws more in any half of a tile, any region of
+the top or any total (``runs/power_regions_2.txt``).
 
 The static drop limits count from the bump pads. They are 2.4% on all cells
 and 1.6% on clock-tree cells at the power-virus power (3% and 2% at 1.25
@@ -204,16 +204,17 @@ them. What the block uses of them (``runs/ir_virus.txt``):
 ============================== ========= ========= ======== =================
 figure                         VDD       VSS       limit    worst at
 ============================== ========= ========= ======== =================
-tile, all cells                0.204%    0.221%    1.2%     a leaf clock
-                                                            buffer
-tile, clock-tree cells         0.204%    0.221%    0.4%     ``clkbuf_leaf_8_clk``
-top, own cells                 1.066%    0.907%    1.2%     the SRAM
-top, own clock-tree cells      0.575%    0.546%    1.2%     ``clkbuf_leaf_3__04804_``,
+tile, all cells                0.227%    0.248%    1.2%     fill and buffers at the
+                                                            east edge
+tile, clock-tree cells         0.224%    0.236%    0.4%     clock gates of a flow
+                                                            and an answer register
+top, own cells                 1.083%    0.918%    1.2%     the SRAM
+top, own clock-tree cells      0.605%    0.563%    1.2%     ``clkbuf_leaf_3__04804_``,
                                                             ``clkbuf_0_clk``
-flat, all cells                0.845%    0.777%    2.4%     tile 2 (VDD), tile 7
+flat, all cells                0.933%    0.860%    2.4%     tile 2 (VDD), tile 7
                                                             (VSS)
-flat, clock-tree cells         0.845%    0.777%    1.6%     same
-flat at 1.25 times the power   1.057%    0.972%    3.0%     same
+flat, clock-tree cells         0.929%    0.847%    1.6%     same
+flat at 1.25 times the power   1.166%    1.074%    3.0%     same
 ============================== ========= ========= ======== =================
 
 The flat figures add the top's drop at each tile's supply pins to the tile's
