@@ -51,3 +51,4 @@ c3_signoff_tile_1,2026-12-24,645b8fe,fsched_c3_tile,sign-off,36,0,16,0,0,9537,56
 c3_signoff_top_1,2026-12-24,645b8fe,fsched_c3,sign-off (stopped in DRC),,,,,,,,layout and timing checks passed up to DRC; bench failed as in the tile; IR 0.97% VDD and 1.12% VSS at the SRAM
 record_fsched_tile_6,2026-12-25,2a3f4b5,fsched_tile,sign-off --record,50,0,15,0,0,5752,56.3,two-class layouts of release 1.0 on the per-region virus: SIGNOFF PASS (27 checks; record written); power 5.62 mW; IR 0.248%
 record_fsched_6,2026-12-25,2a3f4b5,fsched,sign-off power and ir --record,,,,,,,,the top's power on the per-region virus with each tile at 5.62 mW: 71.3 mW (57.8 before); IR 1.08% VDD and 0.92% VSS at the SRAM
+make_signoff_5,2026-12-25,6362866,both,make signoff --release,57,0,9,0,0,,,clean clone beside the locked limits in 114 min with the release bars: SIGNOFF PASS at both levels (28 and 30 checks) and every project check; per-region virus: tile 5.62 mW and top 71.3 mW; IR tile 0.248%; top 1.083% at the SRAM; flat 0.933%; synthesized netlists and DEFs byte for byte those of release 1.0
