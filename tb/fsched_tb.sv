@@ -2463,6 +2463,9 @@ module fsched_tb;
   task automatic backlog_of_24();
     len_mode <= LEN_FIXED;
     len_fixed <= 5;
+    // The arrivals carry len_fixed as their head length, so the new value must land before the first
+    // of them. Otherwise the head that they announce depends on the simulator's order of events.
+    wait_cycles(1);
     for (int f = 0; f < flow_count; f++) begin
       for (int p = 0; p < port_count; p++) begin
         tm_arrive(p, (f + NUM_CLASSES * p) % NUM_FLOWS, 15);
