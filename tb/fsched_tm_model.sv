@@ -204,6 +204,7 @@ module fsched_tm_model
     int delay;
     logic arrival;
     logic answer;
+    logic [NUM_FLOWS-1:0] port_backlogged;
 
     cycle = cycle + 1;
 
@@ -353,8 +354,9 @@ module fsched_tm_model
         end
 
         // PACKET SOURCES
+        port_backlogged = backlogged[p*NUM_FLOWS +: NUM_FLOWS];
         for (int f = 0; f < flow_count; f++) begin
-          if (backlogged[p*NUM_FLOWS + f] && created[p][f] - granted[p][f] < backlog_depth)
+          if (port_backlogged[f] && created[p][f] - granted[p][f] < backlog_depth)
             created[p][f] = granted[p][f] + backlog_depth;
           if (add_all)
             created[p][f] += add_count;
@@ -491,14 +493,15 @@ module fsched_tm_model
     end
 
     // DRAINED
+    // The search stops at the first flow with work left, which under traffic is one of the first.
     idle = (tm_req_valid == '0) && (inject_waiting == '0);
-    for (int p = 0; p < port_count; p++) begin
+    for (int p = 0; p < port_count && idle; p++) begin
       if (answer_head[p] != answer_tail[p] || sweep_next[p] < NUM_FLOWS)
         idle = 1'b0;
       for (int r = 0; r < RING; r++)
         if (keep_valid[p][r])
           idle = 1'b0;
-      for (int f = 0; f < flow_count; f++)
+      for (int f = 0; f < flow_count && idle; f++)
         if (created[p][f] != granted[p][f] || announced[p][f] != created[p][f] || answered[p][f] != granted[p][f])
           idle = 1'b0;
     end

@@ -521,11 +521,12 @@ module fsched_xb_model
     end
 
     // DRAINED
+    // The search stops at the first queue with work left, which under traffic is one of the first.
     idle = (xb_st_valid == '0) && (inject_waiting == '0);
-    for (int o = 0; o < port_count; o++) begin
+    for (int o = 0; o < port_count && idle; o++) begin
       if (answer_head[o] != answer_tail[o] || sweep_next[o] < NUM_FLOWS)
         idle = 1'b0;
-      for (int q = 0; q < flow_count; q++)
+      for (int q = 0; q < flow_count && idle; q++)
         if (received[o][q] != dequeued[o][q] || announced[o][q] != received[o][q] ||
             answered[o][q] != dequeued[o][q] || phantom[o][q] != 0)
           idle = 1'b0;
