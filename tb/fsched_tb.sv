@@ -184,6 +184,7 @@ module fsched_tb;
   logic  xb_idle;
   int    cycle;
   int    watchdog_cycles;
+  int    drain_quiet;      // idle cycles that end a drain
   logic  x_check;
   logic  measure;
   int    window_cycles;
@@ -610,6 +611,7 @@ module fsched_tb;
   localparam int SHALLOW_BACKLOG = 4;
 
   task automatic set_defaults();
+    drain_quiet       = 8;
     backlogged        <= '0;
     backlog_depth     <= 15;
     len_mode          <= LEN_RANDOM;
@@ -742,7 +744,7 @@ module fsched_tb;
     backlogged <= '0;
     quiet = 0;
     waited = 0;
-    while (quiet < 20) begin
+    while (quiet < drain_quiet) begin
       @(posedge clk);
       quiet = (tm_idle && xb_idle && tm_gnt_valid == '0 && xb_deq_valid == '0) ? quiet + 1 : 0;
       waited++;
@@ -792,17 +794,31 @@ module fsched_tb;
   // A lost credit shows as fewer grants, and an extra one as a ninth packet in a crosspoint queue.
   // With overfill, every flow then sits at a backlog of one and no credit, and an arrival of that
   // many packets takes it past 15. The flow must keep 15 and grant exactly those once the
-  // crossbar answers again.
+  // crossbar answers again. The audit waits until every flow has its eight grants, and then long
+  // enough for a ninth, which a flow with a credit too many takes as soon as the others have none.
+  localparam int AUDIT_TAIL_CYCLES = 24;
+
   task automatic credit_audit(input string label, input int overfill = 0);
     int start [NUM_PORTS][NUM_FLOWS];
     int shown;
+    int waited;
+    int short_flows;
     for (int p = 0; p < port_count; p++)
       for (int f = 0; f < flow_count; f++)
         start[p][f] = u_tm.granted[p][f];
     xb_status_hold <= '1;
     @(posedge clk);
     tm_add_all(CREDITS + 1);
-    wait_cycles(NUM_FLOWS * CREDITS + 120);
+    waited = 0;
+    do begin
+      wait_cycles(8);
+      waited += 8;
+      short_flows = 0;
+      for (int p = 0; p < port_count; p++)
+        for (int f = 0; f < flow_count; f++)
+          short_flows += (u_tm.granted[p][f] - start[p][f] < CREDITS);
+    end while (short_flows > 0 && waited < NUM_FLOWS * CREDITS + 120);
+    wait_cycles(AUDIT_TAIL_CYCLES);
     shown = 0;
     for (int p = 0; p < port_count; p++)
       for (int f = 0; f < flow_count; f++)
@@ -1351,6 +1367,10 @@ module fsched_tb;
     int accesses;
     logic [31:0] data;
     watchdog_cycles = 9000;
+
+    // The released power and IR figures rest on this run, so its drain keeps the 20 idle cycles that
+    // every drain had when they were taken.
+    drain_quiet = 20;
     len_mode <= LEN_ALTERNATE;
     backlogged <= '1;
     xb_transit <= 1;
@@ -1484,7 +1504,8 @@ module fsched_tb;
       latency = 99;
     end
     watch_flow[port] <= -1;
-    wait_cycles(30);
+    settle(60, "latency");
+    wait_cycles(4);
   endtask
 
   // The flow takes its eight credits while the crossbar announces nothing, then the
@@ -1836,9 +1857,10 @@ module fsched_tb;
     join
     drain(3000, "fairness");
 
-    // One weight-15 flow among weight-0 flows, at input 1 and at output 0. Packets of four units
-    // still divide every quantum, and a round takes a quarter of the grants of one-unit packets.
-    len_fixed <= 4;
+    // One weight-15 flow among weight-0 flows, at input 1 and at output 0. Packets of 16 units
+    // still divide every quantum, so that a round takes four grants of each light flow and 64 of
+    // the heavy one.
+    len_fixed <= 16;
     held = table_words;
     table_words = '0;
     set_weight(NUM_CLASSES * 1, 3, 15);
@@ -1862,14 +1884,18 @@ module fsched_tb;
     held = table_words;
     pair_weights(1);
     fork
-      check_ratio("input", 1, 2, 3, light_in);
-      check_ratio("output", NUM_PORTS, 2, 0, light_out);
+      begin
+        fork
+          check_ratio("input", 1, 2, 3, light_in);
+          check_ratio("output", NUM_PORTS, 2, 0, light_out);
+        join
+        drain(3000, "fairness 16:1");
+      end
       begin
         wait_axi_edge();
         write_table(table_words, held);
       end
     join
-    drain(3000, "fairness 16:1");
 
     // adjacent pairs from class 1, whose weights were written meanwhile, with the partners answering
     // at once again
@@ -1996,12 +2022,13 @@ module fsched_tb;
     expect_read(COMMITS, 32'h0, 32'hFFFF, "COMMITS after reset");
 
     // The register and table accesses below leave the core idle, which meanwhile takes the backlog
-    // of 24 and the occupancy sweeps from the link error checks.
+    // of 24, the occupancy sweeps and the answers with nothing unanswered from the link error checks.
     fork
       begin
         backlog_of_24();
         expect_errors(5'b00001, "backlog of 24 in the cycle of a grant");
         occupancy_sweeps();
+        unanswered_answers();
       end
       begin
         // read-only registers ignore writes
@@ -2356,12 +2383,13 @@ module fsched_tb;
     // The core reset in each cycle of a table read, a table write and a commit. The links stay
     // quiet here, since the resets in mid-traffic are tested above and in the core reset run,
     // and a busy core makes each of these resets slower to simulate. The measured length counts
-    // one AXI cycle past the response, so the last two resets come after the access has ended.
+    // one AXI cycle past the response, so the last reset lands in the cycle in which the response
+    // is taken.
     backlogged <= '0;
     kinds = 3;
     for (int kind = 0; kind < kinds; kind++) begin
       access_cycles(kind, length);
-      for (int k = 0; k <= 2 * length; k++) begin
+      for (int k = 0; k <= 2 * length - 2; k++) begin
         word = USED_WORDS + k % (TABLE_WORDS - USED_WORDS);
         fork
           raw_access(kind, word, 32'hFFFF_FFFF, 4'hF, resp, data, done);
@@ -2496,6 +2524,16 @@ module fsched_tb;
     occupancy_sweep(15);
   endtask
 
+  // An answer with no grant unanswered, at one input at a time, because ERRORS is the OR of every
+  // scheduler and one input alone would hide a dead bit at the others. It needs no weights, so it runs
+  // while the AXI run's table accesses leave the core idle.
+  task automatic unanswered_answers();
+    for (int p = 0; p < port_count; p++) begin
+      tm_inject(p, 1'b0, 0, 0, 0, 1'b1, 7, 3, 5);
+      expect_error_bits(5'b01000, $sformatf("answer with nothing unanswered at input %0d", p));
+    end
+  endtask
+
   task automatic run_errors();
     int                   start;
     int                   taken;
@@ -2517,13 +2555,6 @@ module fsched_tb;
     wait_cycles(20);
     tm_inject(0, 1'b1, 0, 1, 5, 1'b0, 0, 0, 0);
     expect_errors(5'b00001, "backlog over 15");
-
-    // An answer with no grant unanswered, at one input at a time, because ERRORS is the OR of
-    // every scheduler and one input alone would hide a dead bit at the others.
-    for (int p = 0; p < port_count; p++) begin
-      tm_inject(p, 1'b0, 0, 0, 0, 1'b1, 7, 3, 5);
-      expect_error_bits(5'b01000, $sformatf("answer with nothing unanswered at input %0d", p));
-    end
 
     // parts naming flows and queues past the last one
     tm_inject(4, 1'b1, NUM_FLOWS + 2, 2, 5, 1'b1, 63, 0, 5);
