@@ -966,16 +966,16 @@ permutation      one flow per port in one class, the rate against ``8 / (10 + d)
 axi              half-word and byte writes, read-back, commits while busy, the
                  clear after a core reset, SLVERR cases; while the table is
                  written and read, a backlog of exactly 24 in the cycle of a grant
-                 at every flow and occupancy over 8 at every queue
+                 at every flow, occupancy over 8 at every queue and the
+                 unanswered-answer bit at each input in turn
 reset            each reset alone in mid-traffic at its minimum length, both
                  together, from a random start, an access in the first cycle after
                  each, partner models reset with ``rst_n``; during the AXI resets,
                  answers that reach flows with eight or more grants unanswered
 errors           partners that break the link rules, the ERRORS bits and the
                  dropped parts, credit over 8 and backlog over 15 at every flow,
-                 the unanswered-answer bit at each input in turn, deficits driven
-                 below the quantum and every input deficit driven to its 2,047
-                 limit by refunds
+                 deficits driven below the quantum and every input deficit driven
+                 to its 2,047 limit by refunds
 ================ ====================================================================
 
 Sign-off (``signoff``) runs on both levels, ``fsched_tile`` and ``fsched``,

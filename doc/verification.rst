@@ -108,63 +108,95 @@ Run time
 --------
 
 The sign-off allows the bench's runs 40 s together, and gate simulation and
-mutants repeat them. The design takes about 80% of each simulated cycle, and a
-cycle costs about 1.5 times as much at three classes as at two, so the bench
-that took 29 s at two classes took about 48 s at three. We cut cycles where a
-run waited with nothing to check, and kept every check, window and figure:
+mutants repeat them. The design takes about 85% of each simulated cycle, even
+in the runs whose links are mostly quiet, and a cycle costs about 1.5 times as
+much at three classes as at two. The partner models and the reference model
+take most of the rest. Both partner models now stop their idle test at the
+first flow or queue with work left, so under traffic they no longer scan all
+768 flows and queues every cycle.
+
+We cut cycles where a run waited with nothing to check, and kept every check,
+window and figure:
 
 * Checks that need no weights run while AXI work leaves the core idle: the
-  backlog of 24 and the occupancy sweeps during the AXI run's table writes and
-  read-back, and the late answers during the AXI reset run's per-cycle resets.
-  Each AXI access takes a ticket for its channel, and a series of table writes
-  waits while a read is under way, because the slave serves a waiting write
-  first.
+  backlog of 24, the occupancy sweeps and the answers with nothing unanswered
+  (one input at a time) during the AXI run's table writes and read-back, and
+  the late answers during the AXI reset run's per-cycle resets. Each AXI access
+  takes a ticket for its channel, and a series of table writes waits while a
+  read is under way, because the slave serves a waiting write first.
 * At three classes the adjacent pairs from class 2 run in the permutation run,
   whose traffic covers the writes of their table.
 * Traffic managers keep four packets a backlogged flow rather than 15 where no
   check counts on the depth (the throughput window, the last half of the weight
   rounds, and the background traffic of the AXI, error, reset and backpressure
   runs), so that the drains are shorter.
+* A drain ends after 8 idle cycles rather than 20. The virus run keeps 20,
+  because the released power and IR figures rest on it as it is.
+* A credit audit ends 24 cycles after every flow has taken its eight grants,
+  rather than after a fixed 504 cycles (384 at two classes). A flow with a
+  credit too many takes its ninth grant as soon as the others have none.
 * sustained: the weight rounds use packets of 36 units, so each quantum takes
   the fewest grants, and they still end on the same boundaries
+* fairness: the 16:1 rounds use packets of 16 units, which divide both quanta,
+  so a round takes 4 grants of each light flow and 64 of the heavy one rather
+  than 16 and 256. Their drain runs beside the writes of the next table.
 * backpressure: random and stretched ready for 400 and 700 cycles, and the
   one-sided stretches for 300 each
 * axi: 200 and 150 cycles of traffic between the commits under traffic
+* latency: each request waits until the traffic has settled rather than a
+  fixed 30 cycles
 * errors: the deficit range starts its refunds after the first boundary under
   weight 15 instead of after a core reset, and weight 15 is written during the
   traffic after the link errors
 * reset_both: after a core reset in an access, only a write's word and a
-  commit's count are read back, and the resets of each kind end two core cycles
-  after the access
+  commit's count are read back, and the per-cycle core resets end in the cycle
+  in which the response is taken. The measured length counts one AXI cycle past
+  the response, so the resets run from 0 to ``2 * length - 2`` core cycles
+  after the access starts.
 
-The virus run is unchanged cycle for cycle. One check was added, at two and
-three classes: a traffic manager answers with a fix of +63, so that a round
-boundary finds ready flows at or below zero after their quantum, which must stay
-out of the pick. Every input flow must meet such a boundary.
+The virus run is unchanged cycle for cycle. We checked this with a dump of
+every top-level port of the DUT at each falling clock edge, from a build with
+a monitor bound into ``fsched`` that only that comparison uses, before and
+after the change at both class counts (run record ``bench_c3_2``).
 
-Simulated cycles (the bench of ``e7d4206`` before, the sign-off build):
+Simulated cycles (the sign-off build, ``1365ec3`` before and ``fa045b6``
+after):
 
 ============== ======== ======== ======== ========
 run            two      two      three    three
                before   after    before   after
 ============== ======== ======== ======== ========
-sustained      16,959   12,713   23,787   19,139
-virus          5,075    5,075    6,039    6,039
-latency        1,526    1,526    1,526    1,526
-permutation    2,896    1,511    3,552    3,799
-fairness       5,853    5,853    9,953    7,033
-backpressure   5,450    3,993    6,015    4,400
-axi            10,196   9,248    10,658   9,372
-reset_core     2,606    2,256    3,162    2,634
-reset_axi      3,243    2,634    3,710    2,866
-reset_both     12,925   10,381   13,472   10,730
-errors         10,394   5,854    13,964   7,660
-total          76,123   61,044   95,838   75,198
+sustained      12,713   12,665   19,139   19,103
+virus          5,047    5,047    6,012    6,012
+latency        1,526    1,152    1,526    1,152
+permutation    1,511    1,499    3,799    3,799
+fairness       5,853    4,715    7,033    5,781
+backpressure   3,993    3,881    4,400    4,288
+axi            9,248    9,684    9,372    9,828
+reset_core     2,256    2,144    2,634    2,522
+reset_axi      2,634    2,622    2,866    2,854
+reset_both     10,381   8,840    10,730   9,220
+errors         5,854    4,978    7,660    6,782
+total          61,016   57,227   75,171   71,341
 ============== ======== ======== ======== ========
 
-The seconds are in the run record ``bench_c3_1``. The machine was shared, and
-single runs varied by up to a factor of two between rounds, so only the means
-of alternating rounds are compared there.
+The AXI run grows by 456 cycles, because the answers with nothing unanswered
+share its AXI channels with the table read-back. Most of what is left is bound
+by the design, not by waiting:
+
+* A table write takes 7 AXI cycles (14 core cycles), so a full table takes
+  2,686 core cycles at three classes and 1,792 at two. The sustained run's first
+  table, its two pair-sweep tables and the permutation run's table of the
+  adjacent pairs from class 2 are written while the core has less to do than
+  the writes take, which leaves about 5,600 cycles at three classes bound by
+  the writes.
+* Each per-cycle core reset of the both-resets run waits for the table's clear
+  of 128 cycles before the next access, about 175 cycles an iteration and 43
+  iterations at three classes.
+* The weight rounds of the sustained run need whole rounds at every scheduler
+  under each table, and the output halves drain full crosspoint queues.
+
+The seconds are in the run record ``bench_c3_2``.
 
 Power virus
 -----------
@@ -282,19 +314,29 @@ Weaknesses
   netlists nor counts it against the mutants.
 * The idle window shows a gate that stays open. A gate that opens too often
   under traffic, for a flow that cannot be picked, is not checked.
-* The time figures come from a machine that other jobs were using, and
-  single rounds varied by up to 2 s. At three classes the bench is near the
-  sign-off's 40 s: about 38 s on a quiet machine, and 41 to 42 s in the
-  sign-off's own count while the machine carried a load of about 7.
+* The time figures come from a machine that other jobs were using, and a
+  single run varied by up to 20% between rounds. At three classes the bench is
+  still near the sign-off's 40 s. The sign-off counts the runs' processor
+  time, which also grows with the machine's load. Run side by side at a load of
+  about 8, the bench of ``1365ec3`` took 41.8 s and this one 39.0 s, and this
+  one took 41.9 s in the mutant run at a load of about 13 (run record
+  ``bench_c3_2``).
+* The run-time cuts fall short of their aim of 64,000 cycles at three classes.
+  What is left is bound by the table writes, the clear after each core reset
+  and whole weight rounds (Run time), and shorter runs would need fewer checks
+  or shorter windows.
 * ERRORS is the OR of every scheduler, so a dead credit-over or backlog-over bit
   at one flow is hidden while the sweeps raise the same bit at every other flow.
   Two mutants of the three-class tile draw survive for this reason. Checking
   each flow alone would take an AXI read and clear per flow, about 50 cycles
-  each, or 38,000 cycles for the whole top.
+  each, or 38,000 cycles for the whole top and 4,800 for the 96 input flows of
+  one tile with both bits in one window. Either is more than the bench can
+  spend under the sign-off's 40 s.
 * The throughput window starts from the state after reset. When the backlog of
   24 ran before it, the same window gave 15.956 dequeues a cycle at two classes,
-  with the reference model in agreement, so the figure depends on the state that
-  the window starts from.
+  and after the credit sweep and the backlog sweep of 15 it gave 15.779 at two
+  classes and 15.808 at three, with the reference model in agreement each time,
+  so the figure depends on the state that the window starts from.
 * The virus leads the tile west halves by 1.1% only, in zero-delay activity.
   One flow in 32 runs at its credit limit, not every flow, because a flow at
   zero credit shuts its bank's gate and the west halves then fall below
@@ -302,6 +344,7 @@ Weaknesses
 * The virus reaches its full load only after the queues fill. A longer run
   would draw more on average, and a shorter one less.
 * The shortened runs changed the activity of every run but the virus, and the
-  power check has not yet run on them.
+  power check has not yet run on them. Each cut removes idle cycles, so it
+  raises a run's mean power a little.
 * The power check keeps each run's activity until the netlists or the bench
   change. A changed reset time is caught by the window check, not rerun.
