@@ -1857,10 +1857,11 @@ module fsched_tb;
     join
     drain(3000, "fairness");
 
-    // One weight-15 flow among weight-0 flows, at input 1 and at output 0. Packets of 16 units
-    // still divide every quantum, so that a round takes four grants of each light flow and 64 of
-    // the heavy one.
-    len_fixed <= 16;
+    // One weight-15 flow among weight-0 flows, at input 1 and at output 0. Packets of four units
+    // still divide every quantum, and a round takes a quarter of the grants of one-unit packets.
+    // Longer packets would end the rounds sooner but move the measured ratios, which are recorded
+    // figures of the released design.
+    len_fixed <= 4;
     held = table_words;
     table_words = '0;
     set_weight(NUM_CLASSES * 1, 3, 15);
