@@ -137,9 +137,10 @@ window and figure:
   credit too many takes its ninth grant as soon as the others have none.
 * sustained: the weight rounds use packets of 36 units, so each quantum takes
   the fewest grants, and they still end on the same boundaries
-* fairness: the 16:1 rounds use packets of 16 units, which divide both quanta,
-  so a round takes 4 grants of each light flow and 64 of the heavy one rather
-  than 16 and 256. Their drain runs beside the writes of the next table.
+* fairness: the drain of the 16:1 rounds runs beside the writes of the next
+  table. Their packets stay at four units. Packets of 16 units would take a
+  quarter of the grants, but they moved the measured ratios by 4% at two
+  classes, and the sign-off record holds the released figures to 2%.
 * backpressure: random and stretched ready for 400 and 700 cycles, and the
   one-sided stretches for 300 each
 * axi: 200 and 150 cycles of traffic between the commits under traffic
@@ -159,7 +160,7 @@ every top-level port of the DUT at each falling clock edge, from a build with
 a monitor bound into ``fsched`` that only that comparison uses, before and
 after the change at both class counts (run record ``bench_c3_2``).
 
-Simulated cycles (the sign-off build, ``1365ec3`` before and ``fa045b6``
+Simulated cycles (the sign-off build, ``1365ec3`` before and ``e512942``
 after):
 
 ============== ======== ======== ======== ========
@@ -170,14 +171,14 @@ sustained      12,713   12,665   19,139   19,103
 virus          5,047    5,047    6,012    6,012
 latency        1,526    1,152    1,526    1,152
 permutation    1,511    1,499    3,799    3,799
-fairness       5,853    4,715    7,033    5,781
+fairness       5,853    5,829    7,033    7,009
 backpressure   3,993    3,881    4,400    4,288
 axi            9,248    9,684    9,372    9,828
 reset_core     2,256    2,144    2,634    2,522
 reset_axi      2,634    2,622    2,866    2,854
 reset_both     10,381   8,840    10,730   9,220
 errors         5,854    4,978    7,660    6,782
-total          61,016   57,227   75,171   71,341
+total          61,016   58,341   75,171   72,569
 ============== ======== ======== ======== ========
 
 The AXI run grows by 456 cycles, because the answers with nothing unanswered

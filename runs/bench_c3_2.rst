@@ -239,3 +239,25 @@ Not run
 * Gate simulation, and the four-state and random-start runs
   (``make bench-4state``, ``make bench-random-start``).
 * Coverage and mutants of the top levels.
+
+Fairness packets kept at four units
+-----------------------------------
+
+The sign-off record holds the released two-class figures to 2%, and the
+16-unit packets moved ``fairness_ratio_input`` by 4.0% there, so the two-class
+design would no longer reproduce its record. ``e512942`` puts the packets of
+the 16:1 rounds back to four units and keeps their drain beside the next table
+write. The ratios are again 16.347 and 16.747 at two classes and 15.958 and
+16.328 at three (``make bench`` and ``make bench-c3``). The fairness run takes
+5,829 cycles at two classes and 7,009 at three in the sign-off build, so the
+bench takes 58,341 and 72,569 cycles, 4.4% and 3.5% fewer than at ``1365ec3``.
+The seconds above were not measured again; scaled by the cycles, the
+three-class bench takes about 40 s in the sign-off's count at a load of 8 to 9
+and about 36 s at a load of 6.
+
+Before the merge, ``737c04a`` made the backlog-of-24 check wait a
+cycle after it sets the fixed head length. Its arrivals carry that length, and
+in the four-state simulator the nonblocking update had not landed, so the AXI
+run failed there at both class counts while Verilator passed. Every run now
+passes in both simulators at both class counts.
+
