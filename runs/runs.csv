@@ -52,3 +52,6 @@ c3_signoff_top_1,2026-12-24,645b8fe,fsched_c3,sign-off (stopped in DRC),,,,,,,,l
 record_fsched_tile_6,2026-12-25,2a3f4b5,fsched_tile,sign-off --record,50,0,15,0,0,5752,56.3,two-class layouts of release 1.0 on the per-region virus: SIGNOFF PASS (27 checks; record written); power 5.62 mW; IR 0.248%
 record_fsched_6,2026-12-25,2a3f4b5,fsched,sign-off power and ir --record,,,,,,,,the top's power on the per-region virus with each tile at 5.62 mW: 71.3 mW (57.8 before); IR 1.08% VDD and 0.92% VSS at the SRAM
 make_signoff_5,2026-12-25,6362866,both,make signoff --release,57,0,9,0,0,,,clean clone beside the locked limits in 114 min with the release bars: SIGNOFF PASS at both levels (28 and 30 checks) and every project check; per-region virus: tile 5.62 mW and top 71.3 mW; IR tile 0.248%; top 1.083% at the SRAM; flat 0.933%; synthesized netlists and DEFs byte for byte those of release 1.0
+c3_signoff_tile_2,2026-12-25,1365ec3,fsched_c3_tile,sign-off --record,36,0,16,0,0,9537,56.1,SIGNOFF PASS (26 checks; record written) on the layout of c3_tile_route_2 and the per-region virus: 7.85 mW; IR 0.358%; mutants 27/30 and 20/20; coverage 100%
+c3_signoff_top_2,2026-12-25,1365ec3,fsched_c3,sign-off --record,73,0,10,0,0,4813,,SIGNOFF PASS (29 checks; record written) on the layout of c3_top_route_1 with the tile of c3_signoff_tile_2: 87.9 mW; IR 0.97% VDD and 1.12% VSS at the SRAM; DRC 0 in 99 min at -j 4
+c3_checks_1,2026-12-25,737c04a,both c3,project checks in the main build,35,0,10,,,,,flat timing +34.6 ps setup (SS) and +9.7 ps hold (FF) in both modes; IR at tile clock cells 0.358% (limit 0.4%); flat sums 1.168% (1.460% at 1.25x); skew at port registers 12.4 ps; SLVT 5.4% and 12.8%; scan shift 19 and 163 chains; four-state reset: all PASS
