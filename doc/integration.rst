@@ -446,9 +446,9 @@ Three-class derivative
 
 The derivative (sign-off levels ``fsched_c3_tile`` and ``fsched_c3``) carries
 the three fabric classes of the Interface specification, 48 flows a scheduler,
-with ports, clocks, resets, budgets and link rules as above. It is not yet
-signed off. The figures below come from its first layouts (``c3_tile_route_2``
-and ``c3_top_route_1``) and its first sign-off runs (``runs/c3_signoff_1.rst``).
+with ports, clocks, resets, budgets and link rules as above. Its figures come
+from its sign-off runs on the layouts of ``c3_tile_route_2`` and
+``c3_top_route_1`` (``runs/c3_signoff_2.rst``).
 
 =========================== ============================ ============================
 item                        two classes                  three classes
@@ -459,8 +459,11 @@ weight words                64 copied a commit           96 copied a commit
 ``CONFIG`` register         classes field 2              classes field 3
 die                         481.788 x 249.48 um          613.116 x 301.32 um
 tile                        103.68 x 103.68 um           136.512 x 129.6 um
-bumps                       10 x 5                       12 x 6
+bumps                       10 x 5                       12 x 6, first (VDD) at
+                                                         x = 31.558, y = 25.66 um
 scan chains                 115 (13 a tile, 11 top)      163 (19 a tile, 11 top)
+power in the virus, SS      71.3 mW                      87.9 mW (7.85 mW a tile)
+current a rail at 0.63 V    113 mA (141 mA at 1.25x)     139 mA (174 mA at 1.25x)
 =========================== ============================ ============================
 
 * The pin names, widths and edges are those of the two-class design, but for
@@ -469,8 +472,26 @@ scan chains                 115 (13 a tile, 11 top)      163 (19 a tile, 11 top)
 * The strip-to-tile wire to the farthest tile takes 491 ps at SS over 450 um.
   The tile's budgets stay at 800 ps, no register is added, and the latencies
   are unchanged: 5 cycles from request to grant and 3 from dequeue to a usable
-  credit.
-* Its first top run gave a static drop of 0.97% on VDD and 1.12% on VSS at the
-  SRAM, within the top's 1.2% but on the release-1.0 virus. The SRAM's place
-  is to be taken again from the new bump map before its sign-off. Supply
-  current and the IR shares are given once it is signed off.
+  credit. In flat timing at SS the paths from the inputs keep +72.5 ps, those
+  to the outputs +150.9 ps and every register path +34.6 ps.
+* The port registers are clocked 505 ps after ``clk`` at SS and 315 ps at FF,
+  within 12.4 ps of each other, and the tiles' registers 22 ps before them.
+
+The static drop in the virus run, against the same shares as the two-class
+design:
+
+============================== ========= ========= ======== =================
+figure                         VDD       VSS       limit    worst at
+============================== ========= ========= ======== =================
+tile, all cells                0.338%    0.358%    1.2%     a clock leaf
+                                                            buffer (VSS)
+tile, clock-tree cells         0.317%    0.358%    0.4%     a clock leaf buffer
+top, own cells                 0.970%    1.121%    1.2%     the SRAM
+top, own clock-tree cells      0.548%    0.661%    1.2%     root and leaf buffers
+flat, all cells (pins + tile)  1.142%    1.168%    2.4%     tiles 5 and 4
+flat, clock-tree cells         1.121%    1.168%    1.6%     tiles 5 and 4
+============================== ========= ========= ======== =================
+
+The SRAM's place follows the same rule as in the two-class design, its pin edge
+at the foot of the centre channel. On the derivative's bump map it lies 2.9 um
+nearer a VDD bump than a VSS one, so VSS is its higher rail.
