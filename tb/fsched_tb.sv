@@ -1391,11 +1391,15 @@ module fsched_tb;
     out_sync <= '0;
 
     // Answers come 1 to 40 cycles after their grant, so a grant is charged either the head length or,
-    // while an answer is due, the longest length, which the answer then corrects.
+    // while an answer is due, the longest length, which the answer then corrects. The crossbar answers
+    // 24 to 56 cycles after the dequeue, so that a queue is often dequeued again while an answer is due
+    // and the answers' fix fields change with the packet lengths. With earlier answers the fix was
+    // mostly zero, and at three classes the crossbar links' repeaters in the south strip drew less than
+    // under the noise on idle links in the latency run.
     tm_answer_min <= 1;
     tm_answer_max <= 40;
-    xb_answer_min <= 1;
-    xb_answer_max <= 40;
+    xb_answer_min <= 24;
+    xb_answer_max <= 56;
 
     draw = mix(seed);
     zero_credit = 0;
