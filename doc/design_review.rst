@@ -327,9 +327,10 @@ plan's sections on both and the released design's records.
        the derivative tile's LEF, Liberty, GDS and sign-off report, and every
        project check takes its level and build root from the make target.
      - The sign-off runs of ``fsched_c3_tile`` and ``fsched_c3`` read the
-       files under ``build/c3`` (``runs/c3_signoff_1.rst``). The ``levels``
-       check of ``fsched_c3`` and the project checks on the derivative have
-       not yet run to the end.
+       files under ``build/c3``, and the ``levels`` check of ``fsched_c3``
+       passed on the derivative tile's report; every project check ran on
+       the derivative's files (``runs/c3_signoff_2.rst``). The derivative's
+       release run has not yet run.
    * - D2
      - The derivative and the virus change edit shared RTL and bench. A
        change that is equivalent at two classes can still give another
@@ -354,8 +355,9 @@ plan's sections on both and the released design's records.
        register is added, request to grant stays at 5 cycles and the credit
        loop at 3.
      - ``make links-top`` (``runs/c3_trial_1.rst``), the derivative top's
-       sign-off slack, and ``req_to_grant_cycles`` of 5 in its bench. Flat
-       timing of the derivative has not yet run.
+       sign-off slack, flat timing of the derivative (+72.5 ps from the
+       inputs, +150.9 ps to the outputs at SS, ``runs/c3_signoff_2.rst``),
+       and ``req_to_grant_cycles`` of 5 in its bench.
    * - D4
      - The virus goal counted tile totals only. In the hottest tile
        ``reset_axi`` drew more in the west half than the virus, the top's own
@@ -367,9 +369,9 @@ plan's sections on both and the released design's records.
        link fields, keeps flows clocked, holds one flow an input at its credit
        limit and adds AXI table traffic between commits.
      - ``make check-power-runs``, failing on the release-1.0 virus
-       (``runs/power_regions_1.txt``) and passing on the new one at two
-       classes (``runs/power_regions_2.txt``). The three-class check has not
-       yet run.
+       (``runs/power_regions_1.txt``), then at three classes in the south
+       strip, and passing at both class counts once the crossbar answers
+       late (``runs/power_virus_5.rst``).
    * - D5
      - Spare gates with tied inputs and spare flops outside the chains would
        break full scan and the rule that every cell serves the function.
