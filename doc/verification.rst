@@ -222,8 +222,9 @@ flows at the credit limit        the last class to the last output, at every
 idle link fields                 every bit flips in every cycle
 arrival parts                    a flow is announced once its backlog is down
                                  to three, the crossbar's in pairs
-answers                          1 to 40 cycles after their grant, the due one
-                                 that differs most from the last answer
+answers                          1 to 40 cycles after a grant and 24 to 56
+                                 after a dequeue, the due one that differs
+                                 most from the last answer
 commits                          10, each giving weights 1 to 15 to both output
                                  schedulers of another tile; inputs and the
                                  sign-off tile keep weight 0
@@ -296,6 +297,30 @@ top total           58.641        70.847       58.363 reset_axi +21.4%
 
 The other ten runs give the same figures as before. The check takes about 14
 minutes on four cores.
+
+At three classes the same virus failed in the south strip, where the latency
+run drew 2.4% more. The repeaters of the crossbar links' answer fields run
+through that strip, and the virus's answers carried no fix, because the
+crossbar answered before the queue was dequeued again, while the latency
+run's idle links carried noise. The crossbar now answers a dequeue 24 to 56
+cycles late, so that most answers correct the longest length
+(``runs/power_virus_5.rst``). The bench was also shortened meanwhile
+(Run time), which changed every other run. With both, the check passes at
+both class counts:
+
+=================== ======================== ========================
+figure              two classes              three classes
+=================== ======================== ========================
+smallest lead       +13.5%, east strip       +9.5%, south strip
+                    over ``latency``         over ``latency``
+tile west halves    +20.9% over reset_core   +20.4% over reset_core
+hottest tile        5.680 (``g_tile[0]``)    8.212 (``g_tile[0]``)
+top total           71.002                   91.327
+=================== ======================== ========================
+
+The figures are in ``runs/power_regions_3.txt`` (release-1.0 layouts) and
+``runs/power_regions_c3_2.txt`` (the derivative's layouts of
+``c3_signoff_2``).
 
 Not covered:
 
