@@ -303,7 +303,7 @@ run drew 2.4% more. The repeaters of the crossbar links' answer fields run
 through that strip, and the virus's answers carried no fix, because the
 crossbar answered before the queue was dequeued again, while the latency
 run's idle links carried noise. The crossbar now answers a dequeue 24 to 56
-cycles late, so that most answers correct the longest length
+cycles late, so that answers often correct the longest length
 (``runs/power_virus_5.rst``). The bench was also shortened meanwhile
 (Run time), which changed every other run. With both, the check passes at
 both class counts:
