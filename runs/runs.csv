@@ -55,3 +55,10 @@ make_signoff_5,2026-12-25,6362866,both,make signoff --release,57,0,9,0,0,,,clean
 c3_signoff_tile_2,2026-12-25,1365ec3,fsched_c3_tile,sign-off --record,36,0,16,0,0,9537,56.1,SIGNOFF PASS (26 checks; record written) on the layout of c3_tile_route_2 and the per-region virus: 7.85 mW; IR 0.358%; mutants 27/30 and 20/20; coverage 100%
 c3_signoff_top_2,2026-12-25,1365ec3,fsched_c3,sign-off --record,73,0,10,0,0,4813,,SIGNOFF PASS (29 checks; record written) on the layout of c3_top_route_1 with the tile of c3_signoff_tile_2: 87.9 mW; IR 0.97% VDD and 1.12% VSS at the SRAM; DRC 0 in 99 min at -j 4
 c3_checks_1,2026-12-25,737c04a,both c3,project checks in the main build,35,0,10,,,,,flat timing +34.6 ps setup (SS) and +9.7 ps hold (FF) in both modes; IR at tile clock cells 0.358% (limit 0.4%); flat sums 1.168% (1.460% at 1.25x); skew at port registers 12.4 ps; SLVT 5.4% and 12.8%; scan shift 19 and 163 chains; four-state reset: all PASS
+power_c3_1,2026-12-25,e512942,both c3,power check of every bench run,,,,,,,,FAIL in the top's south strip: latency 1.677 mW against the virus's 1.637 (-2.4%); every other region passed (runs/power_regions_c3_1.txt)
+power_virus_5,2026-12-25,9f76df4,both,power check of every bench run,,,,,,,,crossbar answers 24 to 56 cycles after a dequeue: PASS at three classes (smallest lead +9.5% south strip; hottest tile 8.212 mW; top 91.3 mW) and at two classes on the release-1.0 layouts (+13.5% east strip; 5.680 mW; 71.0 mW)
+record_c3_tile_1,2026-12-25,9f76df4,fsched_c3_tile,sign-off power and ir --record,,,,,,,,new virus: 8.049 mW (7.851 before); IR 0.433% at the crossbar status input buffers on the east edge
+virus_tile_3,2026-12-25,9f76df4,fsched_tile,sign-off power and ir only,,,,,,,,release-1.0 layout on the new virus: 5.652 mW (5.621 recorded); IR 0.262%
+c3_signoff_tile_3,2026-12-25,fe3a6c0,fsched_c3_tile,sign-off --record,36,0,16,0,0,9537,56.1,SIGNOFF PASS (26 checks) on the final bench and virus: 8.049 mW; IR 0.433%; mutants 27/30 and 20/20; coverage 100%; figures as recorded
+record_c3_top_2,2026-12-25,fe3a6c0,fsched_c3,sign-off power and ir --record,,,,,,,,each tile at 8.049 mW: 90.5 mW (87.9 before); IR 0.971% VDD and 1.124% VSS at the SRAM; make check-ir-clock-c3: tile clock cells 0.358%, flat 1.263% (1.579% at 1.25x), PASS
+ci_13,2026-12-25,fe3a6c0,both,.ci/run on a clean clone,,,,,,,,CI passed in 22 min; two-class top bench with coverage 99.05/98.86% and mutants 28/30 and 18/20

@@ -40,7 +40,7 @@ fsched_c3,exceptions,8
 fsched_c3,hold_slack_ns,0.009672
 fsched_c3,max_delays_ns,1.25
 fsched_c3,period_ns,1.25
-fsched_c3,power_mw,87.8745
+fsched_c3,power_mw,90.5198
 fsched_c3,setup_slack_ns,0.073013
 fsched_c3,synth_cells,14769
 fsched_c3,timed_endpoints,24338
