@@ -448,7 +448,8 @@ The derivative (sign-off levels ``fsched_c3_tile`` and ``fsched_c3``) carries
 the three fabric classes of the Interface specification, 48 flows a scheduler,
 with ports, clocks, resets, budgets and link rules as above. Its figures come
 from its sign-off runs on the layouts of ``c3_tile_route_2`` and
-``c3_top_route_1`` (``runs/c3_signoff_2.rst``).
+``c3_top_route_1`` (``runs/c3_signoff_2.rst``), with power and IR on the
+final virus (``c3_signoff_tile_3``, ``record_c3_top_2``).
 
 =========================== ============================ ============================
 item                        two classes                  three classes
@@ -462,8 +463,8 @@ tile                        103.68 x 103.68 um           136.512 x 129.6 um
 bumps                       10 x 5                       12 x 6, first (VDD) at
                                                          x = 31.558, y = 25.66 um
 scan chains                 115 (13 a tile, 11 top)      163 (19 a tile, 11 top)
-power in the virus, SS      71.3 mW                      87.9 mW (7.85 mW a tile)
-current a rail at 0.63 V    113 mA (141 mA at 1.25x)     139 mA (174 mA at 1.25x)
+power in the virus, SS      71.3 mW                      90.5 mW (8.05 mW a tile)
+current a rail at 0.63 V    113 mA (141 mA at 1.25x)     144 mA (180 mA at 1.25x)
 =========================== ============================ ============================
 
 * The pin names, widths and edges are those of the two-class design, but for
@@ -483,13 +484,14 @@ design:
 ============================== ========= ========= ======== =================
 figure                         VDD       VSS       limit    worst at
 ============================== ========= ========= ======== =================
-tile, all cells                0.338%    0.358%    1.2%     a clock leaf
-                                                            buffer (VSS)
-tile, clock-tree cells         0.317%    0.358%    0.4%     a clock leaf buffer
-top, own cells                 0.970%    1.121%    1.2%     the SRAM
-top, own clock-tree cells      0.548%    0.661%    1.2%     root and leaf buffers
-flat, all cells (pins + tile)  1.142%    1.168%    2.4%     tiles 5 and 4
-flat, clock-tree cells         1.121%    1.168%    1.6%     tiles 5 and 4
+tile, all cells                0.424%    0.433%    1.2%     status input buffers
+                                                            at the east edge
+tile, clock-tree cells         0.328%    0.358%    0.4%     a clock gate and a
+                                                            clock leaf buffer
+top, own cells                 0.971%    1.124%    1.2%     the SRAM
+top, own clock-tree cells      0.550%    0.665%    1.2%     root and leaf buffers
+flat, all cells (pins + tile)  1.249%    1.263%    2.4%     tiles 5 and 4
+flat, clock-tree cells         1.152%    1.188%    1.6%     tiles 5 and 4
 ============================== ========= ========= ======== =================
 
 The SRAM's place follows the same rule as in the two-class design, its pin edge
