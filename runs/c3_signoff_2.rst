@@ -88,3 +88,29 @@ What failed or was not run
 * The top draw's survivors 94 and 104 hold a bank's clock gate open, and 9
   holds a test enable high. At two classes the idle clock-gate check of
   ``make bench`` fails such mutants; it was not run on these three.
+
+After the virus change
+----------------------
+
+The crossbar now answers late in the virus (``runs/power_virus_5.rst``), and
+the bench runs were shortened (``runs/bench_c3_2.rst``). On the same layouts:
+
+=============================== =================== ===================
+figure                          before              after
+=============================== =================== ===================
+tile, whole sign-off            PASS, 26 checks     PASS, 26 checks
+                                                    (``c3_signoff_tile_3``)
+tile power                      7.851 mW            8.049 mW
+tile static IR                  0.358% (VSS)        0.433% (VSS)
+top power (power and IR only)   87.9 mW             90.5 mW
+                                                    (``record_c3_top_2``)
+top static IR at the SRAM       0.97%, 1.12%        0.971%, 1.124%
+flat sum, all cells             1.168%              1.263%
+tile clock-tree cells           0.358%              0.358%
+=============================== =================== ===================
+
+The tile's worst point moved from a clock leaf buffer to the crossbar status
+input buffers on its east edge, whose answer fields now toggle in the virus.
+The records in ``runs/signoff.csv`` hold the new power figures. The top was
+not run whole on the new virus; its timing, layout and decks checks rest on
+``c3_signoff_top_2``, which nothing since has changed.
