@@ -363,14 +363,15 @@ Weaknesses
   and after the credit sweep and the backlog sweep of 15 it gave 15.779 at two
   classes and 15.808 at three, with the reference model in agreement each time,
   so the figure depends on the state that the window starts from.
-* The virus leads the tile west halves by 1.1% only, in zero-delay activity.
-  One flow in 32 runs at its credit limit, not every flow, because a flow at
-  zero credit shuts its bank's gate and the west halves then fall below
-  ``reset_axi`` (by up to 8.1% with about a tenth of the flows there).
+* The virus leads every region by 9.5% at least, in zero-delay activity, and
+  its smallest leads are in the top's strips over the latency run, whose idle
+  links carry noise. One flow in 32 runs at its credit limit, not every flow,
+  because a flow at zero credit shuts its bank's gate and the west halves
+  then fell below ``reset_axi`` (by up to 8.1% with about a tenth of the
+  flows there).
 * The virus reaches its full load only after the queues fill. A longer run
   would draw more on average, and a shorter one less.
-* The shortened runs changed the activity of every run but the virus, and the
-  power check has not yet run on them. Each cut removes idle cycles, so it
-  raises a run's mean power a little.
+* Each cut of the shortened runs removes idle cycles, so it raises a run's
+  mean power a little. The power check ran on them at both class counts.
 * The power check keeps each run's activity until the netlists or the bench
   change. A changed reset time is caught by the window check, not rerun.
