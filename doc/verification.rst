@@ -277,23 +277,23 @@ file, a run that the bench does not know, a design description with no
 instance or with ``g_tile[9]``, and on the release-1.0 virus, in 13 regions
 and at the sign-off instance (``runs/power_regions_1.txt``).
 
-On the release-1.0 layouts and parasitics the current virus passes in every
+On the release-1.0 layouts and parasitics the virus of ``power_virus_4`` passed in every
 region (``runs/power_regions_2.txt``, figures in mW):
 
-=================== ============= ============ ================ ======
-region              release-1.0   virus now    highest other    margin
-                    virus                      run
-=================== ============= ============ ================ ======
-g_tile[4] west half 2.920         3.040        3.007 reset_axi  +1.1%
-g_tile[7] west half 2.851         3.044        3.010 reset_axi  +1.1%
-g_tile[7] east half 2.375         2.295        2.048 reset_axi  +12.0%
-hottest tile        5.308         5.636        5.058 reset_axi  +11.4%
-                    (``g_tile[3]``) (``g_tile[0]``)
-top west strip      3.010         5.382        4.441 latency    +21.2%
-top channels        3.351         8.045        5.412 axi        +48.7%
-top own cells       10.273        20.125       15.603 latency   +29.0%
-top total           58.641        70.847       58.363 reset_axi +21.4%
-=================== ============= ============ ================ ======
+==================== =============== =============== ================= =======
+region               release-1.0     that virus      highest other     margin
+                     virus                           run
+==================== =============== =============== ================= =======
+g_tile[4] west half  2.920           3.040           3.007 reset_axi   +1.1%
+g_tile[7] west half  2.851           3.044           3.010 reset_axi   +1.1%
+g_tile[7] east half  2.375           2.295           2.048 reset_axi   +12.0%
+hottest tile         5.308           5.636           5.058 reset_axi   +11.4%
+                     (``g_tile[3]``) (``g_tile[0]``)
+top west strip       3.010           5.382           4.441 latency     +21.2%
+top channels         3.351           8.045           5.412 axi         +48.7%
+top own cells        10.273          20.125          15.603 latency    +29.0%
+top total            58.641          70.847          58.363 reset_axi  +21.4%
+==================== =============== =============== ================= =======
 
 The other ten runs give the same figures as before. The check takes about 14
 minutes on four cores.

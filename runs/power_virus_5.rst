@@ -41,13 +41,13 @@ charged the head length, and the answer carried no correction.
 Tries
 -----
 
-================================================ ============ ======== ========
-virus change (three classes, gate-level activity) south strip  east     result
-================================================ ============ ======== ========
-none (``e512942``)                               -2.4%        +0.7%    fail
-15 commits 100 cycles apart, not 10 at 280       -2.1%        +1.4%    fail
-crossbar answers 24 to 56 cycles after dequeue   +9.5%        +10.9%   pass
-================================================ ============ ======== ========
+================================================== ============ ======== ========
+virus change (three classes, gate-level activity)  south strip  east     result
+================================================== ============ ======== ========
+none (``e512942``)                                 -2.4%        +0.7%    fail
+15 commits 100 cycles apart, not 10 at 280         -2.1%        +1.4%    fail
+crossbar answers 24 to 56 cycles after dequeue     +9.5%        +10.9%   pass
+================================================== ============ ======== ========
 
 More commits keep the copy engine and the weight bus busier, but they are not
 what the strip lacks. Later answers mean that a queue is often dequeued again
