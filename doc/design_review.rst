@@ -234,7 +234,8 @@ plan's sections on both and the released design's records.
        run and fails all six. The sign-off bench may not look inside the
        design, so they stay survivors in its figure.
      - ``make bench``, idle clock gates. The Verification notes give the
-       failing runs.
+       failing runs, and the same for the derivative's survivors (top 9, 94
+       and 104, tile 5).
    * - T2
      - Mutant 17 of the top's draw inverts bit 5 of the SRAM address at the
        macro's pin. The bench passed with it.

@@ -52,6 +52,14 @@ terms stuck at 1). With any of them the latency run counts 256 gated clock
 edges in the idle window, one gate in each of the eight tiles for 32 cycles,
 and fails. With no mutant on it passes.
 
+At three classes the draws of ``c3_signoff_top_2`` and ``c3_signoff_tile_3``
+leave the same kinds of survivor: the top's 9 (a test enable stuck at 1), 94
+and 104 (a queue's and a flow's gate enable terms stuck at 1), and the tile's
+5 (a test enable inverted). The flattened mutant designs of those runs, built
+with the probes and run in the four-state simulator, fail the latency run with
+edges at the mutated gate (256 edges for the tile's 5, one gate in each tile),
+and pass with no mutant on.
+
 Four-state reset check
 ----------------------
 

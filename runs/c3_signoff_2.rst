@@ -86,8 +86,10 @@ What failed or was not run
 * The hand-off was not built in the main build, because its rules would
   merge the tile's GDS again. The release run builds it.
 * The top draw's survivors 94 and 104 hold a bank's clock gate open, and 9
-  holds a test enable high. At two classes the idle clock-gate check of
-  ``make bench`` fails such mutants; it was not run on these three.
+  holds a test enable high. Run later with the clock-gate probes on this
+  run's flattened mutant design, the idle clock-gate check fails each of the
+  three in the latency run and passes with no mutant on (Verification
+  notes, Idle clock gates).
 
 After the virus change
 ----------------------

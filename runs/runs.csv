@@ -62,3 +62,4 @@ virus_tile_3,2026-12-25,9f76df4,fsched_tile,sign-off power and ir only,,,,,,,,re
 c3_signoff_tile_3,2026-12-25,fe3a6c0,fsched_c3_tile,sign-off --record,36,0,16,0,0,9537,56.1,SIGNOFF PASS (26 checks) on the final bench and virus: 8.049 mW; IR 0.433%; mutants 27/30 and 20/20; coverage 100%; figures as recorded
 record_c3_top_2,2026-12-25,fe3a6c0,fsched_c3,sign-off power and ir --record,,,,,,,,each tile at 8.049 mW: 90.5 mW (87.9 before); IR 0.971% VDD and 1.124% VSS at the SRAM; make check-ir-clock-c3: tile clock cells 0.358%, flat 1.263% (1.579% at 1.25x), PASS
 ci_13,2026-12-25,fe3a6c0,both,.ci/run on a clean clone,,,,,,,,CI passed in 22 min; two-class top bench with coverage 99.05/98.86% and mutants 28/30 and 18/20
+mutant_idle_c3,2026-12-25,f9d2823,both c3,idle clock-gate check on the sign-off mutant designs,,,,,,,,latency run with the gate probes in the four-state simulator: top survivors 9 94 104 and tile survivor 5 each FAIL with edges at the mutated gate; no mutant PASS (1838 gates)
