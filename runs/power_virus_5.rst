@@ -87,7 +87,9 @@ buffers on the tile's east edge, whose answer fields now toggle.
 Not run
 -------
 
-* A two-class release run on this virus. In the power check the two-class
-  tile draws 0.8% and the top 0.2% more than in the same check on the
-  earlier virus (``runs/power_regions_2.txt``), inside the record's 2%.
+* A two-class release run on this virus. On the released layouts the
+  two-class tile then passed whole sign-off with its record (``two_virus_6``:
+  5.652 mW against the recorded 5.621, IR 0.262%), and the top's power and IR
+  passed with its record (71.5 mW, 1.084% on VDD at the SRAM, flat sum
+  0.945%).
 * The derivative's release run.

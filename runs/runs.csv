@@ -63,3 +63,4 @@ c3_signoff_tile_3,2026-12-25,fe3a6c0,fsched_c3_tile,sign-off --record,36,0,16,0,
 record_c3_top_2,2026-12-25,fe3a6c0,fsched_c3,sign-off power and ir --record,,,,,,,,each tile at 8.049 mW: 90.5 mW (87.9 before); IR 0.971% VDD and 1.124% VSS at the SRAM; make check-ir-clock-c3: tile clock cells 0.358%, flat 1.263% (1.579% at 1.25x), PASS
 ci_13,2026-12-25,fe3a6c0,both,.ci/run on a clean clone,,,,,,,,CI passed in 22 min; two-class top bench with coverage 99.05/98.86% and mutants 28/30 and 18/20
 mutant_idle_c3,2026-12-25,f9d2823,both c3,idle clock-gate check on the sign-off mutant designs,,,,,,,,latency run with the gate probes in the four-state simulator: top survivors 9 94 104 and tile survivor 5 each FAIL with edges at the mutated gate; no mutant PASS (1838 gates)
+two_virus_6,2026-12-25,b68c04c,both,tile sign-off whole and top power ir record on the release-1.0 layouts,50,0,15,0,0,5752,56.3,final bench and virus: fsched_tile SIGNOFF PASS (28 checks with the record: 24 figures within 2%; 5.652 mW; IR 0.262%); top power 71.5 mW (record passed), IR 1.084% VDD and 0.918% VSS at the SRAM; flat 0.945% (1.181% at 1.25x), tile clock cells 0.247%
