@@ -16,8 +16,10 @@ TIMING_SCRIPTS := flow/common/timing_groups.tcl flow/common/timing_report.tcl
 TIMING_SUMMARY := flow/common/timing_summary.py
 TIMING_SIGNOFF ?= $(BUILD)/signoff
 TIMING_RESOLVED ?=
-# TIMING_RECORD=runs writes a short copy of each summary to runs/timing_NAME.txt for the run record.
+# TIMING_RECORD=runs writes a short copy of each summary to runs/timing_NAME.txt for the run record. The flat
+# summary's copy carries the variant's suffix, since both designs keep theirs in runs/.
 TIMING_RECORD ?=
+timing_excerpt = $(TIMING_RECORD)/timing_$(notdir $(1))$(if $(filter flat,$(notdir $(1))),$(VARIANT:%=_%)).txt
 TIMING_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
 TIMING_TOP_DEF ?= $(TOP_RESULTS)/6_final.def
 TIMING_TILE_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS)
@@ -55,7 +57,7 @@ timing_commit = $$(git rev-parse --short HEAD) with $$(git status --porcelain --
 define timing_summary
 python3 $(TIMING_SUMMARY) --title "$(1) timing by path group, make timing-reports" \
     --sessions $(TIMING_SESSIONS:%=$(2)/%) --root $(PROJECT_ROOT) --out $(2) $(3) \
-    $(if $(TIMING_RECORD),--excerpt $(TIMING_RECORD)/timing_$(notdir $(2)).txt --commit "$(timing_commit)") \
+    $(if $(TIMING_RECORD),--excerpt $(call timing_excerpt,$(2)) --commit "$(timing_commit)") \
     > $(2)/summary.log \
     || { tail -n 25 $(2)/summary.log; exit 1; }
 tail -n 1 $(2)/summary.log

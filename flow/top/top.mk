@@ -83,7 +83,8 @@ $(TOP_RESULTS)/hooks.stamp: $(subst $(comma), ,$(foreach stage,$(TOP_STAGE_HOOKS
 	done
 	touch $@
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLAN)/floorplan.json $(TOP_RESULTS)/hooks.stamp
+# The repairs read the tile's fast view too, which the netlist does not depend on.
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/1_2_yosys.v $(TOP_PLAN)/floorplan.json $(TOP_RESULTS)/hooks.stamp $(TILE_LIB_FAST)
 	$(TOP_FLOW) -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place
 
 TOP_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_place
