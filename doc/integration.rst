@@ -447,9 +447,10 @@ Three-class derivative
 The derivative (sign-off levels ``fsched_c3_tile`` and ``fsched_c3``) carries
 the three fabric classes of the Interface specification, 48 flows a scheduler,
 with ports, clocks, resets, budgets and link rules as above. Its figures come
-from its sign-off runs on the layouts of ``c3_tile_route_2`` and
-``c3_top_route_1`` (``runs/c3_signoff_2.rst``), with power and IR on the
-final virus (``c3_signoff_tile_3``, ``record_c3_top_2``).
+from ``make_signoff_c3_2``, which rebuilt both levels from a clean checkout
+(``runs/make_signoff_c3_2.rst``). Its tile passed sign-off with the release
+bars. Its top passed every check but the record, which that run's layout then
+renewed, so the top's figures are not yet from a passed release run.
 
 =========================== ============================ ============================
 item                        two classes                  three classes
@@ -463,8 +464,8 @@ tile                        103.68 x 103.68 um           136.512 x 129.6 um
 bumps                       10 x 5                       12 x 6, first (VDD) at
                                                          x = 31.558, y = 25.66 um
 scan chains                 115 (13 a tile, 11 top)      163 (19 a tile, 11 top)
-power in the virus, SS      71.3 mW                      90.5 mW (8.05 mW a tile)
-current a rail at 0.63 V    113 mA (141 mA at 1.25x)     144 mA (180 mA at 1.25x)
+power in the virus, SS      71.3 mW                      91.2 mW (8.05 mW a tile)
+current a rail at 0.63 V    113 mA (141 mA at 1.25x)     145 mA (181 mA at 1.25x)
 =========================== ============================ ============================
 
 * The pin names, widths and edges are those of the two-class design, but for
@@ -473,10 +474,11 @@ current a rail at 0.63 V    113 mA (141 mA at 1.25x)     144 mA (180 mA at 1.25x
 * The strip-to-tile wire to the farthest tile takes 491 ps at SS over 450 um.
   The tile's budgets stay at 800 ps, no register is added, and the latencies
   are unchanged: 5 cycles from request to grant and 3 from dequeue to a usable
-  credit. In flat timing at SS the paths from the inputs keep +72.5 ps, those
-  to the outputs +150.9 ps and every register path +34.6 ps.
-* The port registers are clocked 505 ps after ``clk`` at SS and 315 ps at FF,
-  within 12.4 ps of each other, and the tiles' registers 22 ps before them.
+  credit. In flat timing at SS the paths from the inputs keep +66.6 ps, those
+  to the outputs +126.9 ps and every register path +34.6 ps. At FF the
+  thinnest hold is +3.1 ps, from the inputs in shift mode.
+* The port registers are clocked 485 ps after ``clk`` at SS and 304 ps at FF,
+  within 12.0 ps of each other, and the tiles' registers 11 ps before them.
 
 The static drop in the virus run, against the same shares as the two-class
 design:
@@ -488,10 +490,10 @@ tile, all cells                0.424%    0.433%    1.2%     status input buffers
                                                             at the east edge
 tile, clock-tree cells         0.328%    0.358%    0.4%     a clock gate and a
                                                             clock leaf buffer
-top, own cells                 0.971%    1.124%    1.2%     the SRAM
-top, own clock-tree cells      0.550%    0.665%    1.2%     root and leaf buffers
-flat, all cells (pins + tile)  1.249%    1.263%    2.4%     tiles 5 and 4
-flat, clock-tree cells         1.152%    1.188%    1.6%     tiles 5 and 4
+top, own cells                 0.971%    1.123%    1.2%     the SRAM
+top, own clock-tree cells      0.554%    0.663%    1.2%     leaf buffers
+flat, all cells (pins + tile)  1.250%    1.264%    2.4%     tiles 5 and 4
+flat, clock-tree cells         1.154%    1.189%    1.6%     tiles 5 and 4
 ============================== ========= ========= ======== =================
 
 The SRAM's place follows the same rule as in the two-class design, its pin edge
