@@ -330,8 +330,9 @@ plan's sections on both and the released design's records.
      - The sign-off runs of ``fsched_c3_tile`` and ``fsched_c3`` read the
        files under ``build/c3``, and the ``levels`` check of ``fsched_c3``
        passed on the derivative tile's report; every project check ran on
-       the derivative's files (``runs/c3_signoff_2.rst``). The derivative's
-       release run has not yet run.
+       the derivative's files (``runs/c3_signoff_2.rst``). In the clean-clone
+       run ``make_signoff_c3_2`` the same held; its top failed only the
+       record, which is renewed, and the run is to be repeated.
    * - D2
      - The derivative and the virus change edit shared RTL and bench. A
        change that is equivalent at two classes can still give another
@@ -344,7 +345,10 @@ plan's sections on both and the released design's records.
        release bars, from a clean clone, and its DEFs are compared with the
        released ones by SHA-256.
      - Netlist checksums in the RTL commit; ``make_signoff_5``
-       (``runs/make_signoff_5.rst``).
+       (``runs/make_signoff_5.rst``), and on the final bench and virus
+       ``make_signoff_6`` (``runs/make_signoff_6.rst``). After the later
+       change to the top's make rules, ``proof_316c087`` rebuilt both designs'
+       DEFs byte for byte.
    * - D3
      - At about 132 um tiles the farthest tile edge lies about 432 um from its
        strip, and a wire scaled from the two-class path would take about
@@ -356,8 +360,8 @@ plan's sections on both and the released design's records.
        register is added, request to grant stays at 5 cycles and the credit
        loop at 3.
      - ``make links-top`` (``runs/c3_trial_1.rst``), the derivative top's
-       sign-off slack, flat timing of the derivative (+72.5 ps from the
-       inputs, +150.9 ps to the outputs at SS, ``runs/c3_signoff_2.rst``),
+       sign-off slack, flat timing of the derivative (+66.6 ps from the
+       inputs, +126.9 ps to the outputs at SS, ``runs/make_signoff_c3_2.rst``),
        and ``req_to_grant_cycles`` of 5 in its bench.
    * - D4
      - The virus goal counted tile totals only. In the hottest tile

@@ -354,7 +354,9 @@ Weaknesses
   time, which also grows with the machine's load. Run side by side at a load of
   about 8, the bench of ``1365ec3`` took 41.8 s and this one 39.0 s, and this
   one took 41.9 s in the mutant run at a load of about 13 (run record
-  ``bench_c3_2``).
+  ``bench_c3_2``). In the clean-clone release run ``make_signoff_c3_2`` it
+  took 40.4 s in the tile's sign-off and 39.98 s in the top's, and the
+  derivative's goal of 40 s stays open in ``signoff/pending``.
 * The run-time cuts fall short of their aim of 64,000 cycles at three classes.
   What is left is bound by the table writes, the clear after each core reset
   and whole weight rounds (Run time), and shorter runs would need fewer checks
