@@ -331,8 +331,10 @@ plan's sections on both and the released design's records.
        files under ``build/c3``, and the ``levels`` check of ``fsched_c3``
        passed on the derivative tile's report; every project check ran on
        the derivative's files (``runs/c3_signoff_2.rst``). In the clean-clone
-       run ``make_signoff_c3_2`` the same held; its top failed only the
-       record, which is renewed, and the run is to be repeated.
+       release run ``make_signoff_c3_3`` both levels passed with the release
+       bars, the ``levels`` check named the tile's run of that clone, and
+       every project check printed the ``build/c3`` files that it read
+       (``runs/make_signoff_c3_3.rst``).
    * - D2
      - The derivative and the virus change edit shared RTL and bench. A
        change that is equivalent at two classes can still give another
@@ -361,7 +363,7 @@ plan's sections on both and the released design's records.
        loop at 3.
      - ``make links-top`` (``runs/c3_trial_1.rst``), the derivative top's
        sign-off slack, flat timing of the derivative (+66.6 ps from the
-       inputs, +126.9 ps to the outputs at SS, ``runs/make_signoff_c3_2.rst``),
+       inputs, +126.9 ps to the outputs at SS, ``runs/make_signoff_c3_3.rst``),
        and ``req_to_grant_cycles`` of 5 in its bench.
    * - D4
      - The virus goal counted tile totals only. In the hottest tile

@@ -447,10 +447,10 @@ Three-class derivative
 The derivative (sign-off levels ``fsched_c3_tile`` and ``fsched_c3``) carries
 the three fabric classes of the Interface specification, 48 flows a scheduler,
 with ports, clocks, resets, budgets and link rules as above. Its figures come
-from ``make_signoff_c3_2``, which rebuilt both levels from a clean checkout
-(``runs/make_signoff_c3_2.rst``). Its tile passed sign-off with the release
-bars. Its top passed every check but the record, which that run's layout then
-renewed, so the top's figures are not yet from a passed release run.
+from ``make_signoff_c3_3``, which rebuilt both levels from a clean checkout of
+``99148ce`` and passed sign-off at both levels with the release bars
+(``runs/make_signoff_c3_3.rst``). Its hand-off views are built by
+``make handoff-c3`` into ``build/c3/handoff``.
 
 =========================== ============================ ============================
 item                        two classes                  three classes

@@ -328,7 +328,9 @@ top total           71.002                   91.327
 
 The figures are in ``runs/power_regions_3.txt`` (release-1.0 layouts) and
 ``runs/power_regions_c3_2.txt`` (the derivative's layouts of
-``c3_signoff_2``).
+``c3_signoff_2``). The derivative's release run gave the same leads on its
+final layouts (``runs/power_regions_c3_3.txt``, ``make_signoff_c3_3``), with
+8.108 mW in the hottest tile and 91.06 mW at the top.
 
 Not covered:
 
@@ -354,9 +356,11 @@ Weaknesses
   time, which also grows with the machine's load. Run side by side at a load of
   about 8, the bench of ``1365ec3`` took 41.8 s and this one 39.0 s, and this
   one took 41.9 s in the mutant run at a load of about 13 (run record
-  ``bench_c3_2``). In the clean-clone release run ``make_signoff_c3_2`` it
-  took 40.4 s in the tile's sign-off and 39.98 s in the top's, and the
-  derivative's goal of 40 s stays open in ``signoff/pending``.
+  ``bench_c3_2``). In the clean-clone release runs it
+  took 40.4 s in the tile's sign-off and 39.98 s in the top's
+  (``make_signoff_c3_2``), then 36.4 s and 34.9 s (``make_signoff_c3_3``).
+  The derivative's goal of 40 s is met in the release run, with about 10%
+  to spare.
 * The run-time cuts fall short of their aim of 64,000 cycles at three classes.
   What is left is bound by the table writes, the clear after each core reset
   and whole weight rounds (Run time), and shorter runs would need fewer checks
