@@ -5,6 +5,10 @@ BENCH_SEED  ?= 1
 BENCH_PERIOD_NS ?= 1.25
 BENCH_TESTS := sustained virus latency permutation fairness backpressure axi reset_core reset_axi reset_both errors
 
+# Runs of the project's bench that the sign-off's list leaves out, which matches BENCH_TESTS.
+BENCH_OWN_TESTS := error_sweep
+BENCH_RUNS := $(BENCH_TESTS) $(BENCH_OWN_TESTS)
+
 BENCH_RTL     := rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 BENCH_SOURCES := tb/fsched_tb_pkg.sv tb/fsched_tm_model.sv tb/fsched_xb_model.sv \
     tb/fsched_axi_master.sv tb/fsched_ref_model.sv tb/fsched_tb.sv
@@ -13,7 +17,7 @@ BENCH_PROBES  := tb/fsched_gate_probe.sv
 BENCH_LIST    := $(BENCH_BUILD)/files.f
 BENCH_PROGRAM := $(BENCH_BUILD)/verilator/bench
 
-.PHONY: bench bench-list $(BENCH_TESTS:%=bench-%)
+.PHONY: bench bench-list $(BENCH_RUNS:%=bench-%)
 
 # KIT CELLS
 # The wrappers instantiate three kit cells, whose shipped models Verilator can't read, so
@@ -48,7 +52,7 @@ $(BENCH_PROGRAM): $(BENCH_LIST)
 	  --output-groups 4 --output-split-cfuncs 1000 -j 4 --top-module fsched_tb -o bench \
 	  --Mdir $(BENCH_BUILD)/verilator -f $(BENCH_LIST) > $(BENCH_BUILD)/verilator.log 2>&1
 
-$(BENCH_TESTS:%=bench-%): bench-%: $(BENCH_PROGRAM)
+$(BENCH_RUNS:%=bench-%): bench-%: $(BENCH_PROGRAM)
 	mkdir -p $(BENCH_BUILD)/logs
 	taskset -c $(firstword $(subst -, ,$(BENCH_CPUS))) $(BENCH_PROGRAM) +test=$* +seed=$(BENCH_SEED) \
 	  +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/logs/$*.log 2>&1; \
@@ -57,7 +61,7 @@ $(BENCH_TESTS:%=bench-%): bench-%: $(BENCH_PROGRAM)
 bench: $(BENCH_PROGRAM)
 	@mkdir -p $(BENCH_BUILD)/logs
 	@status=0; \
-	for test in $(BENCH_TESTS); do \
+	for test in $(BENCH_RUNS); do \
 	  start=$$(date +%s.%N); \
 	  taskset -c $(firstword $(subst -, ,$(BENCH_CPUS))) $(BENCH_PROGRAM) +test=$$test +seed=$(BENCH_SEED) \
 	    +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/logs/$$test.log 2>&1 || status=1; \

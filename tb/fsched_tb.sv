@@ -142,6 +142,9 @@ module fsched_tb;
   int   tm_rogue_fix;
   logic xb_sweep_valid;
   int   xb_sweep_count;
+  logic xb_drop_valid;
+  int   xb_drop_port;
+  int   xb_drop_queue;
 
   // AXI REQUESTS
   int          axi_write_number = 0;
@@ -340,6 +343,9 @@ module fsched_tb;
     .inject_ans_len   (xb_inject_ans_len),
     .sweep_valid      (xb_sweep_valid),
     .sweep_count      (xb_sweep_count),
+    .drop_valid       (xb_drop_valid),
+    .drop_port        (xb_drop_port),
+    .drop_queue       (xb_drop_queue),
     .tm_gnt_valid     (tm_gnt_valid),
     .tm_gnt_ready     (tm_gnt_ready),
     .tm_gnt_flow      (tm_gnt_flow),
@@ -596,6 +602,46 @@ module fsched_tb;
     end
   end
 
+  // ERROR SWEEP WATCH
+  // Port cycles of the transfers that reach the flows under test: arrival transfers and grant
+  // transfers of the flow watched at each input, and dequeue transfers of the queue watched at
+  // each output, whose credits return to that flow.
+  localparam int SWEEP_EVENTS = 24;
+
+  logic sweep_on = 1'b0;
+  int   sweep_flow          [NUM_PORTS];   // by input, -1 for none
+  int   sweep_queue         [NUM_PORTS];   // by output, -1 for none
+  int   sweep_arrivals      [NUM_PORTS][SWEEP_EVENTS];
+  int   sweep_arrival_count [NUM_PORTS];
+  int   sweep_grants        [NUM_PORTS][SWEEP_EVENTS];
+  int   sweep_grant_count   [NUM_PORTS];
+  int   sweep_dequeues      [NUM_PORTS][SWEEP_EVENTS];
+  int   sweep_dequeue_count [NUM_PORTS];
+
+  always @(posedge clk) begin
+    if (sweep_on) begin
+      for (int p = 0; p < port_count; p++) begin
+        if (sweep_flow[p] >= 0) begin
+          if (tm_req_valid[p] && tm_req_ready[p] && tm_req_arr[p] &&
+              int'(tm_req_arr_flow[p*FLOW_W +: FLOW_W]) == sweep_flow[p] && sweep_arrival_count[p] < SWEEP_EVENTS) begin
+            sweep_arrivals[p][sweep_arrival_count[p]] = cycle;
+            sweep_arrival_count[p]++;
+          end
+          if (tm_gnt_valid[p] && tm_gnt_ready[p] && int'(tm_gnt_flow[p*FLOW_W +: FLOW_W]) == sweep_flow[p] &&
+              sweep_grant_count[p] < SWEEP_EVENTS) begin
+            sweep_grants[p][sweep_grant_count[p]] = cycle;
+            sweep_grant_count[p]++;
+          end
+        end
+        if (sweep_queue[p] >= 0 && xb_deq_valid[p] && xb_deq_ready[p] &&
+            int'(xb_deq_queue[p*FLOW_W +: FLOW_W]) == sweep_queue[p] && sweep_dequeue_count[p] < SWEEP_EVENTS) begin
+          sweep_dequeues[p][sweep_dequeue_count[p]] = cycle;
+          sweep_dequeue_count[p]++;
+        end
+      end
+    end
+  end
+
   // SEQUENCING HELPERS
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -652,6 +698,7 @@ module fsched_tb;
     xb_inject_valid   <= 1'b0;
     tm_sweep_valid    <= 1'b0;
     xb_sweep_valid    <= 1'b0;
+    xb_drop_valid     <= 1'b0;
     compare           <= 1'b1;
     in_sync           <= '1;
     out_sync          <= '1;
@@ -2688,6 +2735,262 @@ module fsched_tb;
     expect_errors(5'b00000, "deficit range");
   endtask
 
+  // ERROR SWEEP
+  // Every flow of every input meets the credit and backlog limits of the link rules on its own, with
+  // its own read and clear of ERRORS, because ERRORS is the OR of every scheduler and a sweep of all
+  // flows at once would hide a dead or wrong flag at one of them. Flows are taken in an order in
+  // which each next one has another input and another output, so that the drain of one flow runs
+  // beside the windows of the next ones without meeting them at a scheduler.
+
+  // ERRORS is read two cycles after the last transfer of a window. The read samples the register
+  // several cycles later, after the flags of that transfer have reached it. A flag that came later
+  // would fail the window, not pass it.
+  localparam int SWEEP_READ_DELAY = 2;
+  localparam int SWEEP_GRANT_DUE  = 5;   // an arrival at an idle flow to its grant at the port
+
+  int   sweep_last_transfer;
+  logic sweep_reading;
+
+  function automatic int sweep_order_flow(int round, int port);
+    return (round + NUM_CLASSES * port) % NUM_FLOWS;
+  endfunction
+
+  task automatic sweep_watch(input int port, input int flow);
+    int out;
+    out = flow / NUM_CLASSES;
+    sweep_flow[port] = flow;
+    sweep_arrival_count[port] = 0;
+    sweep_grant_count[port] = 0;
+    sweep_queue[out] = port * NUM_CLASSES + flow % NUM_CLASSES;
+    sweep_dequeue_count[out] = 0;
+  endtask
+
+  function automatic logic sweep_flow_idle(int port, int flow);
+    int out;
+    int queue;
+    out = flow / NUM_CLASSES;
+    queue = port * NUM_CLASSES + flow % NUM_CLASSES;
+    return u_tm.created[port][flow] == u_tm.granted[port][flow] && u_tm.answered[port][flow] == u_tm.granted[port][flow] &&
+           u_xb.received[out][queue] == u_xb.dequeued[out][queue] &&
+           u_xb.answered[out][queue] == u_xb.dequeued[out][queue] && u_xb.phantom[out][queue] == 0;
+  endfunction
+
+  // A flow starts once it and the flows last watched at its input and at its output are idle, so that
+  // it has its eight credits, nothing of it is in the crossbar, and no other flow meets it at either
+  // scheduler.
+  task automatic sweep_wait_idle(input int port, input int flow, input string what);
+    int out;
+    int waited;
+    logic idle;
+    out = flow / NUM_CLASSES;
+    waited = 0;
+    do begin
+      idle = sweep_flow_idle(port, flow) && (sweep_flow[port] < 0 || sweep_flow_idle(port, sweep_flow[port])) &&
+             (sweep_queue[out] < 0 ||
+              sweep_flow_idle(sweep_queue[out] / NUM_CLASSES, out * NUM_CLASSES + sweep_queue[out] % NUM_CLASSES));
+      if (!idle) begin
+        @(posedge clk);
+        waited++;
+      end
+    end while (!idle && waited < 400);
+    if (!idle)
+      fail($sformatf("%s: input %0d flow %0d and its neighbours did not drain before its turn", what, port, flow));
+  endtask
+
+  function automatic logic sweep_granted_at(int port, int at);
+    for (int k = 0; k < sweep_grant_count[port]; k++)
+      if (sweep_grants[port][k] == at)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Reads ERRORS once the flags of the last transfer can be in it, and writes the expected bits back
+  // as soon as the read is taken, so that the clear is served right after the read's response. A
+  // false flag stays set for the next window, and a bit read beyond those expected is cleared after.
+  task automatic sweep_errors(input logic [4:0] bits, input int last_transfer, input string what);
+    logic [31:0] data;
+    while (cycle < last_transfer + SWEEP_READ_DELAY)
+      @(posedge clk);
+    fork
+      axi_read(ERRORS, data, OKAY);
+      begin
+        @(posedge clk_axi iff (axi_arvalid && axi_arready));
+        axi_write(ERRORS, 32'(bits), 4'hF, OKAY);
+      end
+    join
+    if (data[4:0] !== bits) begin
+      fail($sformatf("%s: ERRORS reads 0x%02h, expected 0x%02h", what, data[4:0], bits));
+      axi_write(ERRORS, 32'(data[4:0] & ~bits), 4'hF, OKAY);
+    end
+  endtask
+
+  task automatic sweep_arrive(input int port, input int flow, input int count);
+    tm_arrive(port, flow, count);
+    sweep_last_transfer = cycle + 1;
+  endtask
+
+  // BACKLOG EDGES WITHOUT ERRORS
+  // At an idle flow, arrivals of 15 and then 1 in consecutive transfers: the first reaches the flow
+  // with no grant (15 in all), the second in the cycle of its first grant (16 before the grant).
+  // Neither may raise a flag. One flow of every input goes at a time, each checked when its input
+  // takes the next, and ERRORS is read once at the end, since any flag raised here is false.
+  task automatic sweep_edges_check(input int port);
+    int arrival;
+    arrival = sweep_arrivals[port][0];
+    if (sweep_arrival_count[port] < 2 || sweep_grant_count[port] < 1 || sweep_arrivals[port][1] != arrival + 1 ||
+        sweep_grants[port][0] != arrival + SWEEP_GRANT_DUE)
+      fail($sformatf("backlog edges at input %0d flow %0d: arrivals in cycles %0d and %0d, first grant in %0d, not %0d",
+                     port, sweep_flow[port], arrival, sweep_arrivals[port][1], sweep_grants[port][0],
+                     arrival + SWEEP_GRANT_DUE));
+  endtask
+
+  task automatic sweep_backlog_edges();
+    int flow;
+    for (int round = 0; round < flow_count; round++) begin
+      for (int p = 0; p < port_count; p++) begin
+        flow = sweep_order_flow(round, p);
+        sweep_wait_idle(p, flow, "backlog edges");
+        if (round > 0)
+          sweep_edges_check(p);
+        sweep_watch(p, flow);
+        sweep_arrive(p, flow, 15);
+        sweep_arrive(p, flow, 1);
+      end
+    end
+    wait_cycles(SWEEP_GRANT_DUE);
+    for (int p = 0; p < port_count; p++)
+      sweep_edges_check(p);
+    expect_read(ERRORS, 32'h0, 32'h1F, "backlog edges without a flag");
+  endtask
+
+  // CREDIT OVER AND BACKLOG OVER 15 WITH A GRANT
+  // A credit returns to the idle flow, which holds all eight, three cycles before an arrival of 2
+  // reaches it, and an arrival of 15 then reaches it in the cycle of its first grant: 17 before the
+  // grant. Both flags are set, and the flow drains its 16 packets beside the next windows.
+  task automatic sweep_credit_over(input int port, input int flow);
+    int out;
+    int queue;
+    int dequeue;
+    int arrival;
+    string what;
+    out = flow / NUM_CLASSES;
+    queue = port * NUM_CLASSES + flow % NUM_CLASSES;
+    what = $sformatf("credit over and backlog over with a grant at input %0d flow %0d", port, flow);
+    sweep_wait_idle(port, flow, what);
+    sweep_watch(port, flow);
+    xb_inject(out, 1, 1'b1, queue, 1, len_fixed, 1'b0, 0, 0, 0);
+    wait_cycles(4);
+    sweep_arrive(port, flow, 2);
+    sweep_arrive(port, flow, 15);
+    sweep_errors(5'b00101, sweep_last_transfer, what);
+    dequeue = sweep_dequeues[out][0];
+    arrival = sweep_arrivals[port][0];
+    if (sweep_dequeue_count[out] < 1 || sweep_grant_count[port] < 1 || dequeue + 4 >= sweep_grants[port][0])
+      fail($sformatf("%s: the credit returned with a dequeue in cycle %0d, not before the first grant (cycle %0d)",
+                     what, dequeue, sweep_grants[port][0]));
+    if (sweep_arrival_count[port] < 2 || sweep_arrivals[port][1] != arrival + 1 ||
+        sweep_grants[port][0] != arrival + SWEEP_GRANT_DUE)
+      fail($sformatf("%s: arrivals in cycles %0d and %0d, first grant in %0d, so the second missed the grant's cycle",
+                     what, arrival, sweep_arrivals[port][1], sweep_grants[port][0]));
+  endtask
+
+  // A CREDIT IN THE CYCLE OF A GRANT AND BACKLOG OVER 15 WITHOUT ONE
+  // A credit returns to the idle flow in the cycle of its first grant, which keeps it at eight
+  // without a flag. The crossbar loses the packet of that grant, which takes the extra credit back,
+  // and holds the next eight, so the flow stops with a backlog of 1 and no credit. An arrival of 15
+  // then makes 16 without a grant. The start of each flow runs while the flag check of the one
+  // before is under way, and the arrival of 15 waits for its clear.
+  task automatic sweep_edge_start(input int port, input int flow);
+    int out;
+    int queue;
+    out = flow / NUM_CLASSES;
+    queue = port * NUM_CLASSES + flow % NUM_CLASSES;
+    sweep_wait_idle(port, flow, $sformatf("credit in a grant's cycle at input %0d flow %0d", port, flow));
+    sweep_watch(port, flow);
+    xb_status_hold[out] <= 1'b1;
+    xb_drop_valid <= 1'b1;
+    xb_drop_port <= out;
+    xb_drop_queue <= queue;
+    xb_inject(out, 1, 1'b1, queue, 1, len_fixed, 1'b0, 0, 0, 0);
+    xb_drop_valid <= 1'b0;
+    wait_cycles(3);
+    sweep_arrive(port, flow, 10);
+  endtask
+
+  task automatic sweep_edge_finish(input int port, input int flow);
+    int out;
+    int waited;
+    int dequeue;
+    int last;
+    string what;
+    out = flow / NUM_CLASSES;
+    what = $sformatf("credit in a grant's cycle and backlog over without one at input %0d flow %0d", port, flow);
+    waited = 0;
+    while ((sweep_grant_count[port] < CREDITS + 1 || sweep_reading) && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    sweep_arrive(port, flow, 15);
+    xb_status_hold[out] <= 1'b0;
+    dequeue = sweep_dequeues[out][0];
+    if (sweep_dequeue_count[out] < 1 || sweep_grant_count[port] < 1 || sweep_grants[port][0] != dequeue + 4)
+      fail($sformatf("%s: the credit returned with a dequeue in cycle %0d and the first grant came in %0d, not %0d",
+                     what, dequeue, sweep_grants[port][0], dequeue + 4));
+    sweep_reading = 1'b1;
+    last = sweep_last_transfer;
+    fork
+      begin
+        sweep_errors(5'b00001, last, what);
+        if (sweep_arrival_count[port] < 2 || sweep_grant_count[port] < CREDITS + 1 ||
+            sweep_grants[port][CREDITS] >= last || sweep_granted_at(port, last + 4))
+          fail($sformatf("%s: the arrival of cycle %0d did not find the flow after its %0d grants and without credit",
+                         what, last, CREDITS + 1));
+        sweep_reading = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic run_error_sweep();
+    int start;
+    watchdog_cycles = 80000;
+    len_mode <= LEN_FIXED;
+    len_fixed <= 5;
+    axi_stall_percent <= 0;
+    for (int p = 0; p < port_count; p++) begin
+      sweep_flow[p] = -1;
+      sweep_queue[p] = -1;
+    end
+    sweep_reading = 1'b0;
+    sweep_on = 1'b1;
+    wait_cycles(1);
+    expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after reset");
+
+    start = cycle;
+    sweep_backlog_edges();
+    $display("error sweep: backlog edges at every flow in %0d cycles", cycle - start);
+
+    start = cycle;
+    for (int round = 0; round < flow_count; round++)
+      for (int p = 0; p < port_count; p++)
+        sweep_credit_over(p, sweep_order_flow(round, p));
+    $display("error sweep: credit over and backlog over with a grant at every flow in %0d cycles", cycle - start);
+
+    start = cycle;
+    sweep_edge_start(0, sweep_order_flow(0, 0));
+    for (int k = 0; k < flow_count * port_count; k++) begin
+      if (k + 1 < flow_count * port_count)
+        sweep_edge_start((k + 1) % NUM_PORTS, sweep_order_flow((k + 1) / NUM_PORTS, (k + 1) % NUM_PORTS));
+      sweep_edge_finish(k % NUM_PORTS, sweep_order_flow(k / NUM_PORTS, k % NUM_PORTS));
+    end
+    wait (!sweep_reading);
+    $display("error sweep: credits in a grant's cycle and backlog over without one at every flow in %0d cycles",
+             cycle - start);
+
+    sweep_on = 1'b0;
+    drain(2000, "error sweep");
+    expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after the error sweep");
+  endtask
+
   // IDLE CLOCK GATES
   // Once the traffic has drained and no AXI access, clear or commit is under way, no gate's enable
   // has a term that is high: no arrival, answer or credit return, no ready flow and so no round
@@ -2769,6 +3072,7 @@ module fsched_tb;
       "reset_axi":    run_reset_axi();
       "reset_both":   run_reset_both();
       "errors":       run_errors();
+      "error_sweep":  run_error_sweep();
       default:        fail($sformatf("no test named %s", test));
     endcase
     check_idle_gates();

@@ -39,6 +39,9 @@ module fsched_xb_model
   input  int                            inject_ans_len,
   input  logic                          sweep_valid,    // announce sweep_count packets, none of them real, to every queue
   input  int                            sweep_count,
+  input  logic                          drop_valid,     // the next packet granted to this queue is lost, never announced
+  input  int                            drop_port,
+  input  int                            drop_queue,
 
   // PACKETS FROM THE INPUTS
   input  logic [NUM_PORTS-1:0]          tm_gnt_valid,
@@ -75,6 +78,7 @@ module fsched_xb_model
   int dequeued  [NUM_PORTS][NUM_FLOWS];
   int answered  [NUM_PORTS][NUM_FLOWS];
   int phantom   [NUM_PORTS][NUM_FLOWS];   // announced packets that were never sent
+  logic drop    [NUM_PORTS][NUM_FLOWS];   // the next packet received is lost
 
   // STATISTICS
   int units [NUM_PORTS][NUM_FLOWS];       // length dequeued
@@ -220,6 +224,7 @@ module fsched_xb_model
           dequeued[o][q]  = 0;
           answered[o][q]  = 0;
           phantom[o][q]   = 0;
+          drop[o][q]      = 1'b0;
         end
         answer_head[o]   = 0;
         answer_tail[o]   = 0;
@@ -267,6 +272,8 @@ module fsched_xb_model
         for (int o = 0; o < port_count; o++)
           sweep_next[o] = 0;
       end
+      if (drop_valid && drop_port >= 0 && drop_port < NUM_PORTS && drop_queue >= 0 && drop_queue < NUM_FLOWS)
+        drop[drop_port][drop_queue] = 1'b1;
 
       // PACKETS GRANTED AT THE INPUTS
       for (int i = 0; i < port_count; i++) begin
@@ -275,6 +282,10 @@ module fsched_xb_model
           if (flow < NUM_FLOWS) begin
             out = flow / NUM_CLASSES;
             queue = i * NUM_CLASSES + flow % NUM_CLASSES;
+            if (drop[out][queue]) begin
+              drop[out][queue] = 1'b0;
+              continue;
+            end
             arrival[out][queue][received[out][queue] % RING] = cycle - 1 + transit;
             received[out][queue] += 1;
             if (received[out][queue] - dequeued[out][queue] > CREDITS)
