@@ -2940,7 +2940,9 @@ module fsched_tb;
     last = sweep_last_transfer;
     fork
       begin
-        sweep_errors(5'b00001, last, what);
+        // The next flow's credit in its grant's cycle lands in this window, so a false credit flag there
+        // shows here.
+        sweep_errors(5'b00001, last, {what, ", or the next flow's credit in its grant's cycle"});
         if (sweep_arrival_count[port] < 2 || sweep_grant_count[port] < CREDITS + 1 ||
             sweep_grants[port][CREDITS] >= last || sweep_granted_at(port, last + 4))
           fail($sformatf("%s: the arrival of cycle %0d did not find the flow after its %0d grants and without credit",
