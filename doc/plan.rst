@@ -976,6 +976,10 @@ errors           partners that break the link rules, the ERRORS bits and the
                  dropped parts, credit over 8 and backlog over 15 at every flow,
                  deficits driven below the quantum and every input deficit driven
                  to its 2,047 limit by refunds
+error_sweep      in ``make bench`` only, not in sign-off: the credit-over and
+                 backlog-over flags of every input flow alone, at their limits and
+                 at the legal cases beside them, each flow with its own read and
+                 clear of ERRORS
 ================ ====================================================================
 
 Sign-off (``signoff``) runs on both levels, ``fsched_tile`` and ``fsched``,

@@ -4,8 +4,9 @@ Verification notes
 ``fsched`` is verified at its ports by one self-checking testbench,
 ``fsched_tb``, with models of the 16 traffic managers, the crossbar and the AXI
 master, and a cycle model of the 32 schedulers that predicts every grant and
-dequeue. Its eleven runs and what each checks are listed in the
-implementation plan (Verification).
+dequeue. Its eleven sign-off runs, the error sweep that only ``make bench``
+runs, and what each checks are listed in the implementation plan
+(Verification).
 
 Two builds of the bench
 -----------------------
@@ -111,6 +112,98 @@ is built without the probes. Run with the bench of ``6cb1421``
 (``signoff --only bench,coverage,mutants``), it gives 28 of 30 mutants and 18
 of 20 in control logic, 99.05% of lines and 98.86% of branches, as in
 ``signoff_fsched_3``.
+
+Error flags at every flow
+-------------------------
+
+ERRORS is the OR of every scheduler. The errors run raises the credit-over and
+backlog-over bits at every flow at once (the credit sweep and the backlog
+sweeps), so a flag that is dead or wrong at one flow does not show. The error
+sweep (``+test=error_sweep``) takes every flow of every input alone, with its
+own read and clear of ERRORS. ``make bench`` and ``make bench-c3`` run it after
+the eleven runs, and ``make bench-error_sweep`` alone. It is listed in
+``BENCH_OWN_TESTS`` in ``tb/bench.mk``, so that ``BENCH_TESTS`` stays the
+sign-off's list.
+
+The limits are those of the Interface specification (Updates in one cycle),
+counted after the cycle's own grant: a credit return is over when the credit
+would pass 8, and an arrival when the backlog would pass 15. Each flow meets
+these cases:
+
+========================================== ================================ ========
+case                                       how it is made                   ERRORS
+========================================== ================================ ========
+credit return at 8 credits, no grant       the crossbar announces a packet  bit 2
+                                           it never received to the idle
+                                           flow's queue
+credit return at 8 credits in the cycle    the same packet, dequeued so     none
+of the flow's grant                        that its credit meets the first
+                                           grant
+backlog 0 + 15, no grant                   arrival of 15 at an idle flow    none
+backlog 15 + 1 with a grant                arrival of 1 right after it      none
+backlog 2 + 15 with a grant                arrival of 15 right after 2      bit 0
+backlog 1 + 15, no grant                   arrival of 15 once the flow has  bit 0
+                                           spent its credits
+========================================== ================================ ========
+
+The run has three parts:
+
+* The edges that must raise nothing go first, at one flow of every input at a
+  time, and ERRORS is read once at the end, since any flag there is false.
+* Then each flow has a window with the credit return before its first grant
+  and the backlog of 17, which must read 0x05.
+* Then each flow has a window with the credit return in its first grant's
+  cycle and the backlog of 16 without a grant, which must read 0x01. The
+  crossbar model loses the packet of that grant (its drop command), which takes
+  the extra credit back, and holds the output's status, so that the flow spends
+  its eight credits and then waits with a backlog of 1. The next flow's start
+  runs during the read, and its arrival of 15 waits for the clear.
+
+Each next flow has another input and another output, so the drain of one flow
+runs beside the windows of the next ones without meeting them at a scheduler.
+The bench checks the timing of every case at the ports, from the specification's
+latency tables: an arrival reaches the flow in the cycle of the grant that shows
+4 cycles after its transfer, and a credit in the cycle of the grant that shows 4
+cycles after its dequeue transfer. A case whose timing is off fails the run, so
+no case passes without being met.
+
+The clear writes back the expected bits as soon as the slave has taken the
+read, and a bit read beyond them is cleared after the window fails. ERRORS is
+read 2 cycles after the last transfer of a window. The specification gives no
+time from a transfer to its flag in ERRORS. In the RTL the flag is in the
+register 5 cycles after the transfer, and the read samples it later than that.
+A flag that came later would fail its window, not pass it.
+
+========== =========== ======== ============================================
+classes    flows       cycles   seconds (``make bench``, one core, loaded)
+========== =========== ======== ============================================
+two        512         28,009   8.2 to 9.9
+three      768         41,865   17.7 to 19.7
+========== =========== ======== ============================================
+
+At three classes the backlog edges take 1,672 cycles, the first windows 28
+cycles a flow and the second 24, most of it in the AXI read and clear.
+
+Run on the flattened mutant design of the derivative tile's last sign-off draw
+(``make_signoff_c3_3``), built with the project's bench, the error sweep fails
+on both survivors and passes with no mutant on (run record ``error_sweep_1``):
+
+====== ================================================ ======================
+mutant change                                           error sweep
+====== ================================================ ======================
+none                                                    pass
+22     credit over at flow 42 of port 1 of each tile    fail, 16 windows
+       takes the grant inverted
+25     a bit of the backlog limit without a grant       fail, 8 windows
+       inverted
+====== ================================================ ======================
+
+Because each flow's start runs during the read of the window before, a false
+flag from a credit in a grant's cycle fails the window of the flow before, and
+the message names both.
+
+The sign-off's mutant figure still counts 22 and 25 as survivors, because the
+error sweep is not among the sign-off's runs.
 
 Run time
 --------
@@ -365,13 +458,17 @@ Weaknesses
   What is left is bound by the table writes, the clear after each core reset
   and whole weight rounds (Run time), and shorter runs would need fewer checks
   or shorter windows.
-* ERRORS is the OR of every scheduler, so a dead credit-over or backlog-over bit
-  at one flow is hidden while the sweeps raise the same bit at every other flow.
-  Two mutants of the three-class tile draw survive for this reason. Checking
-  each flow alone would take an AXI read and clear per flow, about 50 cycles
-  each, or 38,000 cycles for the whole top and 4,800 for the 96 input flows of
-  one tile with both bits in one window. Either is more than the bench can
-  spend under the sign-off's 40 s.
+* The credit-over and backlog-over flags are checked at each flow alone only by
+  the error sweep, which runs in ``make bench`` and not in sign-off, since it
+  would take 41,865 cycles (about 18 s) more than the sign-off's 40 s allow. The
+  sign-off's mutant figure therefore still counts mutants 22 and 25 of the
+  derivative tile's draw as survivors. The occupancy-over flag is still checked
+  at every queue at once only. Each queue alone would take a window of about 25
+  cycles more, about 19,000 cycles at three classes.
+* The error sweep reads ERRORS 2 cycles after a window's last transfer, which
+  suits the RTL's 5-cycle path to the register and the read's own latency. The
+  specification gives no such time, so a design with a slower path could fail
+  the sweep without a fault.
 * The throughput window starts from the state after reset. When the backlog of
   24 ran before it, the same window gave 15.956 dequeues a cycle at two classes,
   and after the credit sweep and the backlog sweep of 15 it gave 15.779 at two
