@@ -71,3 +71,4 @@ make_signoff_6,2026-12-25,1a073b6,both,make signoff --release,57,0,9,0,0,,,clean
 ci_14,2026-12-25,017f195,both,.ci/run on a clean clone,,,,,,,,CI passed in 27 min with the top's placement depending on the tile's fast view (both designs placed on their CI views)
 make_signoff_c3_3,2026-12-25,99148ce,both c3,make signoff-c3 --release,68,0,4,0,0,4980,,clean clone beside the locked limits in 2 h 13 min: SIGNOFF PASS fsched_c3_tile (27 checks) and fsched_c3 (30 checks) with lock and record; every project check passed (power check 31 regions smallest lead 9.5%; flat timing +34.6/+3.1 ps; flat IR 1.264%); DEFs those of make_signoff_c3_2; hand-off tied to both reports with a clean read-back; bench 36.4 s (tile) and 34.9 s (top)
 error_sweep_1,2026-12-25,e0bd13e,fsched and fsched_c3,make bench-error_sweep,,,,,,,,error sweep at every input flow alone with its own ERRORS read and clear: pass at 28009 cycles (two classes) and 41865 (three) against an aim of 40000; the derivative tile's surviving mutants 22 and 25 fail it and no mutant passes; the eleven sign-off runs keep their logs and virus port dump; not a sign-off run so the mutant figure is unchanged
+ci_15,2026-12-25,d7916de,both,.ci/run on a clean clone,,,,,,,,CI passed in 23 min with the error sweep in make bench (8.3 s at two classes and 17.5 s at three)
