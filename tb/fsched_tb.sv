@@ -2751,6 +2751,11 @@ module fsched_tb;
   int   sweep_last_transfer;
   logic sweep_reading;
 
+  // The monitor above and the link models record each transfer at the rising edge that takes it, so
+  // the sweep waits on what they recorded at the falling edge and acts at the next rising edge.
+  // Simulators run the processes of one edge in different orders, and a wait that read them at the
+  // rising edge saw or missed that edge's transfer depending on the simulator.
+
   function automatic int sweep_order_flow(int round, int port);
     return (round + NUM_CLASSES * port) % NUM_FLOWS;
   endfunction
@@ -2784,15 +2789,16 @@ module fsched_tb;
     logic idle;
     out = flow / NUM_CLASSES;
     waited = 0;
-    do begin
+    forever begin
+      @(negedge clk);
       idle = sweep_flow_idle(port, flow) && (sweep_flow[port] < 0 || sweep_flow_idle(port, sweep_flow[port])) &&
              (sweep_queue[out] < 0 ||
               sweep_flow_idle(sweep_queue[out] / NUM_CLASSES, out * NUM_CLASSES + sweep_queue[out] % NUM_CLASSES));
-      if (!idle) begin
-        @(posedge clk);
-        waited++;
-      end
-    end while (!idle && waited < 400);
+      if (idle || waited >= 400)
+        break;
+      waited++;
+    end
+    @(posedge clk);
     if (!idle)
       fail($sformatf("%s: input %0d flow %0d and its neighbours did not drain before its turn", what, port, flow));
   endtask
@@ -2858,8 +2864,10 @@ module fsched_tb;
       end
     end
     wait_cycles(SWEEP_GRANT_DUE);
+    @(negedge clk);
     for (int p = 0; p < port_count; p++)
       sweep_edges_check(p);
+    @(posedge clk);
     expect_read(ERRORS, 32'h0, 32'h1F, "backlog edges without a flag");
   endtask
 
@@ -2926,10 +2934,13 @@ module fsched_tb;
     out = flow / NUM_CLASSES;
     what = $sformatf("credit in a grant's cycle and backlog over without one at input %0d flow %0d", port, flow);
     waited = 0;
-    while ((sweep_grant_count[port] < CREDITS + 1 || sweep_reading) && waited < 200) begin
-      @(posedge clk);
+    forever begin
+      @(negedge clk);
+      if ((sweep_grant_count[port] >= CREDITS + 1 && !sweep_reading) || waited >= 200)
+        break;
       waited++;
     end
+    @(posedge clk);
     sweep_arrive(port, flow, 15);
     xb_status_hold[out] <= 1'b0;
     dequeue = sweep_dequeues[out][0];
