@@ -13,3 +13,8 @@ checks_simulate = taskset -c $(CHECKS_CPUS) $(CHECKS_SIMULATOR) sim --timescale 
 checks_activity = taskset -c $(CHECKS_CPUS) $(CHECKS_SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads 4 --x-initial 0 \
     $(foreach list,$(1),-f $(list)) --top $(2) $(3) --activity $(5).partial --activity-scope $(6) --activity-from $(7) \
     > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }; mv $(5).partial $(5)
+
+# $(call checks_simulate_zero,FILE_LISTS,TOP,PLUSARGS,LOG) runs one simulation as checks_simulate does, with the
+# registers starting at 0 as in checks_activity.
+checks_simulate_zero = taskset -c $(CHECKS_CPUS) $(CHECKS_SIMULATOR) sim --timescale 1ns/1ps -nospecify --threads 4 \
+    --x-initial 0 $(foreach list,$(1),-f $(list)) --top $(2) $(3) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }

@@ -3,12 +3,17 @@
 SIMULATOR := poppy
 SIMULATOR_RANDOM_STARTS ?= 1 2 3
 
-.PHONY: bench-4state bench-random-start
+.PHONY: bench-4state bench-4state-own bench-random-start
 
-bench-4state: $(BENCH_LIST)
+# The sign-off's runs, and the bench's own runs, which CI takes since their waits once depended on the
+# order in which a simulator runs the processes of one clock edge.
+bench-4state: SIMULATOR_TESTS = $(BENCH_TESTS)
+bench-4state-own: SIMULATOR_TESTS = $(BENCH_OWN_TESTS)
+
+bench-4state bench-4state-own: $(BENCH_LIST)
 	@mkdir -p $(BENCH_BUILD)/4state
 	@status=0; \
-	for test in $(BENCH_TESTS); do \
+	for test in $(SIMULATOR_TESTS); do \
 	  start=$$(date +%s.%N); \
 	  taskset -c $(BENCH_CPUS) $(SIMULATOR) sim --timescale 1ns/1ps -f $(BENCH_LIST) --top fsched_tb \
 	    --seed $(BENCH_SEED) +test=$$test +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_BUILD)/4state/$$test.log 2>&1 || status=1; \
