@@ -1,9 +1,9 @@
 # CONTINUOUS INTEGRATION
 # The landing checks: locked limits, design and bench with coverage (from RTL freeze on) and mutants, the
-# project's own bench runs with their idle clock-gate check, the reference model and the tile vectors, the
-# tile flow through placement with its checks and equivalence, and the early sign-off of both levels, for
-# the two-class design and again for the three-class derivative. The top is placed against views of the
-# placed tile, so CI routes nothing.
+# project's own bench runs with their idle clock-gate check, its own runs again in the four-state simulator,
+# the reference model and the tile vectors, the tile flow through placement with its checks and equivalence,
+# and the early sign-off of both levels, for the two-class design and again for the three-class derivative.
+# The top is placed against views of the placed tile, so CI routes nothing.
 CI_BUILD := $(BUILD)/ci
 CI_TILE_VIEWS := $(CI_BUILD)/tile_views
 CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
@@ -20,7 +20,7 @@ ci-signoff:
 	signoff run signoff/$(TOP_LEVEL).toml --only $(CI_SIGNOFF_CHECKS) -j 8 --out $(CI_BUILD)/signoff_$(TOP_LEVEL)
 	signoff run signoff/$(TILE_LEVEL).toml --only lock,design --out $(CI_BUILD)/signoff_$(TILE_LEVEL)
 
-ci-model: model-test tile-vectors bench
+ci-model: model-test tile-vectors bench bench-4state-own
 
 ci-views: $(TILE_RESULTS)/3_place.odb
 	mkdir -p $(CI_TILE_VIEWS)

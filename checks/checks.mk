@@ -124,6 +124,18 @@ $(POWER_LIST): $(POWER_NETLISTS) $(POWER_BENCH) tb/models/$(POWER_SRAM).sv check
 $(POWER_RUNS_BUILD)/activity/%.saif: $(POWER_LIST)
 	$(call checks_activity,$(POWER_LIST),fsched_tb,+test=$*,$(POWER_RUNS_BUILD)/activity/$*.log,$@,fsched_tb.dut,$(POWER_RELEASE_PS))
 
+# The bench's own runs on both final netlists alone, as the power check simulates them, without the activity.
+.PHONY: netlist-own-runs
+
+netlist-own-runs: $(POWER_LIST)
+	@mkdir -p $(POWER_RUNS_BUILD)/own
+	@status=0; \
+	for test in $(BENCH_OWN_TESTS); do \
+	  ( $(call checks_simulate_zero,$(POWER_LIST),fsched_tb,+test=$$test,$(POWER_RUNS_BUILD)/own/$$test.log) ) || status=1; \
+	  printf '%-13s %s\n' $$test "$$(grep -E '^BENCH (PASS|FAIL)' $(POWER_RUNS_BUILD)/own/$$test.log | tail -n 1)"; \
+	done; \
+	exit $$status
+
 # $(call power_session,LEVEL,ODB,SPEF,SDC,LIBRARIES,SCOPES,SRAM) reads every run's activity on one layout.
 define power_session
 rm -rf $(POWER_RUNS_BUILD)/$(1) && mkdir -p $(POWER_RUNS_BUILD)/$(1)
