@@ -17,7 +17,8 @@ C5 record what the closure on the 56% tile changed in the design and in the
 project's own checks, and row P1 what the power table of every bench run
 found in the virus. Rows D1 to D5 come from the review of the three-class
 derivative and the virus plan, by a reviewer who read the requirements, the
-plan's sections on both and the released design's records.
+plan's sections on both and the released design's records, and row D6 from
+the release check of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -387,3 +388,20 @@ plan's sections on both and the released design's records.
        through the ECO scripts.
      - Sign-off ``structure`` at both derivative levels, and the floorplan
        check's chain trace (7,502 of 7,502 tile flops on 19 chains).
+   * - D6
+     - The rule for shared files held the netlists and DEFs but not the
+       project's checks. The error sweep, added after the signed-off commit,
+       joined the power check's four-state runs of the routed netlists and
+       failed there at both class counts, so ``make signoff`` failed at
+       ``ab9e434`` while every sign-off level passed. The sweep read the
+       bench's monitor at the rising edge in which it recorded a grant, and
+       the four-state simulator ran the read first.
+     - high
+     - The sweep reads its monitor and the link models at the falling edge
+       and acts at the next rising edge. CI runs the bench's own runs in the
+       four-state simulator. The release procedure asks for ``make checks``
+       on the built layouts after every change to a file that ``make
+       signoff`` reads, and names a commit at which ``make signoff`` passed
+       whole in every release record.
+     - ``runs/error_sweep_2.rst``, ``make bench-4state-own`` in CI (failing on
+       ``ab9e434``), and the release 1.1.1 runs of both designs.

@@ -1042,6 +1042,27 @@ the RTL's lines and 98.9% of its branches (``signoff_fsched_2``), and 100% of
 the tile's (``signoff_fsched_tile_3``). CI checks coverage on every landing
 from the freeze on.
 
+Release procedure
+-----------------
+
+A release is a commit at which ``make signoff`` passed whole with the release
+bars (``SIGNOFF_ARGS=--release``), for each design, in a clean clone placed
+beside the locked limits and started on an empty build folder: every level
+signed off, every project check of ``make checks`` passed and the hand-off
+gathered. Its record names that commit and that run. Between releases:
+
+* A change to a file that ``make signoff`` reads (RTL, bench, checks, flow
+  scripts, constraints, make rules) is followed by ``make checks`` and ``make
+  checks-c3`` on the built layouts of both designs before it lands.
+* A change to a file that both designs share also leaves the two-class
+  synthesized netlists and DEFs byte for byte those released, or the two-class
+  design is signed off again whole and its figures are recorded again.
+* A new bench run is also run in the four-state simulator, on the RTL and on
+  the routed netlists, before it lands, since the power check simulates every
+  run of the bench there.
+* Documents and run records that change no file that ``make signoff`` reads
+  land without these runs.
+
 Open items
 ----------
 

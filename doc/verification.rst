@@ -167,6 +167,15 @@ latency tables: an arrival reaches the flow in the cycle of the grant that shows
 cycles after its dequeue transfer. A case whose timing is off fails the run, so
 no case passes without being met.
 
+The bench's monitor and the link models record each transfer at the rising
+edge that takes it. The sweep's waits read those records at the falling edge
+and act at the next rising edge, because simulators run the processes of one
+edge in different orders: a check that read them at the rising edge of a
+grant's cycle found the grant in Verilator and missed it in the four-state
+simulator, on the RTL and on the routed netlists alike (``error_sweep_2``).
+Stimulus never starts at a falling edge, since Verilator took an injection
+made there in another cycle.
+
 The clear writes back the expected bits as soon as the slave has taken the
 read, and a bit read beyond them is cleared after the window fails. ERRORS is
 read 2 cycles after the last transfer of a window. The specification gives no
@@ -177,16 +186,24 @@ A flag that came later would fail its window, not pass it.
 ========== =========== ======== ============================================
 classes    flows       cycles   seconds (``make bench``, one core, loaded)
 ========== =========== ======== ============================================
-two        512         28,009   8.2 to 9.9
-three      768         41,865   17.7 to 19.7
+two        512         29,453   9.0
+three      768         44,045   17.4 to 19.1
 ========== =========== ======== ============================================
 
-At three classes the backlog edges take 1,672 cycles, the first windows 28
+At three classes the backlog edges take 2,316 cycles, the first windows 30
 cycles a flow and the second 24, most of it in the AXI read and clear.
+
+The sweep passes in Verilator, in the four-state simulator on the RTL (``make
+bench-4state-own``, which CI runs at both class counts) and on both released
+netlists of each design (``make netlist-own-runs``, and the power check's
+runs). Its windows take the same cycles in all three. The whole run is 2
+cycles longer in the four-state simulator, whose AXI reads asked for at a
+rising edge of ``clk_axi`` start one AXI cycle later.
 
 Run on the flattened mutant design of the derivative tile's last sign-off draw
 (``make_signoff_c3_3``), built with the project's bench, the error sweep fails
-on both survivors and passes with no mutant on (run record ``error_sweep_1``):
+on both survivors and passes with no mutant on (``error_sweep_1``, and in both
+simulators with the present waits in ``error_sweep_2``):
 
 ====== ================================================ ======================
 mutant change                                           error sweep
@@ -460,15 +477,22 @@ Weaknesses
   or shorter windows.
 * The credit-over and backlog-over flags are checked at each flow alone only by
   the error sweep, which runs in ``make bench`` and not in sign-off, since it
-  would take 41,865 cycles (about 18 s) more than the sign-off's 40 s allow. The
+  would take about 19 s more than the sign-off's 40 s allow. The
   sign-off's mutant figure therefore still counts mutants 22 and 25 of the
-  derivative tile's draw as survivors. The occupancy-over flag is still checked
+  derivative tile's draw as survivors. It now takes 44,045 cycles at three
+  classes. The occupancy-over flag is still checked
   at every queue at once only. Each queue alone would take a window of about 25
   cycles more, about 19,000 cycles at three classes.
 * The error sweep reads ERRORS 2 cycles after a window's last transfer, which
   suits the RTL's 5-cycle path to the register and the read's own latency. The
   specification gives no such time, so a design with a slower path could fail
   the sweep without a fault.
+* Elsewhere in the bench, a wait or check may still read at a rising edge
+  what a monitor records at that edge. Only the error sweep was found to
+  depend on it, and the eleven sign-off runs pass in both simulators and on
+  the netlists, but their cycle counts are not compared between simulators.
+  An AXI access asked for at a rising edge of ``clk_axi`` starts one AXI
+  cycle later in the four-state simulator than in Verilator.
 * The throughput window starts from the state after reset. When the backlog of
   24 ran before it, the same window gave 15.956 dequeues a cycle at two classes,
   and after the credit sweep and the backlog sweep of 15 it gave 15.779 at two
