@@ -318,24 +318,91 @@ AXI sees word ``w`` at byte address ``8w`` (bits 31:0) and ``8w + 4``
 Registers
 ~~~~~~~~~
 
-========= ========= ====== ==============================================================
-address   name      access fields
-========= ========= ====== ==============================================================
-0x400     CTRL      W      bit 0 COMMIT: writing 1 requests a commit. Reads 0.
-0x404     STATUS    R      bit 0 BUSY, bit 1 CLEARING, bit 2 CORE_RESET
-0x408     ERRORS    R/W1C  sticky bits: 0 backlog over 15, 1 occupancy over 8, 2 credit
-                           over 8, 3 answer with no grant unanswered, 4 flow or queue out of
-                           range; writing 1 clears a bit
-0x40C     CONFIG    R      bits 3:0 NUM_CLASSES, bits 12:8 number of ports (16)
-0x410     COMMITS   R      bits 15:0 commits completed since the core reset, wrapping
-========= ========= ====== ==============================================================
+============== ============== ====== ============================================================
+address        name           access fields
+============== ============== ====== ============================================================
+0x400          CTRL           W      bit 0 COMMIT: writing 1 requests a commit. Reads 0.
+0x404          STATUS         R      bit 0 BUSY, bit 1 CLEARING, bit 2 CORE_RESET
+0x408          ERRORS         R/W1C  sticky bits: 0 backlog over 15, 1 occupancy over 8, 2 credit
+                                     over 8, 3 answer with no grant unanswered, 4 flow or queue
+                                     out of range; writing 1 clears a bit
+0x40C          CONFIG         R      bits 3:0 NUM_CLASSES, bits 12:8 number of ports (16), bits
+                                     23:16 REVISION
+0x410          COMMITS        R      bits 15:0 commits completed since the core reset, wrapping
+0x414          ERROR_TILES    R      revision 1: bit ``8k + t`` set while kind ``k`` (0 to 3) of
+                                     ERRORS has been raised by tile ``t`` since it was last
+                                     cleared
+0x418          ERROR_TILES_HI R      revision 1: bits 7:0 the same for kind 4, bits 31:8 read 0
+============== ============== ====== ============================================================
 
 A register write changes only the bytes that ``axi_wstrb`` selects, so a CTRL
 write with ``axi_wstrb[0]`` low requests no commit. Writes to read-only
-registers are ignored and answered OKAY. Addresses from 0x414 up are answered
-SLVERR. When a link error and a write of 1 meet on one ERRORS bit in one cycle,
-the bit stays set. While the core domain is in reset, STATUS reads
-CORE_RESET alone, and an ERRORS write is answered OKAY.
+registers are ignored and answered OKAY. Addresses from 0x41C up are answered
+SLVERR (from 0x414 up in revision 0). When a link error and a write of 1 meet
+on one ERRORS bit in one cycle, the bit stays set. While the core domain is in
+reset, STATUS reads CORE_RESET alone, and an ERRORS write is answered OKAY.
+
+Revisions
+~~~~~~~~~
+
+CONFIG's REVISION field tells the two register maps apart. Nothing else
+differs between them.
+
+======== ============== ===========================================================
+revision releases       registers
+======== ============== ===========================================================
+0        1.0 to 1.1.1   CTRL to COMMITS; SLVERR from 0x414; REVISION reads 0
+1        1.2            adds ERROR_TILES and ERROR_TILES_HI; SLVERR from 0x41C;
+                        REVISION reads 1
+======== ============== ===========================================================
+
+Error sources
+~~~~~~~~~~~~~
+
+In revision 1, ERROR_TILES and ERROR_TILES_HI name the tiles that raised each
+kind of ERRORS. Tile ``t`` (0 to 7) holds the schedulers of ports ``2t`` and
+``2t + 1``. Tile bit ``(k, t)`` is bit ``8k + t`` of ERROR_TILES for kinds 0 to
+3 and bit ``t`` of ERROR_TILES_HI for kind 4.
+
+* A link error of kind ``k`` at a scheduler of tile ``t`` sets ERRORS bit ``k``
+  and tile bit ``(k, t)`` in the same cycle.
+* A write of 1 to ERRORS bit ``k`` clears that bit and the eight tile bits of
+  kind ``k``. An error of kind ``k`` from tile ``t`` that reaches the registers
+  in the cycle of the clear keeps ERRORS bit ``k`` and tile bit ``(k, t)``
+  set, and the other tile bits of kind ``k`` are cleared. A tile bit cannot be
+  cleared alone, since writes to ERROR_TILES and ERROR_TILES_HI are ignored.
+* At every rising edge of ``clk_axi``, ERRORS bit ``k`` is set exactly when at
+  least one tile bit of kind ``k`` is set. Each read is its own sample, so a
+  read of ERROR_TILES that follows a read of ERRORS can show an error that
+  came in between.
+* The core reset clears the tile bits with ERRORS, and both read 0 while the
+  core domain is in reset. An AXI reset leaves them as they are.
+
+The bits name a tile, not a port, a link or a flow, and the kind does not
+always name the link at fault:
+
+==== ============================== ====================== ==============================================
+kind error                          raised by              a set bit of tile ``t`` points to
+==== ============================== ====================== ==============================================
+0    backlog over 15                input schedulers       the traffic manager of port ``2t`` or ``2t + 1``
+1    occupancy over 8               output schedulers      the crossbar status link of port ``2t`` or
+                                                           ``2t + 1``
+2    credit over 8                  input schedulers       input port ``2t`` or ``2t + 1``, whose credit
+                                                           overflowed; the fault can lie with its traffic
+                                                           manager (a packet sent without a grant) or
+                                                           with any crossbar port whose dequeues returned
+                                                           the credit (a packet dequeued that was never
+                                                           sent)
+3    answer with no grant           input and output       either link of port ``2t`` or ``2t + 1``
+     unanswered                     schedulers
+4    flow or queue out of range     input and output       either link of port ``2t`` or ``2t + 1``
+                                    schedulers
+==== ============================== ====================== ==============================================
+
+For example, at two classes a crossbar port 9 (tile 4) that announces a packet
+in queue 0, which input 0 never sent, dequeues it, and its credit returns to
+flow 18 of input 0. If that flow holds its eight credits, tile 0 raises kind 2
+and tile 4 raises nothing.
 
 Commit
 ~~~~~~
@@ -381,7 +448,7 @@ cannot be rebuilt from one side.
   SLVERR, except when the core domain had already answered it and the AXI
   domain had sampled that answer, which gives OKAY. Either answer leaves the
   same state, since the reset clears the table and the weights. A held commit
-  is dropped. COMMITS and ERRORS restart from 0.
+  is dropped. COMMITS, ERRORS and the tile bits of revision 1 restart from 0.
 
 AXI reset
 ~~~~~~~~~
@@ -395,8 +462,8 @@ AXI reset
 * The core domain keeps scheduling. An access that the core domain had taken
   completes there (a table write is written whole, a commit runs), but no
   response is given for it. An access that it had not taken is dropped whole.
-  ERRORS, COMMITS, the table and the weights are core-domain state, and an AXI
-  reset leaves them as they are.
+  ERRORS, its tile bits, COMMITS, the table and the weights are core-domain
+  state, and an AXI reset leaves them as they are.
 
 Accesses right after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
