@@ -375,8 +375,8 @@ kind of ERRORS. Tile ``t`` (0 to 7) holds the schedulers of ports ``2t`` and
   least one tile bit of kind ``k`` is set. Each read is its own sample, so a
   read of ERROR_TILES that follows a read of ERRORS can show an error that
   came in between.
-* The core reset clears the tile bits with ERRORS, and both read 0 while the
-  core domain is in reset. An AXI reset leaves them as they are.
+* The core reset clears the tile bits in the same cycle as ERRORS, and an AXI
+  reset leaves them as they are.
 
 The bits name a tile, not a port, a link or a flow, and the kind does not
 always name the link at fault:
