@@ -6,7 +6,8 @@ Verification notes
 master, and a cycle model of the 32 schedulers that predicts every grant and
 dequeue. Its eleven sign-off runs, the error sweep that only ``make bench``
 runs, and what each checks are listed in the implementation plan
-(Verification).
+(Verification). The tile-bit run ``error_tiles``, which only ``make bench``
+runs as well, is described under Error sources.
 
 Two builds of the bench
 -----------------------
@@ -221,6 +222,161 @@ the message names both.
 
 The sign-off's mutant figure still counts 22 and 25 as survivors, because the
 error sweep is not among the sign-off's runs.
+
+Error sources
+-------------
+
+Register revision 1 adds ERROR_TILES and ERROR_TILES_HI, whose bit ``(k, t)``
+names tile ``t`` as a source of ERRORS kind ``k`` (Interface specification,
+Error sources). Its RTL and bench changes stand in ``eco/error_sources.patch``,
+which make applies to a copy of ``rtl/`` and ``tb/`` (``make eco-sources``), so
+that ``rtl/`` and ``tb/`` stay those of revision 0. ``make bench-eco`` and
+``make bench-4state-eco`` run the patched bench on the patched RTL. The bench reads the two registers as one map of 40 bits, and
+reads ERRORS, ERROR_TILES and ERROR_TILES_HI in that order. In every such read
+each ERRORS bit must equal the OR of the tile bits of its kind. The three reads
+are three samples, so they start only once nothing raises an error: 8 cycles
+after the last transfer that raises one, while the partners send nothing but
+legal traffic.
+
+The errors run opens with eight rounds. Each round raises every kind at one
+tile, and kinds 3 and 4 once more from the other link at another tile. With
+``r`` the round, tiles are counted modulo 8:
+
+==== ==================================================== ========== ==========
+kind how it is raised                                     tile       other link
+==== ==================================================== ========== ==========
+0    two arrivals of 15 at an idle flow                   ``r``
+1    nine packets, none of them sent, announced to an     ``r + 1``
+     empty queue
+2    the eight dequeues of that queue, whose credits      ``3r + 1``
+     return to a flow that holds eight
+3    an answer at an idle flow, and at an idle queue      ``r + 3``  ``3r + 6``
+4    a part naming a flow, or a queue, of ``N`` or above  ``r + 5``  ``5r + 2``
+==== ==================================================== ========== ==========
+
+Each round reads the map and must find exactly the tiles above.
+
+* Every tile bit is read set in one to three rounds and clear in the others.
+* The credit overflow comes from a crossbar port of another tile in six
+  rounds, as in the specification's example, and of the same tile in rounds
+  0 and 4.
+* The two tiles of kind 3, and those of kind 4, are a new pair in every round,
+  and kind 4's are mirrored (``t`` and ``7 - t``) in two rounds only, so that a
+  bit wired to the wrong tile shows.
+* Round ``r`` clears every kind but kind ``r`` (rounds 0 to 4), and the next
+  round must read the old tile bit of that kind beside the new one. A clear
+  that misses a tile shows in the next round.
+* Round 1 writes ones to both tile registers before its read, which must
+  change nothing. Round 3 reads through addresses with bits 1:0 set.
+
+After the rounds, tile 2 raises kinds 3 and 4 once, and tile 6 raises both in
+every cycle from 16 cycles before a clear of the two kinds until 8 cycles after
+its response. The read after must show tile 6 alone.
+
+The other runs check the rest of the revision:
+
+* axi: REVISION reads 1, and SLVERR starts at 0x41C.
+* reset_core: errors from two tiles are read before the shortest core reset,
+  input 3 raises errors until the reset comes, and the map reads 0 after it.
+  Two more tiles raise errors before the long core reset, and the map reads 0
+  during and after it.
+* reset_axi: errors from two tiles, raised before the shortest AXI reset, are
+  read unchanged after it.
+
+Tile bits at every port
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench's own run ``error_tiles`` (``+test=error_tiles``, in
+``BENCH_OWN_TESTS``) takes the same checks further, outside the sign-off's
+runs:
+
+* 32 rounds raise every kind at every port that can raise it, alone in its
+  kind, kinds 3 and 4 first at every input and then at every output, and
+  credit over 8 at every input through a crossbar port of another tile and of
+  the same tile.
+* Clears met by errors. One tile of each kind raises it once, another raises
+  it in every cycle, and the stream stops from 8 cycles before the clear's
+  write to 24 cycles after its start, one cycle a trial. Every trial must clear
+  the single errors and keep ERRORS equal to its tile bits, and each streaming
+  bit must go from cleared to kept exactly once. Kinds 0 and 4 stream from a
+  traffic manager (arrivals at a flow held at 15 without credit, answers
+  naming flow 63), kinds 1 and 3 from a crossbar port (arrivals at a queue held
+  at eight behind a low dequeue ready, answers at an idle queue), and credit
+  over 8 comes from eight dequeues released just before the stop.
+
+A held output's scheduler goes on picking until its dequeue buffer is full,
+and the bench cannot count those picks, so the crossbar model takes any number
+of extra packets that were never sent at the two held outputs of this run.
+
+On the revision-1 RTL the first stop that keeps a
+bit is 3 cycles after the write's start for kinds 0, 1, 3 and 4, and 7 for kind
+2, in both simulators and at both class counts. The run takes 5,273 cycles in
+Verilator (5,488 in the four-state simulator) and about 2 s.
+
+Results
+~~~~~~~
+
+All eleven runs, the error sweep and ``error_tiles`` pass on the revision-1
+RTL in Verilator with the clock-gate probes (1,262 and 1,838 gates, no idle
+edge), and in the four-state simulator at both class counts, as do the
+random-start resets. The released RTL fails axi, reset_core, reset_axi,
+errors and ``error_tiles``: CONFIG reads REVISION 0, and the tile registers
+answer SLVERR with data 0, so every ERRORS bit that is set disagrees with its
+tile bits.
+
+Scratch copies of the revision-1 RTL, each with one fault and without the
+RTL's own assertion on the invariant, gave in the four-state simulator at two
+classes:
+
+================================================= ===================================
+fault                                             runs that fail
+================================================= ===================================
+tile bit (2, 5) stuck at 0                        errors (round 4), ``error_tiles``
+clear of kind 3 misses tile 4                     errors (round 3), ``error_tiles``
+a clear of kind ``k`` also clears kind ``k + 1``  errors (round 2)
+tile bits without the core reset                  reset_core, reset_axi, errors,
+                                                  ``error_tiles``
+tile pulse register without the core reset        as above (unknown reads), and in
+                                                  Verilator reset_core only
+ERROR_TILES_HI reads the bits of kind 0           reset_core, reset_axi, errors,
+                                                  ``error_tiles``
+REVISION 0                                        axi, reset_core, reset_axi
+0x41C inside the register range                   axi
+a write to ERROR_TILES acts as one to ERRORS      errors (round 1)
+a clear waits for a cycle without an error of its errors (clear met by an error),
+kind                                              ``error_tiles``
+a tile bit loses an error that meets its clear,   ``error_tiles`` only
+while ERRORS keeps it
+================================================= ===================================
+
+In Verilator, whose registers start at 0, the tile bits without the core reset
+fail reset_core after and during the reset. The pulse register without it
+passed the bench until reset_core streamed errors into the shortest reset.
+With no fault every run passes.
+
+The new checks add about 600 simulated cycles, nearly all in the errors run.
+Sign-off build, Verilator, seed 1, before (the bench and RTL of release 1.1)
+and after (this bench on the revision-1 RTL), processor seconds the mean of
+two interleaved rounds on one core at a load of 9 to 13:
+
+============== ======== ======== ======= ======= ======== ======== ======= =======
+run            two      two      two     two     three    three    three   three
+               cycles   cycles   s       s       cycles   cycles   s       s
+               before   after    before  after   before   after    before  after
+============== ======== ======== ======= ======= ======== ======== ======= =======
+axi            9,684    9,684    3.21    3.24    9,828    9,828    4.56    4.65
+reset_core     2,144    2,175    0.77    0.79    2,522    2,569    1.27    1.30
+reset_axi      2,622    2,620    0.87    0.90    2,854    2,864    1.42    1.44
+errors         4,978    5,536    1.79    2.03    6,782    7,368    3.47    3.70
+other seven    38,943   38,943   14.02   14.00   50,599   50,599   24.66   24.96
+total          58,371   58,958   20.65   20.95   72,585   73,228   35.36   36.04
+============== ======== ======== ======= ======= ======== ======== ======= =======
+
+The seven runs that did not change moved by up to 0.3 s in all between the two
+builds, which is the noise of the machine. The old bench on the revision-1 RTL
+took 20.89 s and 35.73 s in the same rounds. The bench's own cost is the errors
+run's 0.24 s at two and three classes, and the sign-off's 40 s are still met at
+three classes, with about 10% to spare at this load.
 
 Run time
 --------
@@ -483,6 +639,18 @@ Weaknesses
   classes. The occupancy-over flag is still checked
   at every queue at once only. Each queue alone would take a window of about 25
   cycles more, about 19,000 cycles at three classes.
+* No sign-off run shows a tile bit that loses an error meeting its clear while
+  ERRORS keeps it, because the stream around the clear sets the bit again in
+  the next cycle. Only the clears met by errors in ``error_tiles`` show it,
+  and the sign-off's mutant figure does not count that run. A design that
+  loses such an error in ERRORS and in its tile bit alike looks at the ports
+  like one whose path to the registers is a cycle longer, which the
+  specification allows, so no run can tell it.
+* The reads of ERRORS and the tile registers wait 8 cycles after the last
+  transfer that raises an error. The specification gives no such time, so a
+  design with a slower path could fail the rounds without a fault.
+* ERRORS is held to the OR of its tile bits only in the reads. In every cycle
+  it is an assertion in the RTL, which the netlist runs do not have.
 * The error sweep reads ERRORS 2 cycles after a window's last transfer, which
   suits the RTL's 5-cycle path to the register and the read's own latency. The
   specification gives no such time, so a design with a slower path could fail
