@@ -1042,6 +1042,40 @@ the RTL's lines and 98.9% of its branches (``signoff_fsched_2``), and 100% of
 the tile's (``signoff_fsched_tile_3``). CI checks coverage on every landing
 from the freeze on.
 
+Late change by ECO: error sources and revision
+----------------------------------------------
+
+Register revision 1 (Interface specification, Revisions and Error sources)
+names the tile behind each kind of ERRORS. It is made as an ECO on the routed
+top of each released design, so the tiles, their views and ``rtl/`` stay as
+released, and ``make`` still builds the released top.
+
+* The RTL and bench changes are one patch, ``eco/error_sources.patch``, which
+  ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/`` in the build
+  folder. It touches the weight-table unit, the AXI slave and the top's wiring
+  only. Each tile's ``link_error`` gets its own pulse register, loaded as the
+  OR's pulse register is, and its own sticky register, set and cleared with
+  ERRORS, so ERRORS equals the OR of its tile bits in every cycle, which an
+  RTL assertion checks. That is 80 new registers, on the ungated core clock.
+* ``make synth-eco`` synthesizes the patched top with the project's synthesis
+  script. ``make cones-eco`` (``flow/eco/cones.py``) compares every register
+  input of the released and patched netlists: inputs built alike are left,
+  the rest are proved equal or different by an SMT solver, and the fan-in
+  cones of the changed ones and of the new registers are listed for copying,
+  with their counts, before the ECO runs.
+* ``make eco-top`` runs ``flow/eco/eco_top.tcl`` on a copy of the released
+  top's routed database, as a variant of the top's flow: it adds the new
+  registers as scan flops and the cones, rewires the changed register inputs,
+  removes the released cells that then drive nothing, places the new cells
+  with every released cell locked, moves each new input to the nearest net
+  of its signal's buffer tree, clocks the new registers from ungated leaves
+  of ``clk_core``'s register tree, stitches them into the top's core-domain
+  chains, sizes and buffers only new cells, routes the touched nets again
+  and puts the fill back. The flow's final report and GDS merge finish it.
+* ``fsched_eco`` and ``fsched_c3_eco`` sign it off, with the locked limits of
+  the released tops and a ``[frozen]`` table started at the released top's
+  DEF.
+
 Release procedure
 -----------------
 
