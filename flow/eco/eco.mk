@@ -41,7 +41,7 @@ ECO_CONES := $(ECO_BUILD)/cones
 ECO_TOP_RTL = $(TOP_RTL:rtl/%=$(ECO_SOURCES)/rtl/%)
 ECO_LIBRARIES := $(foreach vt,$(VT_LIST),$(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_*.lib*)))
 
-.PHONY: synth-eco cones-eco eco-top
+.PHONY: synth-eco cones-eco eco-top signoff-eco
 
 $(ECO_NETLIST): $(ECO_STAMP) $(TOP_FUNC_SDC) tools/top_synth.tcl $(TILE_LEF) $(TILE_LIB_SLOW)
 	mkdir -p $(ECO_SYNTH)
@@ -86,3 +86,11 @@ $(ECO_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.v $(ECO_RESULTS)/6_final.odb: 
 eco-top: TOOL_THREADS = $(TOP_THREADS)
 eco-top: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def
 	grep -v "^  " $(ECO_BUILD)/eco_report.txt
+
+# SIGN-OFF OF THE ECO'S TOP
+# The released tile's views and report, as the released top's sign-off takes them.
+signoff-eco: $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def $(ECO_NETLIST) $(ECO_STAMP)
+	signoff run signoff/$(ECO_LEVEL).toml -j $(TOP_THREADS) --out $(BUILD)/signoff/$(ECO_LEVEL) -D tile_gds=$(TILE_GDS) \
+	    -D tile_lef=$(TILE_LEF) -D tile_lib_slow=$(TILE_LIB_SLOW) \
+	    -D tile_lib_typical=$(TILE_LIB_TYPICAL) -D tile_lib_fast=$(TILE_LIB_FAST) \
+	    -D tile_report=$(BUILD)/signoff/$(TILE_LEVEL)/report.json $(SIGNOFF_ARGS)
