@@ -61,11 +61,12 @@ cones-eco: $(ECO_CONES)/cones.tcl
 # A variant of the top's flow: the released top's routed database is copied in, flow/eco/eco_top.tcl makes
 # the change in one session with the flow's variables, and the flow's own final report and GDS merge
 # finish it. New registers take at most ECO_LEAF_SINKS sinks a clock leaf in all, and ECO_ENABLE_SINKS new
-# sinks a shift enable net; chains stay within 450 registers.
+# sinks a shift enable net; chains stay within 450 registers, and new cells are repaired to a hold margin of
+# 30 ps.
 ECO_VARIANT := eco
 ECO_RESULTS := $(TOP_ORFS)/results/asap7/fsched/$(ECO_VARIANT)
 ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=$(ECO_VARIANT)
-ECO_SETTINGS := ECO_LEAF_SINKS=32 ECO_ENABLE_SINKS=8 ECO_CHAIN_LIMIT=450
+ECO_SETTINGS := ECO_LEAF_SINKS=32 ECO_ENABLE_SINKS=8 ECO_CHAIN_LIMIT=450 ECO_HOLD_MARGIN=30
 
 $(ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/6_final.gds $(ECO_CONES)/cones.tcl flow/eco/eco_top.tcl
 	rm -rf $(ECO_RESULTS)

@@ -120,8 +120,10 @@ set enable [[[dict get $by_name u_weight_table.errors_q\[0\]] findITerm SE] getN
 set new_cells {}
 set new_names [dict create]
 set new_registers {}
+# Register names keep synthesis's escaped brackets, as the released registers' names do in the database.
 foreach register $eco_registers {
   lassign $register name master d_net qn_net
+  set name [string map {[ \\[ ] \\]} $name]
   regexp {^([A-Za-z0-9]+)(_ASAP7_75t_\w+)$} $master -> kind flavour
   set inst [odb::dbInst_create $block [$db findMaster [dict get $twins $kind]$flavour] $name]
   [$inst findITerm D] connect [net_of $d_net]
@@ -530,48 +532,42 @@ for {set chain [expr {8 * $tile_bits}]} {$chain < $scan_bits} {incr chain} {
     dict set chains $chain $members
   }
 }
-set chain_count [dict size $chains]
-set quota [expr {([llength $new_registers] + $chain_count - 1) / $chain_count}]
-note "[dict size $chains] core-domain chains of the top, at most $quota new registers each"
+note "[dict size $chains] core-domain chains of the top"
 
-# Each new register goes in just ahead of the nearest released register of a chain with room, so that
-# the chain's last register stays as it was.
-set chain_members {}
-dict for {chain members} $chains {
-  lappend chain_members {*}$members
-}
-set chain_use [dict create]
-proc chain_room {inst} {
-  set chain [dict get $::chain_of [$inst getName]]
-  set added [expr {[dict exists $::chain_use $chain] ? [dict get $::chain_use $chain] : 0}]
-  return [expr {$added < $::quota && [llength [dict get $::chains $chain]] + $added < $::env(ECO_CHAIN_LIMIT)}]
-}
+# Each new register goes in just ahead of a released register of a chain, the nearest pairs first, while
+# the chain stays within ECO_CHAIN_LIMIT, so that the chain's last register stays as it was.
+set pairs {}
 foreach inst $new_registers {
   lassign [centre $inst] x y
-  set best ""
-  foreach member $chain_members {
-    if {![chain_room $member]} {
-      continue
-    }
-    lassign [centre $member] mx my
-    set distance [expr {abs($mx - $x) + abs($my - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $member
-      set best_distance $distance
+  dict for {chain members} $chains {
+    foreach member $members {
+      lassign [centre $member] mx my
+      lappend pairs [list [expr {abs($mx - $x) + abs($my - $y)}] $inst $member $chain]
     }
   }
-  if {$best eq ""} {
-    error "no chain has room for [$inst getName]"
+}
+set chain_use [dict create]
+set stitched [dict create]
+foreach pair [lsort -integer -index 0 $pairs] {
+  lassign $pair distance inst member chain
+  set added [expr {[dict exists $chain_use $chain] ? [dict get $chain_use $chain] : 0}]
+  if {[dict exists $stitched [$inst getName]] || [llength [dict get $chains $chain]] + $added >= $::env(ECO_CHAIN_LIMIT)} {
+    continue
   }
-  set si [$best findITerm SI]
+  set si [$member findITerm SI]
   set previous [$si getNet]
   $si disconnect
   [$inst findITerm SI] connect $previous
   $si connect [[$inst findITerm QN] getNet]
   touch $previous
-  set chain [dict get $chain_of [$best getName]]
   dict incr chain_use $chain
-  note "scan [$inst getName]: chain $chain, ahead of [$best getName], [microns $best_distance] um"
+  dict set stitched [$inst getName] 1
+  note "scan [$inst getName]: chain $chain, ahead of [$member getName], [microns $distance] um"
+}
+foreach inst $new_registers {
+  if {![dict exists $stitched [$inst getName]]} {
+    error "no chain has room for [$inst getName]"
+  }
 }
 dict for {chain members} $chains {
   set added [expr {[dict exists $chain_use $chain] ? [dict get $chain_use $chain] : 0}]
@@ -587,12 +583,28 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+foreach net [$block getNets] {
+  if {![dict exists $touched [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 estimate_parasitics -placement
 repair_design -verbose
-repair_timing -setup -hold -verbose {*}[expr {[info exists ::env(HOLD_SLACK_MARGIN)] ? [list -hold_margin $::env(HOLD_SLACK_MARGIN)] : {}}]
+# The new cells are timed on placement estimates before they are routed, so they are repaired to a wider
+# hold margin than the flow's (ECO_HOLD_MARGIN, in the constraints' ps): the first trial met hold with the
+# flow's 10 ps and missed it by 11 ps once routed and extracted.
+repair_timing -verbose -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 set buffers {}
 foreach inst [$block getInsts] {
   if {[$inst isDoNotTouch]} {
