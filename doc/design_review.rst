@@ -404,4 +404,6 @@ the release check of release 1.1.
        signoff`` reads, and names a commit at which ``make signoff`` passed
        whole in every release record.
      - ``runs/error_sweep_2.rst``, ``make bench-4state-own`` in CI (failing on
-       ``ab9e434``), and the release 1.1.1 runs of both designs.
+       ``ab9e434``), and the release 1.1.1 runs ``make_signoff_7`` and
+       ``make_signoff_c3_4``, in which ``make signoff`` passed whole with the
+       sweep judged by the power check on the routed netlists of both designs.

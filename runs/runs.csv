@@ -72,3 +72,8 @@ ci_14,2026-12-25,017f195,both,.ci/run on a clean clone,,,,,,,,CI passed in 27 mi
 make_signoff_c3_3,2026-12-25,99148ce,both c3,make signoff-c3 --release,68,0,4,0,0,4980,,clean clone beside the locked limits in 2 h 13 min: SIGNOFF PASS fsched_c3_tile (27 checks) and fsched_c3 (30 checks) with lock and record; every project check passed (power check 31 regions smallest lead 9.5%; flat timing +34.6/+3.1 ps; flat IR 1.264%); DEFs those of make_signoff_c3_2; hand-off tied to both reports with a clean read-back; bench 36.4 s (tile) and 34.9 s (top)
 error_sweep_1,2026-12-25,e0bd13e,fsched and fsched_c3,make bench-error_sweep,,,,,,,,error sweep at every input flow alone with its own ERRORS read and clear: pass at 28009 cycles (two classes) and 41865 (three) against an aim of 40000; the derivative tile's surviving mutants 22 and 25 fail it and no mutant passes; the eleven sign-off runs keep their logs and virus port dump; not a sign-off run so the mutant figure is unchanged
 ci_15,2026-12-25,d7916de,both,.ci/run on a clean clone,,,,,,,,CI passed in 23 min with the error sweep in make bench (8.3 s at two classes and 17.5 s at three)
+error_sweep_2,2026-12-25,6559c5f,fsched and fsched_c3,make bench-4state-own and netlist runs,,,,,,,,the error sweep read its monitor at the edge in which the monitor recorded a grant and failed in the four-state simulator on the RTL and on the routed netlists of both designs (input 15 at cycle 1318 and 1878); with its waits at the falling edge it passes in Verilator and the four-state simulator on the RTL and the released netlists with the same windows; mutants 22 and 25 still fail it; the eleven sign-off runs keep their log lines
+make_signoff_7,2026-12-26,4754cc7,both,make signoff --release,57,0,9,0,0,,,release 1.1.1 clean clone on an empty build folder in 94 min: SIGNOFF PASS fsched_tile (28) and fsched (30) with lock and record; every project check passed with the error sweep as the power check's twelfth run (smallest lead 13.5%); DEFs those of release 1.1; bench 18.3 / 18.0 s
+make_signoff_c3_4,2026-12-26,4754cc7,both c3,make signoff-c3 --release,68,0,4,0,0,,,release 1.1.1 clean clone on an empty build folder in 2 h 7 min beside make_signoff_7: SIGNOFF PASS fsched_c3_tile (27) and fsched_c3 (30) with lock and record; every project check passed with the error sweep judged (smallest lead 9.5%); DEFs those of release 1.1; bench 33.0 / 32.8 s
+make_checks_7,2026-12-26,d4bf98e,both,make checks on make_signoff_7's layouts,,,,,,,,the clone of make_signoff_7 took the commits after 4754cc7 (records, revision-1 specification, ECO patch, scripts and CI targets) and make checks passed again on the same layouts
+make_checks_c3_4,2026-12-26,96e8e90,both c3,make checks-c3 on make_signoff_c3_4's layouts,,,,,,,,the clone of make_signoff_c3_4 took the commits after 4754cc7 and make checks-c3 passed again on the same layouts
