@@ -77,3 +77,5 @@ make_signoff_7,2026-12-26,4754cc7,both,make signoff --release,57,0,9,0,0,,,relea
 make_signoff_c3_4,2026-12-26,4754cc7,both c3,make signoff-c3 --release,68,0,4,0,0,,,release 1.1.1 clean clone on an empty build folder in 2 h 7 min beside make_signoff_7: SIGNOFF PASS fsched_c3_tile (27) and fsched_c3 (30) with lock and record; every project check passed with the error sweep judged (smallest lead 9.5%); DEFs those of release 1.1; bench 33.0 / 32.8 s
 make_checks_7,2026-12-26,d4bf98e,both,make checks on make_signoff_7's layouts,,,,,,,,the clone of make_signoff_7 took the commits after 4754cc7 (records, revision-1 specification, ECO patch, scripts and CI targets) and make checks passed again on the same layouts
 make_checks_c3_4,2026-12-26,96e8e90,both c3,make checks-c3 on make_signoff_c3_4's layouts,,,,,,,,the clone of make_signoff_c3_4 took the commits after 4754cc7 and make checks-c3 passed again on the same layouts
+ci_16,2026-12-26,cdacfb2,both,.ci/run on a clean clone,,,,,,,,CI passed in 27.5 min with the bench's own runs in the four-state simulator and the design and bench checks of fsched_eco and fsched_c3_eco on the patched sources (about 4 min more than ci_15)
+make_checks_8,2026-12-26,0ab6ff1,both,make checks on make_signoff_7's layouts,,,,,,,,the clone of make_signoff_7 at 0ab6ff1 (ECO fixes, configuration exceptions and the release 1.1.1 records) passed make checks again on the same layouts

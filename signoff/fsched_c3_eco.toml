@@ -80,7 +80,187 @@ reason = "the slave answers OKAY or SLVERR only, whose low response bit is 0"
 start = "build/c3/top/orfs/results/asap7/fsched/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
+reason = "The new registers of register revision 1 join clk_core's ungated leaves, and the released cells that drove only the old read multiplexer, the old SLVERR decode and their repair buffers are swept (the ECO's report lists each)."
+except = [
+    "u_weight_table.tile_error_pulse_q*",
+    "u_weight_table.tile_errors_q*",
+    "_25187_",
+    "hold8849",
+    "hold11875",
+    "hold11881",
+    "hold9018",
+    "hold9014",
+    "hold9024",
+    "hold9012",
+    "hold8873",
+    "hold8880",
+    "hold9002",
+    "hold9004",
+    "hold8844",
+    "hold8861",
+    "hold9008",
+    "hold8864",
+    "hold9000",
+    "hold8879",
+    "hold8876",
+    "hold8870",
+    "hold9006",
+    "hold8867",
+    "hold8998",
+    "hold8839",
+    "hold8855",
+    "hold8858",
+    "hold9020",
+    "hold9026",
+    "hold9010",
+    "hold11871",
+    "hold11883",
+    "hold11877",
+    "hold11885",
+    "_25184_",
+    "_25185_",
+    "_25186_",
+    "hold8848",
+    "hold11874",
+    "hold11880",
+    "hold9017",
+    "hold9013",
+    "hold9023",
+    "hold9011",
+    "hold8872",
+    "hold8852",
+    "hold9001",
+    "hold9003",
+    "hold8843",
+    "hold8860",
+    "hold9007",
+    "hold8863",
+    "hold8999",
+    "hold8878",
+    "hold8875",
+    "hold8869",
+    "hold9005",
+    "hold8866",
+    "hold8997",
+    "hold8838",
+    "hold8854",
+    "hold8857",
+    "hold9019",
+    "hold9025",
+    "hold9009",
+    "hold11870",
+    "hold11882",
+    "hold11876",
+    "hold11884",
+    "_25183_",
+    "hold8847",
+    "_16909_",
+    "_16912_",
+    "_16914_",
+    "_16917_",
+    "_16920_",
+    "_16923_",
+    "hold8871",
+    "hold8851",
+    "_16926_",
+    "_16927_",
+    "hold8842",
+    "hold8859",
+    "_16929_",
+    "hold8862",
+    "_16931_",
+    "hold8877",
+    "hold8874",
+    "hold8868",
+    "_16935_",
+    "hold8865",
+    "_16937_",
+    "hold8837",
+    "hold8853",
+    "hold8856",
+    "_16884_",
+    "_16887_",
+    "_16894_",
+    "_16897_",
+    "_16900_",
+    "_16903_",
+    "_16906_",
+    "hold8846",
+    "_16850_",
+    "_16907_",
+    "load_slew23365",
+    "_16910_",
+    "_16913_",
+    "_16915_",
+    "_16918_",
+    "_16921_",
+    "_16924_",
+    "hold8850",
+    "hold8841",
+    "_16928_",
+    "_16930_",
+    "_16932_",
+    "_16933_",
+    "_16934_",
+    "_16936_",
+    "hold8836",
+    "_16938_",
+    "_16939_",
+    "_16883_",
+    "_16886_",
+    "_16888_",
+    "_16895_",
+    "_16898_",
+    "_16901_",
+    "_16904_",
+    "hold8845",
+    "_16892_",
+    "_16925_",
+    "hold8840",
+    "hold8835",
+    "_16882_",
+    "_16885_",
+    "_16876_",
+    "_16889_",
+    "_16890_",
+    "_16879_",
+    "_16881_",
+    "load_slew7516",
+    "_16875_",
+    "_16863_",
+    "_16878_",
+    "_16880_",
+    "_16849_",
+    "_16866_",
+    "_16870_",
+    "_16874_",
+    "_16861_",
+    "_16862_",
+    "_16877_",
+    "_16871_",
+    "_16865_",
+    "_16869_",
+    "_16873_",
+    "_16860_",
+    "_16864_",
+    "_16867_",
+    "_16868_",
+    "_16872_",
+    "_16859_",
+    "_16854_",
+]
 
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+# Counts from the cones, by the rule of the two-class ECO (runs/eco_trial_1.rst): 271 cone cells and 80
+# registers with up to half as many again for the timing repair of the new nets, and the 78 released cone
+# cells that only the changed inputs used, with as many again for the flow's buffers on them.
+[[goal]]
+figure = "cells_added"
+max = 526
+
+[[goal]]
+figure = "cells_removed"
+max = 156
