@@ -123,8 +123,20 @@ is committed; none was made, since the ECO is not final.
 The derivative's ECO (``make eco-top-c3`` on the clone of
 ``make_signoff_c3_4``) added 80 registers and 271 cone cells, swept 164
 released cells and added 184 in its repair, so by the two-class rule its
-cells added (535 against 526) and removed (164 against 156) exceed its goals;
-its sign-off had not ended when this record was written.
+cells added (535 against 526) and removed (164 against 156) exceed its goals.
+Its sign-off (``make signoff-eco-c3``, 97 min) passed every other check but
+the record, frozen and DRC among them:
+
+::
+
+   FAIL  goals        5 of 7 items passed
+           fail cells_added: 535 (at most 526)
+           fail cells_removed: 164 (at most 156)
+   SIGNOFF FAIL fsched_c3_eco (not signed off): 29 passed; failed: goals, record
+
+Its setup slack is +68.1 ps and hold +4.4 ps, against +68.2 and +4.5 ps
+released, at 91.28 mW and 1.125% drop. Whether the rule for the goals or the
+repair's cell count should give is open.
 
 Clock leaves
 ------------
@@ -140,7 +152,7 @@ trial with this load.
 Not run
 -------
 
-* The derivative's ECO sign-off to its end, the project's checks on the ECO's
+* The project's checks on the ECO's
   layout (scan shift, flat timing and IR, power of every run with the patched
   bench, which also needs the power check to take the patched bench's runs),
   the ECO's hand-off, and ``make signoff`` with the ECO in it.

@@ -82,3 +82,4 @@ make_checks_8,2026-12-26,0ab6ff1,both,make checks on make_signoff_7's layouts,,,
 eco_trial_1,2026-12-26,96e8e90,fsched_eco,make eco-top and make signoff-eco,,,-11,0,0,,,first ECO of register revision 1 on the released two-class top (80 registers and 261 cone cells added; 33 inputs rewired; 133 released cells swept; 204 repair cells): 25 checks passed incl. equiv gatesim mutants clocks drc lvs; failed frozen (no exceptions) parasitics power ir (new register names unescaped) slack (hold -11 ps at SS) record
 eco_trial_2,2026-12-26,0ab6ff1,fsched_eco,make eco-top and make signoff-eco,51,0,9,0,0,,,second ECO trial with escaped names; nearest chains with room; 30 ps hold margin on touched nets; exceptions and goals: 30 checks passed; only record failed (no row yet); cells added 501 removed 133 moved 0; 71.60 mW; IR 1.085%
 ci_17,2026-12-26,c1dfc5c,both,.ci/run on a clean clone,,,,,,,,CI passed in 28.5 min with the ECO configurations' exceptions and goals in place
+eco_c3_trial_1,2026-12-26,0ab6ff1,fsched_c3_eco,make eco-top-c3 and make signoff-eco-c3,68,0,4,0,0,,,derivative ECO trial: 80 registers and 271 cone cells added; 164 released cells swept; 184 repair cells; 29 checks passed incl. frozen equiv drc lvs; failed goals (535 added against 526 and 164 removed against 156 by the two-class rule) and record
