@@ -163,4 +163,29 @@ module fsched_in_sched
     error[ERR_RANGE] = (arrival_valid && {1'b0, arrival_flow} >= FLOW_LIMIT) || (answer_valid && {1'b0, answer_flow} >= FLOW_LIMIT);
   end
 
+  // INVARIANTS
+  // Simulation only. A pick from a random start state can take a credit from
+  // zero before the first reset, so the limit is checked from the edge after
+  // the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  for (genvar flow = 0; flow < NUM_FLOWS; flow++) begin : g_credit_limit
+    credit_limit: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) g_flow[flow].credit <= CREDIT_MAX);
+  end
+`endif
+
 endmodule

@@ -90,4 +90,28 @@ module fsched_link_buffer #(
   assign out_data = entry_q[0];
   assign hold = hold_q;
 
+  // NO OVERFLOW
+  // Simulation only. A grant or dequeue offered to a full buffer would be lost
+  // with its credit, and the hold threshold must prevent it. Random start states
+  // can break it before the first reset, so it is checked from the edge after
+  // the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  no_overflow: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) !(in_valid && valid_q[DEPTH-1] && !(valid_q[0] && out_ready)));
+`endif
+
 endmodule

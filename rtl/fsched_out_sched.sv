@@ -148,4 +148,29 @@ module fsched_out_sched
     error[ERR_RANGE] = (arrival_valid && {1'b0, arrival_queue} >= FLOW_LIMIT) || (answer_valid && {1'b0, answer_queue} >= FLOW_LIMIT);
   end
 
+  // INVARIANTS
+  // Simulation only. A pick from a random start state can take a packet from
+  // an empty queue before the first reset, so the limit is checked from the
+  // edge after the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic checking;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+  end
+
+  for (genvar queue = 0; queue < NUM_FLOWS; queue++) begin : g_occupancy_limit
+    occupancy_limit: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) g_queue[queue].occupancy <= OCCUPANCY_W'(OCCUPANCY_MAX));
+  end
+`endif
+
 endmodule

@@ -351,4 +351,35 @@ module fsched_weight_table
 
   assign errors = errors_q;
 
+  // WHOLE COPIES
+  // Simulation only. The tiles move shadow to weight at the swap, so every used
+  // word must have gone out on the weight bus, in order, since the last swap.
+  // Random start states can break it before the first reset, so it is checked
+  // from the edge after the first reset.
+`ifndef SYNTHESIS
+  logic reset_seen;
+  logic checking;
+  int   copied_words;
+
+  initial begin
+    reset_seen = 1'b0;
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (reset === 1'b1) begin
+      reset_seen <= 1'b1;
+    end
+    checking <= reset_seen;
+    if (reset !== 1'b0 || weight_swap) begin
+      copied_words <= 0;
+    end else if (weight_valid) begin
+      copied_words <= copied_words + 1;
+    end
+  end
+
+  copy_in_order: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) weight_valid |-> !weight_swap && weight_index == INDEX_W'(copied_words));
+  swap_after_copy: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) weight_swap |-> copied_words == USED_WORDS);
+`endif
+
 endmodule
