@@ -250,6 +250,7 @@ module fsched
   logic [31:0]                request_data;
   logic [3:0]                 request_strobe;
   logic                       acknowledge;
+  logic                       pending;
   logic [31:0]                response_data;
   logic                       busy;
   logic                       clearing;
@@ -272,6 +273,7 @@ module fsched
     .request_data   (request_data),
     .request_strobe (request_strobe),
     .acknowledge    (acknowledge),
+    .pending        (pending),
     .response_data  (response_data),
     .busy           (busy),
     .clearing       (clearing),
@@ -318,6 +320,7 @@ module fsched
     .request_data   (request_data),
     .request_strobe (request_strobe),
     .acknowledge    (acknowledge),
+    .pending        (pending),
     .response_data  (response_data)
   );
 

@@ -42,6 +42,7 @@ module fsched_axi_slave
   output logic [31:0]        request_data,
   output logic [3:0]         request_strobe,
   input  logic               acknowledge,
+  input  logic               pending,
   input  logic [31:0]        response_data
 );
 
@@ -113,10 +114,10 @@ module fsched_axi_slave
 
   always_comb begin
     case (address_q)
-      REG_STATUS:  register_value = {29'd0, core_reset, clearing & ~core_reset, busy};
-      REG_ERRORS:  register_value = {{(32 - ERR_W){1'b0}}, errors};
+      REG_STATUS:  register_value = {29'd0, core_reset, clearing & ~core_reset, busy & ~core_reset};
+      REG_ERRORS:  register_value = {{(32 - ERR_W){1'b0}}, errors & {ERR_W{~core_reset}}};
       REG_CONFIG:  register_value = {19'd0, 5'(NUM_PORTS), 4'd0, 4'(NUM_CLASSES)};
-      REG_COMMITS: register_value = {16'd0, commits};
+      REG_COMMITS: register_value = {16'd0, commits & {16{~core_reset}}};
       default:     register_value = '0;
     endcase
   end
@@ -125,7 +126,11 @@ module fsched_axi_slave
 
   // CONTROL
   // Ready is raised one cycle after both valids are seen, so the two write
-  // channels always complete together and every output leaves a flop.
+  // channels always complete together and every output leaves a flop. A master
+  // that enters reset drops its valids while ready is high, so the access goes
+  // on only if they are still high at that edge. No access starts while the
+  // core still holds one that an AXI reset cut, so each acknowledge is the
+  // waiting access's own.
   always_ff @(posedge clk) begin
     if (reset) begin
       state_q <= S_IDLE;
@@ -141,22 +146,25 @@ module fsched_axi_slave
     end else begin
       case (state_q)
         S_IDLE: begin
-          if (!acknowledge && axi_awvalid && axi_wvalid) begin
+          if (!pending && axi_awvalid && axi_wvalid) begin
             awready_q <= 1'b1;
             wready_q <= 1'b1;
             write_q <= 1'b1;
             state_q <= S_TAKE_WRITE;
-          end else if (!acknowledge && axi_arvalid) begin
+          end else if (!pending && axi_arvalid) begin
             arready_q <= 1'b1;
             write_q <= 1'b0;
             state_q <= S_TAKE_READ;
           end
         end
-        S_TAKE_WRITE, S_TAKE_READ: begin
+        S_TAKE_WRITE: begin
           awready_q <= 1'b0;
           wready_q <= 1'b0;
+          state_q <= (axi_awvalid && axi_wvalid) ? S_DECODE : S_IDLE;
+        end
+        S_TAKE_READ: begin
           arready_q <= 1'b0;
-          state_q <= S_DECODE;
+          state_q <= axi_arvalid ? S_DECODE : S_IDLE;
         end
         S_DECODE: begin
           op_q <= decoded_op;

@@ -14,6 +14,7 @@ module fsched_weight_table
   input  logic [31:0]                request_data,
   input  logic [3:0]                 request_strobe,
   output logic                       acknowledge,     // level, held until the request falls
+  output logic                       pending,         // an access is held or acknowledged
   output logic [31:0]                response_data,
 
   // STATUS
@@ -110,6 +111,7 @@ module fsched_weight_table
   end
 
   assign acknowledge = acknowledge_q;
+  assign pending = taken_q | acknowledge_q;
 
   // REQUEST PAYLOAD
   // The payload is copied when the request is taken, so an AXI reset cannot
