@@ -72,8 +72,9 @@ the release check of release 1.1.
        weight is read only when a boundary forms the quantum. A commit written
        while BUSY is high is held until it falls.
      - AXI run with commits every few hundred cycles and while busy, checking
-       BUSY and shares. An RTL assertion that weights move only after a whole
-       copy.
+       BUSY and shares. The weight table's assertions ``copy_in_order`` and
+       ``swap_after_copy``: the swap comes only after every used word went out
+       on the weight bus in order since the last swap.
    * - R5
      - The AXI clock was divided inside the block, with no clock or phase at
        the boundary. After about half of all resets its edges fell on the

@@ -269,6 +269,8 @@ AXI4-Lite (south edge)
   read address and answers with one R response. It serves one access at a
   time, and takes a new one only after the response of the last has been
   accepted. When a write and a read are both waiting, the write goes first.
+  After an AXI reset it takes no access until the core domain has finished
+  the accesses that the reset cut (see AXI reset).
 * Addresses are byte addresses, and bits 1 and 0 are ignored.
 * A response is OKAY (0) or SLVERR (2). SLVERR answers an address above the
   last register, and a table access or a commit while the core domain is in
@@ -340,7 +342,8 @@ write with ``axi_wstrb[0]`` low requests no commit. Writes to read-only
 registers are ignored and answered OKAY. Addresses from 0x41C up are answered
 SLVERR (from 0x414 up in revision 0). When a link error and a write of 1 meet
 on one ERRORS bit in one cycle, the bit stays set. While the core domain is in
-reset, STATUS reads CORE_RESET alone, and an ERRORS write is answered OKAY.
+reset, STATUS reads CORE_RESET alone, ERRORS and COMMITS read 0 (and so do
+the tile bits of revision 1), and an ERRORS write is answered OKAY.
 
 Revisions
 ~~~~~~~~~
@@ -459,11 +462,20 @@ AXI reset
   ``clk_axi`` running. The AXI domain is in reset from at most 3 ``clk_axi``
   cycles after it falls until at most 4 after it rises.
 * While the AXI domain is in reset, every AXI ready and valid output is low.
-* The core domain keeps scheduling. An access that the core domain had taken
-  completes there (a table write is written whole, a commit runs), but no
-  response is given for it. An access that it had not taken is dropped whole.
-  ERRORS, its tile bits, COMMITS, the table and the weights are core-domain
-  state, and an AXI reset leaves them as they are.
+* The core domain keeps scheduling. An access transferred before
+  ``rst_axi_n`` falls is carried out whole in the core domain (a table write
+  is written whole, a commit runs, an ERRORS write clears its bits), and no
+  response is given for it unless the response was transferred before the
+  reset. An access whose valid falls before its transfer, as a master's does
+  when it enters reset, is not carried out. ERRORS, its tile bits, COMMITS,
+  the table and the weights are core-domain state, and an AXI reset leaves
+  them as they are.
+* After the reset the slave raises no ready until the core domain has
+  finished every access that the reset cut, so that each response answers its
+  own access. A cut table access can wait for the rest of a table clear and
+  for two copies (one running and one held), so the readies can stay low for
+  up to 128 + 2 * (32 * ``NUM_CLASSES`` + 4) + 8 ``clk`` cycles after
+  ``rst_axi_n`` rises (272 at two classes, 336 at three).
 
 Accesses right after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
