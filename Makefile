@@ -34,7 +34,6 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include tb/bench.mk
 -include tools/sim.mk
--include flow/eco/eco.mk
 -include model/model.mk
 -include checks/checks.mk
 

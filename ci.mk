@@ -2,17 +2,16 @@
 # The landing checks: locked limits, design and bench with coverage (from RTL freeze on) and mutants, the
 # project's own bench runs with their idle clock-gate check, its own runs again in the four-state simulator,
 # the reference model and the tile vectors, the tile flow through placement with its checks and equivalence,
-# the early sign-off of both levels, and the design and bench checks of the ECO's patched sources, for the
-# two-class design and again for the three-class derivative.
+# and the early sign-off of both levels, for the two-class design and again for the three-class derivative.
 # The top is placed against views of the placed tile, so CI routes nothing.
 CI_BUILD := $(BUILD)/ci
 CI_TILE_VIEWS := $(CI_BUILD)/tile_views
 CI_VIEW_VARS = ABSTRACT_ODB=$(TILE_RESULTS)/3_place.odb ABSTRACT_SDC=$(PROJECT_ROOT)/$(TILE_FUNC_SDC) \
     ABSTRACT_VT_LIST="$(VT_LIST)" ABSTRACT_EDGE=$(TILE_ABSTRACT_EDGE)
 
-.PHONY: ci ci-signoff ci-model ci-views ci-top ci-eco ci-c3 check-floorplan-top
+.PHONY: ci ci-signoff ci-model ci-views ci-top ci-c3 check-floorplan-top
 
-ci: ci-signoff ci-model ci-tile ci-top ci-eco ci-c3
+ci: ci-signoff ci-model ci-tile ci-top ci-c3
 
 # The derivative's coverage and mutants run in its make signoff.
 CI_SIGNOFF_CHECKS := $(if $(VARIANT),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
@@ -35,20 +34,12 @@ ci-views: $(TILE_RESULTS)/3_place.odb
 	$(CI_VIEW_VARS) ABSTRACT_CORNER=FF ABSTRACT_ROLE=fast ABSTRACT_LIB=$(CI_TILE_VIEWS)/fsched_tile_fast.lib \
 	    $(call route_script,flow/tile/abstract.tcl)
 
-# LATE CHANGE
-# The patched RTL and bench of the ECO's configuration: its design and bench checks, and the patched
-# bench's runs in the four-state simulator.
-ci-eco: eco-sources
-	signoff run signoff/$(ECO_LEVEL).toml --only lock,design,bench -j 8 --out $(CI_BUILD)/signoff_$(ECO_LEVEL)
-	$(MAKE) bench-4state-eco
-
 # THREE-CLASS DERIVATIVE
 ci-c3:
 	$(MAKE) ci-signoff VARIANT=c3
 	$(MAKE) ci-model VARIANT=c3
 	$(MAKE) ci-tile VARIANT=c3
 	$(MAKE) ci-top VARIANT=c3
-	$(MAKE) ci-eco VARIANT=c3
 
 ci-top: ci-views
 	$(MAKE) place-top TILE_VIEWS=$(CI_TILE_VIEWS)
