@@ -84,7 +84,11 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# Hold is checked again on the extracted routed wires, and endpoints within
+# 5 ps of a miss get delay buffers (post_route.tcl).
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_grt.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_DIR)/post_route.tcl
+export POST_ROUTE_HOLD_MARGIN = 5
 
 # FINISH
 # The tiles' GDS is merged once the tile flow has written it. Until then the

@@ -66,6 +66,7 @@ TOP_STAGE_HOOKS := \
     3_5_place_dp:flow/top/report_place.tcl \
     4_1_cts:flow/top/pre_cts.tcl,flow/top/post_cts.tcl,flow/top/report_clock.tcl \
     5_1_grt:flow/top/post_grt.tcl \
+    5_2_route:flow/top/post_route.tcl \
     6_1_fill:flow/top/post_final.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_FUNC_SDC) $(TOP_FLOW_SDC)
