@@ -144,6 +144,11 @@ synchronized inside. The rules below are those of the Interface specification
 * Each domain keeps running through a reset of the other. After a core reset
   the weight table is cleared for 128 cycles, and table accesses wait for the
   clear.
+* An AXI access transferred before ``rst_axi_n`` falls is carried out in the
+  core domain, and its response can be lost. After an AXI reset the slave
+  can hold its readies low for up to 272 ``clk`` cycles (336 at three
+  classes) while the core finishes an access that the reset cut. The master
+  must drop its valids in reset, as AXI4 asks.
 
 Test
 ----

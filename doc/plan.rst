@@ -529,6 +529,15 @@ Interface specification (Weight table and registers).
   schedulers in the same cycle, and BUSY falls.
 * A scheduler reads its weights only when a round boundary forms its quanta,
   so the new set takes effect at its next boundary.
+* The AXI slave hands table accesses, commits and ERRORS clears to the table
+  by a level request, and the table holds its acknowledge until the request
+  falls. An AXI reset can drop a request that the table has already taken.
+  That access still completes in the core, and the table's ``pending`` output
+  (an access held or acknowledged) keeps the slave from taking another access
+  until it is done, so each acknowledge answers the access that waits for it.
+* The slave goes on with an access only if its valids are still high at the
+  edge that ends its ready, because a master that enters reset drops them
+  while ready is high.
 
 A commit takes about 64 core cycles and the swap. The weight bus has no
 latency bound, so registers can be added along it if it does not close in a
@@ -664,6 +673,15 @@ The port buses run east-west over the tiles on M6 and north-south on M7, with
 repeaters only in the channels and strips. M7 is free over the tiles, so the
 top's other north-south wiring (scan chains and ``link_error``) also runs
 there.
+
+Hold is repaired behind the tree on estimated wires with a 10 ps margin. On
+the routed top of release 1.1.2 the wires of a few short scan links in the
+credit bus took more than that, and one missed hold by 0.4 ps at sign-off at
+three classes (``c3_top_route_2``). After detailed routing the top is
+therefore extracted at both corners, every endpoint within 5 ps of a hold miss
+gets delay buffers, and only the nets that they cut are routed again. That
+added 15 buffers at two classes and 150 at three (``top_route_11``,
+``c3_top_route_3``).
 
 The tile keeps one third of its M6 tracks free, in four full-width bands that
 hold no tile wire and no strap. A 103.68 um tile has 1,620 M6 tracks
@@ -1023,6 +1041,11 @@ The RTL is frozen at ``47d227b``. Its last changes were the link buffers at
 threshold 4 and depth 6 (design review, row L1) and the 11 top scan chains
 that their flops need. A later change to the RTL needs a reason from a
 sign-off report, a review row or a failing test, and names it in its commit.
+Release 1.1.2 changes the AXI slave and the weight table for the AXI reset
+faults that the run ``axi_reset_cuts`` shows (``fead1b1``, verification
+notes), and restores simulation-only assertions in the link buffer, the
+schedulers and the weight table (``a43d0e0``), which leave both tile netlists
+byte for byte as before.
 
 The outlines were fixed with it at 108.864 x 103.68 um and 502.524 x
 249.48 um. The routed tile filled only 53.5% of that outline, so both were
