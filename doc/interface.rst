@@ -157,17 +157,20 @@ Commit of weights
 
 The weight table (AXI 0x000 to 0x3FF) holds every scheduler's weights.
 A commit copies the table into the shadow weights of all 32 schedulers, and
-then moves every shadow weight to weight in one cycle. A scheduler reads its
-weights only when a round boundary forms, so the new set takes effect at each
-scheduler's next boundary and never mixes with the old one.
+then moves every shadow weight to weight at one ``clk`` edge (the swap, see
+Commit). A scheduler reads its weights only when a round boundary forms, so
+the new set takes effect at each scheduler's next boundary and never mixes
+with the old one. A boundary formed in the cycle that ends with the swap uses
+the old set, and a boundary in any later cycle uses the new set.
 
 Output schedulers
 ~~~~~~~~~~~~~~~~~
 
 An output scheduler applies the same rules to its queues, with occupancy in
 place of both backlog and credit. A dequeue takes one packet of occupancy and
-carries ``L``. The crossbar answers every dequeue in order as the traffic
-manager answers grants.
+carries ``L``. Occupancy is held at 8, counted after the cycle's own dequeue,
+and an arrival that would take it over 8 sets ``ERRORS`` bit 1. The crossbar
+answers every dequeue in order as the traffic manager answers grants.
 
 Every dequeue that the crossbar accepts at port ``o`` returns one credit to
 flow ``o*NUM_CLASSES + c`` of input ``i``, where the queue was
@@ -262,15 +265,26 @@ AXI4-Lite (south edge)
 ``axi_araddr`` (12), ``axi_rvalid``, ``axi_rready``, ``axi_rdata`` (32) and
 ``axi_rresp`` (2), all on ``clk_axi``. There is no ``prot`` signal.
 
-* The slave takes the write address and the write data together: its
-  ``axi_awready`` and ``axi_wready`` rise, for one cycle, in the cycle after
-  the first in which both valid signals are high. It answers with one B
-  response. It takes a
-  read address and answers with one R response. It serves one access at a
-  time, and takes a new one only after the response of the last has been
-  accepted. When a write and a read are both waiting, the write goes first.
-  After an AXI reset it takes no access until the core domain has finished
-  the accesses that the reset cut (see AXI reset).
+* The slave takes the write address and the write data together and answers
+  with one B response. It takes a read address and answers with one R
+  response. It serves one access at a time and is free from the cycle after
+  the transfer of the last response.
+* A write is waiting once both ``axi_awvalid`` and ``axi_wvalid`` are high,
+  and a read once ``axi_arvalid`` is high. In the cycle after the first cycle
+  in which the slave is free and an access is waiting, the slave raises
+  ``axi_awready`` and ``axi_wready``, or ``axi_arready``, for one cycle. With
+  the valids already high, the readies therefore rise in the second
+  ``clk_axi`` cycle after the transfer of the last response. When a write and
+  a read are both waiting, the write goes first. A read whose ``axi_arvalid``
+  is high goes ahead of a write that has only one of its valids high. After
+  an AXI reset the slave is not free until the core domain has finished the
+  accesses that the reset cut (see AXI reset).
+* The response's valid rises 2 ``clk_axi`` cycles after the access's
+  transfer. A commit or an ERRORS write takes 4 cycles and a table access 5,
+  or fewer when the core domain is in reset, and a table access can also wait
+  in the core for a table clear and for copies (see Commit). A register read
+  returns the register's value in the last ``clk`` cycle before
+  ``axi_rvalid`` rises.
 * Addresses are byte addresses, and bits 1 and 0 are ignored.
 * A response is OKAY (0) or SLVERR (2). SLVERR answers an address above the
   last register, and a table access or a commit while the core domain is in
@@ -337,13 +351,16 @@ address        name           access fields
 0x418          ERROR_TILES_HI R      revision 1: bits 7:0 the same for kind 4, bits 31:8 read 0
 ============== ============== ====== ============================================================
 
-A register write changes only the bytes that ``axi_wstrb`` selects, so a CTRL
+Bits that the table does not name read 0, and writes to them are ignored. A
+register write changes only the bytes that ``axi_wstrb`` selects, so a CTRL
 write with ``axi_wstrb[0]`` low requests no commit. Writes to read-only
 registers are ignored and answered OKAY. Addresses from 0x41C up are answered
-SLVERR (from 0x414 up in revision 0). When a link error and a write of 1 meet
-on one ERRORS bit in one cycle, the bit stays set. While the core domain is in
-reset, STATUS reads CORE_RESET alone, ERRORS and COMMITS read 0 (and so do
-the tile bits of revision 1), and an ERRORS write is answered OKAY.
+SLVERR (from 0x414 up in revision 0). A link error sets its ERRORS bit 5
+cycles after the transfer that causes it, which for a credit over 8 is the
+dequeue transfer that returns the credit. When a link error and a write of 1
+meet on one ERRORS bit in one cycle, the bit stays set. While the core domain
+is in reset, STATUS reads CORE_RESET alone, ERRORS and COMMITS read 0 (and so
+do the tile bits of revision 1), and an ERRORS write is answered OKAY.
 
 Revisions
 ~~~~~~~~~
@@ -410,16 +427,22 @@ and tile 4 raises nothing.
 Commit
 ~~~~~~
 
-Writing COMMIT sets BUSY at least one ``clk`` cycle before its B response,
-also when the table is still clearing (the copy then runs after the clear). The copy then reads
-the used words one a cycle and loads the shadow weights, and all 32 schedulers
-move shadow to weight in one cycle after the last word. BUSY falls and COMMITS
-counts up at that point. A commit written while BUSY is high is held and runs
-after the copy in progress, and any number of such writes make one held commit.
-A commit taken in the cycle of a swap is such a held commit.
-Table accesses wait while a copy runs, and a copy waits for a table write in
-progress. Table accesses, register accesses and commits are served in the
-order in which the slave takes them.
+Let ``X`` be the ``clk`` edge at which a CTRL write that requests a commit is
+transferred. BUSY is high from cycle ``X + 4``, 2 cycles before the B
+response's valid rises, also when the table is still clearing (the copy then
+runs after the clear). The copy reads the used words one a cycle and loads
+the shadow weights. One cycle after the last word, COMMITS counts up and BUSY
+falls, and 2 cycles later all 32 schedulers move shadow to weight at one
+``clk`` edge (the swap). When no clear or copy delays the copy, BUSY is low
+again from cycle ``X + 32 * NUM_CLASSES + 8`` (``X + 72`` at two classes), and
+the swap is edge ``X + 32 * NUM_CLASSES + 10``.
+
+A commit whose cycle ``X + 3`` finds BUSY high is held and runs after the copy
+in progress, and any number of held commits make one. BUSY then stays high
+from the first commit until the copy of the last commit held behind it ends,
+and COMMITS counts up once for each copy. Table accesses wait while a copy
+runs, and a copy waits for a table write in progress. Table accesses, register
+accesses and commits are served in the order in which the slave takes them.
 
 An access that finds the table clearing (below) waits until the clear ends.
 
@@ -435,23 +458,23 @@ crossbar reset their link state with it, since backlog, credit and occupancy
 cannot be rebuilt from one side.
 
 * ``rst_n`` must stay low for at least 16 ``clk`` cycles with ``clk`` running.
-  Counted from the first ``clk`` edge that samples ``rst_n`` low (or high),
-  the ports show reset from at most 3 cycles after it falls until at most 8
-  cycles after it rises, and the tiles' state reaches its reset values at most
-  3 cycles after the ports do.
-* While the core domain is in reset, ``tm_req_ready`` and ``xb_st_ready`` are
-  low, ``tm_gnt_valid`` and ``xb_deq_valid`` are low, and all state holds its
-  reset value.
+  Let ``F`` and ``R`` be the first ``clk`` edges that sample ``rst_n`` low and
+  high. The core domain is in reset from cycle ``F + 2`` to cycle ``R + 1``.
+* In those cycles ``tm_req_ready``, ``xb_st_ready``, ``tm_gnt_valid`` and
+  ``xb_deq_valid`` are low, and the readies are high again from cycle
+  ``R + 2``. The tiles' state holds its reset values from cycle ``F + 4`` to
+  cycle ``R + 3``.
 * After the core reset, the table is cleared: every word is written with zero,
-  one a cycle for 128 cycles, with CLEARING high. Together with the reset
-  values of the weights, every weight is then 0 wherever software reads it.
-* The AXI domain keeps running. Register reads and writes are served as usual,
-  STATUS shows CORE_RESET, and table accesses and commits are answered SLVERR.
-  An access that the core domain had taken when the reset came is answered
-  SLVERR, except when the core domain had already answered it and the AXI
-  domain had sampled that answer, which gives OKAY. Either answer leaves the
-  same state, since the reset clears the table and the weights. A held commit
-  is dropped. COMMITS, ERRORS and the tile bits of revision 1 restart from 0.
+  one a cycle for 128 cycles, with CLEARING high from cycle ``R + 2`` to cycle
+  ``R + 129``. Together with the reset values of the weights, every weight is
+  then 0 wherever software reads it.
+* The AXI domain keeps running and serves register accesses as usual. STATUS
+  reads CORE_RESET from cycle ``F + 2`` to cycle ``R + 1``. A table access or
+  a commit is answered SLVERR when CORE_RESET is 1 in the last ``clk`` cycle
+  before its response's valid rises, whether it arrived during the reset or
+  was waiting in the core when the reset came. Either answer leaves the same
+  state, since the reset clears the table and the weights. A held commit is
+  dropped. COMMITS, ERRORS and the tile bits of revision 1 restart from 0.
 
 AXI reset
 ~~~~~~~~~
@@ -540,3 +563,14 @@ line                               run            how
 ``FIGURE req_to_grant_cycles``     latency        largest measured value, as above
 ``FIGURE credit_return_cycles``    latency        largest measured value, as above
 ================================== ============== ============================================
+
+A scheduler picks in every cycle in which it is not held and has a ready flow
+or queue, so 16 dequeues a cycle needs every output scheduler to keep a ready
+queue through the window. The sustained run keeps every flow of every input
+backlogged with packets of one unit, with random weights from 1 to 15 and
+every ready high, and opens its 1,000-cycle window 300 cycles after the load
+starts. It measures 16 dequeues a cycle in that window. Because the input
+picks need not spread evenly over the outputs, the same load leaves an output
+without a ready queue in some cycles of a longer window (15.9380 dequeues a
+cycle over 3,000 cycles at seed 1), and also when the crosspoint queues start
+empty.
