@@ -472,9 +472,9 @@ cannot be rebuilt from one side.
   reads CORE_RESET from cycle ``F + 2`` to cycle ``R + 1``. A table access or
   a commit is answered SLVERR when CORE_RESET is 1 in the last ``clk`` cycle
   before its response's valid rises, whether it arrived during the reset or
-  was waiting in the core when the reset came. Either answer leaves the same
-  state, since the reset clears the table and the weights. A held commit is
-  dropped. COMMITS, ERRORS and the tile bits of revision 1 restart from 0.
+  was waiting in the core when the reset came, even if the core domain had
+  already carried it out, which the reset undoes by clearing the table and the
+  weights. A held commit is dropped. COMMITS, ERRORS and the tile bits of revision 1 restart from 0.
 
 AXI reset
 ~~~~~~~~~
