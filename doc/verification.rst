@@ -62,6 +62,38 @@ with the probes and run in the four-state simulator, fail the latency run with
 edges at the mutated gate (256 edges for the tile's 5, one gate in each tile),
 and pass with no mutant on.
 
+Invariants in the RTL
+---------------------
+
+Four assertions in the RTL guard what no port shows in time. They are
+simulation only (outside synthesis) and are checked from the clock edge after
+the first reset that their module sees, because a random start state breaks
+them before it. A check that starts at the edge that first sees the reset is
+not enough, since a simulator may evaluate the disable term after that edge's
+updates while the property reads the values before it.
+
+===================== ======================== ===============================================
+assertion             module                   what it holds
+===================== ======================== ===============================================
+``no_overflow``       ``fsched_link_buffer``   no grant or dequeue is offered to a full
+                                               buffer, which would drop it with its credit
+``credit_limit``      ``fsched_in_sched``      every flow's credit is at most 8
+``occupancy_limit``   ``fsched_out_sched``     every queue's occupancy is at most 8
+``copy_in_order``,    ``fsched_weight_table``  the swap comes only after every used word went
+``swap_after_copy``                            out on the weight bus, in order, since the
+                                               last swap
+===================== ======================== ===============================================
+
+Each failed on a scratch copy of the RTL with one change, in the run named:
+the hold threshold at the full depth (``no_overflow`` in ``backpressure``), a
+credit that counts past 8 (``credit_limit`` in ``errors``), an occupancy that
+counts past 8 (``occupancy_limit`` in ``errors``), and a copy one word short
+(``swap_after_copy`` in ``axi``). Every run passes with them in Verilator and
+in the four-state simulator, and the resets pass from three random start
+states (``make bench-random-start``). The first form of the qualifier, which
+started at the edge that first saw the reset, failed there at the first edge
+(129 to 236 firings a run). The netlist runs have no assertions.
+
 Four-state reset check
 ----------------------
 
