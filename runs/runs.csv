@@ -83,3 +83,7 @@ eco_trial_1,2026-12-26,96e8e90,fsched_eco,make eco-top and make signoff-eco,,,-1
 eco_trial_2,2026-12-26,0ab6ff1,fsched_eco,make eco-top and make signoff-eco,51,0,9,0,0,,,second ECO trial with escaped names; nearest chains with room; 30 ps hold margin on touched nets; exceptions and goals: 30 checks passed; only record failed (no row yet); cells added 501 removed 133 moved 0; 71.60 mW; IR 1.085%
 ci_17,2026-12-26,c1dfc5c,both,.ci/run on a clean clone,,,,,,,,CI passed in 28.5 min with the ECO configurations' exceptions and goals in place
 eco_c3_trial_1,2026-12-26,0ab6ff1,fsched_c3_eco,make eco-top-c3 and make signoff-eco-c3,68,0,4,0,0,,,derivative ECO trial: 80 registers and 271 cone cells added; 164 released cells swept; 184 repair cells; 29 checks passed incl. frozen equiv drc lvs; failed goals (535 added against 526 and 164 removed against 156 by the two-class rule) and record
+top_route_10,2026-12-26,fead1b1,fsched,GDS and sign-off slack electrical,69,0,6,0,0,,,first top with the AXI repair on the release tile (tile DEF 5dfaa914 unchanged): signoff --only slack electrical passed; setup +69.3 ps hold +5.8 ps; flow's routed hold -0.28 ps
+c3_top_route_2,2026-12-26,fead1b1,fsched_c3,GDS and sign-off slack electrical,72,0,-0.4,0,0,,,derivative top with the AXI repair on the release tile (tile DEF 0beba4aa unchanged): hold failed by 0.43 ps at FF in both modes on the scan link u_credit_bus.credit_input[30] to [31]/SI; flow's routed hold -0.77 ps
+top_route_11,2026-12-26,64351f6,fsched,GDS and sign-off slack electrical routing,69,0,9,0,0,,,post-route hold stage added 15 delay buffers and routed 28 nets again with no violation; flow's routed hold +10.4 ps; sign-off setup +69.3 ps hold +8.9 ps; wire 778760 um
+c3_top_route_3,2026-12-26,64351f6,fsched_c3,GDS and sign-off slack electrical routing,68,0,8,0,0,,,post-route hold stage added 150 delay buffers and routed 291 nets again with no violation; flow's routed hold +8.7 ps; sign-off setup +68.2 ps hold +8.2 ps; wire 928650 um
