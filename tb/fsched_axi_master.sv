@@ -62,7 +62,17 @@ module fsched_axi_master
       $display("ERROR axi at %0t: %s", $time, text);
   endtask
 
-  // Call at a rising edge of clk_axi. done is low when an AXI reset cut the access.
+  // Outputs change only while clk_axi is low, and each transfer is decided there from the valid and
+  // ready that then hold until the rising edge that takes it. Values changed at the rising edge itself
+  // reached the DUT's AXI flops, which are clocked through its clock mux a few delta cycles later, in
+  // that edge in Verilator and in the next one in the four-state simulator. A ready read while clk_axi
+  // is low must come from a flop, since one that followed its valid through logic could still change.
+
+  // Starts at once while clk_axi is low, otherwise at its next falling edge. Returns at the rising edge
+  // that takes the response, with every valid low and the ready left for the channel's process to drop
+  // at the next falling edge. An AXI reset cuts the access at the first falling edge that sees it, so
+  // that the next rising edge finds every valid and ready low, and done is then low. A time-out leaves
+  // them low as well.
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                        output logic [1:0] resp, output logic done);
     logic aw_done;
@@ -77,66 +87,82 @@ module fsched_axi_master
     w_done = 1'b0;
     b_seen = 1'b0;
     waited = 0;
-    axi_awvalid <= 1'b1;
-    axi_awaddr  <= addr;
-    axi_wvalid  <= 1'b1;
-    axi_wdata   <= data;
-    axi_wstrb   <= strb;
-    axi_bready  <= 1'b0;
-    while (!(aw_done && w_done)) begin
-      @(posedge clk_axi);
-      if (!rst_axi_n) begin
-        axi_awvalid <= 1'b0;
-        axi_wvalid <= 1'b0;
-        return;
-      end
-      if (axi_awvalid && axi_awready) begin
+    if (clk_axi !== 1'b0)
+      @(negedge clk_axi);
+    axi_bready = 1'b0;
+    if (!rst_axi_n)
+      return;
+
+    // address and data
+    axi_awvalid = 1'b1;
+    axi_awaddr  = addr;
+    axi_wvalid  = 1'b1;
+    axi_wdata   = data;
+    axi_wstrb   = strb;
+    forever begin
+      if (axi_awvalid && axi_awready)
         aw_done = 1'b1;
-        axi_awvalid <= 1'b0;
-      end
-      if (axi_wvalid && axi_wready) begin
+      if (axi_wvalid && axi_wready)
         w_done = 1'b1;
-        axi_wvalid <= 1'b0;
-      end
-      if (aw_done != w_done)
+      if (aw_done && w_done)
+        break;
+      if (aw_done || w_done)
         fail($sformatf("write to 0x%03h: address and data taken in different cycles", addr));
       waited++;
       if (waited > TIMEOUT) begin
         fail($sformatf("write to 0x%03h: not taken", addr));
-        axi_awvalid <= 1'b0;
-        axi_wvalid <= 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
         return;
       end
-    end
-    axi_bready <= (draw() % 100) >= stall_percent;
-    forever begin
-      @(posedge clk_axi);
+      @(negedge clk_axi);
       if (!rst_axi_n) begin
-        axi_bready <= 1'b0;
+        axi_awvalid = 1'b0;
+        axi_wvalid = 1'b0;
         return;
       end
+      if (aw_done)
+        axi_awvalid = 1'b0;
+      if (w_done)
+        axi_wvalid = 1'b0;
+    end
+
+    // response
+    @(negedge clk_axi);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    if (!rst_axi_n)
+      return;
+    axi_bready = (draw() % 100) >= stall_percent;
+    forever begin
       if (b_seen && (!axi_bvalid || axi_bresp != held_resp))
         fail($sformatf("write to 0x%03h: B response changed while waiting", addr));
       if (axi_bvalid && axi_bready) begin
         resp = axi_bresp;
+        @(posedge clk_axi);
         done = 1'b1;
         order++;
         write_order = order;
-        axi_bready <= 1'b0;
         return;
       end
       b_seen = axi_bvalid;
       held_resp = axi_bresp;
-      axi_bready <= (draw() % 100) >= stall_percent;
       waited++;
       if (waited > TIMEOUT) begin
         fail($sformatf("write to 0x%03h: no response", addr));
-        axi_bready <= 1'b0;
+        axi_bready = 1'b0;
         return;
       end
+      @(negedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_bready = 1'b0;
+        return;
+      end
+      axi_bready = (draw() % 100) >= stall_percent;
     end
   endtask
 
+  // Starts and returns as a write does.
   task automatic read(input logic [11:0] addr, output logic [31:0] data, output logic [1:0] resp,
                       output logic done);
     logic r_seen;
@@ -149,73 +175,84 @@ module fsched_axi_master
     data = '0;
     r_seen = 1'b0;
     waited = 0;
-    axi_arvalid <= 1'b1;
-    axi_araddr  <= addr;
-    axi_rready  <= 1'b0;
-    forever begin
-      @(posedge clk_axi);
-      if (!rst_axi_n) begin
-        axi_arvalid <= 1'b0;
-        return;
-      end
-      if (axi_arvalid && axi_arready)
-        break;
+    if (clk_axi !== 1'b0)
+      @(negedge clk_axi);
+    axi_rready = 1'b0;
+    if (!rst_axi_n)
+      return;
+
+    // address
+    axi_arvalid = 1'b1;
+    axi_araddr  = addr;
+    while (!axi_arready) begin
       waited++;
       if (waited > TIMEOUT) begin
         fail($sformatf("read of 0x%03h: not taken", addr));
-        axi_arvalid <= 1'b0;
+        axi_arvalid = 1'b0;
+        return;
+      end
+      @(negedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_arvalid = 1'b0;
         return;
       end
     end
-    axi_arvalid <= 1'b0;
-    axi_rready <= (draw() % 100) >= stall_percent;
+
+    // response
+    @(negedge clk_axi);
+    axi_arvalid = 1'b0;
+    if (!rst_axi_n)
+      return;
+    axi_rready = (draw() % 100) >= stall_percent;
     forever begin
-      @(posedge clk_axi);
-      if (!rst_axi_n) begin
-        axi_rready <= 1'b0;
-        return;
-      end
       if (r_seen && (!axi_rvalid || axi_rdata !== held_data || axi_rresp != held_resp))
         fail($sformatf("read of 0x%03h: R response changed while waiting", addr));
       if (axi_rvalid && axi_rready) begin
         data = axi_rdata;
         resp = axi_rresp;
+        @(posedge clk_axi);
         done = 1'b1;
         order++;
         read_order = order;
-        axi_rready <= 1'b0;
         return;
       end
       r_seen = axi_rvalid;
       held_data = axi_rdata;
       held_resp = axi_rresp;
-      axi_rready <= (draw() % 100) >= stall_percent;
       waited++;
       if (waited > TIMEOUT) begin
         fail($sformatf("read of 0x%03h: no response", addr));
-        axi_rready <= 1'b0;
+        axi_rready = 1'b0;
         return;
       end
+      @(negedge clk_axi);
+      if (!rst_axi_n) begin
+        axi_rready = 1'b0;
+        return;
+      end
+      axi_rready = (draw() % 100) >= stall_percent;
     end
   endtask
 
-  // One process for each channel, so that each access task has a single caller.
+  // One process for each channel, so that each access task has a single caller. While a channel
+  // waits for a request, its ready is low and, with idle_toggle, its payloads flip at every falling
+  // edge.
   initial begin
     logic [1:0] resp;
     logic done;
     write_served = 0;
     forever begin
-      if (idle_toggle) begin
-        while (write_number == write_served) begin
-          @(posedge clk_axi);
-          if (write_number == write_served) begin
-            axi_awaddr <= ~axi_awaddr;
-            axi_wdata  <= ~axi_wdata;
-            axi_wstrb  <= ~axi_wstrb;
+      while (write_number == write_served) begin
+        @(negedge clk_axi or write_number);
+        if (write_number == write_served) begin
+          axi_bready = 1'b0;
+          if (idle_toggle) begin
+            axi_awaddr = ~axi_awaddr;
+            axi_wdata  = ~axi_wdata;
+            axi_wstrb  = ~axi_wstrb;
           end
         end
       end
-      wait (write_number != write_served);
       write(write_addr, write_data, write_strb, resp, done);
       write_resp = resp;
       write_done = done;
@@ -229,14 +266,14 @@ module fsched_axi_master
     logic done;
     read_served = 0;
     forever begin
-      if (idle_toggle) begin
-        while (read_number == read_served) begin
-          @(posedge clk_axi);
-          if (read_number == read_served)
-            axi_araddr <= ~axi_araddr;
+      while (read_number == read_served) begin
+        @(negedge clk_axi or read_number);
+        if (read_number == read_served) begin
+          axi_rready = 1'b0;
+          if (idle_toggle)
+            axi_araddr = ~axi_araddr;
         end
       end
-      wait (read_number != read_served);
       read(read_addr, data, resp, done);
       read_data = data;
       read_resp = resp;
