@@ -6,7 +6,7 @@ BENCH_PERIOD_NS ?= 1.25
 BENCH_TESTS := sustained virus latency permutation fairness backpressure axi reset_core reset_axi reset_both errors
 
 # Runs of the project's bench that the sign-off's list leaves out, which matches BENCH_TESTS.
-BENCH_OWN_TESTS := error_sweep
+BENCH_OWN_TESTS := error_sweep axi_reset_cuts
 BENCH_RUNS := $(BENCH_TESTS) $(BENCH_OWN_TESTS)
 
 BENCH_RTL     := rtl/fsched_pkg.sv $(filter-out rtl/fsched_pkg.sv,$(sort $(wildcard rtl/*.sv)))

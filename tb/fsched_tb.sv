@@ -3004,6 +3004,508 @@ module fsched_tb;
     expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after the error sweep");
   endtask
 
+  // AXI RESET CUTS
+  // The shortest AXI reset cuts accesses at every point of their handshake, and the core domain must
+  // perform exactly those that were transferred, whole, while the slave answers each later access
+  // with its own response. Each reset falls and rises at the rising edge of clk in the middle of an
+  // AXI cycle, so that no edge of clk_axi meets it and the ports show without a race whether a
+  // transfer came before it.
+  localparam int          CUTS_WAIT_LIMIT  = 2000;   // clk cycles from the rise of rst_axi_n to a ready
+  localparam int          CUTS_KIND_WRITE  = 0;
+  localparam int          CUTS_KIND_COMMIT = 1;
+  localparam int          CUTS_KIND_CLEAR  = 2;      // ERRORS write of 1 to bit 4
+  localparam int          CUTS_KIND_READ   = 3;
+  localparam int          CUTS_FIRST       = -2;     // reset cycles swept before the valids rise
+  localparam int          CUTS_LAST        = 24;     // limit of the sweep
+  localparam logic [11:0] CUTS_ADDR        = 12'h184;   // word 48, upper half
+  localparam logic [31:0] CUTS_OLD         = 32'hF8C6_A6F8;
+  localparam logic [31:0] CUTS_NEW         = 32'h9EAC_D16B;
+  localparam logic [11:0] CUTS_OTHER_ADDR  = 12'h18C;   // word 49, upper half
+  localparam logic [31:0] CUTS_OTHER       = 32'h2D71_5B3E;
+  localparam logic [11:0] CUTS_READ_ADDR   = 12'h380;   // word 112, lower half
+  localparam logic [31:0] CUTS_READ_VALUE  = 32'h6B1E_35C9;
+  localparam logic [11:0] CUTS_WRITE_ADDR  = 12'h210;   // word 66, lower half
+  localparam logic [31:0] CUTS_WRITE_OLD   = 32'h8351_D820;
+  localparam logic [31:0] CUTS_WRITE_NEW   = 32'hF302_A651;
+  localparam logic [11:0] CUTS_LATER_ADDR  = 12'h0E0;   // word 28, lower half
+  localparam logic [31:0] CUTS_LATER       = 32'h79A4_6E76;
+  localparam int          CUTS_SLOTS       = 10;     // back-to-back register reads across a core reset
+  localparam int          CUTS_LEAD        = 12;     // clk cycles from the commit's response to the fall of rst_n
+  localparam int          CUTS_PHASES      = 16;     // limit of the falls swept
+
+  logic  cuts_on = 1'b0;
+  string cuts_case = "";
+  int    cuts_writes = 0;          // AW and W transfers
+  int    cuts_reads = 0;           // AR transfers
+  int    cuts_responses = 0;       // B and R transfers
+  int    cuts_write_cycle = 0;     // cycle of the last transfer of each
+  int    cuts_read_cycle = 0;
+  int    cuts_response_cycle = 0;
+  logic  cuts_in_reset = 1'b0;
+  logic  cuts_waiting = 1'b0;
+  int    cuts_rise_cycle = 0;
+  int    cuts_last_wait = 0;
+  int    cuts_longest_wait = 0;
+  string cuts_longest_case = "";
+
+  // TRANSFER WATCH
+  // The ports are read at the falling edge of clk before each rising edge of clk_axi, where they
+  // already hold what that edge takes, so that the order in which a simulator runs the processes of
+  // the edge does not matter. A transfer gets the cycle of its edge.
+  always @(negedge clk) begin
+    if (cuts_on && !clk_axi) begin
+      if (axi_awready !== axi_wready)
+        fail($sformatf("axi_reset_cuts %s: AWREADY is %b and WREADY %b", cuts_case, axi_awready, axi_wready));
+      if (axi_awvalid && axi_awready && axi_wvalid && axi_wready) begin
+        cuts_writes++;
+        cuts_write_cycle = cycle;
+      end
+      if (axi_arvalid && axi_arready) begin
+        cuts_reads++;
+        cuts_read_cycle = cycle;
+      end
+      if ((axi_bvalid && axi_bready) || (axi_rvalid && axi_rready)) begin
+        cuts_responses++;
+        cuts_response_cycle = cycle;
+      end
+    end
+  end
+
+  // READY WAIT
+  // Clk cycles from the edge at which rst_axi_n rises to the first edge with AWREADY or ARREADY high.
+  // The bench offers an access in the first AXI cycle after every reset of this run.
+  always @(negedge clk) begin
+    if (cuts_on) begin
+      if (rst_axi_n !== 1'b1) begin
+        cuts_in_reset = 1'b1;
+        cuts_waiting = 1'b0;
+      end else if (cuts_in_reset) begin
+        cuts_in_reset = 1'b0;
+        cuts_waiting = 1'b1;
+        cuts_rise_cycle = cycle;
+      end
+      if (cuts_waiting && (axi_awready === 1'b1 || axi_arready === 1'b1)) begin
+        cuts_waiting = 1'b0;
+        cuts_last_wait = cycle - cuts_rise_cycle;
+        if (cuts_last_wait > cuts_longest_wait) begin
+          cuts_longest_wait = cuts_last_wait;
+          cuts_longest_case = cuts_case;
+        end
+      end else if (cuts_waiting && cycle - cuts_rise_cycle > CUTS_WAIT_LIMIT) begin
+        cuts_waiting = 1'b0;
+        fail($sformatf("axi_reset_cuts %s: no AXI ready within %0d clk cycles of the rise of rst_axi_n in cycle %0d",
+                       cuts_case, CUTS_WAIT_LIMIT, cuts_rise_cycle));
+      end
+    end
+  end
+
+  // Called at a falling edge of clk_axi, which is a rising edge of clk. The reset is the shortest.
+  task automatic cuts_axi_reset();
+    rst_axi_n <= 1'b0;
+    repeat (AXI_RESET_CYCLES) @(negedge clk_axi);
+    rst_axi_n <= 1'b1;
+  endtask
+
+  function automatic string cuts_kind_name(input int kind);
+    case (kind)
+      CUTS_KIND_WRITE:  return "table write";
+      CUTS_KIND_COMMIT: return "commit";
+      CUTS_KIND_CLEAR:  return "ERRORS clear";
+      default:          return "table read";
+    endcase
+  endfunction
+
+  function automatic string cuts_was(input logic transferred);
+    return transferred ? "was transferred" : "was not transferred";
+  endfunction
+
+  task automatic cuts_raise_range_error(input string what);
+    tm_inject(3, 1'b1, NUM_FLOWS + 2, 1, 5, 1'b0, 0, 0, 0);
+    wait_cycles(16);
+    wait_axi_edge();
+    expect_read(ERRORS, 32'h10, 32'h1F, {what, ": ERRORS after a flow out of range"});
+  endtask
+
+  task automatic cuts_offer(input int kind, output logic [1:0] resp, output logic [31:0] data, output logic done);
+    data = '0;
+    case (kind)
+      CUTS_KIND_WRITE:  axi_raw_write(CUTS_ADDR, CUTS_NEW, 4'hF, resp, done);
+      CUTS_KIND_COMMIT: axi_raw_write(CTRL, 32'h1, 4'hF, resp, done);
+      CUTS_KIND_CLEAR:  axi_raw_write(ERRORS, 32'h10, 4'hF, resp, done);
+      default:          axi_raw_read(CUTS_ADDR, data, resp, done);
+    endcase
+  endtask
+
+  // SWEEP ACROSS ONE ACCESS
+  // The access is asked for in the middle of AXI cycle 0, so that its valids rise away from an edge of
+  // clk_axi, and the reset falls in the middle of a later cycle. A reset that falls before cycle 0
+  // finds the master in reset, which offers the access once the reset has ended. The sweep ends with
+  // the third reset in a row that falls after the response.
+  task automatic cuts_sweep(input int kind);
+    string what;
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] expected;
+    logic [31:0] commits;
+    logic done;
+    logic transferred;
+    int writes;
+    int reads;
+    int offset;
+    int answered;
+    int untaken;
+    int cut;
+    int late;
+    offset = CUTS_FIRST;
+    answered = 0;
+    untaken = 0;
+    cut = 0;
+    late = 0;
+    while (answered < 3 && offset <= CUTS_LAST) begin
+      what = $sformatf("A %s, reset in cycle %0d", cuts_kind_name(kind), offset);
+      cuts_case = what;
+      case (kind)
+        CUTS_KIND_WRITE, CUTS_KIND_READ:
+          if (table_half(48, 1) !== CUTS_OLD)
+            table_write(48, 1, CUTS_OLD, 4'hF);
+        CUTS_KIND_COMMIT:
+          axi_read(COMMITS, commits, OKAY);
+        CUTS_KIND_CLEAR: begin
+          axi_read(ERRORS, value, OKAY);
+          if (value[4] !== 1'b1)
+            cuts_raise_range_error(what);
+        end
+      endcase
+
+      wait_axi_edge();
+      writes = cuts_writes;
+      reads = cuts_reads;
+      fork
+        begin
+          @(negedge clk_axi);
+          if (offset < 0)
+            repeat (-offset) @(negedge clk_axi);
+          cuts_offer(kind, resp, data, done);
+        end
+        begin
+          @(negedge clk_axi);
+          if (offset > 0) begin
+            @(negedge clk);
+            if (!(kind == CUTS_KIND_READ ? axi_arvalid === 1'b1 : axi_awvalid === 1'b1 && axi_wvalid === 1'b1))
+              fail($sformatf("axi_reset_cuts %s: the master did not offer the access in cycle 0", what));
+            repeat (offset) @(negedge clk_axi);
+          end
+          cuts_axi_reset();
+        end
+      join
+      transferred = kind == CUTS_KIND_READ ? cuts_reads != reads : cuts_writes != writes;
+      if (done && resp !== OKAY)
+        fail($sformatf("axi_reset_cuts %s: answered %0d", what, resp));
+      if (done && !transferred)
+        fail($sformatf("axi_reset_cuts %s: answered without a transfer", what));
+      if (offset >= 0) begin
+        answered = done ? answered + 1 : 0;
+        untaken += !transferred;
+        cut += transferred && !done;
+        late += done;
+      end
+
+      // the first access after the reset, then the state
+      if (clk_axi)
+        @(negedge clk_axi);
+      case (kind)
+        CUTS_KIND_WRITE: begin
+          expected = transferred ? CUTS_NEW : CUTS_OLD;
+          axi_read(CUTS_ADDR, value, OKAY);
+          if (value !== expected)
+            fail($sformatf("axi_reset_cuts %s: 0x%03h reads 0x%08h after the reset, expected 0x%08h, since the write %s",
+                           what, CUTS_ADDR, value, expected, cuts_was(transferred)));
+          table_words[48 * WORD_W + 32 +: 32] = value;
+        end
+        CUTS_KIND_COMMIT: begin
+          read_status(value);
+          if (!transferred && value[0] !== 1'b0)
+            fail($sformatf("axi_reset_cuts %s: STATUS reads 0x%08h after the reset, BUSY with no commit transferred",
+                           what, value));
+          wait_not_busy(what);
+          axi_read(COMMITS, value, OKAY);
+          if (value[15:0] !== commits[15:0] + 16'(transferred))
+            fail($sformatf("axi_reset_cuts %s: COMMITS went from %0d to %0d, expected %0d, since the commit %s",
+                           what, commits[15:0], value[15:0], commits[15:0] + 16'(transferred), cuts_was(transferred)));
+        end
+        CUTS_KIND_CLEAR: begin
+          expected = transferred ? 32'h00 : 32'h10;
+          axi_read(ERRORS, value, OKAY);
+          if (value[4:0] !== expected[4:0])
+            fail($sformatf("axi_reset_cuts %s: ERRORS reads 0x%02h after the reset, expected 0x%02h, since the clear %s",
+                           what, value[4:0], expected[4:0], cuts_was(transferred)));
+        end
+        default: begin
+          axi_read(CUTS_OTHER_ADDR, value, OKAY);
+          if (value !== CUTS_OTHER)
+            fail($sformatf("axi_reset_cuts %s: the first read after the reset, of 0x%03h, returned 0x%08h, not its own 0x%08h",
+                           what, CUTS_OTHER_ADDR, value, CUTS_OTHER));
+          if (done && data !== CUTS_OLD)
+            fail($sformatf("axi_reset_cuts %s: the read answered 0x%08h before the reset, expected 0x%08h", what, data,
+                           CUTS_OLD));
+          axi_read(CUTS_ADDR, value, OKAY);
+          if (value !== CUTS_OLD)
+            fail($sformatf("axi_reset_cuts %s: 0x%03h reads 0x%08h after the reset, expected 0x%08h", what, CUTS_ADDR,
+                           value, CUTS_OLD));
+        end
+      endcase
+      offset = offset == -1 ? 1 : offset + 1;
+    end
+    $display("axi_reset_cuts: A %s, resets in cycles %0d to %0d: %0d offered and not transferred, %0d cut after the transfer, %0d after the response",
+             cuts_kind_name(kind), CUTS_FIRST, offset - 1, untaken, cut, late);
+    if (answered < 3)
+      fail($sformatf("axi_reset_cuts A %s: still no response before the reset in cycle %0d", cuts_kind_name(kind),
+                     CUTS_LAST));
+    if (untaken == 0 || cut == 0)
+      fail($sformatf("axi_reset_cuts A %s: no reset fell between the valids and the transfer, or between the transfer and the response",
+                     cuts_kind_name(kind)));
+  endtask
+
+  // ACCESSES CUT WHILE THE CORE DOMAIN HOLDS THEM
+  // The access is transferred while the table clears after a core reset, or while a commit's copy
+  // runs with a held commit behind it, and the AXI reset falls in the cycle after its transfer, before
+  // any response. Behind a copy, a commit is itself the held commit.
+  task automatic cuts_core_case(input int kind, input logic behind_copy, input int index);
+    string what;
+    logic [1:0] resp;
+    logic [31:0] data;
+    logic [31:0] first;
+    logic [31:0] second;
+    logic [31:0] status;
+    logic [31:0] commits;
+    logic [31:0] later;
+    logic [15:0] expected_commits;
+    logic done;
+    int writes;
+    int reads;
+    int responses;
+    int waited;
+    int polls;
+    int fall;
+    if (behind_copy)
+      what = $sformatf("B %s cut behind a commit's copy", cuts_kind_name(kind));
+    else
+      what = $sformatf("B %s cut behind the clear", cuts_kind_name(kind));
+    cuts_case = what;
+    if (behind_copy) begin
+      if (kind == CUTS_KIND_WRITE)
+        table_write(66, 0, CUTS_WRITE_OLD, 4'hF);
+      if (kind == CUTS_KIND_READ)
+        table_write(112, 0, CUTS_READ_VALUE, 4'hF);
+      axi_read(COMMITS, commits, OKAY);
+      expected_commits = commits[15:0] + 16'd2;
+      axi_write(CTRL, 32'h1, 4'hF, OKAY);
+      if (kind != CUTS_KIND_COMMIT)
+        axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    end else begin
+      core_reset(CORE_RESET_CYCLES);
+      table_words = '0;
+      polls = 0;
+      do begin
+        read_status(status);
+        polls++;
+      end while (status[2] !== 1'b0 && polls < 40);
+      if (status[2:0] !== 3'b010)
+        fail($sformatf("axi_reset_cuts %s: STATUS reads 0x%08h once the core reset has ended, not CLEARING alone", what,
+                       status));
+      expected_commits = 16'(kind == CUTS_KIND_COMMIT);
+    end
+
+    @(negedge clk_axi);
+    writes = cuts_writes;
+    reads = cuts_reads;
+    responses = cuts_responses;
+    waited = 0;
+    fork
+      case (kind)
+        CUTS_KIND_READ:  axi_raw_read(CUTS_READ_ADDR, data, resp, done);
+        CUTS_KIND_WRITE: axi_raw_write(CUTS_WRITE_ADDR, CUTS_WRITE_NEW, 4'hF, resp, done);
+        default:         axi_raw_write(CTRL, 32'h1, 4'hF, resp, done);
+      endcase
+      begin
+        do begin
+          @(negedge clk);
+          waited++;
+        end while (cuts_writes == writes && cuts_reads == reads && waited < CUTS_WAIT_LIMIT);
+        @(negedge clk_axi);
+        fall = cycle;
+        if (cuts_responses != responses)
+          fail($sformatf("axi_reset_cuts %s: a response came before the reset in cycle %0d", what, fall));
+        cuts_axi_reset();
+      end
+    join
+    if (waited >= CUTS_WAIT_LIMIT)
+      fail($sformatf("axi_reset_cuts %s: the access was not transferred within %0d cycles", what, CUTS_WAIT_LIMIT));
+    if (done)
+      fail($sformatf("axi_reset_cuts %s: the access was answered %0d across the reset", what, resp));
+
+    // a table write of its own in the first cycle after the reset, read back
+    later = CUTS_LATER ^ (32'h0101_0101 * index);
+    axi_raw_write(CUTS_LATER_ADDR, later, 4'hF, resp, done);
+    $display("axi_reset_cuts: %s, reset in cycle %0d, first AXI ready %0d clk cycles after rst_axi_n rose", what, fall,
+             cuts_last_wait);
+    if (!done)
+      fail($sformatf("axi_reset_cuts %s: the table write after the reset was not answered", what));
+    else if (resp !== OKAY)
+      fail($sformatf("axi_reset_cuts %s: the table write after the reset was answered %0d", what, resp));
+    axi_read(CUTS_LATER_ADDR, data, OKAY);
+    if (data !== later)
+      fail($sformatf("axi_reset_cuts %s: 0x%03h reads 0x%08h after the reset's write of 0x%08h", what, CUTS_LATER_ADDR,
+                     data, later));
+    table_words[28 * WORD_W +: 32] = data;
+
+    // the cut access's word, twice
+    if (kind == CUTS_KIND_WRITE || kind == CUTS_KIND_READ) begin
+      axi_read(kind == CUTS_KIND_WRITE ? CUTS_WRITE_ADDR : CUTS_READ_ADDR, first, OKAY);
+      axi_read(kind == CUTS_KIND_WRITE ? CUTS_WRITE_ADDR : CUTS_READ_ADDR, second, OKAY);
+      data = kind == CUTS_KIND_WRITE ? CUTS_WRITE_NEW : behind_copy ? CUTS_READ_VALUE : 32'h0;
+      if (first !== data || second !== first)
+        fail($sformatf("axi_reset_cuts %s: 0x%03h reads 0x%08h and then 0x%08h, expected 0x%08h twice", what,
+                       kind == CUTS_KIND_WRITE ? CUTS_WRITE_ADDR : CUTS_READ_ADDR, first, second, data));
+      if (kind == CUTS_KIND_WRITE)
+        table_words[66 * WORD_W +: 32] = second;
+    end
+
+    // the commits that the cut left, and one more
+    wait_not_busy(what);
+    axi_read(COMMITS, data, OKAY);
+    if (data[15:0] !== expected_commits)
+      fail($sformatf("axi_reset_cuts %s: COMMITS reads %0d once BUSY has fallen, expected %0d", what, data[15:0],
+                     expected_commits));
+    commit(what);
+    axi_read(COMMITS, data, OKAY);
+    if (data[15:0] !== expected_commits + 16'd1)
+      fail($sformatf("axi_reset_cuts %s: COMMITS reads %0d after a commit of its own, expected %0d", what, data[15:0],
+                     expected_commits + 16'd1));
+  endtask
+
+  // REGISTERS ACROSS A CORE RESET
+  // Back-to-back reads of one register while a commit runs, across the fall of rst_n. Each pass
+  // starts from the same state, after a core reset and its clear, with COMMITS at 1 and ERRORS
+  // bit 4 set, so that the passes of each phase read in the same cycles.
+  task automatic cuts_register_pass(input logic [11:0] addr, input int phase, output logic [31:0] values [CUTS_SLOTS],
+                                    output int slots [CUTS_SLOTS], output int fall);
+    logic [31:0] data;
+    int start;
+    commit("C");
+    cuts_raise_range_error("C");
+    axi_write(CTRL, 32'h1, 4'hF, OKAY);
+    start = cycle;
+    fork
+      for (int s = 0; s < CUTS_SLOTS; s++) begin
+        @(negedge clk_axi);
+        axi_read(addr, data, OKAY);
+        values[s] = data;
+        slots[s] = cuts_response_cycle - start;
+      end
+      begin
+        wait_cycles(CUTS_LEAD + phase);
+        fall = cycle;
+        rst_n <= 1'b0;
+        wait_cycles(CORE_RESET_CYCLES);
+        rst_n <= 1'b1;
+      end
+    join
+    table_words = '0;
+    wait_core_ready("C");
+  endtask
+
+  task automatic cuts_registers();
+    logic [31:0] status [CUTS_SLOTS];
+    logic [31:0] values [CUTS_SLOTS];
+    int status_slots [CUTS_SLOTS];
+    int slots [CUTS_SLOTS];
+    int fall;
+    int phases;
+    logic busy_seen;
+    logic reset_seen;
+    logic wrong;
+    string name;
+    string shown;
+    string what;
+    core_reset(CORE_RESET_CYCLES);
+    table_words = '0;
+    wait_core_ready("C");
+
+    // The falls sweep one whole period of the reads, so that they meet every read at every cycle.
+    phases = 1;
+    for (int phase = 0; phase < phases; phase++) begin
+      what = $sformatf("C rst_n falling %0d clk cycles after the commit's response", CUTS_LEAD + phase);
+      cuts_case = what;
+      cuts_register_pass(STATUS, phase, status, status_slots, fall);
+      if (phase == 0)
+        phases = status_slots[1] - status_slots[0] > CUTS_PHASES ? CUTS_PHASES : status_slots[1] - status_slots[0];
+      busy_seen = 1'b0;
+      reset_seen = 1'b0;
+      shown = "";
+      for (int s = 0; s < CUTS_SLOTS; s++) begin
+        shown = {shown, $sformatf(" %0h", status[s][2:0])};
+        if (status[s][2] === 1'b1) begin
+          reset_seen = 1'b1;
+          if (status[s][2:0] !== 3'b100)
+            fail($sformatf("axi_reset_cuts %s (cycle %0d): STATUS read %0d, answered %0d clk cycles after the commit's response, reads 0x%08h, not CORE_RESET alone",
+                           what, fall, s, status_slots[s], status[s]));
+        end else if (!reset_seen && status[s][0] === 1'b1) begin
+          busy_seen = 1'b1;
+        end
+      end
+      $display("axi_reset_cuts: %s (cycle %0d), STATUS%s, answered %0d to %0d clk cycles after the commit's response",
+               what, fall, shown, status_slots[0], status_slots[CUTS_SLOTS - 1]);
+      if (!busy_seen || !reset_seen)
+        fail($sformatf("axi_reset_cuts %s (cycle %0d): the STATUS reads did not show BUSY and then CORE_RESET", what,
+                       fall));
+
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 0)
+          name = "COMMITS";
+        else
+          name = "ERRORS";
+        cuts_register_pass(pass == 0 ? COMMITS : ERRORS, phase, values, slots, fall);
+        wrong = pass == 0 ? values[0][15:0] !== 16'd1 : values[0][4:0] !== 5'h10;
+        if (wrong)
+          fail($sformatf("axi_reset_cuts %s (cycle %0d): the first %s read gave 0x%08h before the reset", what, fall,
+                         name, values[0]));
+        for (int s = 0; s < CUTS_SLOTS; s++) begin
+          wrong = pass == 0 ? values[s][15:0] !== 16'd0 : values[s][4:0] !== 5'h0;
+          if (slots[s] != status_slots[s])
+            fail($sformatf("axi_reset_cuts %s (cycle %0d): %s read %0d was answered %0d clk cycles after the commit's response, the STATUS read %0d",
+                           what, fall, name, s, slots[s], status_slots[s]));
+          else if (status[s][2] === 1'b1 && wrong)
+            fail($sformatf("axi_reset_cuts %s (cycle %0d): %s read %0d reads 0x%08h where STATUS read CORE_RESET",
+                           what, fall, name, s, values[s]));
+        end
+      end
+    end
+  endtask
+
+  task automatic run_axi_reset_cuts();
+    watchdog_cycles = 40000;
+    axi_stall_percent <= 0;
+    cuts_on = 1'b1;
+    wait_axi_edge();
+    table_write(48, 1, CUTS_OLD, 4'hF);
+    table_write(49, 1, CUTS_OTHER, 4'hF);
+
+    for (int kind = 0; kind < 4; kind++)
+      cuts_sweep(kind);
+
+    for (int behind = 0; behind < 2; behind++)
+      for (int kind = 0; kind < 3; kind++)
+        cuts_core_case(kind == 0 ? CUTS_KIND_READ : kind == 1 ? CUTS_KIND_WRITE : CUTS_KIND_COMMIT, behind == 1,
+                       3 * behind + kind);
+
+    cuts_registers();
+    cuts_on = 1'b0;
+    $display("axi_reset_cuts: longest wait from rst_axi_n high to the first AXI ready %0d clk cycles", cuts_longest_wait);
+    $display("axi_reset_cuts: that wait followed the reset of %s", cuts_longest_case);
+  endtask
+
   // IDLE CLOCK GATES
   // Once the traffic has drained and no AXI access, clear or commit is under way, no gate's enable
   // has a term that is high: no arrival, answer or credit return, no ready flow and so no round
@@ -3086,6 +3588,7 @@ module fsched_tb;
       "reset_both":   run_reset_both();
       "errors":       run_errors();
       "error_sweep":  run_error_sweep();
+      "axi_reset_cuts": run_axi_reset_cuts();
       default:        fail($sformatf("no test named %s", test));
     endcase
     check_idle_gates();
