@@ -70,9 +70,8 @@ module fsched_axi_master
 
   // Starts at once while clk_axi is low, otherwise at its next falling edge. Returns at the rising edge
   // that takes the response, with every valid low and the ready left for the channel's process to drop
-  // at the next falling edge. An AXI reset cuts the access at the first falling edge that sees it, so
-  // that the next rising edge finds every valid and ready low, and done is then low. A time-out leaves
-  // them low as well.
+  // at the next falling edge. An AXI reset drops every valid and ready when it falls, the access ends
+  // at the first falling edge that sees it, and done is then low. A time-out leaves them low as well.
   task automatic write(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                        output logic [1:0] resp, output logic done);
     logic aw_done;
@@ -233,6 +232,17 @@ module fsched_axi_master
       axi_rready = (draw() % 100) >= stall_percent;
     end
   endtask
+
+  // A master in reset drives its valids and readies low (AXI4, A3.1.2), at once and not at the next
+  // edge, so that a reset that falls while a ready is high can stop the transfer. The access tasks
+  // then see the reset at their next falling edge and end the access as cut.
+  always @(negedge rst_axi_n) begin
+    axi_awvalid = 1'b0;
+    axi_wvalid  = 1'b0;
+    axi_bready  = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_rready  = 1'b0;
+  end
 
   // One process for each channel, so that each access task has a single caller. While a channel
   // waits for a request, its ready is low and, with idle_toggle, its payloads flip at every falling

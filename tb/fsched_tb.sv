@@ -3099,11 +3099,15 @@ module fsched_tb;
     end
   end
 
-  // Called at a falling edge of clk_axi, which is a rising edge of clk. The reset is the shortest.
+  // Called at a falling edge of clk_axi. The reset is the shortest, and it falls and rises a quarter of a clk
+  // period later, away from every clock edge, with blocking assignments, so that every simulator orders it
+  // alike against the master and the access that follows.
   task automatic cuts_axi_reset();
-    rst_axi_n <= 1'b0;
+    #(period_ns / 4.0);
+    rst_axi_n = 1'b0;
     repeat (AXI_RESET_CYCLES) @(negedge clk_axi);
-    rst_axi_n <= 1'b1;
+    #(period_ns / 4.0);
+    rst_axi_n = 1'b1;
   endtask
 
   function automatic string cuts_kind_name(input int kind);
