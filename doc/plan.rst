@@ -998,6 +998,10 @@ error_sweep      in ``make bench`` only, not in sign-off: the credit-over and
                  backlog-over flags of every input flow alone, at their limits and
                  at the legal cases beside them, each flow with its own read and
                  clear of ERRORS
+axi_reset_cuts   in ``make bench`` only: the shortest AXI reset swept across an
+                 access to the idle slave (table write, commit, ERRORS clear,
+                 table read), cuts of accesses that wait behind the clear or a
+                 copy, and STATUS, COMMITS and ERRORS read across a core reset
 ================ ====================================================================
 
 Sign-off (``signoff``) runs on both levels, ``fsched_tile`` and ``fsched``,

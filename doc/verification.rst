@@ -6,8 +6,9 @@ Verification notes
 master, and a cycle model of the 32 schedulers that predicts every grant and
 dequeue. Its eleven sign-off runs, the error sweep that only ``make bench``
 runs, and what each checks are listed in the implementation plan
-(Verification). The tile-bit run ``error_tiles``, which only ``make bench``
-runs as well, is described under Error sources.
+(Verification). The AXI reset run ``axi_reset_cuts`` is described below. The
+tile-bit run ``error_tiles`` of register revision 1 is described under Error
+sources.
 
 Two builds of the bench
 -----------------------
@@ -93,6 +94,70 @@ in the four-state simulator, and the resets pass from three random start
 states (``make bench-random-start``). The first form of the qualifier, which
 started at the edge that first saw the reset, failed there at the first edge
 (129 to 236 firings a run). The netlist runs have no assertions.
+
+AXI master
+----------
+
+The master model drives its outputs only while ``clk_axi`` is low and decides
+each transfer there, from the valid and ready that then hold until the rising
+edge that takes it. It used to drive at the rising edge, and Verilator let the
+DUT's AXI flops, which a clock mux clocks a few delta cycles later, see the new
+values in that same edge. The slave before release 1.1.2 did not look at the
+valids at the end of its ready, which hid this. A master in reset drops its
+valids and readies at once, as AXI4 asks (A3.1.2), and the access tasks end
+the access as cut at the next falling edge. Every run passes in both
+simulators at both class counts. The sign-off's eleven runs took 25.65 s of
+processor time in Verilator at two classes and 41.79 s at three on a loaded
+machine, against 25.72 s and 42.37 s with the old master in the same rounds
+(before the drop at the reset was added). The master fails the axi run on scratch slaves
+that never raise ARREADY, raise it a cycle early, drop an access after ARREADY
+or hold RVALID for one cycle only.
+
+AXI reset cuts
+--------------
+
+``axi_reset_cuts``, which only ``make bench`` runs (and CI in the four-state
+simulator), checks what the specification asks of an AXI reset and of a core
+reset at the registers:
+
+* The shortest AXI reset falls in each AXI cycle of an access to the idle
+  slave, from before its valids rise to after its response, for a table write
+  over a known word, a commit, an ERRORS clear of a set bit and a table read.
+  A watch reads the ports before each rising edge of ``clk_axi``. The core
+  domain must have carried out exactly the accesses that were transferred,
+  whole, and a cut read must not answer the next access. Each reset falls and
+  rises a quarter of a ``clk`` period after a falling edge of ``clk_axi``,
+  away from every edge.
+* Table reads, table writes and commits are cut after their transfer while
+  they wait behind the clear that follows a core reset, or behind a commit's
+  copy and a held commit. Each is followed by a table write that is read
+  back, two reads of the cut word and a commit.
+* STATUS, COMMITS and ERRORS are read back to back across the fall of
+  ``rst_n`` while a commit runs, with the fall swept over one read period.
+  Where STATUS shows CORE_RESET it must read 0x4, and COMMITS and ERRORS must
+  read 0 in the same read slot of the other passes.
+* It prints the longest wait from the rise of ``rst_axi_n`` to the first AXI
+  ready and fails beyond 2,000 ``clk`` cycles. The longest was 107 cycles at
+  two classes (a read cut behind the clear) and 169 at three (a read cut
+  behind a copy and a held copy), under the specification's 272 and 336.
+
+On the RTL before release 1.1.2 it fails with the same 11 errors in Verilator
+and in the four-state simulator at both class counts:
+
+======================================================== ==========================================
+case                                                     failure
+======================================================== ==========================================
+table write, commit, ERRORS clear whose valids fell       carried out: 0x184 reads the new word,
+in the cycle of their ready                              COMMITS counts one more, ERRORS bit 4 is
+                                                         cleared
+write after a read or a write cut behind the clear or a   answered OKAY and lost
+copy (4 cases)
+STATUS, COMMITS and ERRORS in the first read of a core    0x5, 1 and 0x10
+reset
+======================================================== ==========================================
+
+On the repaired RTL it passes in both simulators at both class counts, in
+4 s and 6.4 s in Verilator.
 
 Four-state reset check
 ----------------------
@@ -229,9 +294,9 @@ cycles a flow and the second 24, most of it in the AXI read and clear.
 The sweep passes in Verilator, in the four-state simulator on the RTL (``make
 bench-4state-own``, which CI runs at both class counts) and on both released
 netlists of each design (``make netlist-own-runs``, and the power check's
-runs). Its windows take the same cycles in all three. The whole run is 2
-cycles longer in the four-state simulator, whose AXI reads asked for at a
-rising edge of ``clk_axi`` start one AXI cycle later.
+runs). Its windows take the same cycles in all three, and with the AXI master
+of release 1.1.2 (AXI master, below) so does the whole run (29,461 cycles at
+two classes, 44,053 at three).
 
 Run on the flattened mutant design of the derivative tile's last sign-off draw
 (``make_signoff_c3_3``), built with the project's bench, the error sweep fails
@@ -691,8 +756,16 @@ Weaknesses
   what a monitor records at that edge. Only the error sweep was found to
   depend on it, and the eleven sign-off runs pass in both simulators and on
   the netlists, but their cycle counts are not compared between simulators.
-  An AXI access asked for at a rising edge of ``clk_axi`` starts one AXI
-  cycle later in the four-state simulator than in Verilator.
+  The models of the traffic managers and the crossbar take their commands
+  from the run at a rising edge, which the two simulators order differently,
+  so an injection can start one cycle apart between them.
+* The AXI master assumes that the slave's readies and valids come from flops,
+  which they do. A ready that followed its valid through logic would be read
+  before it settles.
+* The AXI reset cuts run covers the idle slave with no stall on the response
+  readies, one reset phase in each AXI cycle and no traffic. Its checks of
+  READY pairs, of the commit count after a cut commit and of the two reads of a
+  cut word were not seen to fail on any input.
 * The throughput window starts from the state after reset. When the backlog of
   24 ran before it, the same window gave 15.956 dequeues a cycle at two classes,
   and after the credit sweep and the backlog sweep of 15 it gave 15.779 at two
