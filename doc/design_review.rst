@@ -18,7 +18,9 @@ project's own checks, and row P1 what the power table of every bench run
 found in the virus. Rows D1 to D5 come from the review of the three-class
 derivative and the virus plan, by a reviewer who read the requirements, the
 plan's sections on both and the released design's records, and row D6 from
-the release check of release 1.1.
+the release check of release 1.1. Rows A1 to A4 record faults of the AXI slave
+and of the project's own checks that were found after release 1.1.1, by cases
+worked at the ports and in the RTL, and repaired in release 1.1.2.
 
 .. list-table::
    :header-rows: 1
@@ -408,3 +410,40 @@ the release check of release 1.1.
        ``ab9e434``), and the release 1.1.1 runs ``make_signoff_7`` and
        ``make_signoff_c3_4``, in which ``make signoff`` passed whole with the
        sweep judged by the power check on the routed netlists of both designs.
+   * - A1
+     - A master that enters reset drops its valids while the slave's ready is
+       high. The slave went on to decode without looking at them and carried
+       out the access: a table write of 0x9EACD16B to 0x184 offered in the
+       cycle of the reset's fall left that word written, and a commit or an
+       ERRORS clear offered so ran.
+     - high
+     - The slave goes on only if the valids are still high at the edge that
+       ends its ready. The specification says that an access transferred
+       before the reset is carried out whole and one never transferred is not.
+     - ``axi_reset_cuts``, sweep over one access (``runs/axi_reset_1.rst``).
+   * - A2
+     - A table access cut by an AXI reset while it waited behind the clear or
+       a copy kept the table busy, and its acknowledge answered the next
+       access, which was answered OKAY and never carried out.
+     - high
+     - The table's ``pending`` output keeps the slave from taking an access
+       until the cut one is done. The specification bounds that wait (272
+       ``clk`` cycles at two classes, 336 at three).
+     - ``axi_reset_cuts``, cuts behind the clear and behind a copy; longest
+       wait measured 107 and 169 cycles.
+   * - A3
+     - STATUS read 0x5 (CORE_RESET with BUSY), and COMMITS and ERRORS their
+       old values, in the first read of a core reset.
+     - low
+     - BUSY, COMMITS and ERRORS are masked with the core reset in the
+       register view.
+     - ``axi_reset_cuts``, reads across the fall of ``rst_n``.
+   * - A4
+     - Row R4 named an assertion that did not exist, and the link buffer's
+       no-overflow and the credit and occupancy limits had been removed
+       because they fired from random start states, though they guard a lost
+       grant that no port shows at once.
+     - medium
+     - The four assertions are in the RTL, simulation only, from the edge
+       after the first reset (verification notes, Invariants in the RTL).
+     - Each seen to fail on a scratch fault; ``make bench-random-start``.
