@@ -1,8 +1,8 @@
 diff --git a/rtl/fsched.sv b/rtl/fsched.sv
-index 41f605c..37f0484 100644
+index ba23ed3..407a668 100644
 --- a/rtl/fsched.sv
 +++ b/rtl/fsched.sv
-@@ -254,6 +254,7 @@ module fsched
+@@ -255,6 +255,7 @@ module fsched
    logic                       busy;
    logic                       clearing;
    logic [ERR_W-1:0]           errors;
@@ -10,7 +10,7 @@ index 41f605c..37f0484 100644
    logic [15:0]                commits;
    logic [NUM_TILES*ERR_W-1:0] link_error;
    logic                       weight_valid;
-@@ -276,6 +277,7 @@ module fsched
+@@ -278,6 +279,7 @@ module fsched
      .busy           (busy),
      .clearing       (clearing),
      .errors         (errors),
@@ -18,7 +18,7 @@ index 41f605c..37f0484 100644
      .commits        (commits),
      .link_error     (link_error),
      .weight_valid   (weight_valid),
-@@ -310,6 +312,7 @@ module fsched
+@@ -312,6 +314,7 @@ module fsched
      .busy           (busy),
      .clearing       (clearing),
      .errors         (errors),
@@ -27,7 +27,7 @@ index 41f605c..37f0484 100644
      .request        (request),
      .request_op     (request_op),
 diff --git a/rtl/fsched_axi_slave.sv b/rtl/fsched_axi_slave.sv
-index e9c5c43..f0d6fb3 100644
+index d041107..42605d1 100644
 --- a/rtl/fsched_axi_slave.sv
 +++ b/rtl/fsched_axi_slave.sv
 @@ -34,6 +34,7 @@ module fsched_axi_slave
@@ -38,7 +38,7 @@ index e9c5c43..f0d6fb3 100644
    input  logic [15:0]        commits,
    output logic               request,
    output logic [1:0]         request_op,
-@@ -59,6 +60,9 @@ module fsched_axi_slave
+@@ -60,6 +61,9 @@ module fsched_axi_slave
    localparam logic [9:0] REG_ERRORS  = 10'h102;
    localparam logic [9:0] REG_CONFIG  = 10'h103;
    localparam logic [9:0] REG_COMMITS = 10'h104;
@@ -48,7 +48,7 @@ index e9c5c43..f0d6fb3 100644
  
    state_t       state_q;
    logic         awready_q;
-@@ -93,7 +97,7 @@ module fsched_axi_slave
+@@ -94,7 +98,7 @@ module fsched_axi_slave
  
    // DECODE
    assign in_table = (address_q[9:8] == 2'b00);
@@ -57,23 +57,23 @@ index e9c5c43..f0d6fb3 100644
    assign commit_write = write_q & (address_q == REG_CTRL) & data_q[0] & strobe_q[0];
    assign errors_write = write_q & (address_q == REG_ERRORS);
  
-@@ -115,8 +119,10 @@ module fsched_axi_slave
+@@ -116,8 +120,10 @@ module fsched_axi_slave
      case (address_q)
-       REG_STATUS:  register_value = {29'd0, core_reset, clearing & ~core_reset, busy};
-       REG_ERRORS:  register_value = {{(32 - ERR_W){1'b0}}, errors};
+       REG_STATUS:  register_value = {29'd0, core_reset, clearing & ~core_reset, busy & ~core_reset};
+       REG_ERRORS:  register_value = {{(32 - ERR_W){1'b0}}, errors & {ERR_W{~core_reset}}};
 -      REG_CONFIG:  register_value = {19'd0, 5'(NUM_PORTS), 4'd0, 4'(NUM_CLASSES)};
 +      REG_CONFIG:  register_value = {8'd0, REVISION, 3'd0, 5'(NUM_PORTS), 4'd0, 4'(NUM_CLASSES)};
-       REG_COMMITS: register_value = {16'd0, commits};
-+      REG_ERROR_TILES:    register_value = error_tiles[31:0];
-+      REG_ERROR_TILES_HI: register_value = {24'd0, error_tiles[39:32]};
+       REG_COMMITS: register_value = {16'd0, commits & {16{~core_reset}}};
++      REG_ERROR_TILES:    register_value = error_tiles[31:0] & {32{~core_reset}};
++      REG_ERROR_TILES_HI: register_value = {24'd0, error_tiles[39:32] & {8{~core_reset}}};
        default:     register_value = '0;
      endcase
    end
 diff --git a/rtl/fsched_weight_table.sv b/rtl/fsched_weight_table.sv
-index 396487a..606e6c3 100644
+index b1ed353..4b0b36d 100644
 --- a/rtl/fsched_weight_table.sv
 +++ b/rtl/fsched_weight_table.sv
-@@ -20,6 +20,7 @@ module fsched_weight_table
+@@ -21,6 +21,7 @@ module fsched_weight_table
    output logic                       busy,
    output logic                       clearing,
    output logic [ERR_W-1:0]           errors,
@@ -81,7 +81,7 @@ index 396487a..606e6c3 100644
    output logic [15:0]                commits,
  
    // TILES
-@@ -83,6 +84,9 @@ module fsched_weight_table
+@@ -84,6 +85,9 @@ module fsched_weight_table
    logic [ERR_W-1:0]     error_any;
    logic [ERR_W-1:0]     error_clear;
    logic [ERR_W-1:0]     errors_q;
@@ -91,10 +91,11 @@ index 396487a..606e6c3 100644
  
    // HANDSHAKE
    assign take = request & ~acknowledge_q & ~taken_q;
-@@ -351,4 +355,31 @@ module fsched_weight_table
+@@ -353,11 +357,34 @@ module fsched_weight_table
  
    assign errors = errors_q;
  
+-  // WHOLE COPIES
 +  // ERROR SOURCES
 +  // Every tile and kind has its own pulse and sticky flop, loaded and cleared
 +  // in the same cycles as error_pulse_q and errors_q, so that an ERRORS bit is
@@ -118,13 +119,30 @@ index 396487a..606e6c3 100644
 +  end
 +
 +  // INVARIANTS
-+  for (genvar k = 0; k < ERR_W; k++) begin : g_error_check
-+    errors_agree: assert property (@(posedge clk) disable iff (reset !== 1'b0) errors_q[k] == |error_tiles[NUM_TILES*k +: NUM_TILES]);
-+  end
+   // Simulation only. The tiles move shadow to weight at the swap, so every used
+-  // word must have gone out on the weight bus, in order, since the last swap.
+-  // Random start states can break it before the first reset, so it is checked
+-  // from the edge after the first reset.
++  // word must have gone out on the weight bus, in order, since the last swap,
++  // and an ERRORS bit is set exactly when one of its tile bits is. Random start
++  // states can break both before the first reset, so they are checked from the
++  // edge after the first reset.
+ `ifndef SYNTHESIS
+   logic reset_seen;
+   logic checking;
+@@ -382,6 +409,10 @@ module fsched_weight_table
+ 
+   copy_in_order: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) weight_valid |-> !weight_swap && weight_index == INDEX_W'(copied_words));
+   swap_after_copy: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) weight_swap |-> copied_words == USED_WORDS);
 +
++  for (genvar k = 0; k < ERR_W; k++) begin : g_error_check
++    errors_agree: assert property (@(posedge clk) disable iff (!checking || reset !== 1'b0) errors_q[k] == |error_tiles[NUM_TILES*k +: NUM_TILES]);
++  end
+ `endif
+ 
  endmodule
 diff --git a/tb/fsched_tb.sv b/tb/fsched_tb.sv
-index b68cdc1..045b969 100644
+index 05e7ee2..f245aaf 100644
 --- a/tb/fsched_tb.sv
 +++ b/tb/fsched_tb.sv
 @@ -8,10 +8,15 @@ module fsched_tb;
@@ -573,8 +591,8 @@ index b68cdc1..045b969 100644
  
      // backlog over 15: input 0 flow 0 spends its credits, then gets 15 more and one too many
      xb_status_hold[0] <= 1'b1;
-@@ -3004,6 +3268,234 @@ module fsched_tb;
-     expect_read(ERRORS, 32'h0, 32'h1F, "ERRORS after the error sweep");
+@@ -3510,6 +3774,234 @@ module fsched_tb;
+     $display("axi_reset_cuts: that wait followed the reset of %s", cuts_longest_case);
    endtask
  
 +  // ERROR TILES AT EVERY PORT
@@ -808,10 +826,10 @@ index b68cdc1..045b969 100644
    // IDLE CLOCK GATES
    // Once the traffic has drained and no AXI access, clear or commit is under way, no gate's enable
    // has a term that is high: no arrival, answer or credit return, no ready flow and so no round
-@@ -3086,6 +3578,7 @@ module fsched_tb;
-       "reset_both":   run_reset_both();
+@@ -3593,6 +4085,7 @@ module fsched_tb;
        "errors":       run_errors();
        "error_sweep":  run_error_sweep();
+       "axi_reset_cuts": run_axi_reset_cuts();
 +      "error_tiles":  run_error_tiles();
        default:        fail($sformatf("no test named %s", test));
      endcase

@@ -88,3 +88,4 @@ c3_top_route_2,2026-12-26,fead1b1,fsched_c3,GDS and sign-off slack electrical,72
 top_route_11,2026-12-26,64351f6,fsched,GDS and sign-off slack electrical routing,69,0,9,0,0,,,post-route hold stage added 15 delay buffers and routed 28 nets again with no violation; flow's routed hold +10.4 ps; sign-off setup +69.3 ps hold +8.9 ps; wire 778760 um
 c3_top_route_3,2026-12-26,64351f6,fsched_c3,GDS and sign-off slack electrical routing,68,0,8,0,0,,,post-route hold stage added 150 delay buffers and routed 291 nets again with no violation; flow's routed hold +8.7 ps; sign-off setup +68.2 ps hold +8.2 ps; wire 928650 um
 axi_reset_1,2026-12-26,3525234,fsched fsched_c3,bench axi_reset_cuts,,,,,,,,AXI reset cuts run: 11 errors on the RTL before the repair in Verilator and the four-state simulator at both class counts; passes on the repaired RTL in both (4.0 and 6.4 s in Verilator); longest wait for a ready 107 and 169 clk cycles
+revision_1,2026-12-26,3525234,fsched fsched_c3,patched bench,,,,,,,,eco/error_sources.patch replayed on the repaired sources; tile bits masked in a core reset; patched bench passes every run with error_tiles and axi_reset_cuts in Verilator and the four-state simulator at both class counts; ECO scripts not run (release 1.1 layouts only)
