@@ -371,8 +371,8 @@ differs between them.
 ======== ============== ===========================================================
 revision releases       registers
 ======== ============== ===========================================================
-0        1.0 to 1.1.1   CTRL to COMMITS; SLVERR from 0x414; REVISION reads 0
-1        1.2            adds ERROR_TILES and ERROR_TILES_HI; SLVERR from 0x41C;
+0        1.0 to 1.1.2   CTRL to COMMITS; SLVERR from 0x414; REVISION reads 0
+1        none yet       adds ERROR_TILES and ERROR_TILES_HI; SLVERR from 0x41C;
                         REVISION reads 1
 ======== ============== ===========================================================
 

@@ -1073,9 +1073,13 @@ Late change by ECO: error sources and revision
 ----------------------------------------------
 
 Register revision 1 (Interface specification, Revisions and Error sources)
-names the tile behind each kind of ERRORS. It is made as an ECO on the routed
-top of each released design, so the tiles, their views and ``rtl/`` stay as
-released, and ``make`` still builds the released top.
+names the tile behind each kind of ERRORS. It was begun as an ECO on the
+routed tops of release 1.1, so the tiles, their views and ``rtl/`` stay as
+released, and ``make`` still builds the released top. Release 1.1.2 laid the
+tops out again for the AXI repair, so this ECO now runs only at ``c6d608c``,
+on the release 1.1 layouts, and its make rules are outside the build. The
+patch is kept current with ``rtl/`` and ``tb/`` (``runs/revision_1.rst``).
+The rest of this section describes the ECO as it stands at ``c6d608c``.
 
 * The RTL and bench changes are one patch, ``eco/error_sources.patch``, which
   ``make eco-sources`` applies to a copy of ``rtl/`` and ``tb/`` in the build
