@@ -97,16 +97,14 @@ if {$core_chains < 1 || ($core_count + $core_chains - 1) / $core_chains > 450} {
   error "$core_count core and $axi_count AXI flops do not fit $chains chains of 450"
 }
 
-# A synchronizer's first stage must feed only its second stage, so it never
-# ends a chain, where it would drive a scan output too.
-set first_stages {u_core_reset_sync.stage_q\[0\]* u_axi_reset_sync.stage_q\[0\]*}
-proc is_first_stage {inst patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern [$inst getName]]} {
-      return 1
-    }
+# A synchronizer's first stage must feed only its second stage. The second
+# stage therefore follows it in the chain, and no chain ends between them.
+proc sync_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^(u_(?:core|axi)_reset_sync)\.stage_q\[([01])\]} $name -> sync stage]} {
+    return [list $sync $stage]
   }
-  return 0
+  return {}
 }
 
 proc net_of {term block name} {
@@ -139,13 +137,38 @@ proc remove_dead_driver {net} {
 set chain $first_chain
 set report {}
 foreach {domain count} [list core $core_chains axi $axi_chains] {
-  set sorted [lsort -real -index 1 [dict get $flops $domain]]
-  set size [llength $sorted]
-  for {set part 0} {$part < $count} {incr part} {
-    set order [lrange $sorted [expr {$part * $size / $count}] [expr {($part + 1) * $size / $count - 1}]]
-    if {[is_first_stage [lindex $order end 0] $first_stages]} {
-      set order [concat [lrange $order 0 end-2] [list [lindex $order end] [lindex $order end-1]]]
+  set seconds [dict create]
+  set rest {}
+  foreach flop [lsort -real -index 1 [dict get $flops $domain]] {
+    lassign [sync_stage [lindex $flop 0]] sync stage
+    if {$stage eq "1"} {
+      dict set seconds $sync $flop
+    } else {
+      lappend rest $flop
     }
+  }
+  set sorted {}
+  foreach flop $rest {
+    lappend sorted $flop
+    lassign [sync_stage [lindex $flop 0]] sync stage
+    if {$stage eq "0"} {
+      lappend sorted [dict get $seconds $sync]
+      dict unset seconds $sync
+    }
+  }
+  if {[dict size $seconds] > 0} {
+    error "synchronizer second stages without their first: [dict keys $seconds]"
+  }
+
+  set size [llength $sorted]
+  set start 0
+  for {set part 0} {$part < $count} {incr part} {
+    set end [expr {($part + 1) * $size / $count - 1}]
+    if {[lindex [sync_stage [lindex $sorted $end 0]] 1] eq "0"} {
+      incr end
+    }
+    set order [lrange $sorted $start $end]
+    set start [expr {$end + 1}]
 
     set previous [net_of [$block findBTerm "scan_in\[$chain\]"] $block "scan_in\[$chain\]"]
     foreach flop $order {
