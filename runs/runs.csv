@@ -89,3 +89,5 @@ top_route_11,2026-12-26,64351f6,fsched,GDS and sign-off slack electrical routing
 c3_top_route_3,2026-12-26,64351f6,fsched_c3,GDS and sign-off slack electrical routing,68,0,8,0,0,,,post-route hold stage added 150 delay buffers and routed 291 nets again with no violation; flow's routed hold +8.7 ps; sign-off setup +68.2 ps hold +8.2 ps; wire 928650 um
 axi_reset_1,2026-12-26,3525234,fsched fsched_c3,bench axi_reset_cuts,,,,,,,,AXI reset cuts run: 11 errors on the RTL before the repair in Verilator and the four-state simulator at both class counts; passes on the repaired RTL in both (4.0 and 6.4 s in Verilator); longest wait for a ready 107 and 169 clk cycles
 revision_1,2026-12-26,3525234,fsched fsched_c3,patched bench,,,,,,,,eco/error_sources.patch replayed on the repaired sources; tile bits masked in a core reset; patched bench passes every run with error_tiles and axi_reset_cuts in Verilator and the four-state simulator at both class counts; ECO scripts not run (release 1.1 layouts only)
+record_fsched_tile_7,2026-12-26,3525234,fsched_tile,sign-off --record,50,0,15,0,0,5751.6,56.3,tile sign-off on the release 1.1.2 bench in a clone whose tile DEF is 5dfaa914 (release 1.1): SIGNOFF PASS (27 checks and the record written); bench 22.2 s at a load of about 25; mutants 29 of 30 and 18 of 20; power 5.644 mW (5.621 before, the AXI master's timing moves the virus's table writes)
+record_c3_tile_2,2026-12-26,3525234,fsched_c3_tile,sign-off --record -j 6,36,0,16,0,0,,,derivative tile sign-off on the release 1.1.2 bench, tile DEF 0beba4aa (release 1.1): SIGNOFF PASS (26 checks and the record written); bench 38.6 s at a load of about 25 against 40 s; mutants 27 of 30 and 20 of 20; power 8.058 mW

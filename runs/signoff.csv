@@ -62,7 +62,7 @@ fsched_c3_tile,excepted_endpoints,0
 fsched_c3_tile,exceptions,2
 fsched_c3_tile,hold_slack_ns,0.015956
 fsched_c3_tile,period_ns,1.25
-fsched_c3_tile,power_mw,8.04884
+fsched_c3_tile,power_mw,8.05764
 fsched_c3_tile,setup_slack_ns,0.036167
 fsched_c3_tile,synth_cells,69879
 fsched_c3_tile,timed_endpoints,30618
@@ -84,7 +84,7 @@ fsched_tile,excepted_endpoints,0
 fsched_tile,exceptions,2
 fsched_tile,hold_slack_ns,0.015064
 fsched_tile,period_ns,1.25
-fsched_tile,power_mw,5.62103
+fsched_tile,power_mw,5.64412
 fsched_tile,setup_slack_ns,0.050242
 fsched_tile,synth_cells,40725
 fsched_tile,timed_endpoints,20982
