@@ -94,7 +94,11 @@ detailed_placement
 # such as the core reset synchronizer in the middle channel on a west-strip
 # leaf 84 um away, whose clock slew then passed 60 ps at TT. Registers more
 # than 40 um from their leaf buffer get a buffer of their own at their centre.
+# A leaf that also clocks the SRAM carries its large clock pin, and both reset
+# synchronizers 35 um from such a leaf's buffer saw 68.9 ps at TT, so there
+# the limit is 20 um.
 set far_limit [ord::microns_to_dbu 40.0]
+set sram_far_limit [ord::microns_to_dbu 20.0]
 set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set split 0
 foreach net [$block getNets] {
@@ -111,6 +115,12 @@ foreach net [$block getNets] {
     continue
   }
   lassign [$driver getLocation] driver_x driver_y
+  set limit $far_limit
+  foreach iterm [$net getITerms] {
+    if {[dict exists $::sram_clocks [[$iterm getInst] getName]]} {
+      set limit $sram_far_limit
+    }
+  }
   set far {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
@@ -118,7 +128,7 @@ foreach net [$block getNets] {
       continue
     }
     lassign [$inst getLocation] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $limit} {
       lappend far $iterm
     }
   }
