@@ -91,3 +91,5 @@ axi_reset_1,2026-12-26,3525234,fsched fsched_c3,bench axi_reset_cuts,,,,,,,,AXI 
 revision_1,2026-12-26,3525234,fsched fsched_c3,patched bench,,,,,,,,eco/error_sources.patch replayed on the repaired sources; tile bits masked in a core reset; patched bench passes every run with error_tiles and axi_reset_cuts in Verilator and the four-state simulator at both class counts; ECO scripts not run (release 1.1 layouts only)
 record_fsched_tile_7,2026-12-26,3525234,fsched_tile,sign-off --record,50,0,15,0,0,5751.6,56.3,tile sign-off on the release 1.1.2 bench in a clone whose tile DEF is 5dfaa914 (release 1.1): SIGNOFF PASS (27 checks and the record written); bench 22.2 s at a load of about 25; mutants 29 of 30 and 18 of 20; power 5.644 mW (5.621 before, the AXI master's timing moves the virus's table writes)
 record_c3_tile_2,2026-12-26,3525234,fsched_c3_tile,sign-off --record -j 6,36,0,16,0,0,,,derivative tile sign-off on the release 1.1.2 bench, tile DEF 0beba4aa (release 1.1): SIGNOFF PASS (26 checks and the record written); bench 38.6 s at a load of about 25 against 40 s; mutants 27 of 30 and 20 of 20; power 8.058 mW
+top_route_12,2026-12-26,dc2295e,fsched,GDS and sign-off of the top with --record (stopped),,,,0,0,,,scan stitch keeps each synchronizer's stages together: crossings passed (chain 113 had ended on the core reset's first stage at 64351f6); clocks failed: slew 68.9 ps at TT on both reset synchronizers 35 um from the buffer of the SRAM's leaf; stopped before the record
+top_route_13,2026-12-26,3197417,fsched,GDS and sign-off slack clocks,45,0,6,0,0,,,registers over 20 um from a leaf that clocks the SRAM get their own buffer (2 moved): clocks and slack passed; setup +44.9 ps hold +6.2 ps; built in the release clone before its make signoff
