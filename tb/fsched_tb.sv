@@ -3007,9 +3007,9 @@ module fsched_tb;
   // AXI RESET CUTS
   // The shortest AXI reset cuts accesses at every point of their handshake, and the core domain must
   // perform exactly those that were transferred, whole, while the slave answers each later access
-  // with its own response. Each reset falls and rises at the rising edge of clk in the middle of an
-  // AXI cycle, so that no edge of clk_axi meets it and the ports show without a race whether a
-  // transfer came before it.
+  // with its own response. Each reset falls and rises a quarter of a clk period after a falling edge
+  // of clk_axi, so that no clock edge meets it and the ports show without a race whether a transfer
+  // came before it.
   localparam int          CUTS_WAIT_LIMIT  = 2000;   // clk cycles from the rise of rst_axi_n to a ready
   localparam int          CUTS_KIND_WRITE  = 0;
   localparam int          CUTS_KIND_COMMIT = 1;
