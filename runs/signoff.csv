@@ -9,7 +9,7 @@ fsched,bench_permutation_grants_per_cycle,0.7275
 fsched,bench_ready_drop_dequeues_per_cycle,0.875
 fsched,bench_ready_drop_grants_per_cycle,0.875
 fsched,bench_req_to_grant_cycles,5
-fsched,cell_area_um2,4969.65
+fsched,cell_area_um2,5139.01
 fsched,core_area_um2,118622
 fsched,die_area_um2,120196
 fsched,excepted_endpoints,8
@@ -19,7 +19,7 @@ fsched,max_delays_ns,1.25
 fsched,period_ns,1.25
 fsched,power_mw,71.257
 fsched,setup_slack_ns,0.057486
-fsched,synth_cells,14334
+fsched,synth_cells,14379
 fsched,timed_endpoints,24114
 fsched,wire_length_um,788682
 fsched_c3,bench_credit_return_cycles,3
