@@ -93,3 +93,9 @@ record_fsched_tile_7,2026-12-26,3525234,fsched_tile,sign-off --record,50,0,15,0,
 record_c3_tile_2,2026-12-26,3525234,fsched_c3_tile,sign-off --record -j 6,36,0,16,0,0,,,derivative tile sign-off on the release 1.1.2 bench, tile DEF 0beba4aa (release 1.1): SIGNOFF PASS (26 checks and the record written); bench 38.6 s at a load of about 25 against 40 s; mutants 27 of 30 and 20 of 20; power 8.058 mW
 top_route_12,2026-12-26,dc2295e,fsched,GDS and sign-off of the top with --record (stopped),,,,0,0,,,scan stitch keeps each synchronizer's stages together: crossings passed (chain 113 had ended on the core reset's first stage at 64351f6); clocks failed: slew 68.9 ps at TT on both reset synchronizers 35 um from the buffer of the SRAM's leaf; stopped before the record
 top_route_13,2026-12-26,3197417,fsched,GDS and sign-off slack clocks,45,0,6,0,0,,,registers over 20 um from a leaf that clocks the SRAM get their own buffer (2 moved): clocks and slack passed; setup +44.9 ps hold +6.2 ps; built in the release clone before its make signoff
+make_signoff_8,2026-12-26,3197417,both,make signoff --release,45,0,6,0,0,5139,,release 1.1.2 two-class run in a clean clone built at 3525234: SIGNOFF PASS fsched_tile (28); fsched 29 passed and failed only the record (cell area 5139 against 4969.6 recorded); hand-off refused the failed top; scan shift slvt xprop flat timing ir-clock skew passed; power check failed for want of the hand-off's constraints; 72.1 mW; IR 1.084%; bench 26.4 / 23.9 s
+record_fsched_8,2026-12-26,3197417,fsched,sign-off --only placement size --record,,,,,,5139,,cell area and synthesized cells of the make_signoff_8 top written to runs/signoff.csv (5139.01 um2 and 14379 cells)
+make_signoff_c3_5,2026-12-26,3197417,both c3,make signoff-c3 --release -j 6,70,0,7,0,0,5122,,release 1.1.2 derivative run started at 8793af9 and given 3197417 before its top step: SIGNOFF PASS fsched_c3_tile (27); fsched_c3 29 passed and failed only the record (cell area 5121.9 against 4980.2); 91.6 mW; IR 1.122%; bench 44.7 / 41.9 s over the 40 s target at a load of 10 to 15
+record_c3_top_4,2026-12-26,3197417,fsched_c3,sign-off --only placement size --record,,,,,,5122,,cell area and synthesized cells of the make_signoff_c3_5 top written to runs/signoff.csv (5121.94 um2 and 14701 cells)
+ci_18,2026-12-26,d2e9fe6,both,.ci/run on a clean clone,,,,,,,,CI passed in 42 min beside the two-class dev sign-off and the release builds
+ci_19,2026-12-26,c42568f,both,.ci/run on a clean clone,,,,,,,,CI passed in 35 min beside both release runs

@@ -32,7 +32,7 @@ fsched_c3,bench_permutation_grants_per_cycle,0.7275
 fsched_c3,bench_ready_drop_dequeues_per_cycle,0.875
 fsched_c3,bench_ready_drop_grants_per_cycle,0.875
 fsched_c3,bench_req_to_grant_cycles,5
-fsched_c3,cell_area_um2,4980.21
+fsched_c3,cell_area_um2,5121.94
 fsched_c3,core_area_um2,182774
 fsched_c3,die_area_um2,184744
 fsched_c3,excepted_endpoints,8
@@ -42,7 +42,7 @@ fsched_c3,max_delays_ns,1.25
 fsched_c3,period_ns,1.25
 fsched_c3,power_mw,91.1924
 fsched_c3,setup_slack_ns,0.06823
-fsched_c3,synth_cells,14769
+fsched_c3,synth_cells,14701
 fsched_c3,timed_endpoints,24338
 fsched_c3,wire_length_um,934949
 fsched_c3_tile,bench_credit_return_cycles,3
