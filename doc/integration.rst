@@ -9,9 +9,10 @@ The north edge has no pins. Inside are eight copies of the hardened tile
 ports and registers are specified in the Interface specification, and the
 floorplan, clocking and budgets are derived in the implementation plan.
 
-Both levels of the two-class design are signed off. Figures name the run
-that measured them (see ``runs/``), and the limits that still stand are
-listed under Known limits.
+Both levels of the two-class design are signed off in release 1.1.1. Release
+1.1.2, which repairs the AXI slave and lays out the top again, is not yet
+signed off (README, Release). Figures name the run that measured them (see
+``runs/``), and the limits that still stand are listed under Known limits.
 
 Pins
 ----
