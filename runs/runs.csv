@@ -99,3 +99,4 @@ make_signoff_c3_5,2026-12-26,3197417,both c3,make signoff-c3 --release -j 6,70,0
 record_c3_top_4,2026-12-26,3197417,fsched_c3,sign-off --only placement size --record,,,,,,5122,,cell area and synthesized cells of the make_signoff_c3_5 top written to runs/signoff.csv (5121.94 um2 and 14701 cells)
 ci_18,2026-12-26,d2e9fe6,both,.ci/run on a clean clone,,,,,,,,CI passed in 42 min beside the two-class dev sign-off and the release builds
 ci_19,2026-12-26,c42568f,both,.ci/run on a clean clone,,,,,,,,CI passed in 35 min beside both release runs
+ci_20,2026-12-26,77d8e49,both,.ci/run on a clean clone,,,,,,,,CI passed in 41 min beside the derivative's release checks; the later commit changes only a run record and the README
