@@ -226,7 +226,7 @@ worked at the ports and in the RTL, and repaired in release 1.1.2.
        flops.
      - Scan shift check, chain lengths.
    * - T1
-     - Mutants 8, 92 and 99 of the top's draw, and 4, 108 and 109 of the
+     - Mutants 8, 92 and 98 of the top's draw, and 4, 108 and 109 of the
        tile's, hold one clock gate open, by a test enable stuck at 1 or
        inverted, or by an enable's event terms stuck at 1. The
        bench passed with each. A bank clocked in every cycle loads the value
@@ -239,7 +239,7 @@ worked at the ports and in the RTL, and repaired in release 1.1.2.
        design, so they stay survivors in its figure.
      - ``make bench``, idle clock gates. The Verification notes give the
        failing runs, and the same for the derivative's survivors (top 9, 94
-       and 104, tile 5).
+       and 103, tile 5), on the draws of release 1.1.2.
    * - T2
      - Mutant 17 of the top's draw inverts bit 5 of the SRAM address at the
        macro's pin. The bench passed with it.

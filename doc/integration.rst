@@ -9,10 +9,10 @@ The north edge has no pins. Inside are eight copies of the hardened tile
 ports and registers are specified in the Interface specification, and the
 floorplan, clocking and budgets are derived in the implementation plan.
 
-Both levels of the two-class design are signed off in release 1.1.1. Release
-1.1.2, which repairs the AXI slave and lays out the top again, is not yet
-signed off (README, Release). Figures name the run that measured them (see
-``runs/``), and the limits that still stand are listed under Known limits.
+Both levels of both designs are signed off in release 1.1.2, which repairs
+the AXI slave and lays out the top again (README, Release). Figures name the
+run that measured them (see ``runs/``), and the limits that still stand are
+listed under Known limits.
 
 Pins
 ----
@@ -26,10 +26,10 @@ edge  layer  pins pitch        span along the edge
 ===== ====== ==== ============ =============================================
 west  M4     486  0.096 um     y = 38.124 to 247.212 um
 west  M6     362  0.128 um     y = 38.160 to 247.184 um
-east  M4     488  0.096 um     y = 28.044 to 237.132 um
-east  M6     360  0.128 um     y = 28.048 to 237.200 um
-south M5     199  0.096 um     x = 21.228 to 464.364 um
-south M7     144  0.128 um     x = 21.264 to 464.400 um
+east  M4     487  0.096 um     y = 28.044 to 237.132 um
+east  M6     361  0.128 um     y = 28.048 to 237.200 um
+south M5     196  0.096 um     x = 21.228 to 464.364 um
+south M7     147  0.128 um     x = 21.264 to 464.400 um
 ===== ====== ==== ============ =============================================
 
 The pitch is the closest spacing of two pins on one layer. The counts were
@@ -72,9 +72,9 @@ ports                              edge  pins clock                  outside del
   the AXI flops.
 * The reset pins are asynchronous. Inside, each is bounded to one core period
   from the pin to its synchronizer.
-* In sign-off the worst port paths keep 64 ps (inputs to registers) and
-  108 ps (registers to outputs) of setup slack at SS, and 8.9 ps of hold slack
-  at FF (``runs/timing_fsched.txt``).
+* In sign-off the worst port paths keep 45 ps (inputs to registers) and
+  78 ps (registers to outputs) of setup slack at SS, and 8.3 ps of hold slack
+  at FF (``runs/timing_fsched.txt``, ``make_signoff_9``).
 
 Clocks
 ------
@@ -99,28 +99,30 @@ chip must clock the partners' registers that much later than the block's
 clock pins, or take the difference out of the partners' own budgets.
 
 Mean arrival at the port registers after the clock pin, from sign-off's clocks
-check on its own extraction (``make_signoff_4``):
+check on its own extraction (``make_signoff_9``):
 
 ============ ========= ========= =========
 clock        SS        TT        FF
 ============ ========= ========= =========
-``clk_core`` 443 ps    333 ps    271 ps
-``clk_axi``  447 ps    327 ps    257 ps
-``scan_clk`` 467 ps    347 ps    278 ps
+``clk_core`` 425 ps    321 ps    261 ps
+``clk_axi``  447 ps    328 ps    258 ps
+``scan_clk`` 512 ps    376 ps    299 ps
 ============ ========= ========= =========
 
-The worst core port register is 13.3 ps from that mean in functional mode
-(at most 62.5 ps) and the worst AXI port register 5.2 ps (at most 125 ps).
-In shift mode all port registers share one mean, and the worst is at most
-18.4 ps from it at any corner (at most 500 ps). The AXI tree is lengthened on
+The worst core port register is the core reset synchronizer's second stage,
+44.9 ps after that mean in functional mode at SS (at most 62.5 ps). The
+project's skew check finds every other core port register within 20.1 ps of
+their mean, and sign-off the worst AXI port register within 3.6 ps of its own
+(at most 125 ps). In shift mode all port registers share one mean, and
+the worst is at most 61.5 ps from it at any corner (at most 500 ps). The AXI tree is lengthened on
 purpose to the strips' arrival, so both clocks reach their port registers at
 about the same delay.
 
 Across all 4,184 of the top's own registers and the SRAM, ``clk_core``
-arrives between 419 and 519 ps at SS (260 and 324 ps at FF), and in the flat
-design between 399 and 519 ps at SS over 45,256 registers, the tiles' included
+arrives between 404 and 470 ps at SS (248 and 289 ps at FF), and in the flat
+design between 395 and 470 ps at SS over 45,256 registers, the tiles' included
 (``runs/timing_fsched.txt``, ``runs/timing_flat.txt``). The highest clock slew
-in sign-off is 54.8 ps at TT.
+in sign-off is 52.7 ps at TT.
 
 Resets
 ------
@@ -172,7 +174,7 @@ top, AXI       1       93                    inverts               114
 ASAP7's scan flop has only an inverted output, so a chain of an odd length
 inverts its data from ``scan_in`` to ``scan_out``. The project's scan check
 traced every chain in the routed netlists of both levels and shifted a
-stimulus through all 115 at once (``make_signoff_4``).
+stimulus through all 115 at once (``make_signoff_9``).
 
 Supply
 ------
@@ -193,34 +195,34 @@ grid                        M9 vertical and M8 horizontal straps, 1.6 um
 supply at the IR corner     0.63 V at SS
 =========================== ===============================================
 
-In the virus run at SS the block draws 71.3 mW (``make_signoff_5``): 45.0 mW
-in the eight tiles (5.62 mW each), the SRAM counted at its Liberty power and
-the specification's 4 mW, and the top's own cells, from a simulation without
-cell delays. That is 113 mA on each rail at 0.63 V, or 4.5 mA a bump on
-average, and 141 mA at 1.25 times the virus power. The project's power check
-shows that no other bench run draws more in any half of a tile, any region of
-the top or any total (``runs/power_regions_2.txt``).
+In the virus run at SS the block draws 72.1 mW (``make_signoff_9``): 45.2 mW
+in the eight tiles (5.64 mW each), 6.3 mW for the SRAM counted at its Liberty
+power and the specification's 4 mW, and 20.7 mW in the top's own cells, from a
+simulation without cell delays. That is 115 mA on each rail at 0.63 V, or
+4.6 mA a bump on average, and 143 mA at 1.25 times the virus power. The
+project's power check shows that no other bench run draws more in any half of
+a tile, any region of the top or any total (``runs/power_regions_5.txt``).
 
 The static drop limits count from the bump pads. They are 2.4% on all cells
 and 1.6% on clock-tree cells at the power-virus power (3% and 2% at 1.25
 times), shared between the top and the tiles as the implementation plan
 derives (Power). The drop in the package and above the bumps is not part of
-them. What the block uses of them (``runs/ir_virus.txt``):
+them. What the block uses of them (``runs/ir_virus.txt``, ``make_signoff_9``):
 
 ============================== ========= ========= ======== =================
 figure                         VDD       VSS       limit    worst at
 ============================== ========= ========= ======== =================
-tile, all cells                0.227%    0.248%    1.2%     fill and buffers at the
+tile, all cells                0.236%    0.262%    1.2%     fill and buffers at the
                                                             east edge
-tile, clock-tree cells         0.224%    0.236%    0.4%     clock gates of a flow
-                                                            and an answer register
-top, own cells                 1.083%    0.918%    1.2%     the SRAM
-top, own clock-tree cells      0.605%    0.563%    1.2%     ``clkbuf_leaf_3__04804_``,
-                                                            ``clkbuf_0_clk``
-flat, all cells                0.933%    0.860%    2.4%     tile 2 (VDD), tile 7
+tile, clock-tree cells         0.223%    0.247%    0.4%     the clock gate of an
+                                                            answer register
+top, own cells                 1.084%    0.917%    1.2%     the SRAM
+top, own clock-tree cells      0.600%    0.567%    1.2%     ``clkbuf_leaf_3__04804_``,
+                                                            ``clkbuf_leaf_83__04799_``
+flat, all cells                0.944%    0.876%    2.4%     tile 2 (VDD), tile 7
                                                             (VSS)
-flat, clock-tree cells         0.929%    0.847%    1.6%     same
-flat at 1.25 times the power   1.166%    1.074%    3.0%     same
+flat, clock-tree cells         0.931%    0.861%    1.6%     same
+flat at 1.25 times the power   1.180%    1.095%    3.0%     same
 ============================== ========= ========= ======== =================
 
 The flat figures add the top's drop at each tile's supply pins to the tile's
@@ -453,9 +455,9 @@ Three-class derivative
 The derivative (sign-off levels ``fsched_c3_tile`` and ``fsched_c3``) carries
 the three fabric classes of the Interface specification, 48 flows a scheduler,
 with ports, clocks, resets, budgets and link rules as above. Its figures come
-from ``make_signoff_c3_3``, which rebuilt both levels from a clean checkout of
-``99148ce`` and passed sign-off at both levels with the release bars
-(``runs/make_signoff_c3_3.rst``). Its hand-off views are built by
+from ``make_signoff_c3_6``, which rebuilt both levels from a clean checkout of
+``1c2c536`` and passed sign-off at both levels with the release bars
+(``runs/make_signoff_c3_6.rst``). Its hand-off views are built by
 ``make handoff-c3`` into ``build/c3/handoff``.
 
 =========================== ============================ ============================
@@ -470,8 +472,8 @@ tile                        103.68 x 103.68 um           136.512 x 129.6 um
 bumps                       10 x 5                       12 x 6, first (VDD) at
                                                          x = 31.558, y = 25.66 um
 scan chains                 115 (13 a tile, 11 top)      163 (19 a tile, 11 top)
-power in the virus, SS      71.3 mW                      91.2 mW (8.05 mW a tile)
-current a rail at 0.63 V    113 mA (141 mA at 1.25x)     145 mA (181 mA at 1.25x)
+power in the virus, SS      72.1 mW                      91.6 mW (8.06 mW a tile)
+current a rail at 0.63 V    115 mA (143 mA at 1.25x)     145 mA (182 mA at 1.25x)
 =========================== ============================ ============================
 
 * The pin names, widths and edges are those of the two-class design, but for
@@ -480,11 +482,14 @@ current a rail at 0.63 V    113 mA (141 mA at 1.25x)     145 mA (181 mA at 1.25x
 * The strip-to-tile wire to the farthest tile takes 491 ps at SS over 450 um.
   The tile's budgets stay at 800 ps, no register is added, and the latencies
   are unchanged: 5 cycles from request to grant and 3 from dequeue to a usable
-  credit. In flat timing at SS the paths from the inputs keep +66.6 ps, those
-  to the outputs +126.9 ps and every register path +34.6 ps. At FF the
-  thinnest hold is +3.1 ps, from the inputs in shift mode.
-* The port registers are clocked 485 ps after ``clk`` at SS and 304 ps at FF,
-  within 12.0 ps of each other, and the tiles' registers 11 ps before them.
+  credit. In flat timing at SS the paths from the inputs keep +68.4 ps, those
+  to the outputs +131.0 ps and every register path +34.6 ps. At FF the
+  thinnest hold is +7.3 ps, register to register.
+* The port registers are clocked 508 ps after ``clk`` at SS and 320 ps at FF,
+  within 21.5 ps of their mean in the project's skew check, and the tiles'
+  registers 4 to 8 ps before them. Sign-off's clocks check finds its latest
+  port register, the weight bus register ``u_weight_table.weight_data[46]``
+  beside the SRAM, 57.1 ps after its mean at SS (at most 62.5 ps).
 
 The static drop in the virus run, against the same shares as the two-class
 design:
@@ -492,13 +497,13 @@ design:
 ============================== ========= ========= ======== =================
 figure                         VDD       VSS       limit    worst at
 ============================== ========= ========= ======== =================
-tile, all cells                0.424%    0.433%    1.2%     status input buffers
+tile, all cells                0.424%    0.432%    1.2%     status input buffers
                                                             at the east edge
 tile, clock-tree cells         0.328%    0.358%    0.4%     a clock gate and a
                                                             clock leaf buffer
-top, own cells                 0.971%    1.123%    1.2%     the SRAM
-top, own clock-tree cells      0.554%    0.663%    1.2%     leaf buffers
-flat, all cells (pins + tile)  1.250%    1.264%    2.4%     tiles 5 and 4
+top, own cells                 0.971%    1.122%    1.2%     the SRAM
+top, own clock-tree cells      0.621%    0.620%    1.2%     leaf buffers
+flat, all cells (pins + tile)  1.251%    1.264%    2.4%     tiles 5 and 4
 flat, clock-tree cells         1.154%    1.189%    1.6%     tiles 5 and 4
 ============================== ========= ========= ======== =================
 

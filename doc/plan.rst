@@ -1131,14 +1131,27 @@ gathered. Its record names that commit and that run. Between releases:
 Open items
 ----------
 
-Both levels have a whole sign-off on their current layouts
-(``signoff_fsched_tile_4`` and ``signoff_fsched_4``). One row stands in
-``signoff/pending``, under a key of the project's own:
+Every level of both designs has a whole sign-off with the release bars on
+its current layout (``make_signoff_9`` and ``make_signoff_c3_6``, release
+1.1.2). One row stands in ``signoff/pending``, under a key of the project's
+own:
 
 * One flow alone reaches at most ``8 / (10 + d)`` grants a cycle within the
   eight-deep crosspoint queue (design review, row I1). The permutation run
   measures 0.7275. One flow at line rate would need a queue of at least 11
   packets, and the specification fixes eight.
+
+Found in the release runs of 1.1.2 and not yet mended, since each would need
+new release runs:
+
+* The far-leaf step of the top's clock-tree script takes every sink of a leaf
+  net that is not a block for a register. In the derivative's top it hung two
+  leaf buffers and the weight table's clock gate behind a BUFx4 beside their
+  own leaf buffer, and the gate's clock pin sees 160.6 ps of slew at SS
+  (``runs/make_signoff_c3_6.rst``). The step should leave buffers and
+  inverters out. The two-class top's far-leaf nets hold registers only.
+* At three classes the virus leads ``axi_reset_cuts`` by only 1.8% in the
+  top's south strip (14.2% at two classes).
 
 These rest on estimates or on samples:
 
@@ -1148,7 +1161,8 @@ These rest on estimates or on samples:
   for, so the top's IR figures at the SRAM are on the safe side.
 * The DRC deck runs on a sample of windows (36 of 121 in the tile, 245 of
   1,225 in the top), and the markers in rules that a stock block also breaks
-  are not judged (16,774 in the tile's sample, 382,620 in the top's).
+  are not judged (16,774 in the tile's sample, 388,516 in the top's, in
+  ``make_signoff_9``).
 * The top's IR map gives one figure for each tile and rail, at the node where
   its solver draws the tile's current. The flat sums therefore carry the pin
   straps' drop to that node, and the drop at each M7 landing is not resolved.

@@ -63,6 +63,15 @@ with the probes and run in the four-state simulator, fail the latency run with
 edges at the mutated gate (256 edges for the tile's 5, one gate in each tile),
 and pass with no mutant on.
 
+The AXI repair of release 1.1.2 changed the top's RTL, and with it the
+numbering of the top's draws. In ``make_signoff_9`` and ``make_signoff_c3_6``
+the survivors are the top's 8, 92 and 98 at two classes and 9, 94 and 103 at
+three, the last of each being the flow gate change that was drawn as 99 and
+104 before, with 17 at both. The tiles' draws are unchanged. The flattened
+mutant designs of those two runs, built with the probes in Verilator, fail the
+latency run with 32 gated clock edges for each of the six and pass with no
+mutant on (``mutant_idle_2``).
+
 Invariants in the RTL
 ---------------------
 
@@ -201,11 +210,11 @@ draw   change                                        covered by
 ====== ============================================= =============================
 8      test enable stuck at 1 at one queue's gate    idle clock gates, ``make bench``
 92     one queue's enable terms stuck at 1           idle clock gates, ``make bench``
-99     one flow's enable terms stuck at 1            idle clock gates, ``make bench``
+98     one flow's enable terms stuck at 1            idle clock gates, ``make bench``
 17     SRAM address bit 5 inverted at the macro pin  equivalent at every port
 ====== ============================================= =============================
 
-The sign-off figure counts 8, 92 and 99 as survivors still, since its bench
+The sign-off figure counts 8, 92 and 98 as survivors still, since its bench
 is built without the probes. Run with the bench of ``6cb1421``
 (``signoff --only bench,coverage,mutants``), it gives 28 of 30 mutants and 18
 of 20 in control logic, 99.05% of lines and 98.86% of branches, as in
