@@ -1148,8 +1148,9 @@ new release runs:
   net that is not a block for a register. In the derivative's top it hung two
   leaf buffers and the weight table's clock gate behind a BUFx4 beside their
   own leaf buffer, and the gate's clock pin sees 160.6 ps of slew at SS
-  (``runs/make_signoff_c3_6.rst``). The step should leave buffers and
-  inverters out. The two-class top's far-leaf nets hold registers only.
+  (``runs/make_signoff_c3_6.rst``). The step should take only clock pins, as
+  the trial ``c3_far_leaf_1`` did. The two-class top's far-leaf nets hold
+  registers only, and its DEF did not change in that trial.
 * At three classes the virus leads ``axi_reset_cuts`` by only 1.8% in the
   top's south strip (14.2% at two classes).
 
