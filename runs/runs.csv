@@ -105,3 +105,4 @@ bench_time_1,2026-12-26,1c2c536 4754cc7,both c3,make bench runs at three classes
 mutant_idle_2,2026-12-26,1c2c536,both,idle clock-gate check on the sign-off mutant designs,,,,,,,,latency run with the gate probes in Verilator on the flattened mutant designs of make_signoff_9 and make_signoff_c3_6: top survivors 8 92 98 (two classes) and 9 94 103 (three) each FAIL with 32 gated clock edges; no mutant PASS (1262 and 1838 gates)
 make_signoff_c3_6,2026-12-27,1c2c536,both c3,make signoff-c3 --release -j 6,70,0,7,0,0,5122,80.6,release 1.1.2 derivative run in a clean clone on an empty build folder (3 h 11 min): SIGNOFF PASS fsched_c3_tile (27) and fsched_c3 (30) with records; every project check passed; power check 13 runs in 31 regions with the smallest lead 1.8% (south strip over axi_reset_cuts); DEFs 0beba4aa and 83d17098 as in make_signoff_c3_5; 91.6 mW; IR 1.122%; bench 44.4 / 38.8 s; timing summary shows 160.6 ps clock slew at SS at the weight gate behind a far-leaf buffer that also drives two leaf buffers
 c3_far_leaf_1,2026-12-27,1c2c536,both,top from floorplan to GDS with the far-leaf step limited to clock pins (scratch),58,0,8,0,0,,,trial not committed: two-class top DEF byte for byte 2aefb3a8 (make_signoff_9); derivative's top DEF 0dc1c6cf with sign-off slack clocks electrical parasitics passed; clock slew at SS 67.3 ps (160.6 before) and skew 63.8 ps (144.4); worst port register 29.2 ps from its mean (57.1)
+ci_21,2026-12-27,2b7f858,both,.ci/run on a clean clone,,,,,,,,CI passed in 37 min beside the far-leaf trial; the later commits change only run records, the README and the plan
